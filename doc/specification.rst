@@ -1,0 +1,850 @@
+.. ============================================================================
+.. specification.rst : datasheet of the Denbigh-VMEM vector memory
+.. ============================================================================
+
+==========================
+Denbigh-VMEM Specification
+==========================
+
+1 Design
+========
+
+Denbigh-VMEM is the vector local memory of one vector core. It holds
+128 KiB of 64-bit words in 32 single-port banks of 512 words. Eight request
+ports enter a shared top level, which maps every word address to a bank with a
+skew adder and broadcasts each request to eight identical slices. Slice s
+contains banks s, s+8, s+16 and s+24 with their bank queues, and the
+tag-indexed return buffer and load-data port of request port s. A return
+crossbar in the top carries read data from the bank to the slice of the port
+that asked for it. An AHB-Lite slave on the fabric clock sets the queue
+threshold that drops ``ready`` and reads a conflict counter per bank.
+
+The block is built in ASAP7 in two levels. The slice is hardened once and
+placed eight times. The top contains the request path, the return crossbar,
+the control slave and the load-data output registers. The main figures are
+listed below.
+
+=========================  ====================================================
+Item                       Value
+=========================  ====================================================
+Capacity                   128 KiB, 16,384 words of 64 bits
+Banks                      32 single-port banks of 512 words
+Macros                     72 (64 ``fakeram_256x64``, 8 ``fakeregfile_64x64``)
+Request ports              8, each valid/ready, load or store, 14-bit word
+                           address, 6-bit tag, 64-bit store data
+Load-data ports            8, each valid and 64-bit data
+Control port               AHB-Lite slave, 32-bit, on ``hclk``
+Core clock                 ``clk``, 1.40 GHz (0.714 ns)
+Fabric clock               ``hclk``, 800 MHz (1.25 ns), asynchronous to ``clk``
+Throughput                 8 accesses per cycle, 89.6 GB/s
+Load latency               11 cycles without bank conflicts (limit 12)
+Bank-queue depth           ``QUEUE_DEPTH`` = 12 (legal 4 to 16)
+Cells                      about 295,000 (estimate)
+Outline                    about 502 x 315 um (estimate)
+=========================  ====================================================
+
+1.1 Names
+---------
+
+The names below are fixed because the sign-off limits refer to them.
+
+================================  ==============================================
+Item                              Name
+================================  ==============================================
+Top level and module              ``vmem``
+Hardened level and module         ``vmem_slice``, instances ``u_slice0`` to
+                                  ``u_slice7``
+Core clock port and SDC clock     ``clk``, 0.714 ns
+Fabric clock port and SDC clock   ``hclk``, 1.25 ns, asynchronous to ``clk``
+Resets                            ``rst_n`` (core), ``hresetn`` (fabric), both
+                                  active low
+Modes                             ``func``, ``scan_shift``
+Queue depth parameter             ``QUEUE_DEPTH`` in package ``vmem_pkg``
+================================  ==============================================
+
+Every port, register and port-visible rule is given in the Denbigh-VMEM
+Interface Specification. This document gives the structure behind them and
+derives the sizes and margins. Findings R1 to R10 and cases S1 to S4 are those
+of the Denbigh-VMEM Design Review.
+
+1.2 Units
+---------
+
+The units, their level and their size at a queue depth of 12 are listed below.
+Cell counts are estimates of logic before buffering, scan and clock gating.
+
+======================  =====  ===============================================  ======
+Unit                    Level  Function                                         Cells
+======================  =====  ===============================================  ======
+Request stage           top    two eight-slot rows of port registers,           2,500
+                               registered ``ready``, tag and load counts
+Skew unit               top    bank and row, one-hot bank decode, slot ranks    1,400
+Launch and credit unit  top    credits per bank, port-order launch, per-slice   3,000
+                               valid bits
+Broadcast register      top    one register stage at the west end of the spine  1,000
+Return crossbar         top    two half crossbars of 16 banks by 8 ports and a  12,000
+                               merge per port
+Load-data registers     top    output registers at the east edge                700
+Control slave           top    AHB-Lite slave, register crossing, threshold,    1,500
+                               register bus
+Bank queues             slice  four queues of ``QUEUE_DEPTH`` entries, up to    17,000
+                               eight writes and one read per cycle
+Bank controllers        slice  queue bypass, SRAM access, return FIFO of 3      4,500
+                               entries, dequeue pulse
+Return buffer           slice  64 x 64 two-port macro, valid bits, head         1,500
+                               pointer, bypass, output register
+Conflict counters       slice  four 32-bit saturating counters                  800
+======================  =====  ===============================================  ======
+
+With buffers, scan and clock gates the top comes to about 30,000 cells and
+each slice to about 33,000. Section 11.1 derives the totals.
+
+2 Pipeline and latency
+======================
+
+A load passes the stages below. Edges are rising ``clk`` edges counted from
+the edge at which the request port accepts the load (edge 0).
+
+====  ========================================================  ===========================
+Edge  Stage                                                     Place
+====  ========================================================  ===========================
+0     port register (request stage row)                         top, west strip
+1     skew adder and bank decode registered (skew stage)        top, west strip
+2     launch register, launch check done, per-slice valid bits  top, west strip
+3     broadcast register                                        top, west end of the spine
+4     slice input register (``bc_`` sampled)                    slice
+5     SRAM address captured (empty queue) or queue write        slice
+6     SRAM read data registered in the bank's return FIFO       slice
+7     half-crossbar output register                             top, spine
+8     merged word registered in slice p (``xb_`` sampled)       slice p
+9     return-buffer output register (bypass) or buffer write    slice p
+10    load-data port register                                   top, east strip
+====  ========================================================  ===========================
+
+Without bank conflicts the loads of each port return in order and at most one
+per cycle, and every word bypasses the return buffer. ``ld<p>_valid`` is then
+high in the cycle after edge 10, which is 11 cycles after the request cycle.
+Stores end at the SRAM write on edge 5. The specified limit is 12 cycles, so
+the margin is one cycle.
+
+3 Ordering and flow control
+===========================
+
+The memory behaves as if it executed the transferred requests one at a time in
+the order of transfer cycle and then port number. Every access to one address
+goes to one bank, and it is enough that each bank performs its accesses in
+that order. The stages below keep the order from the port registers to the SRAM.
+
+3.1 Request stage
+-----------------
+
+The request stage is one queue of two rows with eight slots each. A row holds
+the requests transferred at one edge, each in its port's slot, and keeps empty
+slots empty. Row 0 is the port-register row and row 1 is the skid row. The
+head row moves to the skew stage as one unit when the skew stage is empty or
+launches its last request in that cycle. Because rows advance together, two
+requests transferred at one edge stay in one row and a later request never
+enters the skew stage ahead of an earlier one (case S1).
+
+``ready`` is registered. Its next value for port p is true when the core is out
+of reset, fewer than two rows are held after the edge, no bank's credit count
+is at or above ``THRESHOLD``, and fewer than 64 loads of port p are
+outstanding after the edge. Because the row count comes from the next state of
+the queue, the skid row never overflows, and ``ready`` never depends on the
+same cycle's ``valid``.
+
+3.2 Skew unit
+-------------
+
+The skew unit registers, for every slot of the row, the bank
+(``addr[4:0] + addr[9:5] + addr[13:10]``, modulo 32), the row (``addr[13:5]``)
+and a one-hot bank decode. For the launch check it also registers each slot's
+rank, which is the number of valid lower slots of the row that address the same
+bank (0 to 7), and the number of the row's requests for each bank.
+
+3.3 Credits and launch
+----------------------
+
+The launch unit keeps, for each bank b, the number ``E_b`` of credits held by
+requests of earlier rows that the bank has not yet reported dequeued. ``E_b``
+can fall to -8, because dequeue pulses for slots already launched from the
+current row can arrive before the row completes. The unit keeps registered
+flags ``fit_b[k] = (E_b < QUEUE_DEPTH - k)`` for k = 0 to 7, so a slot of rank r
+for bank b fits when ``fit_b[r]`` is set and no adder sits in the loop.
+
+In each cycle the unit launches the longest prefix, in port order, of valid
+slots not yet launched that all fit. Launched slots are cleared and the skew
+stage keeps them empty. The stage takes the next row only when all its valid
+slots have launched, and ``E_b`` then grows by the row's count for bank b. A
+request held by a partial launch is therefore never passed by a later request
+(finding R2). Each dequeue pulse lowers ``E_b`` by one after two register
+stages on its way back from the slice. A bank's queue never holds more entries
+than its credits and cannot overflow.
+
+This is the tightest loop of the top. It runs from the registered flags through
+a select by bank and rank, the prefix AND and the advance, to the next ``E_b``
+and flags, and must be kept to that.
+
+3.4 Ready and threshold
+-----------------------
+
+The credit count used for the threshold, ``C_b``, is the number of requests
+launched to bank b and not yet reported dequeued. It may be registered one
+cycle late. ``ready`` falls for every port when any ``C_b`` is at or above
+``THRESHOLD``. The register resets to ``QUEUE_DEPTH``, and a write outside 1 to
+``QUEUE_DEPTH`` is clamped into that range. A write of 0 therefore cannot stop
+the ports (finding R7).
+
+The counts that decide ``ready`` are held in the west strip beside the port
+registers. The loop from the 32 queue occupancies to the west edge therefore
+closes inside the west strip, and only the dequeue pulses cross the die,
+through their two register stages.
+
+3.5 Load limit and tags
+-----------------------
+
+Each port counts its loads from 0 after reset with a 6-bit counter. A load's
+tag is compared with the count when it is transferred, a mismatch sets the
+port's bit in ``TAG_ERROR``, and the count, not ``req<p>_tag``, travels with
+the load. A wrong tag therefore never stalls the port or releases wrong data
+(finding R4).
+
+Each port also keeps a 7-bit count of outstanding loads. It rises at the
+transfer of a load and falls when the load's release on ``ld<p>_valid`` returns
+to the west strip through one register stage. The late decrement only lowers
+``ready`` early, which is safe. ``ready`` of the port falls while 64 loads are
+outstanding, so no two outstanding loads of a port share a tag and the return
+buffer can never be full.
+
+3.6 Bank queues and bank controllers
+------------------------------------
+
+The slice input register samples all ``bc_`` inputs at edge 4. For local bank
+j the arrivals are the valid slots with ``bc_bank`` equal to j, in port order.
+When the queue is empty and the bank may access, the first arrival goes to the
+SRAM at edge 5 and the others are written to the tail in port order. Otherwise
+the head goes to the SRAM, if the bank may access, and all arrivals are written
+behind the existing entries. A queue takes up to eight writes and one read per
+cycle. Each entry holds the store bit, the row and a 64-bit payload, which is
+the store data or, for a load, the port and tag in its low nine bits
+(74 bits).
+
+A bank may always access for a store. For a load it accesses only when the
+return FIFO has room, that is when its occupancy plus the load read at the
+previous edge, less a grant arriving in this cycle, is below 3. Each access
+raises the bank's registered ``deq_pulse`` once. The conflict counter of the
+bank adds the number of arrivals in the cycle that do not go to the SRAM
+directly, and a clear from the register bus wins over an increment.
+
+A bank uses two ``fakeram_256x64`` macros. ``row[8]`` selects the macro, whose
+``ce_in`` alone is raised, and ``row[7:0]`` is its address. The read word is
+taken from the macro selected at edge 5 and written to the return FIFO at
+edge 6 with its port and tag.
+
+3.7 Return handover
+-------------------
+
+The return FIFO has three entries. A word written at edge 6 can leave at
+edge 8 at the earliest, so it occupies the FIFO across two edges, and one more
+word is on its way from the SRAM. Three entries are therefore the least that
+sustain one load per cycle through a bank.
+
+The bank shows the valid bit and port of its two oldest words (``rt_valid``,
+``rt_port``, ``rt_next_valid``, ``rt_next_port``). The crossbar's grant reaches
+the bank one cycle after the pick. In that cycle the crossbar may take the
+second word while the bank drops the first. A bank thus hands over one word
+per cycle and never the same word twice (finding R1).
+
+While ``rt_grant[j]`` is high, ``rt_tag`` and ``rt_data`` of bank j carry the
+second word, and otherwise the oldest. The arriving grant switches them within
+the cycle, so the word that the crossbar takes in the cycle after a grant has
+the tag and data that belong to it (case S4). This path from ``rt_grant`` to
+``rt_tag`` and ``rt_data`` is combinational inside the slice and is budgeted in
+section 8.3. The grant pops the head at the next edge, and a grant never
+arrives for an empty FIFO.
+
+3.8 Crossbar and merge
+----------------------
+
+The west half crossbar serves the 16 banks of slices 0, 1, 4 and 5, and the
+east half those of slices 2, 3, 6 and 7. Each stands in the spine at its column
+pair. For each bank the candidate word is the second word if the half granted
+that bank in the previous cycle, and otherwise the oldest. For each port a
+round-robin arbiter over the 16 banks picks one valid candidate for that port
+when the half's output register for the port is empty or is being taken by the
+merge. The pick loads the output register (valid, tag, data) and sets the
+bank's grant register, which drives ``rt_grant``.
+
+The merge of port p takes one word per cycle from the two halves' output
+registers for p. When both are valid it alternates, and the other word is held.
+The merge drives slice p's ``xb_`` inputs without a register, and slice p
+registers them at edge 8. Without conflicts each port receives at most one word
+per cycle, and the merge never holds a word.
+
+3.9 Return buffer
+-----------------
+
+The return buffer of slice p is a ``fakeregfile_64x64`` indexed by tag, with 64
+valid flip-flops, a 6-bit head pointer and the output register that drives
+``ld_valid`` and ``ld_data``. In each cycle, with input word W and head h, W
+goes straight to the output register when its tag equals h. Otherwise entry h
+is released if it is valid, and nothing is released if it is not. On a release
+the head advances and the entry's valid bit clears. A word that does not
+bypass is written at ``W.tag``.
+
+The read address in each cycle is the next head. The word for the next head is
+then ready one cycle ahead, and a buffered load leaves in the cycle after the
+load before it (finding R3). The read can meet the write of the same entry at one
+edge, which the macro leaves undefined. The buffer therefore keeps a copy of
+every written word and its address and uses the copy when the read address
+equals the write address at that edge (case S2). The simulation model of the
+macro returns unknown data on such a collision, which makes a missing copy
+show in every test.
+
+4 Clocks
+========
+
+The two clocks are listed below. They are asynchronous to each other, and only
+the control slave and its side of the register crossing run on ``hclk``.
+
+=========  ===========  ==========  =============  ==============================
+Clock      Frequency    Period      Shift period   Drives
+=========  ===========  ==========  =============  ==============================
+``clk``    1.40 GHz     0.714 ns    10 ns          all core logic, both levels
+``hclk``   800 MHz      1.25 ns     10 ns          control slave, fabric side
+=========  ===========  ==========  =============  ==============================
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF. Clock
+uncertainty is 20 ps for setup and 8 ps for hold. Skew must stay within 60 ps
+inside a slice and within 120 ps across the hierarchy.
+
+4.1 Clock gating
+----------------
+
+Wide registers with an enable are clocked through ``vmem_clock_gate``, which
+holds an ``ICGx1_ASAP7_75t_R`` cell. The cell's enable is the load condition
+ORed with the domain's reset, and its test enable is ``scan_en``. Every gated
+register is therefore clocked while reset is held and clears like any other
+(finding R5). A gated data register without a reset is allowed only where a
+reset valid bit guards it. The held fields of the register crossing never use
+the wrapper (section 4.2).
+
+4.2 Register crossing
+---------------------
+
+Register accesses cross between the domains with a four-phase handshake of
+levels. The steps are listed below.
+
+#. For a legal register transfer the slave loads the held address and write
+   bit at the address phase. At the next ``hclk`` edge it loads the held write
+   data and raises ``req_f``.
+#. The core synchronizes ``req_f`` with two flip-flops. When it sees the
+   request with ``ack_c`` low it starts the access. When the access is done it
+   loads the held read data and raises ``ack_c`` at one edge.
+#. The slave synchronizes ``ack_c``. On seeing it, the slave ends the transfer
+   with OKAY and the held read data, and drops ``req_f``.
+#. The core drops ``ack_c`` once it sees ``req_f`` low, and the slave starts a
+   new request only when it sees ``ack_c`` low.
+
+A core flip-flop ``core_up`` is 0 in core reset and 1 otherwise, and is
+synchronized into ``hclk``. When the slave sees it low as a data phase starts,
+or while it waits with the acknowledge low, it ends the transfer with ERROR and
+drops ``req_f``. A seen acknowledge takes priority over a low ``core_up``.
+
+The held fields (address, write bit and write data in the fabric domain, read
+data in the core domain) are plain enable flip-flops with no reset and no clock
+gate. A reset of either domain therefore never changes them, and a request or
+acknowledge always arrives with its own data (finding R6 and case S3).
+
+THRESHOLD, TAG_ERROR and CONFIG are read and written in the west strip, and
+such an access loads the held read data and raises ``ack_c`` at the edge at
+which it starts. ``CONFLICT[b]`` is reached over a register bus to slice
+b mod 8, local bank b div 8. The core registers the command at the start edge,
+the slice samples it at the next edge and answers with ``reg_rvalid`` one edge
+later, and the core ORs the slices' read data, each gated by its
+``reg_rvalid``, into the held read data at the third edge, where it also
+raises ``ack_c``. The reset lengths of section 5.1 allow every register access
+up to four ``clk`` edges from its start to ``ack_c``.
+
+The synchronizers are ``vmem_sync`` instances. The paths into their first
+stage and from the held fields into the other domain are limited to one core
+period (714 ps) with a maximum delay that ignores clock latency, and their
+hold checks are cut. The receiver uses the held fields at least two of its
+edges after the flag that announces them, so one core period leaves more than
+a full period of the receiving clock as margin.
+
+5 Resets
+========
+
+``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Each pin is
+asserted asynchronously and released through ``vmem_reset_sync`` instances of
+two flip-flops on its own clock. ``hresetn`` has one, in the west strip.
+``rst_n`` has one in the west strip and a second at the east edge for the
+load-data registers, and the wire from the pin to each is limited to one core
+period so that the two release in the same or adjacent cycles. These six
+flip-flops are the only ones with an asynchronous reset, because the ASAP7
+scan flip-flops have none. All others reset synchronously. The core reset
+reaches the slices through two register stages in the top, which give each
+slice's ``rst`` input. What each reset does at the ports is given in the
+Denbigh-VMEM Interface Specification, section 8.
+
+5.1 Minimum lengths
+-------------------
+
+Each reset must be held low for at least 16 ``clk`` cycles and at least 8
+``hclk`` cycles. The lengths follow from the chains of events that a reset must
+complete while it is held. The table lists each chain as a count of ``clk``
+and ``hclk`` edges. A synchronizer is counted as three edges, one for the edge
+that may miss the change and one for each stage.
+
+=====  ===========  ============================================================  ===  ====
+Chain  Reset        Events                                                        clk  hclk
+=====  ===========  ============================================================  ===  ====
+A      ``rst_n``    top core flip-flops clear (the synchronizer asserts at once)  1    0
+B      ``rst_n``    two pipeline stages to the slices, then the slices clear      3    0
+C      ``rst_n``    ``core_up`` clears, the slave's synchronizer sees it, and     1    4
+                    the slave drops a waiting ``req_f`` with an ERROR
+D      ``hresetn``  fabric flip-flops clear                                       0    1
+E      ``hresetn``  ``req_f`` clears, the core's synchronizer sees it, an         8    1
+                    access started at the last edge that saw the request
+                    raises ``ack_c`` up to four edges later, and ``ack_c``
+                    falls at the next edge
+=====  ===========  ============================================================  ===  ====
+
+Chain C must end before the core's request synchronizer leaves reset, or the
+core would perform the old request again after reset. Chain E must end before
+the slave's acknowledge synchronizer leaves reset, or the slave would take a
+stale acknowledge for its next request and end it with OKAY and the old data.
+The release adds two edges of margin to both, which the derivation ignores.
+Clock gates add no edge, because the reset opens them.
+
+No chain has more than 8 ``clk`` edges and 4 ``hclk`` edges. A chain of a
+``clk`` edges and b ``hclk`` edges lasts at most a * Tclk + b * Thclk, which is
+never more than twice the larger of the two terms. A length of twice the
+largest counts, 16 ``clk`` cycles and 8 ``hclk`` cycles, therefore covers every
+chain at any ratio of the two clocks. At the functional clocks these are
+11.4 ns and 10 ns.
+
+5.2 Release
+-----------
+
+Let R be the first ``clk`` edge at which a released ``rst_n`` is high. The
+synchronizer releases the top's core logic after edge R+1, and ``ready`` can first be high in the cycle after
+edge R+2. The slices leave reset two edges later, after edge R+3, and the
+first request that can be transferred (at edge R+3) reaches a slice at edge
+R+7. The slave sees ``core_up`` high within about 4 ``clk`` and 3 ``hclk``
+edges (6.6 ns at the functional clocks). Every register access whose address
+phase comes at least 8 ``hclk`` cycles (10 ns) after ``rst_n`` rises therefore
+ends with OKAY.
+
+When ``hresetn`` rises, the fabric side leaves reset at the second ``hclk``
+edge and samples its first address phase at the third.
+
+6 Modes and scan
+================
+
+The block has two modes. In ``func``, ``scan_en`` is 0 and both clocks run at
+their functional frequencies. In ``scan_shift``, ``scan_en`` is 1 and both
+clocks run at 100 MHz. Scan is full, and every clock gate passes the clock
+while ``scan_en`` is 1.
+
+The top has eleven chains and each slice has two. The table below gives the
+top chains. No chain mixes ``clk`` and ``hclk`` flip-flops, so the two clocks
+need no phase relation while shifting. The six flip-flops of the reset
+synchronizers stay out of the chains because of their asynchronous reset.
+
+==========  ==========================================================  =======
+Chain       Content                                                     Clock
+==========  ==========================================================  =======
+0 to 7      chain s runs through slice s, its chain 0 and then chain 1  ``clk``
+8 and 9     the top's core flip-flops, split by location into two       ``clk``
+            chains of equal length
+10          the top's fabric flip-flops                                 ``hclk``
+==========  ==========================================================  =======
+
+``scan_out`` is tied to 0 in the RTL, and the chains are stitched after the
+first global placement in the order of the flip-flops' locations.
+
+7 Memories
+==========
+
+The two macros are listed below. The sizes come from the macros' abstracts and
+the timing from their Liberty.
+
+======================  =============  ======  ===========  =========  ===============
+Macro                   Size (um)      Pins    Clock to Q   Setup      Use
+======================  =============  ======  ===========  =========  ===============
+``fakeram_256x64``      16.72 x 42.00  M4      218 ps       50 ps      64, two per bank
+``fakeregfile_64x64``   8.36 x 28.00   M4      218 ps       50 ps      8, one per slice
+======================  =============  ======  ===========  =========  ===============
+
+Both macros have typical Liberty only. Every figure that rests on them is an
+estimate, and their timing arcs are derated by 10% at every corner (later for
+setup, earlier for hold). The derated clock to Q of 240 ps leaves about 450 ps
+of the cycle from edge 5 to edge 6 for the row-half select, the wire to the
+return FIFO and its setup.
+
+The platform's model of the 256x64 macro ORs written data into the word, and
+its model of the 64x64 macro has the ports of a single-port memory. The
+project therefore simulates both with its own behavioural models, which are
+never synthesized. Synthesis reads the macros' Liberty. Both macros of the
+return buffer use ``clk`` for reading and writing, and its write mask is tied
+to all ones.
+
+The macro instances keep stable names, because the floorplan finds them by
+name. The banks are ``u_bank0`` to ``u_bank3`` in the slice, each with
+``u_ram/u_ram_lo`` and ``u_ram/u_ram_hi``, and the return buffer's macro is
+``u_return/u_ram/u_ram``.
+
+8 Timing budgets
+================
+
+8.1 Top ports
+-------------
+
+The budgets at the top's ports are listed below. A budget is the external delay
+that the port's path outside the block may use. Every port is driven by a
+``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+
+=========================  ======  ==============  =============  ===============
+Ports                      Mode    Base revision   Late revision  Fraction
+=========================  ======  ==============  =============  ===============
+``req<p>_*`` inputs        func    321 ps          393 ps         45% / 55%
+``req<p>_ready``           func    321 ps          393 ps         45% / 55%
+``ld<p>_*`` outputs        func    286 ps          357 ps         40% / 50%
+AHB-Lite ports             func    500 ps          500 ps         40% of 1.25 ns
+scan chains 0 to 9         func    286 ps          286 ps         40% of 0.714 ns
+scan chain 10              func    500 ps          500 ps         40% of 1.25 ns
+all ports                  shift   4 ns            4 ns           40% of 10 ns
+=========================  ======  ==============  =============  ===============
+
+Because the port registers stand at their edges, the base revision is built to
+meet the late revision's budgets from the start. SLVT cells may be at most 32% of
+each level's cells, and LVT cells are unrestricted.
+
+8.2 Slice ports
+---------------
+
+Every slice input goes to registers inside the slice and every output comes
+from registers, except the path from ``rt_grant`` to ``rt_tag`` and
+``rt_data``. The slice's budgets below are its external delays, that is the
+top's share of each path that crosses the slice edge. The slice keeps the
+period less 20 ps of uncertainty less that share. The top's shares rest on
+slow-corner estimates with LVT cells of 47 ps from clock to output, about 60 ps
+for each 100 um of buffered M6 wire and 17 ps of setup.
+
+==================================================  ====  ======  ======  ============================================
+Ports                                               Dir   Top     Slice   Top part of the path
+==================================================  ====  ======  ======  ============================================
+``bc_*``, ``reg_sel``, ``reg_bank``, ``reg_clear``  in    500 ps  194 ps  broadcast or command register, up to 400 um,
+                                                                          eight slices (330 ps)
+``xb_*``                                            in    500 ps  194 ps  half-crossbar register, merge, up to 300 um
+                                                                          (290 ps)
+``rst``                                             in    357 ps  337 ps  reset pipeline register and wire (250 ps)
+``rt_grant``                                        in    143 ps  265 ps  grant register, up to 120 um (120 ps)
+``deq_pulse``, ``rt_valid``, ``rt_port``,           out   464 ps  230 ps  up to 500 um to the load-data registers,
+``rt_next_*``, ``ld_*``, ``reg_rdata``,                                   setup (320 ps)
+``reg_rvalid``
+``rt_tag``, ``rt_data``                             out   286 ps  265 ps  up to 120 um, 16-to-1 select, setup (220 ps)
+``scan_en``, ``scan_in``, ``scan_out``              both  286 ps  408 ps  40% of the period
+==================================================  ====  ======  ======  ============================================
+
+Inputs that go straight into the slice's input registers need only a port
+buffer and setup inside the slice. The reset fans out to every register of the
+slice and gets a larger share. The slice's share of the ``rt_grant`` path and
+of the ``rt_tag`` and ``rt_data`` path is one and the same, as section 8.3
+shows. In ``scan_shift`` every slice port takes 40% of the 10 ns period.
+
+8.3 Grant path
+--------------
+
+The path of case S4 starts at a grant register in the top, crosses to the
+slice, selects the offered word and returns it to the half-crossbar output
+register within one cycle. Its budget is split as below, and the slice's SDC
+carries the top's shares as the input delay of ``rt_grant`` and the output
+delay of ``rt_tag`` and ``rt_data``.
+
+===================================================================  =====  ======
+Segment                                                              Level  Budget
+===================================================================  =====  ======
+grant register clock to output and wire to the ``rt_grant`` pin      top    143 ps
+``rt_grant`` to ``rt_tag`` and ``rt_data``                           slice  265 ps
+pin through the half crossbar's data select to its register, setup   top    286 ps
+uncertainty                                                          both   20 ps
+total                                                                       714 ps
+===================================================================  =====  ======
+
+The slice needs about 200 ps of its share with sized cells (a port buffer, a
+fan-out of 70, the multiplexer and the output buffer). The grant register
+holds only the crossbar's pick, so it can stand next to the slice's pins. The
+flat timing run across the hierarchy checks the whole path. The stage from the
+banks to the half crossbars is the longest wire stage of the top, and it sets
+where the half crossbars stand.
+
+9 Floorplan
+===========
+
+9.1 Outline and regions
+-----------------------
+
+The outline is about 502 um wide and 315 um tall (1.59 to 1). It lies between
+the address generators to the west and the register file to the east. The
+regions below are the first floorplan. Their sizes are estimates and will be
+replaced by the figures of the first placement.
+
+============  =======================================  =====================================================
+Region        Size                                     Content
+============  =======================================  =====================================================
+Slices        4 columns by 2 rows, each 115 x 150 um,  slices 0 to 3 in the south row, 4 to 7 in the north
+              8 um channels between columns            row
+West strip    12 um wide, full height                  request stage, skew unit, launch and credit unit,
+                                                       control slave, reset synchronizers
+Spine         about 10 um tall, between the rows       broadcast register at the west end, half crossbars at
+                                                       the column pairs, merges, register bus
+East strip    6 um wide, full height                   load-data registers, those of ports 4 to 7 at the
+                                                       north-east corner
+North strip   5 um tall                                clock and scan buffers, room for the late change
+============  =======================================  =====================================================
+
+Every slice faces the spine with its pin edge. The south row is mirrored about
+x, and columns 1 and 3 are also mirrored about y, so that the return pins of
+every slice face its half crossbar. The slices of the south row are placed MX
+in columns 0 and 2 and R180 in columns 1 and 3, and those of the north row R0
+and MY.
+
+Widths add up as 12 + 4 x 115 + 3 x 8 + 6 = 502 um and heights as
+2 x 150 + 10 + 5 = 315 um.
+
+9.2 Slice
+---------
+
+The eight bank macros stand upright at the edge away from the spine in facing
+pairs, one bank per pair. ``u_ram_lo`` is placed MY on the west side of its
+pair and ``u_ram_hi`` R0 on the east side, and their pins face a channel of
+about 12 um. A pair is 16.72 + 12 + 16.72 = 45.4 um wide, so two pairs side by
+side take 91 um and two rows 84 um. The return buffer stands near the spine
+edge with its own pin channel. The slice routes M1 to M5.
+
+All slice pins except ``clk`` lie on the spine edge, on M3 and M5. In the
+slice's own orientation they run from west to east in four groups, each
+taking a stretch in proportion to its pin count: the broadcast (``bc_``), the
+return (``rt_`` and ``deq_``), the load (``xb_`` and ``ld_``) and the control
+(``reg_``, ``rst`` and ``scan_``). The return and load groups thus lie in the
+east half of the edge, and ``clk`` enters near the middle. The abstract allows
+mirroring about x and y, which section 9.1 uses.
+
+9.3 Pins
+--------
+
+The top's pins are placed as listed below.
+
+=============================  ======  ============================================
+Pins                           Edge    Placement
+=============================  ======  ============================================
+``req<p>_*``                   west    port 0 at the south end, in port order
+AHB-Lite, ``rst_n``,           west    north of the request ports
+``hresetn``
+``ld<p>_*``                    east    port order from the south, ports 4 to 7 in
+                                       the northernmost 80 um
+``clk``                        north   at the middle of the edge
+``hclk``, ``scan_*``           north   west half
+=============================  ======  ============================================
+
+The top routes signals to M7 over the slices, and M8 and M9 carry only power.
+
+9.4 Provision for the late change
+---------------------------------
+
+In the late revision load-data ports 4 to 7 move, in order, to the eastmost
+80 um of the north edge, and the request and load-data budgets tighten to
+393 ps and 357 ps. The change is an ECO on the routed top with the clock tree,
+the flip-flops and the RTL frozen, so no port register can move. The base is
+built for it. Ports 4 to 7 sit in the northernmost 80 um of the east edge, and
+their 260 output registers and clock leaves stand at the north-east corner from
+the start. The ECO then only moves pins and adds buffers, for which the north
+strip keeps room (finding R8).
+
+10 Power
+========
+
+Slices carry M1 and M2 rails and M5 straps, with their supply pins on M5. The
+top's grid is M8 and M9 over the whole die, with via stacks to the slices' M5
+straps and to the top's own rails. The via stacks are sparse in the routing
+bands of section 11.7 and dense over the macro blocks at the far edge of each
+slice, where most of the current is drawn.
+
+Static IR drop may be at most 2% per rail. It is split as 1% in the slice, from
+its M5 supply pins to every cell and macro, and 1% in the top, from its M9
+straps to the slices' pins and its own cells. At 0.63 V each share is 6.3 mV.
+The analysis counts 2.5 mW per 256x64 macro and 1.2 mW per 64x64 macro, which
+gives the macro budget below. The logic's current is taken from the activity
+of the sustained workload run.
+
+==============================  =========  ==========  ==============
+Macro load                      Power      Current     Count
+==============================  =========  ==========  ==============
+one ``fakeram_256x64``          2.5 mW     4.0 mA      64
+one ``fakeregfile_64x64``       1.2 mW     1.9 mA      8
+macro block of one slice        20.0 mW    31.7 mA     8 macros
+all macros of one slice         21.2 mW    33.7 mA     9 macros
+all macros of the block         169.6 mW   269 mA      72 macros
+==============================  =========  ==========  ==============
+
+Currents are at 0.63 V. Each slice's macro block draws 31.7 mA over about
+91 x 84 um. The top's dense via stacks stand over it, and the slice's M5
+straps, which run across the slice from the spine edge to the far edge, carry
+the logic's current toward the spine.
+
+11 Sizes and margins
+====================
+
+The sizes below are derived from the structure and the cell library, and none
+of them has been measured yet. Figures that rest on the macros' abstracts or
+Liberty are estimates.
+
+11.1 Cells
+----------
+
+The estimates below sum the units of section 1.2 and add buffers, scan and
+clock gates. They will be replaced by the figures of the first synthesis.
+
+============  ===========  ============  ==========  ============
+Level         Unit cells   With extras   Instances   Total cells
+============  ===========  ============  ==========  ============
+Slice         23,800       33,000        8           264,000
+Top           22,100       30,000        1           30,000
+Block                                                294,000
+============  ===========  ============  ==========  ============
+
+The total is within 1,000 cells of the intended 295,000. The total of about
+195,000 cells at depth 4 puts the cost of one step of ``QUEUE_DEPTH`` at about
+1,550 cells per slice, which is four 74-bit entries with their eight-way write
+select. After the first synthesis ``QUEUE_DEPTH`` is set within 4 to 16 to
+bring the total nearest 295,000.
+
+11.2 Area and utilization
+-------------------------
+
+The area estimate assumes an average cell of 0.14 um2, the mean of about 6,000
+scan flip-flops of 0.36 um2 and 27,000 gates and buffers of about 0.09 um2 in
+a slice. Utilization counts cells and macros over the region's area.
+
+================================  ===========  ==========  ============  ===========
+Region                            Area (um2)   Macros      Cells         Utilization
+================================  ===========  ==========  ============  ===========
+Slice (115 x 150 um)              17,250       5,852       4,620         61%
+West strip (12 x 315 um)          3,780                    1,600         42%
+Spine (10 x 484 um)               4,840                    2,480         51%
+East strip (6 x 315 um)           1,890                    220           12%
+North-east corner (6 x 80 um)     480                      110           23%
+================================  ===========  ==========  ============  ===========
+
+The slice figure is close to the 62% starting utilization. The macro block
+takes 91 x 84 um of the slice, which leaves about 9,400 um2 beside it and
+toward the spine for the slice's logic, at about 49% density.
+
+11.3 Bandwidth
+--------------
+
+Eight ports of 8 bytes at 1.40 GHz give 8 x 8 bytes x 1.4 GHz = 89.6 GB/s. A
+32-element vector with unit stride, or a power-of-two stride up to 512 words,
+whose base is a multiple of 32 strides, touches 32 distinct banks. Eight
+consecutive elements per cycle then reach eight distinct banks, and each bank
+receives one request every four cycles.
+
+11.4 Latency
+------------
+
+Without conflicts a load is on its port 11 cycles after it is accepted
+(section 2). The limit of 12 cycles leaves one cycle. The return buffer adds no
+delay beyond tag order, and the bound holds for every load for which no earlier
+outstanding load of its port met a conflict.
+
+11.5 Credit loop and queue depth
+--------------------------------
+
+A credit taken by a launch is free again only after the access and the return
+of its dequeue pulse. The steps of that loop are listed below.
+
+====  ============================================================
+Edge  Step
+====  ============================================================
+2     launch, credit taken
+3     broadcast register
+4     slice input register
+5     SRAM access of an empty queue, ``deq_pulse`` registered
+6     first return register in the top
+7     second return register in the top
+8     ``E_b`` and its flags updated
+9     first launch that can use the credit again
+====  ============================================================
+
+A credit is therefore held for 7 cycles even when the request never waits in
+the queue. One access per cycle at a bank needs 7 credits for that bank, and
+any depth of 7 or more sustains it. At depth 12 five more credits remain, so
+eight requests for one bank in one cycle launch together whenever at most four
+credits of that bank are held.
+
+At depth 4 a bank that always has work performs 4 accesses every 7 cycles
+(0.57 per cycle). Eight loads for one idle bank in one cycle then reach its
+SRAM at edges 5 to 8 and 12 to 15, against edges 5 to 12 at depth 12.
+Traffic that gives each bank one request every four cycles, such as the
+vectors of section 11.3, holds about 1.75 credits per bank and keeps the full
+eight accesses per cycle at every legal depth. A ``THRESHOLD`` of 7 or less
+drops ``ready`` whenever one bank runs at one access per cycle.
+
+11.6 Load limit
+---------------
+
+A load counts as outstanding from its transfer at edge 0 until its release,
+registered at edge 10, has returned through one register stage and lowered the
+count at edge 12. A port that issues one load per cycle without conflicts
+therefore holds 12 outstanding loads. The limit of 64 stops such a port only
+when its loads are delayed by more than 52 cycles beyond the conflict-free
+latency. The 6-bit tag gives 64 buffer entries, and the limit keeps every tag
+free before it is used again.
+
+11.7 Spine tracks
+-----------------
+
+The top's horizontal buses run along the spine and in an M6 band over each
+slice row next to it, with M7 drops to the slice pins (finding R9). The
+broadcast register stands at the west end, so the broadcast crosses every cut
+once. The busiest cut lies over column 1. The wires that cross it are counted
+below as an upper bound.
+
+=======================================================================  =====
+Bus                                                                      Wires
+=======================================================================  =====
+broadcast, 656 shared bits and 8 valid bits for each of 6 slices         704
+remote half crossbar to the merges, 71 bits for each of 8 ports          568
+load data of slices 0, 1, 4 and 5 to the east strip, 65 bits each        260
+dequeue pulses of slices 1, 2, 3, 5, 6 and 7, 4 bits each                24
+register bus, 11 command wires and 33 read wires for each of 6 slices    209
+total                                                                    1,765
+=======================================================================  =====
+
+The return words of each bank and the grants stay between a slice and the half
+crossbar that it faces, and cross no column. The spine of 10 um holds 208
+tracks on M4 and 156 on M6, and M2 is left to its cells. M6 gives 15.6 tracks
+per um over the slices. Bands of 50 um would give 1,926 tracks in all, and
+this cut would use 92% of them before the power via stacks take their share.
+Each band is therefore 70 um wide, which gives 2,550 tracks and 69% use. The
+centre line carries 1,675 wires, slightly fewer. The spine's height is set
+from the first placement.
+
+11.8 Pins
+---------
+
+The west edge carries 696 request pins, 86 AHB-Lite pins and 2 resets, 784 in
+all over 315 um, or one pin per 0.40 um against an M4 pitch of 0.048 um. The
+260 pins of load-data ports 4 to 7 take the northernmost 80 um of the east
+edge, one per 0.31 um. A slice has 1,163 pins besides ``clk`` on its 115 um
+spine edge, one per 0.10 um, which uses about one in five of its 5,590 tracks
+on M3 and M5.
+
+11.9 Late change
+----------------
+
+The ECO adds at most one buffer for each of the 260 moved pins, which is 0.9%
+of the top's 30,000 instances against the allowed 3%.

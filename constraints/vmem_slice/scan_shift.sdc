@@ -1,0 +1,32 @@
+# ============================================================================
+# scan_shift.sdc : scan shift constraints of vmem_slice
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock and mode
+# ----------------------------------------------------------------------------
+
+set shift_period 10000
+
+create_clock -name clk -period $shift_period [get_ports clk]
+
+# Scan enable is high while shifting, which opens every clock gate and
+# selects each flip-flop's scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
+
+set shift [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every port takes 40% of the shift period.
+set inputs  [get_ports {bc_* xb_* reg_sel reg_bank reg_clear rst rt_grant scan_en scan_in}]
+set outputs [all_outputs]
+
+set_input_delay  {*}$shift -min 0    $inputs
+set_input_delay  {*}$shift -max 4000 $inputs
+set_output_delay {*}$shift -min 0    $outputs
+set_output_delay {*}$shift -max 4000 $outputs

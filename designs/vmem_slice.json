@@ -1,0 +1,68 @@
+{
+  "top": "vmem_slice",
+  "files": [
+    "rtl/vmem_pkg.sv",
+    "rtl/vmem_clock_gate.sv",
+    "rtl/vmem_bank_ram.sv",
+    "rtl/vmem_return_ram.sv",
+    "rtl/vmem_bank_queue.sv",
+    "rtl/vmem_bank_controller.sv",
+    "rtl/vmem_return_buffer.sv",
+    "rtl/vmem_conflict_counter.sv",
+    "rtl/vmem_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.714, "target_ns": 0.714}
+  ],
+  "reset": {"port": "rst", "active": "high", "sync": true},
+  "bench": {
+    "top": "vmem_tb",
+    "instance": "dut.u_slice0",
+    "files": [
+      "rtl/vmem.sv",
+      "rtl/vmem_broadcast_register.sv",
+      "rtl/vmem_control_slave.sv",
+      "rtl/vmem_half_crossbar.sv",
+      "rtl/vmem_launch_unit.sv",
+      "rtl/vmem_load_data_registers.sv",
+      "rtl/vmem_merge.sv",
+      "rtl/vmem_register_file.sv",
+      "rtl/vmem_request_stage.sv",
+      "rtl/vmem_reset_pipeline.sv",
+      "rtl/vmem_reset_sync.sv",
+      "rtl/vmem_skew_unit.sv",
+      "rtl/vmem_sync.sv",
+      "model/vmem_model.sv",
+      "tb/vmem_tb_pkg.sv",
+      "tb/vmem_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=review",
+      "+test=stalls",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=crossing",
+      "+test=ahb"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vmem_model.sv",
+  "macros": [
+    {"name": "fakeram_256x64", "model": "rtl/macros/fakeram_256x64.sv"},
+    {"name": "fakeregfile_64x64", "model": "rtl/macros/fakeregfile_64x64.sv"}
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/vmem_slice/settings.tcl",
+    "sdc": ["constraints/vmem_slice/func.sdc"]
+  },
+  "goal": {"figure": "bench_elements_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

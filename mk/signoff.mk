@@ -1,0 +1,31 @@
+# ============================================================================
+# signoff.mk : sign-off runs of both levels
+# ============================================================================
+
+SIGNOFF     ?= signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# A placed database where the flow has reached placement, else the netlist.
+early_input = $(firstword $(wildcard $(BUILD)/$(1)/place/$(1).def) $(BUILD)/$(1)/synth/$(1).v)
+
+.PHONY: lock check-design early-vmem early-vmem_slice signoff
+
+lock: ## compare the locked limits with their shared copies
+	$(SIGNOFF) lock
+
+check-design: ## design description and testbench of the top on the RTL
+	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/vmem.design
+
+early-vmem_slice: ## constraints of the slice before routing
+	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --early $(call early_input,vmem_slice) --out $(SIGNOFF_OUT)/vmem_slice.early
+
+early-vmem: ## constraints of the top before routing
+	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --early $(call early_input,vmem) --out $(SIGNOFF_OUT)/vmem.early
+
+# The top's check of its levels reads the slice's report, so the slice runs
+# first. A failed slice still lets the top run, and the target fails after.
+signoff: ## full sign-off of the slice, then the top
+	status=0; \
+	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vmem_slice || status=1; \
+	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vmem || status=1; \
+	exit $$status

@@ -1,0 +1,107 @@
+# ============================================================================
+# vmem.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/vmem.limits.toml"
+design  = "design.json"
+
+# An early run can point the slice's views at an earlier build by -D.
+[vars]
+slice_views = "build/vmem_slice/final"
+
+[files]
+synth = "build/vmem/synth/vmem.v"
+def   = "build/vmem/final/vmem.def"
+gds   = "build/vmem/final/vmem.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vmem/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/vmem/scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The slice is hardened once and placed eight times. The top times it by
+# the views that its own flow writes.
+[[macro]]
+name = "vmem_slice"
+lef  = "$slice_views/vmem_slice.lef"
+gds  = "$slice_views/vmem_slice.gds"
+lib  = { SS = "$slice_views/vmem_slice_SS.lib", TT = "$slice_views/vmem_slice_TT.lib", FF = "$slice_views/vmem_slice_FF.lib" }
+
+# The slice's memories, for the models that the testbench runs.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+
+# The RTL ties the slices' chain inputs low. In layout they join the chains,
+# and while scan_en is low no slice reads them.
+[[inserted]]
+hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in layout, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control_slave.cross_request*"]
+to     = ["u_register_file.u_request_sync.stage1*"]
+reason = "register request, a level held until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_file.cross_ack*", "u_register_file.core_up*"]
+to     = ["u_control_slave.u_ack_sync.stage1*", "u_control_slave.u_core_sync.stage1*"]
+reason = "acknowledge and core-up levels back to the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_slave.cross_addr*", "u_control_slave.cross_write*", "u_control_slave.cross_wdata*"]
+reason = "held with the request and read only once the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.cross_rdata*"]
+reason = "held before the acknowledge rises and taken only once the acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "hresetn"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["scan_shift"]
+reason = "both resets are held inactive while the chains shift"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Each slice counts with the power of its own run, macros included.
+[power]
+mode     = "func"
+workload = "test=workload"

@@ -10,7 +10,7 @@ early_input = $(firstword $(wildcard $(BUILD)/$(1)/place/$(1).def) $(BUILD)/$(1)
 
 .PHONY: lock check-design early-vmem early-vmem_slice signoff
 
-lock: ## compare the locked limits with their shared copies
+lock: ## compare the limit files with the locked originals
 	$(SIGNOFF) lock
 
 check-design: ## design description and testbench of the top on the RTL

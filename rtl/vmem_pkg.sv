@@ -7,6 +7,10 @@ package vmem_pkg;
   // Sizing
   localparam int QUEUE_DEPTH  = 12;
 
+  // Requests that one bank takes into its queue in one cycle. The launch
+  // unit holds the rest, so the queue needs only this many write ports.
+  localparam int BANK_WRITES  = 2;
+
   // Structure
   localparam int PORTS        = 8;
   localparam int SLICES       = 8;

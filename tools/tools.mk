@@ -1,0 +1,17 @@
+# ============================================================================
+# tools.mk : synthesis and layout tools and their command lines
+# ============================================================================
+
+SYNTH        := gatesyn
+PNR          := laypnr
+SYNTH_SCRIPT := tools/synth.tcl
+TOOL_HOOKS   := tools/hooks
+
+# Version lines go into every stage's stamp, so a new release rebuilds
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null | head -1) $(shell $(PNR) --version 2>/dev/null | head -1)
+
+# synth_run LOG
+synth_run = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# pnr_run SCRIPT LOG
+pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1

@@ -1,0 +1,21 @@
+# ============================================================================
+# picture.tcl : layout picture of a stage's DEF
+# ============================================================================
+
+source flow/asap7.tcl
+source $::env(FLOW_SETTINGS)
+
+foreach lef [kit_lefs $cell_vts] {
+  read_lef $lef
+}
+foreach master $macros {
+  read_lef [macro_lef $master]
+}
+read_def $::env(FLOW_DEF)
+
+# Cells, macros and pins, without supply straps and placement regions
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Regions false} \
+  $::env(FLOW_IMAGE)

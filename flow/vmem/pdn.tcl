@@ -1,0 +1,110 @@
+# ============================================================================
+# pdn.tcl : top taps and M8/M9 power grid over the slices
+# ============================================================================
+
+source flow/common.tcl
+
+load_stage macros
+run_hook pdn
+
+set die_height [um [[[block] getDieArea] yMax]]
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# Rows are already cut around the slices
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x 0 -halo_width_y 0
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M9 straps are the block's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails and M5 straps serve the top's own rows in the strips and the spine
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
+
+# M8 pairs are dense over the far halves of the slice rows, where the macro
+# blocks draw most of the current, and sparse across the bus bands next to
+# the spine: one pair in the middle of each band and two on the spine.
+set spine_y0    [um [[[[block] findInst u_slice0] getBBox] yMax]]
+set spine_y1    [um [[[[block] findInst u_slice4] getBBox] yMin]]
+set band_south  [expr {$spine_y0 - $bus_band}]
+set band_north  [expr {$spine_y1 + $bus_band}]
+set pair_height [expr {2 * $upper_width + $upper_spacing}]
+
+proc m8_pairs {first last pitch} {
+  set count [expr {int(floor(($last - $first - $::pair_height) / $pitch + 1e-6)) + 1}]
+  add_pdn_stripe -grid core -layer M8 -width $::upper_width -spacing $::upper_spacing \
+    -pitch $pitch -offset $first -number_of_straps [expr {2 * $count}]
+  return $count
+}
+
+set spine_pitch [expr {($spine_y1 - $spine_y0) / 2.0}]
+set dense  [m8_pairs [expr {$m8_pitch / 2}] $band_south $m8_pitch]
+incr dense [m8_pairs [expr {$band_north + $m8_pitch / 2}] $die_height $m8_pitch]
+set sparse  [m8_pairs [expr {$band_south + ($bus_band - $pair_height) / 2}] \
+  [expr {$band_south + ($bus_band + $pair_height) / 2}] $m8_pitch]
+incr sparse [m8_pairs [expr {$spine_y1 + ($bus_band - $pair_height) / 2}] \
+  [expr {$spine_y1 + ($bus_band + $pair_height) / 2}] $m8_pitch]
+incr sparse [m8_pairs [expr {$spine_y0 + ($spine_pitch - $pair_height) / 2}] $spine_y1 $spine_pitch]
+puts "pdn: $dense M8 pairs over the far halves, $sparse across the bands and the spine"
+
+# The strips carry most of the top's current on 12 and 6 um of width, more
+# than their M5 straps can take to M8 pairs 30 um apart in the bands. M7
+# straps confined to the strips join every rail to M8 there.
+set west_x1 [um [[[[block] findInst u_slice0] getBBox] xMin]]
+set east_x0 [um [[[[block] findInst u_slice3] getBBox] xMax]]
+set die_x1  [um [[[block] getDieArea] xMax]]
+foreach {first last} [list 0.0 $west_x1 $east_x0 $die_x1] {
+  set span  [expr {$last - $first - $strip_m7_offset - 2 * $strip_m7_width - $strip_m7_spacing}]
+  set pairs [expr {int(floor($span / $strip_m7_pitch + 1e-6)) + 1}]
+  add_pdn_stripe -grid core -layer M7 -width $strip_m7_width -spacing $strip_m7_spacing \
+    -pitch $strip_m7_pitch -offset [expr {$first + $strip_m7_offset}] \
+    -number_of_straps [expr {2 * $pairs}]
+}
+
+add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_spacing \
+  -pitch $m9_pitch -offset [expr {$m9_pitch / 2}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# ----------------------------------------------------------------------------
+# Slice grids
+# ----------------------------------------------------------------------------
+
+# The slices' M5 straps are their supply pins. Stacks join them to every M8
+# strap that crosses them, so the M8 pitch alone sets their density.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+save_stage pdn

@@ -1,0 +1,399 @@
+# ============================================================================
+# place.tcl : top placement, scan chains through slices and strips
+# ============================================================================
+
+source flow/common.tcl
+
+load_stage scan
+run_hook place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [concat $kit_dont_use $no_twin]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+if {$port_buffers} {
+  buffer_ports -inputs -outputs
+}
+
+# ----------------------------------------------------------------------------
+# Held cells
+# ----------------------------------------------------------------------------
+
+set die        [[block] getDieArea]
+set die_width  [um [$die xMax]]
+set die_height [um [$die yMax]]
+set east_x0    [um [[[[block] findInst u_slice3] getBBox] xMax]]
+set west_x1    [um [[[[block] findInst u_slice0] getBBox] xMin]]
+set held       {}
+
+# Centre of a port's pin
+proc pin_centre {name} {
+  set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Register whose output reaches a port through at most a few gates,
+# passing over the reset synchronizers
+proc port_register {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match $::async_flop* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    if {$depth == 0} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set found [port_register [$input getNet] [expr {$depth - 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc hold_at {inst x y} {
+  set row [expr {int(floor($y / $::row_height))}]
+  $inst setLocation [dbu $x] [dbu [expr {$row * $::row_height}]]
+  $inst setPlacementStatus FIRM
+  lappend ::held $inst
+}
+
+foreach term [[block] getBTerms] {
+  set name [$term getName]
+  if {![tcl::mathop::+ {*}[lmap pattern $port_registers {string match $pattern $name}]]} {
+    continue
+  }
+  set register [port_register [$term getNet] 3]
+  if {$register eq ""} {
+    error "place: no register drives $name"
+  }
+  lassign [pin_centre $name] x y
+  hold_at $register [expr {$east_x0 + 0.5}] $y
+}
+
+foreach {unit place} $reset_places {
+  if {$place eq "east"} {
+    set x [expr {$east_x0 + 0.5}]
+    set y [expr {$die_height - $load_north_span}]
+  } else {
+    lassign [pin_centre $place] pin_x y
+    set x 0.5
+  }
+  foreach inst [[block] getInsts] {
+    if {[string match "$unit.*" [string map {\\ {}} [$inst getName]]]} {
+      hold_at $inst $x $y
+      set y [expr {$y - $row_height}]
+    }
+  }
+}
+puts "place: [llength $held] registers held beside their pins"
+
+# ----------------------------------------------------------------------------
+# Reset wire to the east
+# ----------------------------------------------------------------------------
+
+# rst_n reaches the east synchronizer over the whole die within one period.
+# Repair buffered that branch with up to 30 small buffers and missed the
+# bound by up to 360 ps, and later rounds broke it again, so the branch
+# gets its own repeaters along the north strip, kept from repair.
+set east_sync   [lindex [dict keys [dict filter $reset_places value east]] 0]
+set sync_pins   {}
+foreach inst [[block] getInsts] {
+  if {[string match "$east_sync.*" [string map {\\ {}} [$inst getName]]]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "RESETN" && [$iterm getNet] ne "NULL"} {
+        lappend sync_pins $iterm
+      }
+    }
+  }
+}
+set net [[lindex $sync_pins 0] getNet]
+foreach iterm $sync_pins {
+  $iterm disconnect
+}
+
+lassign [pin_centre $reset_pin] start_x start_y
+set lane_y  [expr {$die_height - $north_strip / 2}]
+set end_x   [expr {$east_x0 + 0.5}]
+set end_y   [expr {$die_height - $load_north_span}]
+set legs    [list [list 0.5 $start_y 0.5 $lane_y] [list 0.5 $lane_y $end_x $lane_y] \
+                  [list $end_x $lane_y $end_x $end_y]]
+set repeater_master [[[block] getDataBase] findMaster $reset_repeater]
+set travelled 0.0
+set next      $reset_spacing
+set count     0
+foreach leg $legs {
+  lassign $leg x0 y0 x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  while {$next <= $travelled + $length} {
+    set share [expr {($next - $travelled) / $length}]
+    set name  reset_east_repeater_$count
+    set inst  [odb::dbInst_create [block] $repeater_master $name]
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create [block] ${name}_out]
+    [$inst findITerm Y] connect $net
+    hold_at $inst [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]
+    set next [expr {$next + $reset_spacing}]
+    incr count
+  }
+  set travelled [expr {$travelled + $length}]
+}
+foreach iterm $sync_pins {
+  $iterm connect $net
+}
+set_dont_touch [get_cells reset_east_repeater_*]
+set_dont_touch [get_nets reset_east_repeater_*]
+global_connect
+puts "place: reset wire to $east_sync on $count repeaters"
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc scan_port {name chain} {
+  return [[block] findBTerm "$name\[$chain\]"]
+}
+
+# Net that a scan input port drives, made if the port has none
+proc scan_input_net {chain} {
+  set term [scan_port $::scan_in_port $chain]
+  set net  [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] "${::scan_in_port}_$chain"]
+    $term connect $net
+  }
+  return $net
+}
+
+# The RTL ties scan outputs and the slices' chain inputs low. A pin leaves
+# its tie net, and the tie cell goes once nothing else reads it.
+proc untie {object} {
+  set net [$object getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $object disconnect
+  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+proc end_chain {chain net} {
+  set term [scan_port $::scan_out_port $chain]
+  untie $term
+  $term connect $net
+}
+
+# Output net of a pin, made if the pin has none
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Clock port that reaches a clock pin, through clock gates and buffers
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Chains 0 to 7 run through their slice's two chains in turn
+foreach inst [instances_of $slice_master] {
+  regexp {(\d+)$} [$inst getName] -> chain
+  set net [scan_input_net $chain]
+  for {set inner 0} {$inner < $slice_chains} {incr inner} {
+    set input [$inst findITerm "$scan_in_port\[$inner\]"]
+    untie $input
+    $input connect $net
+    set net [output_net [$inst findITerm "$scan_out_port\[$inner\]"] \
+      "[$inst getName]_${scan_out_port}_$inner"]
+  }
+  end_chain $chain $net
+  puts "scan_stitch: chain $chain through [$inst getName]"
+}
+
+# The top's flops by clock
+set flops(core)   {}
+set flops(fabric) {}
+foreach inst [[block] getInsts] {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  set entry [list $inst [um $x] [um $y]]
+  if {$clock eq $core_clock} {
+    lappend flops(core) $entry
+  } elseif {$clock eq $fabric_clock} {
+    lappend flops(fabric) $entry
+  } else {
+    error "scan_stitch: [$inst getName] has no clock from a clock port"
+  }
+}
+
+# A chain runs south in bands over the west part of its flops and back
+# north over the east part, so it starts and ends near the north edge,
+# where its ports are.
+set band 5.4
+
+proc band_order {flops band southward} {
+  set keyed {}
+  foreach flop $flops {
+    set row [expr {int([lindex $flop 2] / $band)}]
+    set x   [lindex $flop 1]
+    lappend keyed [list [expr {$southward ? -$row : $row}] [expr {$row % 2 ? -$x : $x}] [lindex $flop 0]]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc stitch {chain flops} {
+  set flops [lsort -real -index 1 $flops]
+  set half  [expr {[llength $flops] / 2}]
+  set order [concat [band_order [lrange $flops 0 [expr {$half - 1}]] $::band 1] \
+                    [band_order [lrange $flops $half end] $::band 0]]
+
+  # A chain must not end on a synchronizer's first stage, whose output
+  # would then reach the scan port unsynchronized
+  if {[string match {*stage1*} [[lindex $order end] getName]]} {
+    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  }
+
+  set net [scan_input_net $chain]
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  end_chain $chain $net
+  puts "scan_stitch: chain $chain [llength $order] flops"
+}
+
+# The core flops split by x into equal chains
+set core [lsort -real -index 1 $flops(core)]
+set size [expr {int(ceil([llength $core] / double([llength $core_chains])))}]
+set start 0
+foreach chain $core_chains {
+  stitch $chain [lrange $core $start [expr {$start + $size - 1}]]
+  incr start $size
+}
+stitch $fabric_chain $flops(fabric)
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Wide nets get buffer trees here; left to timing repair they became chains
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# A second round on the legal placement. The first round gives up early on
+# a die that misses by far, and left the reset wire to the east synchronizer
+# as a chain of small buffers 360 ps over its bound.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  -format full_clock_expanded > $build/place/setup.rpt
+report_checks -path_delay min -group_path_count 5 > $build/place/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place/drv.rpt
+report_cell_usage > $build/place/cells.rpt
+report_summary place
+
+# Cell mix of the top's own cells, and their share of the rows
+set cells 0
+set slvt  0
+set area  0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $tap_master} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set row_area 0.0
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+puts [format "place: %d cells, %.0f um2, %.1f%% of the top's rows, SLVT %.1f%% (limit %.0f%%)" \
+  $cells $area [expr {100.0 * $area / $row_area}] [expr {100.0 * $slvt / $cells}] \
+  [expr {100.0 * $slvt_share_max}]]
+
+# Static drop of the top's own cells at default activity, fed at the M9
+# straps. The slices' current is not counted here.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+analyze_power_grid -net VDD -source_type STRAPS
+analyze_power_grid -net VSS -source_type STRAPS
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+save_stage place
+write_verilog $build/place/$level.v

@@ -1,0 +1,183 @@
+# ============================================================================
+# settings.tcl : implementation settings of vmem
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The slice enters as a hardened block. A module named like a library cell
+# is taken as that cell, so the slice's RTL is not built here.
+set macros          {vmem_slice}
+set cell_vts        {LVT RVT SLVT}
+set slvt_share_max  0.32
+set reset_ports     {rst_n hresetn}
+
+# The reset synchronizers are the only flops with an asynchronous reset.
+# They need DFFASRHQN, which has no scan twin, so it stays usable here and
+# the scan stage leaves those flops off the chains.
+set no_twin         {DFFHQx4_* DFFLQ* DHL* DLL* SDF*}
+set async_flop      DFFASRHQNx1
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+
+# Until the slice is routed, the top reads the LEF and the per-corner
+# Liberty written from the slice's placement. SLICE_VIEWS points elsewhere.
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set slice_views $::env(SLICE_VIEWS)
+} else {
+  set slice_views [file join [file dirname $::env(FLOW_BUILD)] vmem_slice abstract_place]
+}
+
+proc macro_lef {master} {
+  return $::slice_views/$master.lef
+}
+
+# The corner is that of the caller's loop over corners, else the slow one
+proc macro_liberty {master} {
+  set corner SS
+  if {[uplevel 1 {info exists corner}]} {
+    set corner [uplevel 1 {set corner}]
+  }
+  return $::slice_views/${master}_$corner.lib
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+set timing_corners  {SS FF}
+set clock_rc_layer  M6
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Strips around the slice array, in um. The die follows from these and the
+# slice's outline, and each height is a whole number of rows.
+set slice_master    vmem_slice
+set west_strip      12.0
+set east_strip      6.0
+set north_strip     5.0
+set spine_height    16.2
+set column_channel  8.0
+set margin_sites    4
+set margin_rows     1
+
+# Column c of row r holds slice 4r + c. The south row is flipped about x
+# so that every pin edge faces the spine, and columns 1 and 3 are flipped
+# about y as well, so that the return pins of each column pair face the
+# channel between them, where its half crossbar stands.
+set slice_orient {
+  0 MX   1 R180  2 MX   3 R180
+  4 R0   5 MY    6 R0   7 MY
+}
+
+# Rows are cut back this far from every slice edge
+set slice_halo      0.54
+
+# Slices stand on a grid of 0.144 um, the common multiple of the M3 and
+# M5 track pitches, so that unflipped copies have every pin on track
+set slice_grid      0.144
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set tap_distance    25.0
+set rail_width      0.018
+
+# M5 straps join the rails in the strips, the channels and the spine
+set strap_width     0.120
+set strap_spacing   0.072
+set strap_pitch     2.700
+set strap_offset    0.750
+
+# M7 straps in the west and east strips only
+set strip_m7_width   0.544
+set strip_m7_spacing 0.544
+set strip_m7_pitch   2.700
+set strip_m7_offset  1.000
+
+# M8 and M9 cover the die. M8 runs along x over the slices' M5 straps, so
+# its pitch sets how densely the stacks reach the slices. The bands next
+# to the spine, where the top's buses run on M6, get one pair each.
+set upper_width     1.600
+set upper_spacing   1.000
+set m8_pitch        10.800
+set m9_pitch        21.600
+set bus_band        70.0
+
+# Cut pitches above M6. Without them pdngen's arrays break the V6 and V7
+# spacing rules and the M8 to M9 cut rule.
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_m8_m9 0.114
+
+# M8 and M9 carry no resistance in the platform; these are the extraction
+# rules' values in ohm per um
+set m8_resistance   8.4e-3
+set m9_resistance   8.9e-3
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layers_h    {M4 M6}
+set pin_layers_v    {M5 M7}
+set pin_spacing     2
+set pin_corner      1.0
+set pin_gap         1.0
+set clock_port      clk
+
+# Load-data ports 4 to 7, their pins and registers take this stretch at
+# the north end of the east edge
+set load_north_span 80.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable     scan_en
+set scan_in_port    scan_in
+set scan_out_port   scan_out
+
+# Chains 0 to 7 pass through slices 0 to 7, chains 8 and 9 take the top's
+# core flops and chain 10 its fabric flops
+set slice_chains    2
+set core_chains     {8 9}
+set fabric_chain    10
+set core_clock      clk
+set fabric_clock    hclk
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Registers that drive the load-data ports stand beside their pins in the
+# east strip, so that ports 4 to 7 have their registers and clock leaves in
+# the north span from the start. The reset synchronizers stand beside
+# their reset pins, but for the one of the load-data ports, which stands
+# in the east strip at the foot of the north span. These cells are held
+# during global placement and repair, and legalized with the rest.
+set port_registers  {ld*_valid ld*_data*}
+set reset_places {
+  u_core_reset_sync     rst_n
+  u_request_reset_sync  rst_n
+  u_fabric_reset_sync   hresetn
+  u_load_reset_sync     east
+}
+
+# The wire from rst_n to the east synchronizer runs on its own repeaters
+# along the north strip, at this spacing
+set reset_pin       rst_n
+set reset_repeater  BUFx12f_ASAP7_75t_SL
+set reset_spacing   100.0
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set place_density   0.70
+set port_buffers    1
+set max_fanout      24
+set setup_margin    0

@@ -1,0 +1,143 @@
+# ============================================================================
+# settings.tcl : implementation settings of vmem_slice
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set macros          {fakeram_256x64 fakeregfile_64x64}
+set cell_vts        {LVT RVT SLVT}
+set slvt_share_max  0.32
+set reset_ports     {rst}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# Setup at the slow corner, hold at both corners from the clock tree on
+set timing_corners  {SS FF}
+
+# Clock wires are estimated on the layer that the tree will use
+set clock_rc_layer  M5
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die in um, core margin in sites and rows. Synthesis gives 3,110 um2 of
+# cells beside 5,852 um2 of macros, so a core of 113.94 by 126.90 um
+# (474 rows of die) starts at 62% utilization.
+set die_width       115.020
+set die_height      127.980
+set margin_sites    10
+set margin_rows     2
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Bank macros stand upright in facing pairs, one bank to a pair, flush
+# with the north and west core edges. Column c, row r holds bank 2r + c.
+set bank_master     fakeram_256x64
+set pin_channel     12.0
+
+# The first and last pins lie 0.05 um from a macro's ends, so abutted rows
+# leave their access vias too close to the neighbour's obstruction
+set bank_row_gap    0.480
+set bank_pairs      {{0 0 0} {1 1 0} {2 0 1} {3 1 1}}
+set block_halo      {2.0 3.0}
+
+# Only the first 42 um of the strip beside the bank block take cells,
+# counted from the block's south edge. A soft blockage covers the rest.
+set strip_depth     42.0
+
+# Return buffer, pins facing west into its own channel
+set return_master   fakeregfile_64x64
+set return_lift     10.0
+set return_channel  5.0
+set return_halo     1.5
+
+# Macro rows snap to the M4 track pitch, which puts their pins on tracks
+set macro_grid      0.048
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set tap_distance    25.0
+set rail_width      0.018
+set strap_width     0.120
+set strap_spacing   0.072
+set strap_pitch     5.400
+set strap_offset    1.500
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Spine edge groups, west to east: name, lane order and fields of each.
+# Return lanes put the west column's banks (0 and 2) first.
+set pin_edge        bottom
+set pin_layers      {M3 M5}
+set pin_layers_side {M4}
+set pin_spacing     2
+set pin_corner      1.0
+set pin_gap         1.0
+set pin_groups {
+  broadcast {0 1 2 3 4 5 6 7} {bc_valid bc_bank bc_store bc_row bc_tag bc_data}
+  return    {0 2 1 3}         {rt_valid rt_port rt_tag rt_data rt_next_valid rt_next_port
+                               rt_grant deq_pulse}
+  load      {0}               {xb_valid xb_tag xb_data ld_valid ld_data}
+  control   {0}               {reg_sel reg_bank reg_clear reg_rdata reg_rvalid rst scan_en
+                               scan_in scan_out}
+}
+
+# The clock enters in the gap after the broadcast group, near the middle
+set clock_port      clk
+set clock_after     broadcast
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains     2
+set scan_enable     scan_en
+set scan_in_port    scan_in
+set scan_out_port   scan_out
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M5
+set clock_layers    M4-M5
+set place_density   0.65
+set port_buffers    1
+set max_fanout      24
+set setup_margin    0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer      BUFx12f_ASAP7_75t_SL
+set cts_cluster_size     24
+set cts_cluster_diameter 30
+set cts_tool_options     {}
+set macro_clock_pins     {clk wclk rclk}
+set macro_clock_buffer   BUFx12f_ASAP7_75t_SL
+set flow_free_ports      {scan_en}
+set hold_margin          10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustments  {M2 0.30 M3 0.25 M4 0.25 M5 0.25}
+set route_iterations   64
+
+# Extraction read the long SRAM input wires of the north row 40 ps slower
+# than the global routes did, so repair on global routes aims that far on.
+set route_setup_margin 40

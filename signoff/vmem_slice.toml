@@ -41,7 +41,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # The top's share of each path across the slice's edge, as derived in the
 # functional constraints. The slice keeps the rest of 694 ps.
 [[timing.port]]
-name     = ["bc_*", "xb_*", "reg_sel", "reg_bank", "reg_clear"]
+name     = ["bc_*", "rt_grant", "xb_*", "reg_sel", "reg_bank", "reg_clear"]
 modes    = ["func"]
 input_ns = [0.0, 0.500]            # into the slice's input registers
 
@@ -51,17 +51,7 @@ modes    = ["func"]
 input_ns = [0.0, 0.357]            # fans out to every register
 
 [[timing.port]]
-name     = ["rt_grant"]
-modes    = ["func"]
-input_ns = [0.0, 0.143]            # grant round trip, first leg
-
-[[timing.port]]
-name      = ["rt_tag", "rt_data"]
-modes     = ["func"]
-output_ns = [0.0, 0.286]           # grant round trip, return leg
-
-[[timing.port]]
-name      = ["deq_pulse", "rt_valid", "rt_port", "rt_next_valid", "rt_next_port", "ld_*", "reg_rdata", "reg_rvalid"]
+name      = ["deq_pulse", "rt_*", "ld_*", "reg_rdata", "reg_rvalid"]
 modes     = ["func"]
 output_ns = [0.0, 0.500]           # from slice registers
 

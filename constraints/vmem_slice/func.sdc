@@ -30,46 +30,32 @@ set core [at_mean_arrival clk]
 #
 #   ports                      top share   slice   top part of the path
 #   bc_*, reg_sel/bank/clear   500 (70%)   194     broadcast register (400 um, 8 slices) or register file (500 um): 370
+#   rt_grant                   500 (70%)   194     half-crossbar pick, up to 120 um: 400
 #   xb_*                       500 (70%)   194     half-crossbar register, merge, up to 300 um: 300
 #   rst                        357 (50%)   337     reset pipeline register beside the slice: 100
 #   registered outputs         500 (70%)   194     up to 500 um, the register file's read-data OR, setup: 440
-#   rt_grant                   143 (20%)   265     grant register, up to 120 um: 125
-#   rt_tag, rt_data            286 (40%)   (same)  up to 120 um, 16-to-1 select, setup: 225
 #
-# The inputs of the first two rows reach the slice's input registers through
-# at most a bank decode, so the slice needs little beyond a port buffer and
-# setup there. Registered outputs likewise need only clock to output, a short
-# wire and a port buffer in the slice (up to 175 ps with placement wires).
-# The reset fans out to every register and clock gate of the slice, and a
-# gate's enable is checked ahead of the register clocks, so the reset gets a
-# larger share.
-#
-# rt_tag and rt_data follow rt_grant through one multiplexer in the slice.
-# The round trip from the grant register through the slice and back to the
-# half-crossbar register therefore shares one period, 143 + 265 + 286 ps.
-# The slice needs about 225 ps of it with placement wires (port buffer, a
-# fan-out of 70, the multiplexer, the output buffer). The grant register
-# holds only the crossbar's pick, so it can stand next to the slice's pins.
-
-set registered_inputs  [get_ports {bc_* xb_* reg_sel reg_bank reg_clear}]
+# These inputs reach the slice's input registers through at most a bank
+# decode, so the slice needs little beyond a port buffer and setup there.
+# Registered outputs likewise need only clock to output, a short wire and a
+# port buffer in the slice (up to 175 ps with placement wires). rt_tag and
+# rt_data pass one multiplexer after their registers, selected by the
+# registered grant. The reset fans out to every register and clock gate of
+# the slice, and a gate's enable is checked ahead of the register clocks, so
+# the reset gets a larger share.
+set registered_inputs  [get_ports {bc_* rt_grant xb_* reg_sel reg_bank reg_clear}]
 set reset_input        [get_ports rst]
-set grant_inputs       [get_ports rt_grant]
 
 set_input_delay {*}$core -min 0   $registered_inputs
 set_input_delay {*}$core -max 500 $registered_inputs
 set_input_delay {*}$core -min 0   $reset_input
 set_input_delay {*}$core -max 357 $reset_input
-set_input_delay {*}$core -min 0   $grant_inputs
-set_input_delay {*}$core -max 143 $grant_inputs
 
-set registered_outputs [get_ports {deq_pulse rt_valid rt_port rt_next_valid rt_next_port \
+set registered_outputs [get_ports {deq_pulse rt_valid rt_port rt_tag rt_data rt_next_valid rt_next_port \
                                    ld_valid ld_data reg_rdata reg_rvalid}]
-set returned_words     [get_ports {rt_tag rt_data}]
 
 set_output_delay {*}$core -min 0   $registered_outputs
 set_output_delay {*}$core -max 500 $registered_outputs
-set_output_delay {*}$core -min 0   $returned_words
-set_output_delay {*}$core -max 286 $returned_words
 
 # Scan ports
 set_input_delay  {*}$core -min 0   [get_ports {scan_en scan_in}]

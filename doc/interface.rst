@@ -88,15 +88,23 @@ The content of the memory after power-up is undefined, and a load of a word
 that has never been written returns undefined data. Neither reset changes the
 content, except for the stores named in section 8.2.
 
-3.3 Ready
----------
+3.3 Ready and launch
+--------------------
+
+The requests transferred at one edge form a row, which is launched to the
+banks in port order. A bank takes at most two requests of a row in one cycle
+(``BANK_WRITES``), and only as many as its credits allow (``QUEUE_DEPTH`` less
+the requests launched to it and not yet served). The longest run of slots, in
+port order, that fits both rules is launched in each cycle. The rest of the row
+is held, and the rows behind it wait until every slot of it has launched. Eight
+requests to one bank in one row therefore launch over four cycles.
 
 ``req<p>_ready`` falls for every port when the request stage holds a waiting
-row, or when any bank's credit count (requests launched to the bank and not yet
-served by it) is at or above the THRESHOLD register. ``req<p>_ready`` of port p
-alone also falls while 64 loads of port p are outstanding, that is transferred
-and not yet released on ``ld<p>_valid``. ``req<p>_ready`` is low while the core
-domain is in reset.
+row, which happens one cycle after a row is held, or when any bank's credit
+count (requests launched to the bank and not yet served by it) is at or above
+the THRESHOLD register. ``req<p>_ready`` of port p alone also falls while 64
+loads of port p are outstanding, that is transferred and not yet released on
+``ld<p>_valid``. ``req<p>_ready`` is low while the core domain is in reset.
 
 3.4 Bank mapping and throughput
 -------------------------------
@@ -131,20 +139,19 @@ shows the fault. Stores carry no tag and are not counted.
 -----------
 
 Let a load be transferred at ``clk`` edge E, so that valid and ready are high
-in the cycle c that ends at E. When neither the load nor any earlier
-outstanding load of its port met a bank conflict, ``ld<p>_valid`` is high for
-it in cycle c+11, the cycle after edge E+10. A conflict means that the load
-waited in a bank queue or lost arbitration in the return path. The bound is 12
-cycles and the design gives 11.
+in the cycle c that ends at E. ``ld<p>_valid`` is high for it in cycle c+11,
+the cycle after edge E+10, when the memory has met no bank conflict from cycle
+c-16 to cycle c+11. A bank conflict is a request that waits in a bank queue,
+which happens whenever a bank receives a request while an earlier one is
+still queued or two requests arrive in one cycle. The bound is 12 cycles and
+the design gives 11. The window covers other ports too, because a row held by
+the launch rule of section 3.3 delays the rows behind it on every port.
 
-When the load or an earlier outstanding load of its port met a conflict, the
-load is released no later than the later of its conflict-free cycle and the
-cycle after its predecessor's release, once its word has returned. The word has
-returned when it is registered at the input of the port's return buffer, which
-happens at edge E+8 without a conflict. A word registered there at edge A is
-released no later than the later of the cycle after edge A+2 and the cycle
-after its predecessor's release. The return buffer adds no delay beyond tag
-order.
+After a conflict a load is released no later than the later of the cycle
+after its predecessor's release and the cycle after edge A+2, where A is the
+edge at which its word is registered at the input of its port's return
+buffer (edge E+8 without a conflict). The return buffer adds no delay beyond
+tag order.
 
 ``ld<p>_valid`` is low while the core domain is in reset.
 

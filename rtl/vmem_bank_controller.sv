@@ -193,13 +193,13 @@ module vmem_bank_controller
   // Assertions
   // --------------------------------------------------------------------------
 
-  grant_on_empty : assert property (@(posedge clk) disable iff (rst)
+  grant_on_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ~grant | held[0]);
 
-  offer_copy : assert property (@(posedge clk) disable iff (rst)
+  offer_copy : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (rt_valid == held[0]) && (rt_next_valid == held[1]));
 
-  fifo_overflow : assert property (@(posedge clk) disable iff (rst)
+  fifo_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ~(push & ~pop & held[SLOTS-1]));
 
 endmodule

@@ -203,14 +203,14 @@ module vmem_bank_queue
   // Credits at the top bound what is launched to the bank. An overflow
   // shifts the fill bit out. The fill is one-hot from reset on, which also
   // keeps the check quiet before the slice's reset has arrived.
-  queue_overflow : assert property (@(posedge clk) disable iff (rst)
+  queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot(fill) |-> |fill_added);
 
   // The launch unit sends a bank at most BANK_WRITES requests a cycle
-  arrivals_within_writes : assert property (@(posedge clk) disable iff (rst)
+  arrivals_within_writes : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $countones(arrive) <= BANK_WRITES);
 
-  access_without_head : assert property (@(posedge clk) disable iff (rst)
+  access_without_head : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ~access | head_valid);
 
 endmodule

@@ -29,7 +29,6 @@ module vmem_half_crossbar
   localparam int GROUPS = HALF_BANKS / SLICE_BANKS;
 
   logic [HALF_BANKS-1:0]  candidate_valid;
-  logic [PORT_W-1:0]      candidate_port [HALF_BANKS];
   logic [HALF_BANKS-1:0]  pick           [PORTS];
   logic [PORTS-1:0]       open;
   logic [HALF_BANKS-1:0]  grant;
@@ -71,7 +70,6 @@ module vmem_half_crossbar
   // switched tag and data to that word by its own copy of the grant.
   for (genvar b = 0; b < HALF_BANKS; b++) begin : g_candidate
     assign candidate_valid[b] = granted[b] ? rt_next_valid[b] : rt_valid[b];
-    assign candidate_port[b]  = granted[b] ? rt_next_port[b*PORT_W +: PORT_W] : rt_port[b*PORT_W +: PORT_W];
   end
 
   // Arbitration per port
@@ -93,8 +91,15 @@ module vmem_half_crossbar
     logic                     write_pointer;
     logic                     read_pointer;
 
+    // Both words are decoded before the choice, and a full output queue
+    // removes the port's requests, so the grant needs no gate after the pick.
     for (genvar b = 0; b < HALF_BANKS; b++) begin : g_request
-      assign request[b] = candidate_valid[b] & (candidate_port[b] == PORT_W'(p));
+      logic head_request;
+      logic next_request;
+
+      assign head_request = rt_valid[b] & (rt_port[b*PORT_W +: PORT_W] == PORT_W'(p));
+      assign next_request = rt_next_valid[b] & (rt_next_port[b*PORT_W +: PORT_W] == PORT_W'(p));
+      assign request[b]   = open[p] & (granted[b] ? next_request : head_request);
     end
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -122,7 +127,7 @@ module vmem_half_crossbar
 
     assign outer_pick = rotate_pick(group_request, outer_mask);
     assign open[p]    = ~&entry_valid;
-    assign win        = (|group_request) & open[p];
+    assign win        = |group_request;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -192,7 +197,7 @@ module vmem_half_crossbar
   always_comb begin
     grant = '0;
     for (int p = 0; p < PORTS; p++) begin
-      grant = grant | (pick[p] & {HALF_BANKS{open[p]}});
+      grant = grant | pick[p];
     end
   end
 
@@ -207,7 +212,7 @@ module vmem_half_crossbar
   end
 
   // Checks
-  grant_candidate : assert property (@(posedge clk) disable iff (rst) (grant & ~candidate_valid) == '0);
-  take_valid      : assert property (@(posedge clk) disable iff (rst) (take & ~out_valid) == '0);
+  grant_candidate : assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~candidate_valid) == '0);
+  take_valid      : assert property (@(posedge clk) disable iff (rst !== 1'b0) (take & ~out_valid) == '0);
 
 endmodule

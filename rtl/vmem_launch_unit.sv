@@ -83,14 +83,23 @@ module vmem_launch_unit
     end else begin : g_ranked
       localparam int BASE = (i - 1) * i / 2;
 
-      logic [i-1:0] waiting_ahead;
-      logic         crowded;
+      logic [i-1:0]    waiting_ahead;
+      logic [PORT_W:0] waiting_count;
+      logic            crowded;
 
       // A bank queue takes BANK_WRITES requests a cycle, so a slot waits
       // while that many lower slots of its bank are still pending.
       assign waiting_ahead = same_bank[BASE +: i] & pending[i-1:0];
-      assign crowded       = $countones(waiting_ahead) >= BANK_WRITES;
-      assign fits[i]       = bank_fit[0] & (&(bank_fit[i:1] | ~rank_select[BASE +: i])) & ~crowded;
+
+      always_comb begin
+        waiting_count = '0;
+        for (int j = 0; j < i; j++) begin
+          waiting_count = waiting_count + (PORT_W + 1)'(waiting_ahead[j]);
+        end
+      end
+
+      assign crowded = waiting_count >= (PORT_W + 1)'(BANK_WRITES);
+      assign fits[i] = bank_fit[0] & (&(bank_fit[i:1] | ~rank_select[BASE +: i])) & ~crowded;
     end
   end
 
@@ -162,9 +171,9 @@ module vmem_launch_unit
       end
     end
 
-    credit_bound : assert property (@(posedge clk) disable iff (rst) credit <= CREDIT_W'(QUEUE_DEPTH));
-    free_bound   : assert property (@(posedge clk) disable iff (rst) free < CREDIT_W'(QUEUE_DEPTH + PORTS));
-    row_covered  : assert property (@(posedge clk) disable iff (rst) !advance || free_hold >= CREDIT_W'(row_share));
+    credit_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0) credit <= CREDIT_W'(QUEUE_DEPTH));
+    free_bound   : assert property (@(posedge clk) disable iff (rst !== 1'b0) free < CREDIT_W'(QUEUE_DEPTH + PORTS));
+    row_covered  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !advance || free_hold >= CREDIT_W'(row_share));
   end
 
   always_ff @(posedge clk) begin

@@ -5,7 +5,7 @@
 package vmem_pkg;
 
   // Sizing
-  localparam int QUEUE_DEPTH  = 12;
+  localparam int QUEUE_DEPTH  = 16;
 
   // Requests that one bank takes into its queue in one cycle. The launch
   // unit holds the rest, so the queue needs only this many write ports.

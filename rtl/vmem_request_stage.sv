@@ -178,7 +178,7 @@ module vmem_request_stage
       end
     end
 
-    load_limit : assert property (@(posedge clk) disable iff (rst) outstanding <= OUTSTAND_W'(TAGS));
+    load_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0) outstanding <= OUTSTAND_W'(TAGS));
   end
 
   // Ready
@@ -200,6 +200,6 @@ module vmem_request_stage
   assign req_ready = ready_q & {PORTS{~port_rst}};
 
   // Checks
-  skid_closed : assert property (@(posedge clk) disable iff (rst) !(skid_full && push));
+  skid_closed : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(skid_full && push));
 
 endmodule

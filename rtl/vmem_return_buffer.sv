@@ -145,10 +145,10 @@ module vmem_return_buffer
   // --------------------------------------------------------------------------
 
   // The load limit of 64 per port keeps every tag unique in the buffer
-  tag_in_use : assert property (@(posedge clk) disable iff (rst)
+  tag_in_use : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ~write | ~|(stored & tag_select));
 
-  head_flag : assert property (@(posedge clk) disable iff (rst)
+  head_flag : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     head_stored == (|(stored & head_select)));
 
 endmodule

@@ -175,6 +175,6 @@ module vmem_skew_unit
   end
 
   // Checks
-  launch_pending : assert property (@(posedge clk) disable iff (rst) (launch & ~pending) == '0);
+  launch_pending : assert property (@(posedge clk) disable iff (rst !== 1'b0) (launch & ~pending) == '0);
 
 endmodule

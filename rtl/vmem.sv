@@ -110,6 +110,10 @@ module vmem
   logic              rst_fabric;
   logic              rst_request;
   logic              rst_load;
+  logic              rst_west_crossbar;
+  logic              rst_east_crossbar;
+  logic              rst_merge;
+  logic              rst_load_registers;
   logic [SLICES-1:0] slice_rst;
 
   // Request ports, packed by port
@@ -256,8 +260,13 @@ module vmem
 
   vmem_reset_pipeline u_reset_pipeline (
     .clk       (clk),
-    .rst       (rst_core),
-    .slice_rst (slice_rst)
+    .rst_n             (rst_n),
+    .rst               (rst_core),
+    .slice_rst         (slice_rst),
+    .west_crossbar_rst (rst_west_crossbar),
+    .east_crossbar_rst (rst_east_crossbar),
+    .merge_rst         (rst_merge),
+    .load_rst          (rst_load_registers)
   );
 
   // ==========================================================================
@@ -709,7 +718,7 @@ module vmem
 
   vmem_half_crossbar u_west_crossbar (
     .clk           (clk),
-    .rst           (rst_core),
+    .rst           (rst_west_crossbar),
     .scan_en       (scan_en),
     .rt_valid      (west_rt_valid),
     .rt_port       (west_rt_port),
@@ -726,7 +735,7 @@ module vmem
 
   vmem_half_crossbar u_east_crossbar (
     .clk           (clk),
-    .rst           (rst_core),
+    .rst           (rst_east_crossbar),
     .scan_en       (scan_en),
     .rt_valid      (east_rt_valid),
     .rt_port       (east_rt_port),
@@ -744,7 +753,7 @@ module vmem
   for (genvar p = 0; p < PORTS; p++) begin : g_merge
     vmem_merge u_merge (
       .clk        (clk),
-      .rst        (rst_core),
+      .rst        (rst_merge),
       .west_valid (west_valid[p]),
       .west_tag   (west_tag[p*TAG_W +: TAG_W]),
       .west_data  (west_data[p*DATA_W +: DATA_W]),
@@ -765,7 +774,7 @@ module vmem
 
   vmem_load_data_registers u_load_data_registers (
     .clk         (clk),
-    .rst         (rst_core),
+    .rst         (rst_load_registers),
     .port_rst    (rst_load),
     .scan_en     (scan_en),
     .slice_valid (slice_ld_valid),

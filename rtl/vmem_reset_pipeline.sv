@@ -6,27 +6,42 @@ module vmem_reset_pipeline
   import vmem_pkg::*;
 (
   input  logic              clk,
+  input  logic              rst_n,
   input  logic              rst,
-  output logic [SLICES-1:0] slice_rst
+  output logic [SLICES-1:0] slice_rst,
+  output logic              west_crossbar_rst,
+  output logic              east_crossbar_rst,
+  output logic              merge_rst,
+  output logic              load_rst
 );
 
   // The first stage stands in the west strip and the second beside each
   // slice, so every stage of the reset crossing starts and ends at a
-  // register. The core reset sets the stages at once, like the
-  // synchronizer before them, so a slice is in reset from the moment rst_n
-  // falls and leaves it two edges after the top.
+  // register. rst_n clears the stages at once, as it does the synchronizer
+  // before them, so a slice is in reset from the moment rst_n falls and
+  // leaves it two edges after the top.
   logic              running;
   logic [SLICES-1:0] slice_running;
+  logic [3:0]        region_running;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      running       <= 1'b0;
-      slice_running <= '0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running        <= 1'b0;
+      slice_running  <= '0;
+      region_running <= '0;
     end else begin
-      running       <= 1'b1;
-      slice_running <= {SLICES{running}};
+      running        <= ~rst;
+      slice_running  <= {SLICES{running}};
+      region_running <= {4{~rst}};
     end
   end
+
+  // One stage for each region of the top away from the west strip, so that
+  // no synchronous reset crosses the die within a cycle
+  assign west_crossbar_rst = ~region_running[0];
+  assign east_crossbar_rst = ~region_running[1];
+  assign merge_rst         = ~region_running[2];
+  assign load_rst          = ~region_running[3];
 
   assign slice_rst = ~slice_running;
 

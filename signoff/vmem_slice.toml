@@ -41,9 +41,19 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # The top's share of each path across the slice's edge, as derived in the
 # functional constraints. The slice keeps the rest of 694 ps.
 [[timing.port]]
-name     = ["bc_*", "rt_grant", "xb_*", "reg_sel", "reg_bank", "reg_clear"]
+name     = ["bc_*", "xb_*", "reg_sel", "reg_bank", "reg_clear"]
 modes    = ["func"]
 input_ns = [0.0, 0.500]            # into the slice's input registers
+
+[[timing.port]]
+name     = ["rt_grant"]
+modes    = ["func"]
+input_ns = [0.0, 0.600]            # the crossbar's pick, registered beside the pin
+
+[[timing.port]]
+name      = ["rt_valid", "rt_port", "rt_next_valid", "rt_next_port"]
+modes     = ["func"]
+output_ns = [0.0, 0.550]           # candidates that the crossbar arbitrates on
 
 [[timing.port]]
 name     = ["rst"]
@@ -51,7 +61,7 @@ modes    = ["func"]
 input_ns = [0.0, 0.357]            # fans out to every register
 
 [[timing.port]]
-name      = ["deq_pulse", "rt_*", "ld_*", "reg_rdata", "reg_rvalid"]
+name      = ["deq_pulse", "rt_tag", "rt_data", "ld_*", "reg_rdata", "reg_rvalid"]
 modes     = ["func"]
 output_ns = [0.0, 0.500]           # from slice registers
 

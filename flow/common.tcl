@@ -47,6 +47,9 @@ proc read_constraints {} {
   }
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer $::clock_rc_layer
+  if {[info exists ::signal_rc_layer]} {
+    set_wire_rc -signal -layer $::signal_rc_layer
+  }
 }
 
 # ----------------------------------------------------------------------------

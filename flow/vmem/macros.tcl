@@ -7,9 +7,7 @@ source flow/common.tcl
 load_stage floorplan
 run_hook macros
 
-set die        [[block] getDieArea]
-set die_width  [um [$die xMax]]
-set die_height [um [$die yMax]]
+set die_height [um [[[block] getDieArea] yMax]]
 
 set slice        [[[block] getDataBase] findMaster $slice_master]
 set slice_width  [um [$slice getWidth]]

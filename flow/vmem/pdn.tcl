@@ -68,17 +68,29 @@ puts "pdn: $dense M8 pairs over the far halves, $sparse across the bands and the
 
 # The strips carry most of the top's current on 12 and 6 um of width, more
 # than their M5 straps can take to M8 pairs 30 um apart in the bands. M7
-# straps confined to the strips join every rail to M8 there.
+# pairs confined to the strips join every rail to M8 there. They sit
+# between the M5 pairs on the same pitch, since a stack onto an M7 strap
+# that overlaps an M5 strap was left out by pdngen. Offsets count from the
+# core's lower left corner.
+proc strip_m7 {x0 x1} {
+  set first [expr {$::strap_offset + $::strip_m7_shift}]
+  set first [expr {$first + ceil(($x0 + $::strip_m7_width / 2 - $first) / $::strap_pitch - 1e-6) \
+    * $::strap_pitch}]
+  set pair  [expr {1.5 * $::strip_m7_width + $::strip_m7_spacing}]
+  set pairs [expr {int(floor(($x1 - $first - $pair) / $::strap_pitch + 1e-6)) + 1}]
+  add_pdn_stripe -grid core -layer M7 -width $::strip_m7_width -spacing $::strip_m7_spacing \
+    -pitch $::strap_pitch -offset $first -number_of_straps [expr {2 * $pairs}]
+  return $pairs
+}
+
+set core    [[block] getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
 set west_x1 [um [[[[block] findInst u_slice0] getBBox] xMin]]
 set east_x0 [um [[[[block] findInst u_slice3] getBBox] xMax]]
-set die_x1  [um [[[block] getDieArea] xMax]]
-foreach {first last} [list 0.0 $west_x1 $east_x0 $die_x1] {
-  set span  [expr {$last - $first - $strip_m7_offset - 2 * $strip_m7_width - $strip_m7_spacing}]
-  set pairs [expr {int(floor($span / $strip_m7_pitch + 1e-6)) + 1}]
-  add_pdn_stripe -grid core -layer M7 -width $strip_m7_width -spacing $strip_m7_spacing \
-    -pitch $strip_m7_pitch -offset [expr {$first + $strip_m7_offset}] \
-    -number_of_straps [expr {2 * $pairs}]
-}
+set west_pairs [strip_m7 0.0 [expr {$west_x1 - $core_x0 - $slice_halo}]]
+set east_pairs [strip_m7 [expr {$east_x0 - $core_x0 + $slice_halo}] [expr {$core_x1 - $core_x0}]]
+puts "pdn: M7 pairs, $west_pairs in the west strip, $east_pairs in the east strip"
 
 add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_spacing \
   -pitch $m9_pitch -offset [expr {$m9_pitch / 2}]

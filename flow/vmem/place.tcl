@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $kit_dont_use $no_twin]
 
 # ----------------------------------------------------------------------------
-# Global placement
+# Port buffers
 # ----------------------------------------------------------------------------
 
 if {$port_buffers} {
@@ -22,11 +22,8 @@ if {$port_buffers} {
 # Held cells
 # ----------------------------------------------------------------------------
 
-set die        [[block] getDieArea]
-set die_width  [um [$die xMax]]
-set die_height [um [$die yMax]]
+set die_height [um [[[block] getDieArea] yMax]]
 set east_x0    [um [[[[block] findInst u_slice3] getBBox] xMax]]
-set west_x1    [um [[[[block] findInst u_slice0] getBBox] xMin]]
 set held       {}
 
 # Centre of a port's pin
@@ -158,6 +155,10 @@ set_dont_touch [get_cells reset_east_repeater_*]
 set_dont_touch [get_nets reset_east_repeater_*]
 global_connect
 puts "place: reset wire to $east_sync on $count repeaters"
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density
 

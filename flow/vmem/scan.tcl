@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.tcl : top flops to their scan twins, synchronizers left off
+# scan.tcl : top flops to scan twins, asynchronous-reset flops left off
 # ============================================================================
 
 source flow/common.tcl
@@ -48,8 +48,9 @@ foreach inst [[block] getInsts] {
   incr swapped
 }
 
-# The reset synchronizers' flops have an asynchronous reset and no twin,
-# and stay off the chains. Any other flop left plain would break a chain.
+# Flops with an asynchronous reset (the reset synchronizers and the reset
+# pipeline) have no twin and stay off the chains. Any other flop left
+# plain would break a chain.
 set plain 0
 set kept  0
 foreach inst [[block] getInsts] {
@@ -64,7 +65,7 @@ foreach inst [[block] getInsts] {
 if {$plain > 0} {
   error "scan: $plain flops without a scan twin"
 }
-puts "scan: $swapped flops swapped, $kept synchronizer flops left off the chains"
+puts "scan: $swapped flops swapped, $kept asynchronous-reset flops left off the chains"
 
 global_connect
 

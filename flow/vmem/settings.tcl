@@ -13,9 +13,9 @@ set cell_vts        {LVT RVT SLVT}
 set slvt_share_max  0.32
 set reset_ports     {rst_n hresetn}
 
-# The reset synchronizers are the only flops with an asynchronous reset.
-# They need DFFASRHQN, which has no scan twin, so it stays usable here and
-# the scan stage leaves those flops off the chains.
+# The reset synchronizers and the reset pipeline have an asynchronous
+# reset. They need DFFASRHQN, which has no scan twin, so it stays usable
+# here and the scan stage leaves those flops off the chains.
 set no_twin         {DFFHQx4_* DFFLQ* DHL* DLL* SDF*}
 set async_flop      DFFASRHQNx1
 
@@ -50,6 +50,11 @@ proc macro_liberty {master} {
 
 set timing_corners  {SS FF}
 set clock_rc_layer  M6
+
+# The top's timing-critical wires are its buses across the die, which run
+# on M6 and M7 over the slices. The platform's mean of the lower layers
+# would charge them two and a half times M6's resistance before routing.
+set signal_rc_layer M6
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -95,11 +100,11 @@ set strap_spacing   0.072
 set strap_pitch     2.700
 set strap_offset    0.750
 
-# M7 straps in the west and east strips only
+# M7 pairs in the west and east strips only, on the M5 pitch and shifted
+# into the gap between M5 pairs
 set strip_m7_width   0.544
 set strip_m7_spacing 0.544
-set strip_m7_pitch   2.700
-set strip_m7_offset  1.000
+set strip_m7_shift   0.900
 
 # M8 and M9 cover the die. M8 runs along x over the slices' M5 straps, so
 # its pitch sets how densely the stacks reach the slices. The bands next

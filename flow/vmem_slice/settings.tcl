@@ -25,11 +25,11 @@ set clock_rc_layer  M5
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die in um, core margin in sites and rows. Synthesis gives 3,110 um2 of
-# cells beside 5,852 um2 of macros, so a core of 113.94 by 126.90 um
-# (474 rows of die) starts at 62% utilization.
+# Die in um, core margin in sites and rows. Synthesis gives 3,729 um2 of
+# cells beside 5,852 um2 of macros, so a core of 113.94 by 135.54 um
+# (502 rows of core) starts at 62% utilization.
 set die_width       115.020
-set die_height      127.980
+set die_height      136.620
 set margin_sites    10
 set margin_rows     2
 

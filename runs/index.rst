@@ -1,0 +1,52 @@
+.. ============================================================================
+.. index.rst : table of layout runs of both levels
+.. ============================================================================
+
+==========
+Run table
+==========
+
+Every run that decided something is listed below, in order, with the record
+that explains it. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates and 20 ps setup uncertainty from the constraints. Placement figures
+use ideal clocks and placement parasitics, routed figures extracted
+parasitics. Hold at placement is with ideal clocks and is shown for
+reference only. Overflow is the global router's count of overfull edges, and
+DRC the detailed router's violations. Area is that reported by synthesis,
+macros included. Figures that rest on the macros' typical-only Liberty are
+estimates.
+
+1 Slice
+=======
+
+The slice runs are listed below. Runs up to 15 used working copies of the
+RTL that preceded its first commit, and run 16 that of commit a241425.
+
+=====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
+Run    Stage         WNS ps   TNS ps   Hold ps   Util     Overflow              DRC    Area um2    Record
+=====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
+1      place         -36.6    -658.7   +7.6      69%      not run               ..     10,322.7    ``slice_first_synthesis``
+7      place         -248.6   -6,348   +4.1      69%      44,000 edges (41%)    ..     10,530      ``slice_routing_congestion``
+X2     route (GR)    -17.3    -325.3   +0.4      72%      37,158 edges, stop    ..     10,530      ``slice_routing_congestion``
+TS     place         -45.5    -76.3    +8.7      58%      207 edges             ..     10,530      ``slice_routing_congestion``
+12     place         -36.3    -2,715   +3.4      67%      6,380 edges (17%)     ..     8,847.5     ``slice_routing_congestion``
+13     place         +26.0    0        +7.6      67%      ..                    ..     8,847.5     ``slice_first_route``
+15     route         -30.9    -122.0   +6.5      70%      484 edges             0      8,847.5     ``slice_first_route``
+16     route         -16.6    -171.8   +4.5      70%      ..                    0      9,462.2     ``slice_first_route``
+=====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
+
+2 Top
+=====
+
+The top runs are listed below. Utilization counts the top's own cells over its
+own rows (strips, spine, channels, north strip). Run T13 used the RTL of
+commit 6c66931.
+
+=====  =======  =======  =======  ========  =======  =============================  ==========  ===========================
+Run    Stage    WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
+=====  =======  =======  =======  ========  =======  =============================  ==========  ===========================
+T2     place    -1,012   -772     +21       41%      ..                             53,761      ``top_placement``
+T6     place    -42.9    -30.8    +16.1     35%      25% of the die (scratch)       51,356      ``top_placement``
+T12    place    -73.3    -36.2    0.0       35.5%    27% of the die (scratch)       49,671      ``top_placement``
+T13    place    -36.6    -8.04    -1.8      40.9%    not run                        56,908      ``top_placement``
+=====  =======  =======  =======  ========  =======  =============================  ==========  ===========================

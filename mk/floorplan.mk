@@ -12,7 +12,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def $(BUILD)/$(1)/place/$(1).
 	  FLOW_HOOKS=$$(TOOL_HOOKS) PLATFORM_DIR=$$(PLATFORM_DIR) CHECK_STAGE=$$$$stage \
 	  CHECK_DEF=$(BUILD)/$(1)/$$$$stage/$(1).def \
 	  openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
-	    | grep -E '^(PASS|FAIL|check_floorplan|Error)' || exit 1; \
+	    | grep -E '^(PASS|FAIL|OPEN|check_floorplan|Error)' || exit 1; \
 	done
 endef
 

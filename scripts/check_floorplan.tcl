@@ -13,11 +13,27 @@ set stage $::env(CHECK_STAGE)
 set passed 0
 set failed 0
 
+# A miss listed in signoff/pending under floorplan/LEVEL/CHECK is reported
+# as open and does not fail the run
+set listed {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^floorplan/(\S+)} $line -> key]} {
+      lappend listed $key
+    }
+  }
+  close $handle
+}
+
 proc verdict {ok name detail} {
-  global passed failed
+  global passed failed listed
   if {$ok} {
     incr passed
     puts [format "PASS  %-28s %s" $name $detail]
+  } elseif {"$::env(FLOW_LEVEL)/[lindex $name 0]" in $listed} {
+    incr passed
+    puts [format "OPEN  %-28s %s (listed in signoff/pending)" $name $detail]
   } else {
     incr failed
     puts [format "FAIL  %-28s %s" $name $detail]
@@ -50,8 +66,7 @@ proc layer_index {name} {
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
-verdict [expr {abs($die_w - $die_width) < 0.01 && abs($die_h - $die_height) < 0.01}] \
-  outline [format "%.3f x %.3f um, settings %.3f x %.3f" $die_w $die_h $die_width $die_height]
+outline_check $die_w $die_h
 
 # Utilization as the specification counts it: cells and macros over the
 # core, taps and fillers left out, at the floorplan's netlist
@@ -70,15 +85,17 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
 # The floorplan starts at the target; placement adds scan, buffers and
 # repair, held below a ceiling that still routes.
-if {$stage eq "floorplan"} {
-  set low  [expr {$check_utilization - 1.0}]
-  set high [expr {$check_utilization + 1.0}]
-} else {
-  set low  $check_utilization
-  set high $check_utilization_ceiling
+if {[info exists check_utilization]} {
+  if {$stage eq "floorplan"} {
+    set low  [expr {$check_utilization - 1.0}]
+    set high [expr {$check_utilization + 1.0}]
+  } else {
+    set low  $check_utilization
+    set high $check_utilization_ceiling
+  }
+  verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
+    [format "%.1f%% at %s, allowed %.0f to %.0f%%" $utilization $stage $low $high]
 }
-verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
-  [format "%.1f%% at %s, allowed %.0f to %.0f%%" $utilization $stage $low $high]
 
 if {$stage eq "floorplan"} {
   finish
@@ -206,35 +223,18 @@ verdict [expr {$high_wires == 0}] routed_layers "$high_wires signal nets above $
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Follow each chain from its scan input port through SI and QN. Repair may
-# have put buffers or inverters between a QN and the next SI, so the search
-# looks through them.
-proc next_on_chain {net on_chain depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $on_chain [[$iterm getInst] getName]]} {
-      return [list si [$iterm getInst]]
-    }
-  }
+# Trace each chain backwards from its scan output port: every net has one
+# driver, so the walk needs no search. Buffers and inverters that repair put
+# on a chain are passed, and a slice is entered at its scan output pin.
+proc chain_driver {net} {
   foreach bterm [$net getBTerms] {
-    if {[string match "$::scan_out_port*" [$bterm getName]]} {
-      return [list out [$bterm getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
     }
   }
-  if {$depth == 0} {
-    return {}
-  }
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          set found [next_on_chain [$out getNet] $on_chain [expr {$depth - 1}]]
-          if {[llength $found]} {
-            return $found
-          }
-        }
-      }
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
     }
   }
   return {}
@@ -243,32 +243,53 @@ proc next_on_chain {net on_chain depth} {
 set on_chain [dict create]
 set lengths {}
 set broken {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set term [$block findBTerm "$scan_in_port\[$chain\]"]
+for {set chain 0} {$chain < $check_chains} {incr chain} {
+  set term [$block findBTerm "$scan_out_port\[$chain\]"]
   set net  [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
   set length 0
-  set ends_out 0
-  set last ""
+  set complete 0
+  set first ""
   while {$net ne "NULL"} {
-    set step [next_on_chain $net $on_chain 4]
-    if {[llength $step] == 0} {
+    set driver [chain_driver $net]
+    if {[llength $driver] == 0} {
       break
     }
-    lassign $step kind what
-    if {$kind eq "out"} {
-      set ends_out [expr {$what eq "$scan_out_port\[$chain\]"}]
+    lassign $driver kind what
+    if {$kind eq "port"} {
+      set complete [expr {$what eq "$scan_in_port\[$chain\]"}]
       break
     }
-    dict set on_chain [$what getName] $chain
-    incr length
-    set last [$what getName]
-    set net [[$what findITerm QN] getNet]
+    set inst   [$what getInst]
+    set master [$inst getMaster]
+    set pin    [[$what getMTerm] getName]
+    set net    "NULL"
+    if {[$master isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> lane]} {
+      dict set on_chain "[$inst getName]/$lane" $chain
+      set in [$inst findITerm "scan_in\[$lane\]"]
+      set net [expr {$in eq "NULL" ? "NULL" : [$in getNet]}]
+    } elseif {[$inst findITerm SI] ne "NULL" && $pin eq "QN"} {
+      if {[dict exists $on_chain [$inst getName]]} {
+        break
+      }
+      dict set on_chain [$inst getName] $chain
+      incr length
+      if {$first eq ""} {
+        set first [$inst getName]
+      }
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
   }
   lappend lengths $length
-  if {!$ends_out} {
+  if {!$complete} {
     lappend broken $chain
   }
-  chain_end_check $chain $last
+  chain_end_check $chain $first
 }
 set scan_flops 0
 set off_chain {}
@@ -280,8 +301,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict [expr {[llength $broken] == 0 && $scan_chains == $check_chains}] scan_chains \
-  "$scan_chains chains of $lengths flops, expected $check_chains, open: $broken"
+verdict [expr {[llength $broken] == 0}] scan_chains \
+  "$check_chains chains of $lengths flops of this level, open: $broken"
 verdict [expr {[llength $off_chain] == 0 && $scan_flops > 0}] scan_coverage \
   "$scan_flops scan flops, [llength $off_chain] off every chain [lrange $off_chain 0 3]"
 

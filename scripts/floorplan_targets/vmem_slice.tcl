@@ -3,6 +3,12 @@
 # ============================================================================
 
 # Outline and utilization
+proc outline_check {width height} {
+  global die_width die_height
+  verdict [expr {abs($width - $die_width) < 0.01 && abs($height - $die_height) < 0.01}] outline \
+    [format "%.3f x %.3f um, settings %.3f x %.3f" $width $height $die_width $die_height]
+}
+
 set check_utilization         62.0
 set check_utilization_ceiling 72.0
 

@@ -14,7 +14,8 @@ foreach master $macros {
 read_def $::env(FLOW_DEF)
 
 # Cells, macros and pins, without supply straps and placement regions
-save_image -resolution 0.1 \
+set resolution [expr {[info exists ::env(FLOW_RESOLUTION)] ? $::env(FLOW_RESOLUTION) : 0.1}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Regions false} \

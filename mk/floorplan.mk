@@ -17,3 +17,15 @@ check-floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def $(BUILD)/$(1)/place/$(1).
 endef
 
 $(foreach level,vmem_slice vmem,$(eval $(call floorplan_check_rules,$(level))))
+
+# Small layout pictures for the README, written by this target
+.PHONY: pictures
+pictures: $(BUILD)/vmem_slice/place/vmem_slice.def $(BUILD)/vmem/place/vmem.def  ## README pictures of both placed levels
+	@mkdir -p doc/images
+	@FLOW_SETTINGS=$(SETTINGS_vmem_slice) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_RESOLUTION=0.25 \
+	  FLOW_DEF=$(BUILD)/vmem_slice/place/vmem_slice.def FLOW_IMAGE=doc/images/vmem_slice_place.png \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/picture.tcl > /dev/null 2>&1
+	@FLOW_SETTINGS=$(SETTINGS_vmem) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_RESOLUTION=0.8 FLOW_BUILD=$(BUILD)/vmem \
+	  FLOW_DEF=$(BUILD)/vmem/place/vmem.def FLOW_IMAGE=doc/images/vmem_place.png \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/picture.tcl > /dev/null 2>&1
+	@ls -l doc/images

@@ -8,13 +8,16 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # A placed database where the flow has reached placement, else the netlist.
 early_input = $(firstword $(wildcard $(BUILD)/$(1)/place/$(1).def) $(BUILD)/$(1)/synth/$(1).v)
 
-.PHONY: lock check-design early-vmem early-vmem_slice signoff
+.PHONY: lock check-design check-design-vmem_slice early-vmem early-vmem_slice signoff
 
 lock: ## compare the limit files with the locked originals
 	$(SIGNOFF) lock
 
-check-design: ## design description and testbench of the top on the RTL
-	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/vmem.design
+check-design: ## design description, testbench and mutants of the top on the RTL
+	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/vmem.design
+
+check-design-vmem_slice: ## design description, testbench and mutants of the slice on the RTL
+	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/vmem_slice.design
 
 early-vmem_slice: ## constraints of the slice before routing
 	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --early $(call early_input,vmem_slice) --out $(SIGNOFF_OUT)/vmem_slice.early

@@ -39,8 +39,8 @@ TS     place         -45.5    -76.3    +8.7      58%      207 edges             
 =====
 
 The top runs are listed below. Utilization counts the top's own cells over its
-own rows (strips, spine, channels, north strip). Run T13 used the RTL of
-commit 6c66931.
+own rows (strips, spine, channels, north strip). Runs T13 and T14 used the
+RTL of commit 6c66931, and T14 the slice constraints of commit 1421380.
 
 =====  =======  =======  =======  ========  =======  =============================  ==========  ===========================
 Run    Stage    WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
@@ -49,4 +49,5 @@ T2     place    -1,012   -772     +21       41%      ..                         
 T6     place    -42.9    -30.8    +16.1     35%      25% of the die (scratch)       51,356      ``top_placement``
 T12    place    -73.3    -36.2    0.0       35.5%    27% of the die (scratch)       49,671      ``top_placement``
 T13    place    -36.6    -8.04    -1.8      40.9%    not run                        56,908      ``top_placement``
+T14    place    +0.1     0        +20.5     40.9%    not run                        57,233      ``top_placement``
 =====  =======  =======  =======  ========  =======  =============================  ==========  ===========================

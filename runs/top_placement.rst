@@ -41,12 +41,36 @@ Cells placed         49,671     56,908
 SLVT share           26.1%      26.5%
 ===================  =========  =========
 
-T13 misses the placement bar of -36 ps by 0.6 ps. Its worst path is the half
-crossbar's arbitration: a slice's registered candidate port, the two-level
-round robin, the one-hot pick fanned out to 70 data bits and the 16-to-1 word
-select, all in one cycle. The placer's seed alone moves this result by about
-80 ps (T11 at seeds 1 to 4: -116, -52, -129 and -118 ps), so the margin is
-not yet real.
+T13 missed the placement bar of -36 ps by 0.6 ps. Its worst path was the
+half crossbar's arbitration: a slice's registered candidate port, leaving the
+slice 126 ps after the clock, then the two-level round robin, the one-hot pick
+fanned out to 70 data bits and the 16-to-1 word select, all in one cycle.
+
+.. code-block:: text
+
+   u_slice2/rt_next_port[2] (vmem_slice)          126.63
+   ... round robin, pick fan-out, word select ...
+   u_east_crossbar.g_port[7].g_entry[0].stored[41]/D   700.37
+   slack (VIOLATED)                                     -36.59
+
+The slice had placed those candidate registers far from its pins, because its
+constraints gave them the same 500 ps share as every registered output. The
+slice now gives the top 550 ps of its candidate outputs and 600 ps of
+rt_grant, which it registers beside the pin, so its placement holds those
+registers at the edge. With the slice placed again, T14 met the bar.
+
+===================  =========  =========
+Figure               T13        T14
+===================  =========  =========
+Setup WNS            -36.6 ps   +0.1 ps
+Setup TNS            -8.04 ns   0
+Hold WNS (ideal)     -1.8 ps    +20.5 ps
+Cells placed         56,908     57,233
+SLVT share           26.5%      29.2%
+===================  =========  =========
+
+The placer's seed alone moved an earlier run by about 80 ps (T11 at seeds 1
+to 4: -116, -52, -129 and -118 ps), so the margin of T14 is thin.
 
 Open: a global route of the placed top (scratch, on T12) overflows on 27% of
 the die, worst in the spine at the crossbars, where 4,256 nets cross the

@@ -15,3 +15,4 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1
 
 # pnr_run SCRIPT LOG
 pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
+include tools/eqcheck.mk

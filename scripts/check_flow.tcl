@@ -1,0 +1,352 @@
+# ============================================================================
+# check_flow.tcl : layout and timing gate of a level's last stage
+# ============================================================================
+
+source flow/common.tcl
+
+set passed 0
+set failed 0
+set mode   [file rootname [file tail $::env(FLOW_SDC)]]
+
+# ----------------------------------------------------------------------------
+# Open items
+# ----------------------------------------------------------------------------
+
+# Rows of signoff/pending as {key reason}. Keys without a colon belong to
+# the project's own checks and cover nothing here. A row without a reason
+# cannot be judged, so it fails the gate like any other unreadable input.
+set pending {}
+set pending_errors {}
+set pending_file signoff/pending
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  set number 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S.*)$} $line -> key reason]} {
+      lappend pending_errors "line $number"
+      continue
+    }
+    lappend pending [list $key $reason]
+  }
+  close $channel
+}
+
+# The pending row that covers CHECK and ITEM of this level, if any
+proc pending_row {check item} {
+  foreach row $::pending {
+    lassign $row key reason
+    set parts [split $key :]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    set name_pattern  [lindex $parts 0]
+    set check_pattern [lindex $parts 1]
+    set item_pattern  [join [lrange $parts 2 end] :]
+    if {![string match $name_pattern $::level] || ![string match $check_pattern $check]} {
+      continue
+    }
+    if {$item_pattern eq "" || [string match $item_pattern $item] \
+          || [string match $item_pattern $item/]} {
+      return $row
+    }
+  }
+  return {}
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# One line per check. A failure that a pending row covers is shown as open
+# and does not fail the gate.
+proc verdict {ok title check item detail} {
+  global passed failed
+  set status PASS
+  if {!$ok} {
+    set row [pending_row $check $item]
+    if {$row ne {}} {
+      set status OPEN
+      append detail "; pending [lindex $row 0]: [lindex $row 1]"
+    } else {
+      set status FAIL
+    }
+  }
+  if {$status eq "FAIL"} {
+    incr failed
+  } else {
+    incr passed
+  }
+  puts [format "%-4s  %-22s %s" $status $title $detail]
+}
+
+# A check that cannot be made fails, whatever the pending list says
+proc broken {title detail} {
+  incr ::failed
+  puts [format "%-4s  %-22s %s" FAIL $title $detail]
+}
+
+proc finish {} {
+  global passed failed
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0 || $passed == 0}]
+}
+
+proc names {list} {
+  set shown [lrange $list 0 4]
+  if {[llength $list] > 5} {
+    lappend shown "and [expr {[llength $list] - 5}] more"
+  }
+  return [join $shown ", "]
+}
+
+# ----------------------------------------------------------------------------
+# Last stage
+# ----------------------------------------------------------------------------
+
+set stage {}
+foreach candidate {final route cts place} {
+  if {[file exists $build/$candidate/$level.def]} {
+    set stage $candidate
+    break
+  }
+}
+if {$stage eq ""} {
+  broken stage "no placed, routed or final DEF in $build"
+  finish
+}
+set routed [expr {$stage in {final route}}]
+puts "check_flow $level: stage $stage, $build/$stage/$level.def"
+
+if {$pending_errors ne {}} {
+  broken pending "$pending_file: no key and reason on [join $pending_errors {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+
+proc layout_checks {} {
+  global build stage level routed
+
+  read_physical_views
+  read_def $build/$stage/$level.def
+  set block [block]
+  set tech  [ord::get_db_tech]
+
+  # Placement legality
+  set status [catch {check_placement -verbose} message]
+  verdict [expr {$status == 0}] placement placement {} \
+    [expr {$status == 0 ? "check_placement is clean" : $message}]
+
+  # Macros
+  set die  [$block getDieArea]
+  set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+  set macros {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    lappend macros [list $name $box]
+    if {![$inst isPlaced]} {
+      lappend faults "$name not placed"
+      continue
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] \
+          || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend faults "$name outside the die"
+    }
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {$value % $grid != 0} {
+        lappend faults "$name off the [um $grid] um grid"
+        break
+      }
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    lassign [lindex $macros $i] name box
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      lassign [lindex $macros $j] other other_box
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+  }
+  if {[llength $macros] == 0} {
+    verdict 1 macros macros {} "no macros"
+  } elseif {$faults eq {}} {
+    verdict 1 macros macros {} \
+      "[llength $macros] inside the die, on the [um $grid] um grid, none overlapping"
+  } else {
+    verdict 0 macros macros {} [names $faults]
+  }
+
+  # Supply pins
+  set pins 0
+  set loose {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      incr pins
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  verdict [expr {$pins > 0 && $loose eq {}}] "supply pins" grid {} \
+    [expr {$loose eq {} ? "$pins on supply nets of their kind" \
+                         : "[llength $loose] of $pins unconnected: [names $loose]"}]
+
+  # Supply nets
+  set supplies {}
+  set kinds {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      lappend supplies [$net getName]
+      lappend kinds [$net getSigType]
+    }
+  }
+  foreach kind {POWER GROUND} {
+    if {$kind ni $kinds} {
+      verdict 0 "supply nets" grid {} "no [string tolower $kind] net"
+    }
+  }
+  foreach name $supplies {
+    set status [catch {check_power_grid -net $name} result]
+    set ok [expr {$status == 0 && $result == 1}]
+    verdict $ok "power grid $name" grid $name \
+      [expr {$ok ? "check_power_grid finds every shape connected" : "check_power_grid: $result"}]
+  }
+
+  if {!$routed} {
+    puts "note  routing and router DRC are checked from the route stage on"
+    return
+  }
+
+  # Signal wiring
+  set nets 0
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    incr nets
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  verdict [expr {$nets > 0 && $open eq {}}] "signal wiring" routing opens \
+    [expr {$open eq {} ? "$nets nets of two or more terminals have wire" \
+                       : "[llength $open] of $nets without wire: [names $open]"}]
+}
+
+# ----------------------------------------------------------------------------
+# Router violations
+# ----------------------------------------------------------------------------
+
+proc router_check {} {
+  global build
+  set log $build/route/route.log
+  set count {}
+  if {[file exists $log]} {
+    set channel [open $log]
+    foreach line [split [read $channel] \n] {
+      regexp {Number of violations = (\d+)} $line -> count
+    }
+    close $channel
+  }
+  if {$count eq ""} {
+    broken "router DRC" "no violation count in $log"
+  } else {
+    verdict [expr {$count == 0}] "router DRC" routing rules "$count violations at the end of $log"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+# Worst slack of a report, with the number of negative paths
+proc slack_check {kind corner report} {
+  global mode
+  set title "$kind slack $corner"
+  set item  $kind/$mode/$corner
+  if {![file exists $report]} {
+    broken $title "no report $report"
+    return
+  }
+  set channel [open $report]
+  set worst {}
+  set negative 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> value]} {
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+      if {$value < 0} {
+        incr negative
+      }
+    }
+  }
+  close $channel
+  if {$worst eq ""} {
+    broken $title "no slack in $report"
+  } else {
+    verdict [expr {$worst >= 0}] $title slack $item \
+      "worst $worst ps, $negative reported paths negative ($report)"
+  }
+}
+
+proc timing_checks {} {
+  global build stage timing_corners
+  switch $stage {
+    final - route {
+      foreach corner $timing_corners {
+        foreach kind {setup hold} {
+          slack_check $kind $corner $build/final/${corner}_$kind.rpt
+        }
+      }
+    }
+    cts {
+      set corners [join $timing_corners +]
+      slack_check setup $corners $build/cts/setup.rpt
+      slack_check hold  $corners $build/cts/hold.rpt
+    }
+    place {
+      # Hold is repaired with the clock tree, so ideal-clock hold slack at
+      # placement is not judged
+      slack_check setup [lindex $timing_corners 0] $build/place/setup.rpt
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# An error in any group is a failure of its own, and the later groups
+# still run
+foreach {group check} {layout_checks layout router_check router timing_checks timing} {
+  if {$group eq "router_check" && !$routed} {
+    continue
+  }
+  if {[catch {$group} message]} {
+    broken "$check checks" "error: $message"
+  }
+}
+finish

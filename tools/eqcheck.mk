@@ -23,3 +23,6 @@ EQCHECK_TIES_vmem         := vmem_slice.scan_in=2
 eqcheck_run = $(call flow_env,$(1)) EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_$(1))" \
               EQCHECK_TIES="$(EQCHECK_TIES_$(1))" EQCHECK_MODELS="$(EQCHECK_MODELS)" \
               EQCHECK_BUDGET=$(EQCHECK_BUDGET) tools/eqcheck.sh
+
+# Name used outside tools/
+equivalence_run = $(call eqcheck_run,$(1))

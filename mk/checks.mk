@@ -2,18 +2,18 @@
 # checks.mk : equivalence and flow-result gates of both levels
 # ============================================================================
 
-.PHONY: eqcheck-vmem_slice eqcheck-vmem check-flow-vmem_slice check-flow-vmem
+.PHONY: equivalence-vmem_slice equivalence-vmem check-flow-vmem_slice check-flow-vmem
 
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 
 # Each proof takes the level's final netlist, else its placed one
-eqcheck-vmem_slice: ## prove the slice's last netlist equal to its RTL
-	@$(call eqcheck_run,vmem_slice)
+equivalence-vmem_slice: ## prove the slice's last netlist equal to its RTL
+	@$(call equivalence_run,vmem_slice)
 
-eqcheck-vmem: ## prove the top's last netlist equal to its RTL, slices as black boxes
-	@$(call eqcheck_run,vmem)
+equivalence-vmem: ## prove the top's last netlist equal to its RTL, slices as black boxes
+	@$(call equivalence_run,vmem)
 
 # ----------------------------------------------------------------------------
 # Flow results

@@ -11,7 +11,7 @@ CI_STEPS := lock \
             early-vmem_slice early-vmem \
             check-floorplan-vmem_slice check-floorplan-vmem \
             check-flow-vmem_slice check-flow-vmem \
-            eqcheck-vmem_slice eqcheck-vmem
+            equivalence-vmem_slice equivalence-vmem
 
 .PHONY: ci
 ci: ## every check of a landing, from a clean checkout

@@ -114,7 +114,7 @@ var
   buffer       : array[port_t] of array[tag_t] of entry_t;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Utility functions
 -- ----------------------------------------------------------------------------
 
 function identity(p : port_t; t : tag_t) : data_t;

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. design_review.rst : failing cases found in the architecture
+.. design_review.rst : failing cases of the architecture and their fixes
 .. ============================================================================
 
 ==========================
@@ -12,14 +12,25 @@ Denbigh-VMEM Design Review
 The architecture of Denbigh-VMEM was examined before any design work by
 working concrete cases through it step by step. The cases covered area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the
-clock and power structure, and the design's own hazards. Every case below was
-found by reading the architecture, and none came from a run. Each fix is part
-of the Denbigh-VMEM Specification, and no requirement was eased.
+clock and power structure, and the design's own hazards. Findings R1 to R10
+and cases S1 to S4 were found by reading the architecture. Finding R11 is a
+fault of the plan that the first slice placements showed. Each fix is part of
+the Denbigh-VMEM Specification. The fix of R11 narrows the condition of the
+latency bound to a window without bank conflicts on any port, as the
+Denbigh-VMEM Interface Specification, section 4.2, states, and no other
+requirement was eased.
 
 Severity is H where a case breaks a requirement or corrupts data, M where it
 misses a target under stated traffic, and L where it stops the block on a legal
 but unusual setting. The findings, their fixes and the test or run that covers
-each are listed below.
+each are listed below. A test is a testbench run (``test=``), with the step
+that the run prints where one is named. A run is a layout run of the Run
+table, recorded with the slice placement and routing runs or the top
+placement runs. Items marked open are not yet covered. The testbench runs
+test=random (seed 1), test=review and test=reset_core do not pass yet with the
+launch rule of R11, because the testbench's latency and ready checks are being
+brought to the Denbigh-VMEM Interface Specification, sections 3.3 and 4.2.
+Until they pass, the cover that they give is open as well.
 
 .. list-table::
    :header-rows: 1
@@ -37,10 +48,10 @@ each are listed below.
        still shows the first word after it was taken. The crossbar then takes
        it twice or skips a cycle, and the third word arrives after 13 cycles.
      - Each bank shows its two oldest words, and in the cycle after a grant
-       the crossbar may take the second while the bank drops the first. The
-       read-room check counts a grant in the same cycle.
-     - test=review, case r1, and an assertion in every run that no word is
-       granted twice
+       the crossbar takes the second while the bank drops the first. The
+       read-room check counts the grant register of that cycle.
+     - test=review, step R1, and the RTL assertions ``grant_candidate`` and
+       ``grant_on_empty`` in every run
    * - R2
      - H
      - At depth 12 all eight ports load bank 9 in cycle 0. In cycle 1 ports 0
@@ -48,8 +59,11 @@ each are listed below.
        cycle 2 port 0 loads X into its empty skew slot, launches ahead of the
        store when a credit returns, and reads the old value.
      - The skew stage advances as one unit. After a partial launch no port
-       enters it until every held request has launched.
-     - test=review, case r2
+       enters it until every held request has launched. With two queue
+       writes per bank (R11) every row with three or more requests for one
+       bank launches in parts, so the rule acts in ordinary traffic as well.
+     - test=review, step R2 (at THRESHOLD 12 and 4), and test=stalls (a store
+       behind a partial launch)
    * - R3
      - M
      - A conflict delays load L0 of port 1 by two cycles while L1, L2 and later
@@ -57,9 +71,9 @@ each are listed below.
        leaves later than tag order requires, for as long as the stream runs.
      - The release logic reads the buffer one entry ahead of the head, so a
        buffered load leaves in the cycle after its predecessor. The 12-cycle
-       bound applies when no earlier outstanding load of the port met a
-       conflict.
-     - an assertion in every run that each release meets that bound
+       bound applies over a window without bank conflicts.
+     - test=review, step R3, and a testbench check in every run that each
+       release meets that bound
    * - R4
      - H
      - Port 2 sends load tags 0, 1 and 3, and the head waits on slot 2 until
@@ -69,7 +83,7 @@ each are listed below.
      - The top compares each load's tag with the port's load count, sets a
        sticky bit in TAG_ERROR and carries the count in place of the tag. The
        port keeps transfer order and correct data.
-     - test=review, cases r4_skip and r4_repeat
+     - test=review, step R4 (skipped and repeated tags)
    * - R5
      - H
      - A conflict counter holds 0x1234 after scan shift. Its clock gate opens
@@ -78,7 +92,8 @@ each are listed below.
        load-data valid that no request caused.
      - The clock-gate wrapper ORs the domain's reset into its enable.
      - test=reset_core, test=reset_fabric, test=reset_both, and gate-level
-       runs from random and all-ones start states
+       runs from random and all-ones start states in the sign-off, which has
+       not yet run on either level (open)
    * - R6
      - H
      - The core loads read data D and raises its acknowledge, and ``rst_n``
@@ -96,17 +111,20 @@ each are listed below.
        ready stays low on all ports while the queues are empty.
      - The legal range is 1 to ``QUEUE_DEPTH``, and a write outside it is
        clamped into it.
-     - test=review, case r7
+     - test=review, step R7
    * - R8
      - H
      - In the late change, moving the 260 output registers of load-data ports
        4 to 7 by 250 to 350 um lengthens their frozen clock leaves by about
        165 ps, over the 120 ps skew limit. Leaving them in place gives a
        300 um output route that misses 357 ps.
-     - Ports 4 to 7 sit at the north-east corner in both revisions, with their
-       registers and clock leaves there from the start, and the base meets the
-       tighter budgets. The ECO moves pins and adds buffers only.
-     - top placement run
+     - Ports 4 to 7 sit in the northernmost 80 um of the east edge in both
+       revisions. The placement flow holds every load-data register beside
+       its pin in the east strip, so their clock leaves stand there from the
+       start, and the base meets the tighter budgets. The ECO moves pins and
+       adds buffers only.
+     - top placement runs T5 to T13 (registers held beside their pins). Open:
+       the top's clock tree and a trial of the ECO have not been run.
    * - R9
      - H
      - At a cut over column 1 about 2,550 wires ran along a 10 um spine with
@@ -116,18 +134,42 @@ each are listed below.
        buses run on M6 in a 70 um band over each slice row next to the spine,
        with M7 drops and sparse power via stacks there. Columns 1 and 3 are
        mirrored about y, so no return bus crosses a column. Slice pins are on
-       M3 and M5, and the spine height comes from the first placement.
-     - top placement run
+       M3 and M5. The spine is 16.2 um tall, set at the first top placements.
+     - Open: a global route of the placed top (top placement runs, T12) finds
+       4,256 nets across the spine segment over column 1 against 3,689 tracks
+       and 27% of the die over capacity. The top does not route yet.
    * - R10
      - H
      - With pins facing the spine each macro is rotated to 42 um wide, so four
        in a row need 168 um in a 115 um slice. Upright in abutted rows, three
        of four pin edges face a neighbour whose M1 to M4 obstruction blocks
        them.
-     - The macros stand upright in facing pairs (R0 and MY), one bank per
-       pair, with a pin channel of about 12 um, in a block of about
-       91 x 84 um. The return buffer has its own pin channel.
-     - slice placement run
+     - The macros stand upright in four facing pairs, one bank per pair,
+       ``u_ram_lo`` MY on the west and ``u_ram_hi`` R0 on the east, with pin
+       channels of 12 um, in a block of about 91 x 84 um against the slice's
+       north edge. The return buffer stands near the spine edge with its own
+       pin channel.
+     - check-floorplan-vmem_slice on the floorplan and the placement, which
+       fails on a copy of the slice with one macro turned R0, and slice
+       placement and routing runs 13 to 16 (routed with no router violations)
+   * - R11
+     - H
+     - With eight queue writes a cycle, each of the 592 slot bits of the slice
+       input register fed an eight-way select in each of the 48 entries of
+       the four queues, about 600,000 um of wire. At the specified 62%
+       utilization the slice's global route overflowed on a third of the die
+       (40,327 edges) and stopped on 37,158 overfull edges. It routed globally
+       only on a die of 115.02 x 177.12 um (52%).
+     - A bank queue takes at most two requests per cycle (``BANK_WRITES`` =
+       2), and the launch unit holds a slot while two lower slots of its bank
+       are still pending. Eight requests to one bank in one row launch over
+       four cycles, and a held row delays the rows behind it on every port.
+       The slice then routes at 62%. The latency bound is stated over a window without bank conflicts
+       (Denbigh-VMEM Interface Specification, section 4.2).
+     - slice placement and routing runs S1, X2 and TS (eight writes) and 12 to
+       16 (two writes, 176 overfull edges at placement, routed with no router
+       violations), test=review, step R2, and the RTL assertion
+       ``arrivals_within_writes`` in every run
    * - S1
      - H
      - With the skew stage stalled, port 0's register holds A and port 1's is
@@ -145,21 +187,18 @@ each are listed below.
      - The buffer keeps a copy of the written word and its address and uses it
        when the read address equals the write address. The project's macro
        model returns unknown data on a collision.
-     - test=review, case s2
-   * - S3
-     - H
-     - Reset opens the clock gates of the crossing's held fields, so they load
-       whatever is on their inputs and a write in flight uses wrong data.
-     - The held fields are plain enable flip-flops with no reset and no clock
-       gate.
-     - test=crossing
+     - test=review and test=random, wherever words of one port return out of
+       order (step R3 among them), with the macro model's unknown data on a
+       collision
    * - S4
      - H
      - In the cycle after a grant the crossbar takes a bank's second word, but
        the slice's return port still carries the first word's tag and data.
        The second load then receives the first load's word.
-     - The arriving grant switches ``rt_tag`` and ``rt_data`` to the second
-       word in that cycle. This combinational path inside the slice is
-       budgeted at both levels in the Denbigh-VMEM Specification, section 8.3.
-     - test=review, case s4, and the slice's ``rt_grant`` to ``rt_data``
-       budget in its SDC
+     - The crossbar's pick leaves the top on ``rt_grant`` without a register.
+       The slice registers it beside the bank's return FIFO, and that
+       register switches ``rt_tag`` and ``rt_data`` to the second word and
+       pops the head. No path runs through the slice.
+     - test=review, steps R1 and same-bank pairs, in which banks hand over
+       words in consecutive cycles, and the RTL assertion ``grant_on_empty``
+       in every run

@@ -11,11 +11,14 @@ Denbigh-VMEM Integration Notes
 
 Denbigh-VMEM (``vmem``) is the 128 KiB vector local memory of one vector
 core, with eight request ports, eight load-data ports and an AHB-Lite slave
-for its registers. It is a hard block in ASAP7 of about 502 x 315 um, placed
+for its registers. It is a hard block in ASAP7 of 502.36 x 294.84 um, placed
 between the address generators to the west and the register file to the east.
 Its ports and their behaviour are given in the Denbigh-VMEM Interface
-Specification. The outline, pin positions and timing figures below are those of
-the first floorplan and will be replaced by the figures of the first placement.
+Specification. The outline and pin positions below are those of the first
+placement. The outline is 1.70 to 1 and misses the planned ratio of about 1.6
+to 1, because it follows the outline of the slice, the block's hardened part.
+The slice outline will be revisited before RTL freeze, so the outline may
+still change. The block does not yet route at the top level.
 
 2 Clocks
 ========
@@ -30,7 +33,7 @@ Clock      Frequency    Period     Scan shift    Use
 =========  ===========  =========  ============  ======================================
 
 The block's own budget includes 20 ps of setup and 8 ps of hold uncertainty on
-each clock. Both clocks must run while a reset is held, because all but four of
+each clock. Both clocks must run while a reset is held, because all but 21 of
 the block's flip-flops reset synchronously.
 
 3 Resets
@@ -65,8 +68,17 @@ outstanding, and its ready stays low while it has 64.
 
 The load-data ports have no ready. The receiver must take every word in the
 cycle in which ``ld<p>_valid`` is high. Loads of one port leave in tag order,
-at most one per cycle, and 11 cycles after their request without bank
-conflicts.
+at most one per cycle, and 11 cycles after their request when no bank conflict
+occurs on any port in the window given in the Denbigh-VMEM Interface
+Specification, section 4.2.
+
+A bank takes at most two requests of one cycle. Eight requests to one bank in
+one cycle therefore launch over four cycles. The requests of every port that
+follow them wait, and ``req<p>_ready`` can fall on all ports as the
+Denbigh-VMEM Interface Specification, section 3.3, describes. Address
+generators that keep the requests of one cycle on distinct banks, such as the
+vector patterns of the Denbigh-VMEM Interface Specification, section 3.4, never
+meet this.
 
 5 AHB-Lite master
 =================

@@ -38,9 +38,10 @@ Core clock                 ``clk``, 1.40 GHz (0.714 ns)
 Fabric clock               ``hclk``, 800 MHz (1.25 ns), asynchronous to ``clk``
 Throughput                 8 accesses per cycle, 89.6 GB/s
 Load latency               11 cycles without bank conflicts (limit 12)
-Bank-queue depth           ``QUEUE_DEPTH`` = 12 (legal 4 to 16)
-Cells                      about 295,000 (estimate)
-Outline                    about 502 x 315 um (estimate)
+Bank-queue depth           ``QUEUE_DEPTH`` = 16 (legal 4 to 16)
+Bank-queue writes          ``BANK_WRITES`` = 2 per bank and cycle
+Cells                      about 267,000 at placement
+Outline                    502.36 x 294.84 um (first placement)
 =========================  ====================================================
 
 1.1 Names
@@ -64,14 +65,17 @@ Queue depth parameter             ``QUEUE_DEPTH`` in package ``vmem_pkg``
 
 Every port, register and port-visible rule is given in the Denbigh-VMEM
 Interface Specification. This document gives the structure behind them and
-derives the sizes and margins. Findings R1 to R10 and cases S1 to S4 are those
+derives the sizes and margins. Findings R1 to R11 and cases S1 to S4 are those
 of the Denbigh-VMEM Design Review.
 
 1.2 Units
 ---------
 
-The units, their level and their size at a queue depth of 12 are listed below.
-Cell counts are estimates of logic before buffering, scan and clock gating.
+The units and their level are listed below. Cell counts are estimates of
+logic before buffering, scan and clock gating. They are the first plan's
+figures, except that of the bank queues, which section 11.1 derives for two
+writes at depth 16. Synthesis flattens each level, so only the totals of a
+level are measured.
 
 ======================  =====  ===============================================  ======
 Unit                    Level  Function                                         Cells
@@ -79,25 +83,28 @@ Unit                    Level  Function                                         
 Request stage           top    two eight-slot rows of port registers,           2,500
                                registered ``ready``, tag and load counts
 Skew unit               top    bank and row, one-hot bank decode, slot ranks    1,400
-Launch and credit unit  top    credits per bank, port-order launch, per-slice   3,000
-                               valid bits
+                               and same-bank flags
+Launch and credit unit  top    credits per bank, port-order launch of at most   3,000
+                               two slots per bank, per-slice valid bits
 Broadcast register      top    one register stage at the west end of the spine  1,000
-Return crossbar         top    two half crossbars of 16 banks by 8 ports and a  12,000
-                               merge per port
+Return crossbar         top    two half crossbars of 16 banks by 8 ports with   12,000
+                               a two-entry output queue per port, a merge per
+                               port
 Load-data registers     top    output registers at the east edge                700
 Control slave           top    AHB-Lite slave, register crossing, threshold,    1,500
                                register bus
-Bank queues             slice  four queues of ``QUEUE_DEPTH`` entries, up to    17,000
-                               eight writes and one read per cycle
-Bank controllers        slice  queue bypass, SRAM access, return FIFO of 3      4,500
+Bank queues             slice  four queues of ``QUEUE_DEPTH`` entries, up to    9,900
+                               two writes and one read per cycle
+Bank controllers        slice  SRAM access, grant register, return FIFO of 3    4,500
                                entries, dequeue pulse
 Return buffer           slice  64 x 64 two-port macro, valid bits, head         1,500
                                pointer, bypass, output register
 Conflict counters       slice  four 32-bit saturating counters                  800
 ======================  =====  ===============================================  ======
 
-With buffers, scan and clock gates the top comes to about 30,000 cells and
-each slice to about 33,000. Section 11.1 derives the totals.
+A slice synthesizes to 22,156 cells and places at 26,251. The top synthesizes
+to about 35,000 cells and places at about 57,000. Section 11.1 derives the
+totals.
 
 2 Pipeline and latency
 ======================
@@ -115,15 +122,17 @@ Edge  Stage                                                     Place
 4     slice input register (``bc_`` sampled)                    slice
 5     SRAM address captured (empty queue) or queue write        slice
 6     SRAM read data registered in the bank's return FIFO       slice
-7     half-crossbar output register                             top, spine
+7     half-crossbar output queue and the bank's grant register  top, spine, and slice
 8     merged word registered in slice p (``xb_`` sampled)       slice p
 9     return-buffer output register (bypass) or buffer write    slice p
 10    load-data port register                                   top, east strip
 ====  ========================================================  ===========================
 
-Without bank conflicts the loads of each port return in order and at most one
-per cycle, and every word bypasses the return buffer. ``ld<p>_valid`` is then
-high in the cycle after edge 10, which is 11 cycles after the request cycle.
+When no bank conflict occurs in the window given in the Denbigh-VMEM Interface
+Specification, section 4.2, the loads of each port return in order and at most
+one per cycle, and every word bypasses the return buffer. ``ld<p>_valid`` is
+then high in the cycle after edge 10, which is 11 cycles after the request
+cycle.
 Stores end at the SRAM write on edge 5. The specified limit is 12 cycles, so
 the margin is one cycle.
 
@@ -160,30 +169,48 @@ The skew unit registers, for every slot of the row, the bank
 (``addr[4:0] + addr[9:5] + addr[13:10]``, modulo 32), the row (``addr[13:5]``)
 and a one-hot bank decode. For the launch check it also registers each slot's
 rank, which is the number of valid lower slots of the row that address the same
-bank (0 to 7), and the number of the row's requests for each bank.
+bank (0 to 7), a flag for each lower slot of the same bank, and the number of
+the row's requests for each bank.
 
 3.3 Credits and launch
 ----------------------
 
 The launch unit keeps, for each bank b, the number ``E_b`` of credits held by
-requests of earlier rows that the bank has not yet reported dequeued. ``E_b``
-can fall to -8, because dequeue pulses for slots already launched from the
-current row can arrive before the row completes. The unit keeps registered
-flags ``fit_b[k] = (E_b < QUEUE_DEPTH - k)`` for k = 0 to 7, so a slot of rank r
-for bank b fits when ``fit_b[r]`` is set and no adder sits in the loop.
+requests of earlier rows that the bank has not yet reported dequeued. It is
+kept as the count of free credits, ``QUEUE_DEPTH - E_b``, in five bits.
+``E_b`` can fall to -7, because dequeue pulses for slots already launched from
+the current row can arrive while a later slot of the row is held. The unit
+keeps registered flags ``fit_b[k] = (E_b < QUEUE_DEPTH - k)`` for k = 0 to 7,
+so a slot of rank r for bank b fits when ``fit_b[r]`` is set and no adder sits
+in the loop.
 
-In each cycle the unit launches the longest prefix, in port order, of valid
-slots not yet launched that all fit. Launched slots are cleared and the skew
-stage keeps them empty. The stage takes the next row only when all its valid
-slots have launched, and ``E_b`` then grows by the row's count for bank b. A
-request held by a partial launch is therefore never passed by a later request
-(finding R2). Each dequeue pulse lowers ``E_b`` by one after two register
-stages on its way back from the slice. A bank's queue never holds more entries
-than its credits and cannot overflow.
+A bank queue takes at most two requests per cycle (``BANK_WRITES`` = 2 in
+``vmem_pkg``). A slot is therefore also held while two lower slots of its bank
+are still waiting in the skew stage. In each cycle the unit launches the
+longest prefix, in port order, of valid slots not yet launched that fit and are
+not held by that rule. Launched slots are cleared and the skew stage keeps
+them empty. The stage takes the next row only when all its valid slots have
+launched, and ``E_b`` then grows by the row's count for bank b.
 
-This is the tightest loop of the top. It runs from the registered flags through
-a select by bank and rank, the prefix AND and the advance, to the next ``E_b``
-and flags, and must be kept to that.
+A row is launched in parts whenever three or more of its requests go to one
+bank, and whenever credits run short. Eight requests to one bank in one row
+launch two at a time over four cycles. The rows behind a held row wait, and
+``ready`` of every port falls one cycle after a row is held, so a held row
+delays the requests of every port. The Denbigh-VMEM Interface Specification,
+section 4.2, therefore states the latency over a window without bank
+conflicts on any port. Conflict-free traffic sends each bank at most one
+request per row and is never held by the rule.
+
+A request held by a partial launch is never passed by a later request, because
+no later row enters the skew stage until it has launched (finding R2). Each
+dequeue pulse lowers ``E_b`` by one after two register stages on its way back
+from the slice. A bank's queue never holds more entries than its credits and
+cannot overflow.
+
+This is the tightest loop of the west strip. It runs from the registered flags
+and the waiting slots through a select by bank and rank, the same-bank count,
+the prefix AND and the advance, to the next ``E_b`` and flags, and must be kept
+to that.
 
 3.4 Ready and threshold
 -----------------------
@@ -219,22 +246,30 @@ buffer can never be full.
 3.6 Bank queues and bank controllers
 ------------------------------------
 
-The slice input register samples all ``bc_`` inputs at edge 4. For local bank
-j the arrivals are the valid slots with ``bc_bank`` equal to j, in port order.
-When the queue is empty and the bank may access, the first arrival goes to the
-SRAM at edge 5 and the others are written to the tail in port order. Otherwise
-the head goes to the SRAM, if the bank may access, and all arrivals are written
-behind the existing entries. A queue takes up to eight writes and one read per
-cycle. Each entry holds the store bit, the row and a 64-bit payload, which is
-the store data or, for a load, the port and tag in its low nine bits
-(74 bits).
+The slice input register samples all ``bc_`` inputs at edge 4, with only the
+bank decode ahead of it. For local bank j the arrivals are the valid slots with
+``bc_bank`` equal to j, in port order, and the launch rule allows at most two.
+The first arrival is written at the tail and the second at the entry after it,
+so the write side of each entry is a two-way select of the two arrivals. When
+the queue is empty, the first arrival is offered as the head and goes to the
+SRAM at edge 5 if the bank may access. It is written like the others and its
+entry is freed at the same edge, which keeps the late access decision out of
+the write side. Otherwise the head goes to the SRAM, if the bank may access,
+and the arrivals are written behind the existing entries. A queue takes up to
+two writes and one read per cycle. Its pointers and fill count are one-hot.
+Each entry holds the store bit, the row and a 64-bit payload, which is the
+store data or, for a load, the port and tag in its low nine bits (74 bits).
 
 A bank may always access for a store. For a load it accesses only when the
-return FIFO has room, that is when its occupancy plus the load read at the
-previous edge, less a grant arriving in this cycle, is below 3. Each access
-raises the bank's registered ``deq_pulse`` once. The conflict counter of the
-bank adds the number of arrivals in the cycle that do not go to the SRAM
-directly, and a clear from the register bus wins over an increment.
+return FIFO has room. Room is registered and is set while the FIFO's occupancy
+plus the load read at the previous edge is below 3. A set grant register also
+gives room, because the head has already been taken and leaves the FIFO at the
+next edge. Each
+access raises the bank's registered ``deq_pulse`` once. The conflict counter
+of the bank adds the number of arrivals in the cycle that do not go to the
+SRAM directly, and a clear from the register bus wins over an increment. Eight
+loads to one idle bank therefore add 7, as before the launch rule, because
+every arrival after the first finds the queue occupied.
 
 A bank uses two ``fakeram_256x64`` macros. ``row[8]`` selects the macro, whose
 ``ce_in`` alone is raised, and ``row[7:0]`` is its address. The read word is
@@ -250,36 +285,43 @@ word is on its way from the SRAM. Three entries are therefore the least that
 sustain one load per cycle through a bank.
 
 The bank shows the valid bit and port of its two oldest words (``rt_valid``,
-``rt_port``, ``rt_next_valid``, ``rt_next_port``). The crossbar's grant reaches
-the bank one cycle after the pick. In that cycle the crossbar may take the
-second word while the bank drops the first. A bank thus hands over one word
-per cycle and never the same word twice (finding R1).
+``rt_port``, ``rt_next_valid``, ``rt_next_port``). The valid bits leave from
+registered copies of their own. The half crossbar's pick leaves the top on
+``rt_grant[j]`` without a register, and the bank loads it into its grant
+register beside the FIFO at the edge at which the crossbar takes the word.
+In the next cycle the grant register switches ``rt_tag`` and ``rt_data`` to the
+second word, and the crossbar takes the second word as the bank's candidate
+(section 3.8). The grant register pops the head at the following edge. A bank
+thus hands over one word per cycle and never the same word twice (finding R1),
+and the word taken in the cycle after a grant carries its own tag and data
+(case S4). A grant never arrives for an empty FIFO.
 
-While ``rt_grant[j]`` is high, ``rt_tag`` and ``rt_data`` of bank j carry the
-second word, and otherwise the oldest. The arriving grant switches them within
-the cycle, so the word that the crossbar takes in the cycle after a grant has
-the tag and data that belong to it (case S4). This path from ``rt_grant`` to
-``rt_tag`` and ``rt_data`` is combinational inside the slice and is budgeted in
-section 8.3. The grant pops the head at the next edge, and a grant never
-arrives for an empty FIFO.
+No path runs through the slice. ``rt_grant`` ends at the grant register, and
+``rt_tag`` and ``rt_data`` leave the FIFO's registers through one multiplexer
+that the grant register selects. Section 8.3 gives the budget of the loop that
+the handover closes through the top.
 
 3.8 Crossbar and merge
 ----------------------
 
 The west half crossbar serves the 16 banks of slices 0, 1, 4 and 5, and the
 east half those of slices 2, 3, 6 and 7. Each stands in the spine at its column
-pair. For each bank the candidate word is the second word if the half granted
-that bank in the previous cycle, and otherwise the oldest. For each port a
-round-robin arbiter over the 16 banks picks one valid candidate for that port
-when the half's output register for the port is empty or is being taken by the
-merge. The pick loads the output register (valid, tag, data) and sets the
-bank's grant register, which drives ``rt_grant``.
+pair. For each bank the candidate word is the second word if the half picked
+that bank in the previous cycle, and otherwise the oldest. The half keeps a
+registered copy of its picks for that choice. For each port a round robin in
+two levels, among the four banks of each slice and then among the four slices,
+picks one valid candidate for that port while the port's output queue has
+room. The pick loads the word (tag and data) into the output queue and goes to
+the bank on ``rt_grant``.
 
-The merge of port p takes one word per cycle from the two halves' output
-registers for p. When both are valid it alternates, and the other word is held.
-The merge drives slice p's ``xb_`` inputs without a register, and slice p
-registers them at edge 8. Without conflicts each port receives at most one word
-per cycle, and the merge never holds a word.
+Each half has an output queue of two entries per port. The merge of port p
+takes one word per cycle from the heads of the two halves' queues for p. When
+both are valid it alternates, and the other word stays in its queue. The take
+of the merge depends on the other half, which stands about 250 um away, so the
+second entry lets a half pick without waiting for this cycle's take. The merge
+drives slice p's ``xb_`` inputs without a register, and slice p registers them
+at edge 8. Without conflicts each port receives at most one word per cycle, and
+the merge never holds a word.
 
 3.9 Return buffer
 -----------------
@@ -376,17 +418,46 @@ a full period of the receiving clock as margin.
 5 Resets
 ========
 
-``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Each pin is
-asserted asynchronously and released through ``vmem_reset_sync`` instances of
-two flip-flops on its own clock. ``hresetn`` has one, in the west strip.
-``rst_n`` has one in the west strip and a second at the east edge for the
-load-data registers, and the wire from the pin to each is limited to one core
-period so that the two release in the same or adjacent cycles. These six
-flip-flops are the only ones with an asynchronous reset, because the ASAP7
-scan flip-flops have none. All others reset synchronously. The core reset
-reaches the slices through two register stages in the top, which give each
-slice's ``rst`` input. What each reset does at the ports is given in the
-Denbigh-VMEM Interface Specification, section 8.
+``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
+asserted asynchronously and released synchronously. The ASAP7 scan flip-flops
+have no asynchronous reset, so nearly every flip-flop resets synchronously from
+a synchronized reset. Only the reset structure itself uses flip-flops with an
+asynchronous reset (``DFFASRHQNx1``). They are listed below.
+
+=================================  ===========  =============  ====================  ==============================
+Flip-flops                         Count        Cleared by     Released by           Drives
+=================================  ===========  =============  ====================  ==============================
+``u_core_reset_sync``              2            ``rst_n``      ``clk``, two stages   the core reset of the west
+                                                                                     strip and the broadcast
+                                                                                     register
+``u_request_reset_sync``           2            ``rst_n``      ``clk``, two stages   the gate of ``req<p>_ready``
+``u_load_reset_sync``              2            ``rst_n``      ``clk``, two stages   the gate of ``ld<p>_valid``
+``u_fabric_reset_sync``            2            ``hresetn``    ``hclk``, two stages  the control slave
+reset pipeline, first stage        1            ``rst_n``      core reset            the slice stages
+reset pipeline, slice stages       8            ``rst_n``      first stage           ``rst`` of each slice
+reset pipeline, region stages      4            ``rst_n``      core reset            west crossbar, east crossbar,
+                                                                                     merges, load-data registers
+total                              21
+=================================  ===========  =============  ====================  ==============================
+
+The core and request-port synchronizers stand at the ``rst_n`` pin and the
+fabric synchronizer at the ``hresetn`` pin. The load-port synchronizer stands
+in the east strip at the foot of the ports 4 to 7 span, and ``rst_n`` reaches
+it over repeaters of its own along the north strip. The wire from ``rst_n`` to
+every flip-flop that it clears is limited to one core period, so all release
+in the same or adjacent cycles.
+
+Each far region of the top (each half crossbar, the merges and the load-data
+registers) takes its reset from a pipeline stage of its own, so no synchronous
+reset crosses the die within a cycle. Because ``rst_n`` clears the stages at
+once, the slices and the far regions are in reset from the moment ``rst_n``
+falls. They are released through the stages, the regions one edge and the
+slices two edges after the top. The request-port and load-port synchronizers
+drive only the gates of ``req<p>_ready`` and ``ld<p>_valid``, which therefore
+fall as soon as ``rst_n`` is asserted, with no path from the main reset tree.
+Transfers are taken from the gated ``ready``, because the request-port and core
+synchronizers may release one cycle apart. What each reset does at the ports
+is given in the Denbigh-VMEM Interface Specification, section 8.
 
 5.1 Minimum lengths
 -------------------
@@ -401,7 +472,8 @@ that may miss the change and one for each stage.
 Chain  Reset        Events                                                        clk  hclk
 =====  ===========  ============================================================  ===  ====
 A      ``rst_n``    top core flip-flops clear (the synchronizer asserts at once)  1    0
-B      ``rst_n``    two pipeline stages to the slices, then the slices clear      3    0
+B      ``rst_n``    the pipeline stages set at once, then the slices and the      1    0
+                    far regions of the top clear
 C      ``rst_n``    ``core_up`` clears, the slave's synchronizer sees it, and     1    4
                     the slave drops a waiting ``req_f`` with an ERROR
 D      ``hresetn``  fabric flip-flops clear                                       0    1
@@ -429,13 +501,13 @@ chain at any ratio of the two clocks. At the functional clocks these are
 -----------
 
 Let R be the first ``clk`` edge at which a released ``rst_n`` is high. The
-synchronizer releases the top's core logic after edge R+1, and ``ready`` can first be high in the cycle after
-edge R+2. The slices leave reset two edges later, after edge R+3, and the
-first request that can be transferred (at edge R+3) reaches a slice at edge
-R+7. The slave sees ``core_up`` high within about 4 ``clk`` and 3 ``hclk``
-edges (6.6 ns at the functional clocks). Every register access whose address
-phase comes at least 8 ``hclk`` cycles (10 ns) after ``rst_n`` rises therefore
-ends with OKAY.
+synchronizer releases the top's core logic after edge R+1, and ``ready`` can
+first be high in the cycle after edge R+2. The far regions of the top leave
+reset after edge R+2 and the slices after edge R+3. The first request that can
+be transferred (at edge R+3) reaches a slice at edge R+7. The slave sees
+``core_up`` high within about 4 ``clk`` and 3 ``hclk`` edges (6.6 ns at the
+functional clocks). Every register access whose address phase comes at least
+8 ``hclk`` cycles (10 ns) after ``rst_n`` rises therefore ends with OKAY.
 
 When ``hresetn`` rises, the fabric side leaves reset at the second ``hclk``
 edge and samples its first address phase at the third.
@@ -450,8 +522,10 @@ while ``scan_en`` is 1.
 
 The top has eleven chains and each slice has two. The table below gives the
 top chains. No chain mixes ``clk`` and ``hclk`` flip-flops, so the two clocks
-need no phase relation while shifting. The six flip-flops of the reset
-synchronizers stay out of the chains because of their asynchronous reset.
+need no phase relation while shifting. The 21 flip-flops with an asynchronous
+reset of section 5 stay off the chains, because their cell has no scan
+version. The scan stage of the layout flow counts them and stops on any other
+flip-flop that it cannot swap.
 
 ==========  ==========================================================  =======
 Chain       Content                                                     Clock
@@ -526,60 +600,58 @@ each level's cells, and LVT cells are unrestricted.
 ---------------
 
 Every slice input goes to registers inside the slice and every output comes
-from registers, except the path from ``rt_grant`` to ``rt_tag`` and
-``rt_data``. The slice's budgets below are its external delays, that is the
-top's share of each path that crosses the slice edge. The slice keeps the
-period less 20 ps of uncertainty less that share. The top's shares rest on
-slow-corner estimates with LVT cells of 47 ps from clock to output, about 60 ps
-for each 100 um of buffered M6 wire and 17 ps of setup.
+from registers. ``rt_tag`` and ``rt_data`` pass one multiplexer after their
+registers, selected by the bank's grant register. The slice's budgets below
+are its external delays, that is the top's share of each path that crosses
+the slice edge. The slice keeps the period less 20 ps of uncertainty less that
+share. The top's parts are slow-corner estimates with LVT cells of 47 ps from
+clock to output, about 65 ps for each 100 um of buffered M6 wire and 17 ps of
+setup.
 
-==================================================  ====  ======  ======  ============================================
-Ports                                               Dir   Top     Slice   Top part of the path
-==================================================  ====  ======  ======  ============================================
-``bc_*``, ``reg_sel``, ``reg_bank``, ``reg_clear``  in    500 ps  194 ps  broadcast or command register, up to 400 um,
-                                                                          eight slices (330 ps)
-``xb_*``                                            in    500 ps  194 ps  half-crossbar register, merge, up to 300 um
-                                                                          (290 ps)
-``rst``                                             in    357 ps  337 ps  reset pipeline register and wire (250 ps)
-``rt_grant``                                        in    143 ps  265 ps  grant register, up to 120 um (120 ps)
-``deq_pulse``, ``rt_valid``, ``rt_port``,           out   464 ps  230 ps  up to 500 um to the load-data registers,
-``rt_next_*``, ``ld_*``, ``reg_rdata``,                                   setup (320 ps)
-``reg_rvalid``
-``rt_tag``, ``rt_data``                             out   286 ps  265 ps  up to 120 um, 16-to-1 select, setup (220 ps)
-``scan_en``, ``scan_in``, ``scan_out``              both  286 ps  408 ps  40% of the period
-==================================================  ====  ======  ======  ============================================
+===========================================  ====  ============  ======  ===============================================
+Ports                                        Dir   Top share     Slice   Top part of the path (estimate)
+===========================================  ====  ============  ======  ===============================================
+``bc_*``, ``reg_sel``, ``reg_bank``,         in    500 ps (70%)  194 ps  broadcast register (400 um, eight slices) or
+``reg_clear``                                                            register file (500 um), 370 ps
+``xb_*``                                     in    500 ps (70%)  194 ps  half-crossbar output queue, merge, up to
+                                                                         300 um, 300 ps
+``rt_grant``                                 in    600 ps (84%)  94 ps   bank candidates in, round robin, pick back,
+                                                                         two wires of up to 120 um, 560 ps
+``rst``                                      in    357 ps (50%)  337 ps  reset pipeline stage beside the slice, 100 ps
+``deq_pulse``, ``rt_tag``, ``rt_data``,      out   500 ps (70%)  194 ps  up to 500 um, the register file's read-data
+``ld_*``, ``reg_rdata``, ``reg_rvalid``                                  OR, setup, 440 ps
+``rt_valid``, ``rt_port``,                   out   550 ps (77%)  144 ps  the half crossbar's round robin, 500 ps
+``rt_next_valid``, ``rt_next_port``
+``scan_en``, ``scan_in``, ``scan_out``       both  286 ps (40%)  408 ps  40% of the period
+===========================================  ====  ============  ======  ===============================================
 
-Inputs that go straight into the slice's input registers need only a port
-buffer and setup inside the slice. The reset fans out to every register of the
-slice and gets a larger share. The slice's share of the ``rt_grant`` path and
-of the ``rt_tag`` and ``rt_data`` path is one and the same, as section 8.3
-shows. In ``scan_shift`` every slice port takes 40% of the 10 ns period.
+Inputs reach the slice's input registers through at most a bank decode, and
+``rt_grant`` feeds one register per bank beside its pin, so the slice needs
+little beyond a port buffer and setup there. Registered outputs likewise need
+only clock to output, a short wire and a port buffer. The reset fans out to
+every register and clock gate of the slice, and a gate's enable is checked
+ahead of the register clocks, so the reset gets a larger share. In
+``scan_shift`` every slice port takes 40% of the 10 ns period.
 
-8.3 Grant path
---------------
+8.3 Return handover loop
+------------------------
 
-The path of case S4 starts at a grant register in the top, crosses to the
-slice, selects the offered word and returns it to the half-crossbar output
-register within one cycle. Its budget is split as below, and the slice's SDC
-carries the top's shares as the input delay of ``rt_grant`` and the output
-delay of ``rt_tag`` and ``rt_data``.
+The return handover closes a loop through the top in one cycle. It starts at
+the bank's candidate registers (``rt_valid``, ``rt_port``, ``rt_next_valid``,
+``rt_next_port``), runs through the half crossbar's request decode, its
+two-level round robin and the pick, and ends at the bank's grant register
+behind ``rt_grant``. The same pick selects the word among the 16 banks'
+``rt_tag`` and ``rt_data`` into the output queue. Because both ends of the loop
+stand beside their pins, the slice keeps only 144 ps at the candidate outputs
+and 94 ps at ``rt_grant``, and the top takes 550 ps and 600 ps of the two
+paths. Each share is checked at its own level, and the flat timing across the
+hierarchy checks the whole loop.
 
-===================================================================  =====  ======
-Segment                                                              Level  Budget
-===================================================================  =====  ======
-grant register clock to output and wire to the ``rt_grant`` pin      top    143 ps
-``rt_grant`` to ``rt_tag`` and ``rt_data``                           slice  265 ps
-pin through the half crossbar's data select to its register, setup   top    286 ps
-uncertainty                                                          both   20 ps
-total                                                                       714 ps
-===================================================================  =====  ======
-
-The slice needs about 200 ps of its share with sized cells (a port buffer, a
-fan-out of 70, the multiplexer and the output buffer). The grant register
-holds only the crossbar's pick, so it can stand next to the slice's pins. The
-flat timing run across the hierarchy checks the whole path. The stage from the
-banks to the half crossbars is the longest wire stage of the top, and it sets
-where the half crossbars stand.
+At placement of the top (top placement runs, run T13) this loop holds the worst
+path, -36.6 ps, which misses the placement bar of -36 ps by 0.6 ps. The
+placer's seed alone moves that result by about 80 ps, so the loop's margin is
+not yet established. The stage from the banks to the half crossbars is the
+longest wire stage of the top, and it sets where the half crossbars stand.
 
 9 Floorplan
 ===========
@@ -587,51 +659,68 @@ where the half crossbars stand.
 9.1 Outline and regions
 -----------------------
 
-The outline is about 502 um wide and 315 um tall (1.59 to 1). It lies between
-the address generators to the west and the register file to the east. The
-regions below are the first floorplan. Their sizes are estimates and will be
-replaced by the figures of the first placement.
+The die is 502.36 um wide and 294.84 um tall (1.70 to 1), as built for the
+first placement. It lies between the address generators to the west and the
+register file to the east. The plan asked for about 1.6 to 1, and the ratio
+follows the slice's outline. With the 147.15 um slice of the first slice
+placement the die was 502.36 x 315.63 um (1.59 to 1), and with the present
+slice of 136.62 um the target is missed. The slice outline will be revisited
+before RTL freeze. The regions are listed below.
 
-============  =======================================  =====================================================
-Region        Size                                     Content
-============  =======================================  =====================================================
-Slices        4 columns by 2 rows, each 115 x 150 um,  slices 0 to 3 in the south row, 4 to 7 in the north
-              8 um channels between columns            row
-West strip    12 um wide, full height                  request stage, skew unit, launch and credit unit,
-                                                       control slave, reset synchronizers
-Spine         about 10 um tall, between the rows       broadcast register at the west end, half crossbars at
-                                                       the column pairs, merges, register bus
-East strip    6 um wide, full height                   load-data registers, those of ports 4 to 7 at the
-                                                       north-east corner
-North strip   5 um tall                                clock and scan buffers, room for the late change
-============  =======================================  =====================================================
+============  ==========================================  ==================================================
+Region        Size                                        Content
+============  ==========================================  ==================================================
+Slices        4 columns by 2 rows, each 115.02 x 136.62   slices 0 to 3 in the south row, 4 to 7 in the
+              um, channels of about 8 um between columns  north row
+West strip    12.1 um wide, full height                   request stage, skew unit, launch and credit unit,
+                                                          control slave, reset synchronizers of the west
+                                                          edge
+Spine         16.2 um tall, between the rows              broadcast register at the west end, half crossbars
+                                                          at the column pairs, merges, register bus
+East strip    6.2 um wide, full height                    load-data registers beside their pins, the
+                                                          load-port reset synchronizer
+North strip   5.13 um tall                                clock and scan buffers, ``rst_n`` repeaters to the
+                                                          east strip, room for the late change
+============  ==========================================  ==================================================
 
 Every slice faces the spine with its pin edge. The south row is mirrored about
 x, and columns 1 and 3 are also mirrored about y, so that the return pins of
 every slice face its half crossbar. The slices of the south row are placed MX
 in columns 0 and 2 and R180 in columns 1 and 3, and those of the north row R0
-and MY.
+and MY. Soft blockages keep global placement out of the channels and the north
+strip, which take only repair buffers.
 
-Widths add up as 12 + 4 x 115 + 3 x 8 + 6 = 502 um and heights as
-2 x 150 + 10 + 5 = 315 um.
+The slices stand on a 0.144 um grid, the common multiple of the M3 and M5
+track pitches, so the strips and channels differ from their nominal sizes by a
+few tens of nanometres. The width adds up as
+12.096 + 4 x 115.02 + 24.03 + 6.156 = 502.362 um, where 24.03 um are the three
+channels, and the height as 0.27 + 2 x 136.62 + 16.2 + 5.13 = 294.84 um, where
+0.27 um is the row margin at the south edge.
 
 9.2 Slice
 ---------
 
-The eight bank macros stand upright at the edge away from the spine in facing
-pairs, one bank per pair. ``u_ram_lo`` is placed MY on the west side of its
-pair and ``u_ram_hi`` R0 on the east side, and their pins face a channel of
-about 12 um. A pair is 16.72 + 12 + 16.72 = 45.4 um wide, so two pairs side by
-side take 91 um and two rows 84 um. The return buffer stands near the spine
-edge with its own pin channel. The slice routes M1 to M5.
+The slice die is 115.02 x 136.62 um with a core of 113.94 x 135.54 um. It is
+at 62.0% utilization at floorplan and at about 67.5% after placement. The
+eight bank macros stand upright in a block of four facing pairs against the
+north edge, which is the edge away from the spine in the slice's own frame.
+Column c and row r of the block hold bank 2r + c. ``u_ram_lo`` is placed MY on
+the west side of each pair and ``u_ram_hi`` R0 on the east side, and their pins
+face a channel of 12 um. A pair is 16.72 + 12 + 16.72 = 45.44 um wide, so the
+block takes about 91 x 84 um, or 93 x 87 um with its halos. East of the block
+a soft blockage keeps cells within 42 um of the block's south edge, which
+eases congestion in the narrow strip there. The return buffer stands near the
+spine edge, 10 um above it, with its pins facing west into a 5 um channel of
+its own. The slice routes signals on M2 to M5.
 
-All slice pins except ``clk`` lie on the spine edge, on M3 and M5. In the
-slice's own orientation they run from west to east in four groups, each
-taking a stretch in proportion to its pin count: the broadcast (``bc_``), the
-return (``rt_`` and ``deq_``), the load (``xb_`` and ``ld_``) and the control
-(``reg_``, ``rst`` and ``scan_``). The return and load groups thus lie in the
-east half of the edge, and ``clk`` enters near the middle. The abstract allows
-mirroring about x and y, which section 9.1 uses.
+All slice pins except ``clk`` lie on the spine edge, which is the south edge
+in the slice's own frame, on M3 and M5. They run from west to east in four
+groups, each taking a stretch in proportion to its pin count: the broadcast
+(``bc_``), the return (``rt_`` and ``deq_``), the load (``xb_`` and ``ld_``) and
+the control (``reg_``, ``rst`` and ``scan_``). The return group puts the lanes
+of banks 0 and 2, the west column of the block, first. ``clk`` enters in the
+gap after the broadcast group, near the middle of the edge. The abstract
+allows mirroring about x and y, which section 9.1 uses.
 
 9.3 Pins
 --------
@@ -661,8 +750,9 @@ In the late revision load-data ports 4 to 7 move, in order, to the eastmost
 the flip-flops and the RTL frozen, so no port register can move. The base is
 built for it. Ports 4 to 7 sit in the northernmost 80 um of the east edge, and
 their 260 output registers and clock leaves stand at the north-east corner from
-the start. The ECO then only moves pins and adds buffers, for which the north
-strip keeps room (finding R8).
+the start, held beside their pins by the placement flow. The ECO then only
+moves pins and adds buffers, for which the north strip keeps room (finding
+R8). The ECO has not yet been tried, and the top has no clock tree yet.
 
 10 Power
 ========
@@ -698,50 +788,68 @@ the logic's current toward the spine.
 11 Sizes and margins
 ====================
 
-The sizes below are derived from the structure and the cell library, and none
-of them has been measured yet. Figures that rest on the macros' abstracts or
-Liberty are estimates.
+The sizes below are derived from the structure, the cell library and the first
+synthesis and placement of both levels. Figures that rest on the macros'
+abstracts or their typical-only Liberty are estimates, and so are all figures
+marked as such.
 
 11.1 Cells
 ----------
 
-The estimates below sum the units of section 1.2 and add buffers, scan and
-clock gates. They will be replaced by the figures of the first synthesis.
+The counts below come from synthesis and placement at ``QUEUE_DEPTH`` = 16
+(slice placement and routing runs, run 16, and top placement runs, run T13).
+Placed counts include repair buffers and the scan flip-flops and exclude tap
+cells.
 
-============  ===========  ============  ==========  ============
-Level         Unit cells   With extras   Instances   Total cells
-============  ===========  ============  ==========  ============
-Slice         23,800       33,000        8           264,000
-Top           22,100       30,000        1           30,000
-Block                                                294,000
-============  ===========  ============  ==========  ============
+============  ==============  ============  ==========  ==================
+Level         Synthesized     Placed        Instances   Placed, in all
+============  ==============  ============  ==========  ==================
+Slice         22,156          26,251        8           210,008
+Top           about 35,000    56,908        1           56,908
+Block                                                   about 267,000
+============  ==============  ============  ==========  ==================
 
-The total is within 1,000 cells of the intended 295,000. The total of about
-195,000 cells at depth 4 puts the cost of one step of ``QUEUE_DEPTH`` at about
-1,550 cells per slice, which is four 74-bit entries with their eight-way write
-select. After the first synthesis ``QUEUE_DEPTH`` is set within 4 to 16 to
-bring the total nearest 295,000.
+The plan estimated 33,000 cells per slice and 30,000 for the top, 294,000 in
+all against an intended 295,000, and set ``QUEUE_DEPTH`` after the first
+synthesis to come nearest that total. A slice falls short because most of the
+plan's 17,000 queue cells were the eight-write network. At depth 12 the slice
+synthesized to 29,285 cells with eight writes and to 18,601 with two, so the
+eight-way write select took 10,684 cells, 63% of the queue's planned figure.
+From depth 12 to 16 the two-write slice grows by 3,555 cells, about 890 per
+step, which is four 74-bit entries with their two-way write select, against
+the 1,550 per step that the plan derived for eight writes. The bank queues at
+depth 16 therefore come to about 17,000 - 10,684 + 3,555 = 9,900 cells
+(estimate, section 1.2).
+
+Even at the top of the legal range a slice places at 26,251 cells, 6,750 below
+the plan, and the block comes to about 8 x 26,250 + 57,000 = 267,000 cells,
+28,000 below 295,000. ``QUEUE_DEPTH`` is therefore 16, the legal depth nearest
+the intended total. No logic was added to reach a size. The top places at
+almost twice the plan's figure, and most of the growth from synthesis to
+placement is repair buffering of its long wires.
 
 11.2 Area and utilization
 -------------------------
 
-The area estimate assumes an average cell of 0.14 um2, the mean of about 6,000
-scan flip-flops of 0.36 um2 and 27,000 gates and buffers of about 0.09 um2 in
-a slice. Utilization counts cells and macros over the region's area.
+Utilization counts cells, macros and tap cells over the region's rows. In the
+slice, synthesis gives 3,729 um2 of cells beside 5,852 um2 of macros, which
+puts the core of 113.94 x 135.54 um (15,443 um2) at 62.0% at floorplan. The
+figures at placement are listed below.
 
-================================  ===========  ==========  ============  ===========
-Region                            Area (um2)   Macros      Cells         Utilization
-================================  ===========  ==========  ============  ===========
-Slice (115 x 150 um)              17,250       5,852       4,620         61%
-West strip (12 x 315 um)          3,780                    1,600         42%
-Spine (10 x 484 um)               4,840                    2,480         51%
-East strip (6 x 315 um)           1,890                    220           12%
-North-east corner (6 x 80 um)     480                      110           23%
-================================  ===========  ==========  ============  ===========
+==========================  ==========================  ===============================
+Region                      Size                        Utilization at placement
+==========================  ==========================  ===============================
+Slice core                  113.94 x 135.54 um          about 67.5% (run 16)
+West strip                  12.1 um wide, full height   58% (run T12)
+Spine                       16.2 um tall                60% (run T12)
+East strip                  6.2 um wide, full height    28% (run T12)
+Channels                    about 8 um wide             3% (run T12)
+North strip                 5.13 um tall                about 0.5% (run T12)
+Top's rows together                                     40.9% (run T13)
+==========================  ==========================  ===============================
 
-The slice figure is close to the 62% starting utilization. The macro block
-takes 91 x 84 um of the slice, which leaves about 9,400 um2 beside it and
-toward the spine for the slice's logic, at about 49% density.
+The macro block with its halos takes 93 x 87 um of the slice core, which
+leaves about 7,350 um2 beside it and toward the spine for the slice's logic.
 
 11.3 Bandwidth
 --------------
@@ -755,10 +863,12 @@ receives one request every four cycles.
 11.4 Latency
 ------------
 
-Without conflicts a load is on its port 11 cycles after it is accepted
-(section 2). The limit of 12 cycles leaves one cycle. The return buffer adds no
-delay beyond tag order, and the bound holds for every load for which no earlier
-outstanding load of its port met a conflict.
+When no bank conflict occurs in the window given in the Denbigh-VMEM
+Interface Specification, section 4.2, a load is on its port 11 cycles after it
+is accepted (section 2). The limit of 12 cycles leaves one cycle. The window
+covers every port, because a row held by the launch rule of section 3.3 delays
+the rows behind it on all ports. The return buffer adds no delay beyond tag
+order.
 
 11.5 Credit loop and queue depth
 --------------------------------
@@ -781,13 +891,17 @@ Edge  Step
 
 A credit is therefore held for 7 cycles even when the request never waits in
 the queue. One access per cycle at a bank needs 7 credits for that bank, and
-any depth of 7 or more sustains it. At depth 12 five more credits remain, so
-eight requests for one bank in one cycle launch together whenever at most four
-credits of that bank are held.
+any depth of 7 or more sustains it. At depth 16 nine more credits remain.
+Eight requests for one bank in one row launch two per cycle at edges 2 to 5,
+which needs no credit to return whenever at most eight credits of that bank
+are held, and they reach its SRAM at edges 5 to 12, one per cycle. The launch
+rule, not the depth, sets that pace, and the queue drains one access per cycle
+in any case.
 
 At depth 4 a bank that always has work performs 4 accesses every 7 cycles
-(0.57 per cycle). Eight loads for one idle bank in one cycle then reach its
-SRAM at edges 5 to 8 and 12 to 15, against edges 5 to 12 at depth 12.
+(0.57 per cycle). Eight loads for one idle bank in one row then launch two at
+edges 2 and 3 and one at each of edges 9 to 12, and reach its SRAM at edges 5
+to 8 and 12 to 15.
 Traffic that gives each bank one request every four cycles, such as the
 vectors of section 11.3, holds about 1.75 credits per bank and keeps the full
 eight accesses per cycle at every legal depth. A ``THRESHOLD`` of 7 or less
@@ -810,8 +924,8 @@ free before it is used again.
 The top's horizontal buses run along the spine and in an M6 band over each
 slice row next to it, with M7 drops to the slice pins (finding R9). The
 broadcast register stands at the west end, so the broadcast crosses every cut
-once. The busiest cut lies over column 1. The wires that cross it are counted
-below as an upper bound.
+once. The busiest cut lies over column 1. The plan counted the bus wires that
+cross it as below, as an upper bound.
 
 =======================================================================  =====
 Bus                                                                      Wires
@@ -825,19 +939,24 @@ total                                                                    1,765
 =======================================================================  =====
 
 The return words of each bank and the grants stay between a slice and the half
-crossbar that it faces, and cross no column. The spine of 10 um holds 208
-tracks on M4 and 156 on M6, and M2 is left to its cells. M6 gives 15.6 tracks
-per um over the slices. Bands of 50 um would give 1,926 tracks in all, and
-this cut would use 92% of them before the power via stacks take their share.
-Each band is therefore 70 um wide, which gives 2,550 tracks and 69% use. The
-centre line carries 1,675 wires, slightly fewer. The spine's height is set
-from the first placement.
+crossbar that it faces, and cross no column. M6 gives 15.6 tracks per um over
+the slices, so two bands of 70 um give 2,184 tracks, and the spine of 16.2 um
+adds 337 tracks on M4 and 253 on M6, about 2,770 in all for the 1,765 bus
+wires. The spine's height of 16.2 um was set at the first placements of the
+top, which started from 10.26 um.
+
+The count did not hold. A global route of the placed top (run T12, without
+layer adjustment) finds 4,256 nets that must cross the spine segment over
+column 1 against 3,689 tracks, and 27% of the die over capacity, worst at the
+east half crossbar. A spine of 24.3 um, tried on an earlier placement, still
+left 27% of the die over capacity. The top does not route yet, and this stays
+open under finding R9.
 
 11.8 Pins
 ---------
 
 The west edge carries 696 request pins, 86 AHB-Lite pins and 2 resets, 784 in
-all over 315 um, or one pin per 0.40 um against an M4 pitch of 0.048 um. The
+all over 294.84 um, or one pin per 0.38 um against an M4 pitch of 0.048 um. The
 260 pins of load-data ports 4 to 7 take the northernmost 80 um of the east
 edge, one per 0.31 um. A slice has 1,163 pins besides ``clk`` on its 115 um
 spine edge, one per 0.10 um, which uses about one in five of its 5,590 tracks
@@ -846,5 +965,5 @@ on M3 and M5.
 11.9 Late change
 ----------------
 
-The ECO adds at most one buffer for each of the 260 moved pins, which is 0.9%
-of the top's 30,000 instances against the allowed 3%.
+The ECO adds at most one buffer for each of the 260 moved pins, which is 0.5%
+of the top's about 57,000 placed cells against the allowed 3%.

@@ -202,6 +202,16 @@ module vmem_tb;
   bit            ahb_error_first  = 1'b0;
   int            crossing_waits   = 0;
 
+  // Causes of a fall of ready on every port
+  longint        falls_held       = 0;
+  longint        falls_credit     = 0;
+
+  // Lowest THRESHOLD that can govern ready while a write is on its way
+  int            threshold_floor  = QUEUE_DEPTH;
+  longint        threshold_sync   = -1;
+  int            threshold_writes = 0;
+  int            threshold_synced = 0;
+
   // ==========================================================================
   // Utility functions
   // ==========================================================================
@@ -325,16 +335,16 @@ module vmem_tb;
   task automatic commit_transfers();
     model.begin_cycle(cycle);
     for (int p = 0; p < PORTS; p++) begin
-      word_state word;
-      int        position;
+      word_state   word;
+      bank_request request;
       if (!pending[p])
         continue;
       word = model.execute(p, pending_store[p], pending_addr[p], pending_tag[p],
-                           pending_wdata[p], position);
-      check(board.commit(p, pending_store[p], pending_addr[p], word, position, cycle));
+                           pending_wdata[p], request);
+      check(board.commit(p, pending_store[p], pending_addr[p], word, request, cycle));
       if (trace)
-        $display("core %0d: port %0d %s 0x%04h bank %0d queue position %0d", cycle, p,
-                 pending_store[p] ? "store" : "load ", pending_addr[p], bank_of(pending_addr[p]), position);
+        $display("core %0d: port %0d %s 0x%04h bank %0d", cycle, p,
+                 pending_store[p] ? "store" : "load ", pending_addr[p], bank_of(pending_addr[p]));
       row_taken[p] = 1'b1;
       row_left--;
       if (pending_window)
@@ -343,7 +353,6 @@ module vmem_tb;
         first_transfer_cycle = cycle;
     end
     model.end_cycle();
-    board.end_cycle(cycle);
   endtask
 
   always @(posedge clk) begin
@@ -361,16 +370,50 @@ module vmem_tb;
   // Load-data and ready checks
   // ==========================================================================
 
+  // A fall of ready on every port must come from a row held in the cycle
+  // before, a bank's credit count at THRESHOLD or the load limit of every
+  // port. The credit count is taken with every launch of the cycle before
+  // and with services only from the cycle CREDIT_RETURN + 1 before,
+  // because the design may register it one cycle late. Both are also taken
+  // from the cycles by which the design's launches may trail the model.
+  function automatic string unexplained_fall();
+    int threshold;
+    bit limited;
+    if (model.timing.held_in(cycle - 1)) begin
+      falls_held++;
+      return "";
+    end
+    threshold = (threshold_floor < model.threshold) ? threshold_floor : model.threshold;
+    for (longint k = cycle - 1 - model.timing.lag_in(cycle - 1); k < cycle; k++)
+      for (int b = 0; b < BANKS; b++)
+        if (model.timing.credit_count(b, k, CREDIT_RETURN + 1) >= threshold) begin
+          falls_credit++;
+          return "";
+        end
+    limited = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      if (board.outstanding(p) < OUTSTANDING - 2)
+        limited = 1'b0;
+    if (limited)
+      return "";
+    return $sformatf("reqP_ready low on every port with no row held in cycle %0d, no credit count at THRESHOLD %0d and no port at its load limit",
+                     cycle - 1, threshold);
+  endfunction
+
   task automatic check_core_outputs();
+    bit stalled;
+
     if ($isunknown(req_ready) || $isunknown(ld_valid))
       fail($sformatf("unknown reqP_ready (%b) or ldP_valid (%b)", req_ready, ld_valid));
 
+    // Outputs must be low only from the first rising clk edge after rst_n
+    // falls, which has not come yet when rst_n fell after the last edge
     if (rst_n !== 1'b1) begin
-      if (req_ready !== '0)
+      if (req_ready !== '0 && last_clk_edge > core_fall_time)
         fail($sformatf("reqP_ready %b while rst_n is low", req_ready));
-      if (ld_valid !== '0)
+      if (ld_valid !== '0 && last_clk_edge > core_fall_time)
         fail($sformatf("ldP_valid %b while rst_n is low", ld_valid));
-      board.note_cycle(cycle, 1'b0);
+      board.note_cycle(cycle, 1'b0, model.timing);
       return;
     end
 
@@ -381,18 +424,32 @@ module vmem_tb;
       ready_seen        = 1'b1;
       first_ready_cycle = cycle;
     end
+    // The floor follows the model once the write has governed ready and no
+    // later THRESHOLD write has been put on the bus
+    if (threshold_sync >= 0 && cycle >= threshold_sync) begin
+      if (threshold_writes == threshold_synced)
+        threshold_floor = model.threshold;
+      threshold_sync = -1;
+    end
+
+    stalled = ready_seen && req_ready == '0;
+    board.note_cycle(cycle, stalled, model.timing);
 
     for (int p = 0; p < PORTS; p++)
       if (ld_valid[p]) begin
-        if (trace)
-          $display("core %0d: port %0d release", cycle, p);
-        check(board.release_load(p, ld_data[p], cycle));
+        if (trace && board.outstanding(p) > 0)
+          $display("core %0d: port %0d release, transfer %0d, bank %0d served %0d%s", cycle, p,
+                   board.expected[p][0].cycle, board.expected[p][0].request.bank,
+                   board.expected[p][0].request.service_cycle,
+                   board.expected[p][0].request.waited ? " after a wait" : "");
+        check(board.release_load(p, ld_data[p], cycle, model.timing));
       end
-    if (trace && req_ready != '1)
-      $display("core %0d: ready %b", cycle, req_ready);
+    check(board.end_cycle(cycle));
+    if (trace && (req_ready != '1 || model.timing.held))
+      $display("core %0d: ready %b, row held %b", cycle, req_ready, model.timing.held);
 
-    board.note_cycle(cycle, ready_seen && req_ready == '0);
-
+    if (stalled)
+      check(unexplained_fall());
     for (int p = 0; p < PORTS; p++)
       if (!req_ready[p] && req_ready != '0 && board.outstanding(p) < OUTSTANDING - 2)
         fail($sformatf("req%0d_ready low alone with %0d loads outstanding", p, board.outstanding(p)));
@@ -451,6 +508,11 @@ module vmem_tb;
     haddr  = ahb_list[index].addr;
     hwrite = ahb_list[index].write;
     hsize  = ahb_list[index].size;
+    if (hwrite && haddr == ADDR_THRESHOLD) begin
+      threshold_writes++;
+      if (clamp_threshold(ahb_list[index].wdata) < threshold_floor)
+        threshold_floor = clamp_threshold(ahb_list[index].wdata);
+    end
   endtask
 
   function automatic ahb_transfer ahb_make(bit write, logic [11:0] addr, logic [31:0] wdata,
@@ -611,8 +673,13 @@ module vmem_tb;
     if (response != OKAY)
       fail($sformatf("%s register 0x%03h: response %0d, expected OKAY",
                      (reg_kind == REG_WRITE) ? "write to" : "read of", reg_addr, response));
-    if (reg_kind == REG_WRITE)
+    if (reg_kind == REG_WRITE) begin
       model.write_register(reg_addr, reg_data);
+      if (reg_addr == ADDR_THRESHOLD) begin
+        threshold_sync   = cycle + 2;
+        threshold_synced = threshold_writes;
+      end
+    end
     if (reg_kind == REG_EXPECT && rdata !== reg_data)
       fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", reg_addr, rdata, reg_data));
     reg_result = rdata;
@@ -764,14 +831,13 @@ module vmem_tb;
   endtask
 
   // Waits for every outstanding load. With settle set it also waits until
-  // the banks of the model are idle and their timing is known again, so
-  // that the next requests meet idle banks.
+  // the bank model has been idle and certain for a whole latency window,
+  // so that the next requests meet idle banks.
   bit drain_go     = 1'b0;
   bit drain_settle = 1'b0;
 
   always begin
-    int     count;
-    longint settled;
+    int count;
     wait (drain_go);
     wait_rows_done();
     count = 0;
@@ -780,10 +846,12 @@ module vmem_tb;
       count++;
     end
     check(board.missing());
-    if (drain_settle) begin
-      settled = board.settled(cycle, model);
-      while (cycle <= settled + SETTLE || board.stalled_between(cycle - SETTLE, cycle, cycle))
-        @(negedge clk);
+    count = 0;
+    while (drain_settle && !board.quiet(cycle, model.timing)) begin
+      @(negedge clk);
+      count++;
+      if (count > 2000)
+        fail("bank model never settled after the loads drained");
     end
     drain_go = 1'b0;
   end
@@ -908,7 +976,7 @@ module vmem_tb;
     if (board.exact_checks == 0)
       fail("no conflict-free load was measured");
     if (board.unclean_loads != 0)
-      fail($sformatf("%0d loads of the conflict-free workload met a conflict or a stall", board.unclean_loads));
+      fail($sformatf("%0d loads of the conflict-free workload met a bank conflict", board.unclean_loads));
     if (rate < 8.0)
       fail($sformatf("workload accepted %0.3f elements per cycle, expected 8", rate));
 
@@ -971,7 +1039,7 @@ module vmem_tb;
     load_all(stim.word_pool);
     drain();
     reg_expect(ADDR_TAG_ERROR, 32'h0);
-    $display("random: %0d transfers, %0d loads, %0d release bounds and %0d latencies checked, %0d stall cycles",
+    $display("random: %0d transfers, %0d loads, %0d releases held by tag order and %0d latencies checked, %0d stall cycles",
              board.transfers, board.loads_released, board.r3_checks, board.exact_checks, board.stall_cycles);
   endtask
 
@@ -979,25 +1047,27 @@ module vmem_tb;
   // Run review
   // ==========================================================================
 
-  // Loads 0, 1 and 2 of one port return out of order: load 0 waits behind
-  // the other ports in a busy bank, loads 1 and 2 go to idle banks.
-  task automatic case_out_of_order(int port, int busy_bank);
-    request_row row;
-    int         words [$];
-    longint     checks;
-    longint     stalls;
+  // Eight loads to one idle bank in one row launch over four cycles and are
+  // performed in port order, one per cycle, so the load of port p cannot be
+  // released before cycle c + LATENCY + p. Loads 1 and 2 of the given port
+  // go to idle banks and return ahead of its load 0.
+  task automatic case_bank_row(int port, int bank);
+    request_row  row;
+    int          words [$];
+    longint      transfer;
 
-    stim.add_words(words, busy_bank, 0, 40, PORTS);
-    words.push_back(address_in_bank((busy_bank + 7) % BANKS, 50));
-    words.push_back(address_in_bank((busy_bank + 19) % BANKS, 51));
+    stim.add_words(words, bank, 0, 40, PORTS);
+    words.push_back(address_in_bank((bank + 7) % BANKS, 50));
+    words.push_back(address_in_bank((bank + 19) % BANKS, 51));
     preload(words);
     quiesce();
+    reg_write(ADDR_CONFLICT + 12'(4 * bank), 32'h0);
 
-    checks = board.r3_checks;
-    stalls = board.stall_cycles;
+    board.records.delete();
+    board.keep_records = 1'b1;
     row = new;
     for (int p = 0; p < PORTS; p++)
-      row.load((port + 1 + p) % PORTS, words[p]);
+      row.load(p, words[p]);
     rows.push_back(row);
     row = new;
     row.load(port, words[PORTS]);
@@ -1006,9 +1076,52 @@ module vmem_tb;
     row.load(port, words[PORTS + 1]);
     rows.push_back(row);
     drain();
-    if (board.r3_checks - checks < 3)
-      fail($sformatf("out-of-order case on port %0d measured %0d releases, reqP_ready low on every port for %0d cycles",
-                     port, board.r3_checks - checks, board.stall_cycles - stalls));
+    board.keep_records = 1'b0;
+
+    transfer = -1;
+    foreach (board.records[i])
+      if (board.records[i].addr == words[0])
+        transfer = board.records[i].cycle;
+    for (int p = 0; p < PORTS; p++)
+      foreach (board.records[i])
+        if (board.records[i].addr == words[p]) begin
+          if (board.records[i].port != p || board.records[i].cycle != transfer)
+            fail($sformatf("bank row: the load of port %0d was not transferred with the row", p));
+          if (board.records[i].release_cycle < transfer + LATENCY + p)
+            fail($sformatf("bank row on bank %0d: port %0d released in cycle %0d, before cycle %0d, so it was not performed in port order",
+                           bank, p, board.records[i].release_cycle, transfer + LATENCY + p));
+        end
+    if (board.records.size() != PORTS + 2)
+      fail($sformatf("bank row: %0d of %0d loads released", board.records.size(), PORTS + 2));
+
+    if (model.conflict[bank] != PORTS - 1)
+      fail($sformatf("bench conflict model counts %0d on bank %0d", model.conflict[bank], bank));
+    reg_expect(ADDR_CONFLICT + 12'(4 * bank), 32'(PORTS - 1));
+  endtask
+
+  // Stores and loads of two words of one bank in one row take effect in
+  // port order, also between the two slots launched in one cycle.
+  task automatic case_bank_order(int bank);
+    request_row row;
+    int         words [$];
+
+    stim.add_words(words, bank, 0, 60, 2);
+    preload(words);
+    quiesce();
+    reg_write(ADDR_CONFLICT + 12'(4 * bank), 32'h0);
+
+    row = new;
+    row.write(0, words[0], random.word());
+    row.load(1, words[0]);
+    row.write(2, words[0], random.word());
+    row.load(3, words[0]);
+    row.load(4, words[1]);
+    row.write(5, words[1], random.word());
+    row.load(6, words[1]);
+    row.load(7, words[0]);
+    rows.push_back(row);
+    drain();
+    reg_expect(ADDR_CONFLICT + 12'(4 * bank), 32'(PORTS - 1));
   endtask
 
   // Case R1, bank 0 hands one word per cycle to ports 0, 1 and 2
@@ -1085,8 +1198,13 @@ module vmem_tb;
     reg_write(ADDR_THRESHOLD, QUEUE_DEPTH);
   endtask
 
-  // Case R3, a late first load delays later ones by tag order alone
+  // Case R3, a late first load delays later ones by tag order alone. Load 0
+  // of the port waits behind four loads in bank 5. The back-to-back stream
+  // behind it keeps that delay long after the conflict, so loads well past
+  // the conflict window must each be released in the cycle after their
+  // predecessor.
   task automatic case_r3(int port);
+    localparam int STREAM = 100;
     int         words [$];
     request_row row;
     int         busy;
@@ -1094,12 +1212,10 @@ module vmem_tb;
 
     busy = 5;
     stim.add_words(words, busy, 0, 60, 5);
-    stim.spread_words(words, busy, 70, 40);
+    stim.spread_words(words, busy, 70, STREAM);
     preload(words);
     quiesce();
 
-    // Four loads ahead leave load 0 three cycles late. The bubble keeps the
-    // later words of the port off the cycle in which load 0 is read.
     checks = board.r3_checks;
     row = new;
     for (int p = 0, i = 0; p < PORTS && i < 4; p++)
@@ -1111,15 +1227,15 @@ module vmem_tb;
     row = new;
     row.load(port, words[4]);
     rows.push_back(row);
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < STREAM; i++) begin
       row = new;
-      if (i != 2)
-        row.load(port, words[5 + i]);
+      row.load(port, words[5 + i]);
       rows.push_back(row);
     end
     drain();
-    if (board.r3_checks - checks < 35)
-      fail($sformatf("R3: only %0d releases of port %0d measured", board.r3_checks - checks, port));
+    if (board.r3_checks - checks < STREAM / 2)
+      fail($sformatf("R3: only %0d releases of port %0d held by tag order were measured",
+                     board.r3_checks - checks, port));
   endtask
 
   // Case R4, a skipped or repeated tag sets TAG_ERROR and nothing else
@@ -1229,10 +1345,11 @@ module vmem_tb;
   endtask
 
   task automatic test_review();
-    step("out-of-order returns");
-    case_out_of_order(7, 3);
-    case_out_of_order(5, 17);
-    case_out_of_order(3, 30);
+    step("bank rows");
+    case_bank_row(7, 3);
+    case_bank_row(5, 17);
+    case_bank_row(3, 30);
+    case_bank_order(12);
     step("R1");
     case_r1();
     step("R2");
@@ -1255,7 +1372,8 @@ module vmem_tb;
     case_r7();
     step("same-bank pairs");
     case_same_bank_pairs();
-    $display("review: %0d release bounds and %0d latencies checked", board.r3_checks, board.exact_checks);
+    $display("review: %0d releases held by tag order and %0d latencies checked, %0d rows held, %0d stall cycles",
+             board.r3_checks, board.exact_checks, model.timing.held_cycles, board.stall_cycles);
   endtask
 
   // ==========================================================================
@@ -1886,6 +2004,10 @@ module vmem_tb;
     clk_cycles(40);
     check(board.missing());
     reg_expect(ADDR_TAG_ERROR, model.read_register(ADDR_TAG_ERROR));
+    $display("loads: %0d released, %0d at %0d cycles, %0d held by tag order, %0d with a bank conflict in the window",
+             board.loads_released, board.exact_checks, LATENCY, board.r3_checks, board.unclean_loads);
+    $display("ready: low on every port in %0d cycles, %0d after a held row and %0d at THRESHOLD, %0d cycles with a row held",
+             board.stall_cycles, falls_held, falls_credit, model.timing.held_cycles);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;

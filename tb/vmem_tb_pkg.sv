@@ -7,11 +7,11 @@ package vmem_tb_pkg;
   import vmem_pkg::*;
   import vmem_model_pkg::*;
 
-  localparam int NO_TAG      = -1;
-  localparam int LATENCY     = 11;
-  localparam int OUTSTANDING = 64;
-  localparam int SETTLE      = 16;
-  localparam int HISTORY     = 1024;
+  localparam int NO_TAG        = -1;
+  localparam int LATENCY       = 11;
+  localparam int WINDOW_BEFORE = 16;
+  localparam int OUTSTANDING   = 64;
+  localparam int HISTORY       = 1024;
 
   localparam logic [1:0] IDLE        = 2'b00;
   localparam logic [1:0] BUSY        = 2'b01;
@@ -337,16 +337,23 @@ package vmem_tb_pkg;
       return row;
     endfunction
 
-    // Requests away from the hot banks, so that most loads meet idle banks
+    // Requests away from the hot banks and in distinct banks, so that a run
+    // of such rows meets no bank conflict once the queues have drained
     function request_row cool_row(int density, int store_percent);
       request_row row;
+      bit         used [BANKS];
+      foreach (used[b])
+        used[b] = 1'b0;
+      used[hot_bank[0]] = 1'b1;
+      used[hot_bank[1]] = 1'b1;
       row = new;
       for (int p = 0; p < PORTS; p++)
         if (random.chance(density)) begin
           int addr;
           addr = random.chance(60) ? pool_address() : random.below(WORDS);
-          if (bank_of(addr) == hot_bank[0] || bank_of(addr) == hot_bank[1])
+          if (used[bank_of(addr)])
             continue;
+          used[bank_of(addr)] = 1'b1;
           if (random.chance(store_percent))
             row.write(p, addr, random.word());
           else
@@ -384,47 +391,51 @@ package vmem_tb_pkg;
   // ==========================================================================
 
   class expected_load;
-    int        addr;
-    longint    cycle;
-    word_state word;
-    bit        clean;
+    int          port;
+    int          addr;
+    longint      cycle;
+    longint      release_cycle;
+    word_state   word;
+    bank_request request;
   endclass
 
-  // Service cycles in which a word of one port may reach the return path
-  // at a time that the bank model cannot tell exactly.
-  class word_window;
-    longint    low;
-    longint    high;
-    int        bank;
+  class release_record;
+    int          port;
+    int          addr;
+    longint      cycle;
+    longint      release_cycle;
   endclass
 
-  // A load is clean when the bank model serves it in its arrival cycle and
-  // nothing around it can move that: no queued or uncertain request in its
-  // bank, no other word of its port near its service cycle, and no stall
-  // near its transfer. Clean loads are held to the release bound. They are
-  // held to the exact latency when every load outstanding with them was
-  // clean and tag order does not hold them back, because a late load
-  // delays every later load of a back-to-back stream by the same amount.
+  // A load is held to its release time when the memory met no bank
+  // conflict from WINDOW_BEFORE cycles before its transfer cycle to its
+  // conflict-free release cycle. There it is released exactly LATENCY
+  // cycles after transfer, or in the cycle after its predecessor when tag
+  // order holds it later, because a port releases one load per cycle.
+  //
+  // A cycle is unsettled when the bank model has a request waiting, when it
+  // is uncertain, or while a load that waited or was served in an uncertain
+  // cycle is outstanding, because only its release bounds its service.
   class scoreboard;
-    expected_load expected [PORTS][$];
-    word_window   windows  [PORTS][$];
-    longint       bank_uncertain_until [BANKS];
-    longint       last_release         [PORTS];
-    longint       last_unclean_release [PORTS];
-    bit           stall_history        [HISTORY];
+    expected_load  expected [PORTS][$];
+    expected_load  early    [$];
+    release_record records  [$];
+    bit            unsettled [HISTORY];
+    longint        last_release [PORTS];
+    bit            keep_records;
 
-    longint       transfers;
-    longint       loads_released;
-    longint       r3_checks;
-    longint       exact_checks;
-    longint       unclean_loads;
-    longint       stall_cycles;
-    int           latency_max;
-    int           outstanding_max;
+    longint        transfers;
+    longint        loads_released;
+    longint        r3_checks;
+    longint        exact_checks;
+    longint        unclean_loads;
+    longint        stall_cycles;
+    int            latency_max;
+    int            outstanding_max;
 
     function new();
-      foreach (stall_history[i])
-        stall_history[i] = 1'b0;
+      foreach (unsettled[i])
+        unsettled[i] = 1'b1;
+      keep_records    = 1'b0;
       transfers       = 0;
       loads_released  = 0;
       r3_checks       = 0;
@@ -439,12 +450,9 @@ package vmem_tb_pkg;
     function void reset();
       foreach (expected[p]) begin
         expected[p].delete();
-        windows[p].delete();
-        last_release[p]         = -1000;
-        last_unclean_release[p] = -1000;
+        last_release[p] = -1000;
       end
-      foreach (bank_uncertain_until[b])
-        bank_uncertain_until[b] = -1;
+      early.delete();
     endfunction
 
     function int outstanding(int port);
@@ -467,92 +475,42 @@ package vmem_tb_pkg;
       return "";
     endfunction
 
-    function bit stalled_between(longint first, longint last, longint now);
-      for (longint c = first; c <= last; c++)
-        if (c >= 0 && c > now - HISTORY && stall_history[c % HISTORY])
-          return 1'b1;
-      return 1'b0;
-    endfunction
-
-    function void note_cycle(longint cycle, bit stalled);
-      stall_history[cycle % HISTORY] = stalled;
-      if (stalled) begin
+    // Bank state of one cycle, taken after the model has run it
+    function void note_cycle(longint cycle, bit stalled, launch_model timing);
+      if (stalled)
         stall_cycles++;
-        foreach (bank_uncertain_until[b])
-          bank_uncertain_until[b] = later(bank_uncertain_until[b], cycle + SETTLE);
-      end
+      unsettled[cycle % HISTORY] = (timing.current == cycle && timing.conflict) ||
+                                   cycle <= timing.uncertain_until || timing.involved_open > 0;
     endfunction
 
-    // Cycle after which the banks are idle and their timing is known
-    function longint settled(longint cycle, vmem_model model);
-      longint result;
-      result = cycle;
-      foreach (bank_uncertain_until[b])
-        result = later(result, bank_uncertain_until[b]);
-      foreach (model.backlog[b])
-        result = later(result, cycle + model.backlog[b]);
-      return result;
+    function bit settled_between(longint first, longint last, longint now);
+      if (first < 0 || last > now || first <= now - HISTORY)
+        return 1'b0;
+      for (longint c = first; c <= last; c++)
+        if (unsettled[c % HISTORY])
+          return 1'b0;
+      return 1'b1;
     endfunction
 
-    function bit window_hit(int port, longint service);
-      foreach (windows[port][i])
-        if (service >= windows[port][i].low && service <= windows[port][i].high)
-          return 1'b1;
-      return 1'b0;
+    function bit quiet(longint now, launch_model timing);
+      return timing.idle() && timing.involved_open == 0 &&
+             settled_between(now - WINDOW_BEFORE, now, now);
     endfunction
 
-    function void widen_windows(int port, longint service);
-      foreach (windows[port][i])
-        if (service >= windows[port][i].low && service <= windows[port][i].high) begin
-          windows[port][i].high = later(windows[port][i].high, service + SETTLE);
-          bank_uncertain_until[windows[port][i].bank] =
-            later(bank_uncertain_until[windows[port][i].bank], windows[port][i].high);
-        end
-    endfunction
-
-    function void add_window(int port, longint low, longint high, int bank);
-      word_window window;
-      window      = new;
-      window.low  = low;
-      window.high = high;
-      window.bank = bank;
-      windows[port].push_back(window);
-    endfunction
-
-    // Records one transferred request at its place in the bank queue of
-    // the model
     function string commit(int port, bit store, int addr, word_state word,
-                           int position, longint cycle);
+                           bank_request request, longint cycle);
       expected_load load;
-      int           bank;
-      longint       service;
-      bit           bank_risk;
-      bit           port_risk;
 
       transfers++;
-      bank      = bank_of(addr);
-      service   = cycle + position;
-      bank_risk = cycle <= bank_uncertain_until[bank];
-      port_risk = !store && window_hit(port, service);
-
-      if (bank_risk || port_risk) begin
-        bank_uncertain_until[bank] = later(bank_uncertain_until[bank], service + SETTLE);
-        if (port_risk)
-          widen_windows(port, service);
-        if (!store)
-          add_window(port, service, service + SETTLE, bank);
-      end else if (position > 0 && !store) begin
-        add_window(port, service, service, bank);
-      end
-
       if (store)
         return "";
 
-      load       = new;
-      load.addr  = addr;
-      load.cycle = cycle;
-      load.word  = word;
-      load.clean = position == 0 && !bank_risk && !port_risk;
+      load         = new;
+      load.port    = port;
+      load.addr    = addr;
+      load.cycle   = cycle;
+      load.word    = word;
+      load.request = request;
       expected[port].push_back(load);
       if (expected[port].size() > outstanding_max)
         outstanding_max = expected[port].size();
@@ -561,52 +519,72 @@ package vmem_tb_pkg;
       return "";
     endfunction
 
-    function void end_cycle(longint cycle);
-      foreach (windows[p])
-        while (windows[p].size() > 0) begin
-          if (windows[p][0].high >= cycle - 2)
-            break;
-          void'(windows[p].pop_front());
-        end
+    function bit window_clean(expected_load load, longint now);
+      return settled_between(load.cycle - WINDOW_BEFORE, load.cycle + LATENCY, now);
     endfunction
 
-    // Data, release bound and latency of one ldP_valid pulse
-    function string release_load(int port, logic [63:0] data, longint cycle);
+    // Early releases are judged once their window has passed
+    function string end_cycle(longint cycle);
+      while (early.size() > 0 && early[0].cycle + LATENCY <= cycle) begin
+        expected_load load;
+        load = early.pop_front();
+        if (window_clean(load, cycle))
+          return $sformatf("port %0d released the load of cycle %0d in cycle %0d, before cycle %0d, with no bank conflict from cycle %0d",
+                           load.port, load.cycle, load.release_cycle,
+                           load.cycle + LATENCY, load.cycle - WINDOW_BEFORE);
+      end
+      return "";
+    endfunction
+
+    // Data, release time and latency of one ldP_valid pulse
+    function string release_load(int port, logic [63:0] data, longint cycle, launch_model timing);
       expected_load load;
       longint       latency;
-      longint       bound;
-      bit           measured;
+      longint       due;
 
       if (expected[port].size() == 0)
         return $sformatf("ld%0d_valid with no load outstanding", port);
       load = expected[port].pop_front();
+      timing.release_load(load.request, cycle);
       loads_released++;
 
       if (!load.word.accepts(data))
         return $sformatf("ld%0d_data %016h for the load of address 0x%04h transferred in cycle %0d, expected %s",
                          port, data, load.addr, load.cycle, load.word.describe());
 
-      latency  = cycle - load.cycle;
-      measured = load.clean && !stalled_between(load.cycle - SETTLE, load.cycle + 3, cycle);
-      if (measured) begin
-        bound = later(load.cycle + LATENCY, last_release[port] + 1);
-        if (cycle > bound)
-          return $sformatf("port %0d released the load of cycle %0d in cycle %0d, after cycle %0d (conflict-free time or predecessor plus one)",
-                           port, load.cycle, cycle, bound);
-        r3_checks++;
-        if (last_unclean_release[port] < load.cycle - 2 && last_release[port] + 1 <= load.cycle + LATENCY) begin
-          if (latency != LATENCY)
-            return $sformatf("port %0d released the conflict-free load of cycle %0d after %0d cycles, expected %0d",
-                             port, load.cycle, latency, LATENCY);
-          exact_checks++;
-          if (latency > latency_max)
-            latency_max = int'(latency);
-        end
-      end else begin
-        last_unclean_release[port] = cycle;
-        unclean_loads++;
+      if (keep_records) begin
+        release_record record;
+        record               = new;
+        record.port          = port;
+        record.addr          = load.addr;
+        record.cycle         = load.cycle;
+        record.release_cycle = cycle;
+        records.push_back(record);
       end
+
+      latency = cycle - load.cycle;
+      due     = later(load.cycle + LATENCY, last_release[port] + 1);
       last_release[port] = cycle;
+
+      if (latency < LATENCY) begin
+        load.release_cycle = cycle;
+        early.push_back(load);
+        return "";
+      end
+
+      if (!window_clean(load, cycle)) begin
+        unclean_loads++;
+        return "";
+      end
+      if (cycle != due)
+        return $sformatf("port %0d released the load of cycle %0d in cycle %0d, expected cycle %0d (no bank conflict from cycle %0d to %0d)",
+                         port, load.cycle, cycle, due, load.cycle - WINDOW_BEFORE, load.cycle + LATENCY);
+      if (due == load.cycle + LATENCY) begin
+        exact_checks++;
+        if (latency > latency_max)
+          latency_max = int'(latency);
+      end else
+        r3_checks++;
       return "";
     endfunction
   endclass

@@ -26,11 +26,8 @@ but unusual setting. The findings, their fixes and the test or run that covers
 each are listed below. A test is a testbench run (``test=``), with the step
 that the run prints where one is named. A run is a layout run of the Run
 table, recorded with the slice placement and routing runs or the top
-placement runs. Items marked open are not yet covered. The testbench runs
-test=random (seed 1), test=review and test=reset_core do not pass yet with the
-launch rule of R11, because the testbench's latency and ready checks are being
-brought to the Denbigh-VMEM Interface Specification, sections 3.3 and 4.2.
-Until they pass, the cover that they give is open as well.
+placement runs. Items marked open are not yet covered. All twelve testbench
+runs pass with the launch rule of R11.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +187,20 @@ Until they pass, the cover that they give is open as well.
      - test=review and test=random, wherever words of one port return out of
        order (step R3 among them), with the macro model's unknown data on a
        collision
+   * - S3
+     - H
+     - The slave raises its request flag for a threshold write while the
+       address and data wait in gated registers. ``hresetn`` clears the flag,
+       but the clock gate's reset term also opens the gate, so the held fields
+       load the bus while the core, which has already sampled the flag, acts
+       on them up to three core cycles later. A wrong threshold is written or
+       a wrong counter cleared, and read data has the same fault when the core
+       alone is reset.
+     - The held fields of the crossing (address, write data, write bit, read
+       data) are plain enable flip-flops with no reset and no clock gate, so
+       they change only when a new request is raised.
+     - test=crossing (seeds 1 and 2), each reset alone in each cycle of a
+       register read and write crossing, and test=reset_fabric
    * - S4
      - H
      - In the cycle after a grant the crossbar takes a bank's second word, but

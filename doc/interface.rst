@@ -139,9 +139,12 @@ shows the fault. Stores carry no tag and are not counted.
 -----------
 
 Let a load be transferred at ``clk`` edge E, so that valid and ready are high
-in the cycle c that ends at E. ``ld<p>_valid`` is high for it in cycle c+11,
-the cycle after edge E+10, when the memory has met no bank conflict from cycle
-c-16 to cycle c+11. A bank conflict is a request that waits in a bank queue,
+in the cycle c that ends at E. ``ld<p>_valid`` is high for it in the later of
+cycle c+11 (the cycle after edge E+10) and the cycle after its predecessor's
+release, when the memory has met no bank conflict from cycle c-16 to cycle
+c+11. The predecessor term matters after a conflict has ended: releases are
+in tag order at one a cycle, so a stream of loads behind a late load keeps
+its delay until a gap in the stream lets it catch up. A bank conflict is a request that waits in a bank queue,
 which happens whenever a bank receives a request while an earlier one is
 still queued or two requests arrive in one cycle. The bound is 12 cycles and
 the design gives 11. The window covers other ports too, because a row held by

@@ -967,3 +967,86 @@ on M3 and M5.
 
 The ECO adds at most one buffer for each of the 260 moved pins, which is 0.5%
 of the top's about 57,000 placed cells against the allowed 3%.
+
+12 Protocol models
+==================
+
+Two Murphi models check ordering and flow control at the smallest size at
+which requests collide. ``make model`` generates, compiles and runs them, and
+fails on an error, a time-out of five minutes or a log without a verdict. Both
+use the checker's deadlock detection and a progress invariant in place of its
+liveness check, which was too slow. Their sizes and results are listed below.
+
+=================  =====================================================  ==========  =====
+Model              Size                                                   States      Time
+=================  =====================================================  ==========  =====
+Message model      2 ports, 2 banks (one per half), queue depth 2, return  1,244,208   193 s
+                   FIFO of 3, 4 tags with a load limit of 4, 2-bit data
+Launch model       2 ports, rows of 2 slots, 2 request rows, 2 banks,      1,310,574   171 s
+                   queue depth 2, THRESHOLD 1 and 2, load limit 1
+=================  =====================================================  ==========  =====
+
+The message model takes one rule as one clock edge. It follows every load
+from its credit through the bank queue, the return FIFO with its two-word
+handover, the half crossbar, the merge and the return buffer, and treats any
+message that a state does not expect as an error. It checks ownership, data,
+order per bank, the credit count and progress. The launch model follows the
+request rows, the skew stage, the launch check, the credit counts, the
+returning dequeue pulses and ready, cycle by cycle. It checks that no launch
+passes a waiting earlier request to the same bank, that queues never
+overflow, and the bookkeeping identity ``E_b + N_b - held_b = C_b``, where
+``N_b`` counts the current row's requests for bank b, ``held_b`` those still
+waiting, and ``C_b`` the credits that the bank holds.
+
+12.1 Decisions
+--------------
+
+The models settled these points, which the sections above state as rules:
+
+* A slot's rank is fixed when its row enters the skew stage and counts every
+  valid lower slot of the row to the same bank. A rank counted again over the
+  slots still waiting lets the credits overflow.
+* Order needs only the advance rule of section 3.3: no row enters the skew
+  stage until every held request has launched. The longest-prefix rule is not
+  needed for order or credits once ranks are fixed, and the design keeps it.
+* The crossbar switches to a bank's second word in the cycle that its grant
+  arrives, and the bank switches ``rt_tag`` and ``rt_data`` on that grant
+  (section 3.7).
+* The merge changes priority only when both halves hold a word for the port,
+  and the west half has priority after reset.
+* The outstanding-load count may fall late. Ready uses the count after the
+  edge, and nothing overflows or deadlocks with the delay.
+
+12.2 Limits of the models
+-------------------------
+
+The models leave some behaviour to the testbench. With one bank per half
+the merge holds a word back for one cycle at most, so the return FIFO never
+holds three words with a read in flight, and a fault in its room check goes
+unseen. Round robin between banks of one half, the return buffer's
+same-edge copy, conflict counters, resets and the register path are not
+modelled. The launch model leaves out the return path and allows a load
+limit of one, because a limit of two took about nine minutes.
+
+12.3 Testbench cases from the models
+------------------------------------
+
+Faults planted in copies of the models gave the counterexamples below, and
+each one defines a directed case for the testbench.
+
+====  ====================================================  ===================================
+Case  Fault and stimulus                                    Check
+====  ====================================================  ===================================
+T1    crossbar takes the oldest word again after a grant;   exactly one release of port 1, with
+      port 1 loads one word alone, then the R1 sequence     its word, then the R1 releases
+T2    merge drops the losing word; port 1's words meet at   port 1 releases tags 0 and 1 with
+      the merge from both halves in one cycle               their data, port 0 its word
+T3    a port refills its empty skew slot after a partial    the load returns the held store's
+      launch; the R2 pattern with one free credit           data
+T4    room check ignores the read in flight; three west     return FIFO never above 3 entries,
+      banks and the east half return words for port 0      all loads correct
+T5    rank counted again over waiting slots; two loads of   no queue overflow, correct data
+      one bank after a partial launch with one free credit
+T6    dequeue pulse not subtracted; more than QUEUE_DEPTH   every load returns and ready stays
+      single loads to one bank, each after the last         high
+====  ====================================================  ===================================

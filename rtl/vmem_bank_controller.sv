@@ -24,6 +24,16 @@ module vmem_bank_controller
   input  logic              rt_grant
 );
 
+  // Checks start one edge after rst has been seen high, because a random
+  // start can leave rst low until the first clock edge
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int LABEL_W = PORT_W + TAG_W;
   localparam int WORD_W  = LABEL_W + DATA_W;
   localparam int SLOTS   = 3;
@@ -193,13 +203,13 @@ module vmem_bank_controller
   // Assertions
   // --------------------------------------------------------------------------
 
-  grant_on_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  grant_on_empty : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     ~grant | held[0]);
 
-  offer_copy : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  offer_copy : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     (rt_valid == held[0]) && (rt_next_valid == held[1]));
 
-  fifo_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  fifo_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     ~(push & ~pop & held[SLOTS-1]));
 
 endmodule

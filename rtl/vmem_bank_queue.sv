@@ -200,17 +200,27 @@ module vmem_bank_queue
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start one edge after rst has been seen high. With a random start
+  // the reset flip-flops can begin at 0, and rst only rises at the first
+  // clock edge, so disable iff alone would judge a random state.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credits at the top bound what is launched to the bank. An overflow
-  // shifts the fill bit out. The fill is one-hot from reset on, which also
-  // keeps the check quiet before the slice's reset has arrived.
-  queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // shifts the fill bit out.
+  queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     $onehot(fill) |-> |fill_added);
 
   // The launch unit sends a bank at most BANK_WRITES requests a cycle
-  arrivals_within_writes : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  arrivals_within_writes : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     $countones(arrive) <= BANK_WRITES);
 
-  access_without_head : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  access_without_head : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     ~access | head_valid);
 
 endmodule

@@ -26,6 +26,16 @@ module vmem_half_crossbar
   output logic [PORTS*DATA_W-1:0]      out_data
 );
 
+  // Checks start one edge after rst has been seen high, because a random
+  // start can leave rst low until the first clock edge
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int GROUPS = HALF_BANKS / SLICE_BANKS;
 
   logic [HALF_BANKS-1:0]  candidate_valid;
@@ -212,7 +222,7 @@ module vmem_half_crossbar
   end
 
   // Checks
-  grant_candidate : assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~candidate_valid) == '0);
-  take_valid      : assert property (@(posedge clk) disable iff (rst !== 1'b0) (take & ~out_valid) == '0);
+  grant_candidate : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (grant & ~candidate_valid) == '0);
+  take_valid      : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (take & ~out_valid) == '0);
 
 endmodule

@@ -39,6 +39,16 @@ module vmem_launch_unit
   output logic [PORTS*DATA_W-1:0]       launch_data
 );
 
+  // Checks start one edge after rst has been seen high, because a random
+  // start can leave rst low until the first clock edge
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Free credits reach QUEUE_DEPTH + PORTS - 1 while a row is held, which
   // five bits cover at every depth up to 16.
   logic [PORTS-1:0]    fit [BANKS];
@@ -171,9 +181,9 @@ module vmem_launch_unit
       end
     end
 
-    credit_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0) credit <= CREDIT_W'(QUEUE_DEPTH));
-    free_bound   : assert property (@(posedge clk) disable iff (rst !== 1'b0) free < CREDIT_W'(QUEUE_DEPTH + PORTS));
-    row_covered  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !advance || free_hold >= CREDIT_W'(row_share));
+    credit_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) credit <= CREDIT_W'(QUEUE_DEPTH));
+    free_bound   : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) free < CREDIT_W'(QUEUE_DEPTH + PORTS));
+    row_covered  : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !advance || free_hold >= CREDIT_W'(row_share));
   end
 
   always_ff @(posedge clk) begin

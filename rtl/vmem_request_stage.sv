@@ -159,6 +159,17 @@ module vmem_request_stage
     end
   end
 
+  // Checks start one edge after rst has been seen high. With a random start
+  // the reset synchronizer can begin at 0, and rst only rises at the first
+  // clock edge, so disable iff alone would judge a random state.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_limit
     logic [OUTSTAND_W-1:0] outstanding;
     logic [OUTSTAND_W-1:0] remaining;
@@ -178,7 +189,7 @@ module vmem_request_stage
       end
     end
 
-    load_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0) outstanding <= OUTSTAND_W'(TAGS));
+    load_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) outstanding <= OUTSTAND_W'(TAGS));
   end
 
   // Ready
@@ -200,6 +211,6 @@ module vmem_request_stage
   assign req_ready = ready_q & {PORTS{~port_rst}};
 
   // Checks
-  skid_closed : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(skid_full && push));
+  skid_closed : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(skid_full && push));
 
 endmodule

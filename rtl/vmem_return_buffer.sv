@@ -15,6 +15,16 @@ module vmem_return_buffer
   output logic [DATA_W-1:0] ld_data
 );
 
+  // Checks start one edge after rst has been seen high, because a random
+  // start can leave rst low until the first clock edge
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic              word_valid;
   logic [TAG_W-1:0]  word_tag;
   logic [DATA_W-1:0] word_data;
@@ -145,10 +155,10 @@ module vmem_return_buffer
   // --------------------------------------------------------------------------
 
   // The load limit of 64 per port keeps every tag unique in the buffer
-  tag_in_use : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  tag_in_use : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     ~write | ~|(stored & tag_select));
 
-  head_flag : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  head_flag : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     head_stored == (|(stored & head_select)));
 
 endmodule

@@ -35,6 +35,16 @@ module vmem_skew_unit
   output logic [PORTS*DATA_W-1:0]       data
 );
 
+  // Checks start one edge after rst has been seen high, because a random
+  // start can leave rst low until the first clock edge
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [BANK_W-1:0]             bank [PORTS];
   logic [PORTS*SLICES-1:0]       slice_next;
   logic [PORTS*SLICE_BANKS-1:0]  local_next;
@@ -175,6 +185,6 @@ module vmem_skew_unit
   end
 
   // Checks
-  launch_pending : assert property (@(posedge clk) disable iff (rst !== 1'b0) (launch & ~pending) == '0);
+  launch_pending : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) (launch & ~pending) == '0);
 
 endmodule

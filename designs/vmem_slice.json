@@ -45,10 +45,12 @@
       "+test=random +seed=2",
       "+test=review",
       "+test=stalls",
+      "+test=stalls +seed=2",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
       "+test=crossing",
+      "+test=crossing +seed=2",
       "+test=ahb"
     ]
   },

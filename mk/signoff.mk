@@ -27,8 +27,9 @@ early-vmem: ## constraints of the top before routing
 
 # The top's check of its levels reads the slice's report, so the slice runs
 # first. A failed slice still lets the top run, and the target fails after.
+# Each run writes its figures to runs/signoff.csv, which is committed.
 signoff: ## full sign-off of the slice, then the top
 	status=0; \
-	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vmem_slice || status=1; \
-	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --out $(SIGNOFF_OUT)/vmem || status=1; \
+	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vmem_slice || status=1; \
+	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vmem || status=1; \
 	exit $$status

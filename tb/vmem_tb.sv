@@ -225,6 +225,13 @@ module vmem_tb;
       fail(text);
   endfunction
 
+  function automatic bit coprime(int a, int b);
+    for (int k = 2; k <= a && k <= b; k++)
+      if (a % k == 0 && b % k == 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic clk_cycles(int count);
     repeat (count)
       @(negedge clk);
@@ -1340,6 +1347,82 @@ module vmem_tb;
     drain();
   endtask
 
+  // Every bank in turn takes six rows of eight stores. The rows charge eight
+  // credits each, so the bank runs out of credits and the later rows launch
+  // in parts while the queue stays full. Every word is then read back.
+  task automatic case_credit_sweep();
+    localparam int ROWS_EACH = 6;
+    localparam int FIRST_ROW = 160;
+    int         words [$];
+    request_row row;
+
+    for (int b = 0; b < BANKS; b++)
+      for (int r = 0; r < ROWS_EACH; r++) begin
+        row = new;
+        for (int p = 0; p < PORTS; p++)
+          row.write(p, address_in_bank(b, FIRST_ROW + r * PORTS + p), random.word());
+        throttle(8);
+        rows.push_back(row);
+      end
+    drain();
+
+    // Read back eight banks to a row, so that the loads meet no conflict
+    for (int k = 0; k < ROWS_EACH * PORTS; k++)
+      for (int b = 0; b < BANKS; b++)
+        words.push_back(address_in_bank(b, FIRST_ROW + k));
+    load_all(words);
+    drain();
+  endtask
+
+  // A pair of loads moves a queue's tail by two and each single load by one.
+  // With a step coprime to QUEUE_DEPTH, the pairs meet the tail at every
+  // entry of every queue. The second load of each pair waits in the entry
+  // after the tail and adds exactly 1 to its bank's counter.
+  task automatic case_tail_sweep();
+    localparam int FIRST_ROW = 448;
+    int         words [$];
+    int         singles;
+    request_row row;
+
+    singles = 1;
+    while (!coprime(2 + singles, QUEUE_DEPTH))
+      singles++;
+
+    for (int b = 0; b < BANKS; b++)
+      stim.add_words(words, b, 0, FIRST_ROW, 3);
+    preload(words);
+    quiesce();
+    clear_conflicts();
+
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      for (int g = 0; g < BANKS / 4; g++) begin
+        row = new;
+        for (int q = 0; q < 4; q++) begin
+          row.load(2 * q, words[3 * (4 * g + q)]);
+          row.load(2 * q + 1, words[3 * (4 * g + q) + 1]);
+        end
+        throttle(8);
+        rows.push_back(row);
+      end
+      repeat (singles)
+        for (int h = 0; h < BANKS / PORTS; h++) begin
+          row = new;
+          for (int p = 0; p < PORTS; p++)
+            row.load(p, words[3 * (PORTS * h + p) + 2]);
+          rows.push_back(row);
+        end
+    end
+    quiesce();
+    clk_cycles(64);
+
+    for (int b = 0; b < BANKS; b++)
+      if (model.conflict[b] != QUEUE_DEPTH)
+        fail($sformatf("tail sweep: bench conflict model counts %0d on bank %0d", model.conflict[b], b));
+    expect_all_registers();
+    clear_conflicts();
+    expect_all_registers();
+  endtask
+
   task automatic step(string name);
     $display("%s from clk cycle %0d", name, cycle);
   endtask
@@ -1372,6 +1455,10 @@ module vmem_tb;
     case_r7();
     step("same-bank pairs");
     case_same_bank_pairs();
+    step("credit sweep");
+    case_credit_sweep();
+    step("tail sweep");
+    case_tail_sweep();
     $display("review: %0d releases held by tag order and %0d latencies checked, %0d rows held, %0d stall cycles",
              board.r3_checks, board.exact_checks, model.timing.held_cycles, board.stall_cycles);
   endtask
@@ -1469,6 +1556,45 @@ module vmem_tb;
     drain();
   endtask
 
+  // Bursts of loads to the four banks of one slice. Ports take part at
+  // random, so the queues drift apart and two banks offer words of one port
+  // at once, and the losing bank's return FIFO fills. At most two loads go
+  // to a bank in a row and the bursts are short, so that no row is held:
+  // under return stalls the bench model cannot tell when a credit returns.
+  task automatic case_return_backlog(int bursts);
+    localparam int FIRST_ROW = 464;
+    int         words [$];
+    int         taken [SLICE_BANKS];
+    request_row row;
+
+    for (int b = 0; b < BANKS; b++)
+      stim.add_words(words, b, 0, FIRST_ROW, 8);
+    preload(words);
+    drain();
+
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < bursts; k++) begin
+        throttle(8);
+        for (int r = 0; r < 4; r++) begin
+          row = new;
+          foreach (taken[j])
+            taken[j] = 0;
+          for (int p = 0; p < PORTS; p++)
+            if (random.chance(80)) begin
+              int local_bank;
+              local_bank = random.below(SLICE_BANKS);
+              while (taken[local_bank] == BANK_WRITES)
+                local_bank = (local_bank + 1) % SLICE_BANKS;
+              taken[local_bank]++;
+              row.load(p, address_in_bank(s + SLICES * local_bank, FIRST_ROW + random.below(8)));
+            end
+          rows.push_back(row);
+        end
+        push_empty(4);
+      end
+    drain();
+  endtask
+
   task automatic test_stalls();
     stim.make_pools(24, 48);
     preload(stim.hot_pool);
@@ -1500,6 +1626,7 @@ module vmem_tb;
 
     wiggle_percent = 0;
     case_outstanding();
+    case_return_backlog(10);
     load_all(stim.hot_pool);
     load_all(stim.word_pool);
     drain();

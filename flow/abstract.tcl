@@ -8,7 +8,7 @@ source flow/common.tcl
 # slow corner's clock-to-output and hide hold at the level above.
 set corner $::env(FLOW_CORNER)
 set clock_tree_built 1
-load_stage route $corner
+load_stage eco $corner
 run_hook abstract
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

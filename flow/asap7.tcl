@@ -66,6 +66,43 @@ proc kit_fillers {vts} {
 set scan_twins   {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set no_twin      {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
 
+# Stronger drives of a cell, weakest first. A function and flavour come
+# in whole-number drives (AND2x2, AND2x4; BUFx12f is a fast BUFx12).
+proc drive_variants {master} {
+  if {![regexp {^(.+)x(\d+)f?(_ASAP7_75t_\w+)$} $master -> base drive flavour]} {
+    return {}
+  }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp "^${base}x(\\d+)f?${flavour}\$" [$other getName] -> size] && $size > $drive} {
+        lappend found [list $size [$other getName]]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+# Cell layout without its flavour, which only the implant layers tell
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+
+# Faster flavours of a cell, same size and footprint, slowest first
+proc faster_flavours {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> stem tag]} {
+    return {}
+  }
+  set order {R L SL}
+  set found {}
+  foreach faster [lrange $order [expr {[lsearch $order $tag] + 1}] end] {
+    if {[[ord::get_db] findMaster $stem$faster] ne "NULL"} {
+      lappend found $stem$faster
+    }
+  }
+  return $found
+}
+
 # Cells that the platform keeps out for routability
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 

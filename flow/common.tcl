@@ -52,13 +52,34 @@ proc read_constraints {} {
   }
 }
 
+# Extracted wires, for one corner or each of several, of a design loaded
+# without its constraints. The port budgets take the register nearest the
+# mean clock arrival when the constraints are read, so these follow the
+# wires, and the wires are read once more because the constraints set the
+# port loads.
+proc read_extracted {spef corners} {
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach corner $corners {
+      set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+      read_spef {*}$option $spef
+    }
+    if {$pass == 0} {
+      read_constraints
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------------
 
-proc load_stage {stage {corners SS}} {
+proc load_design {stage {corners SS}} {
   read_db $::build/$stage/$::level.odb
   read_timing_views $corners
+}
+
+proc load_stage {stage {corners SS}} {
+  load_design $stage $corners
   read_constraints
 }
 

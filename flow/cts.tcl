@@ -68,15 +68,17 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Each macro's buffer hangs beside the nearest leaf buffer of the macro's
-# own clock net, from that buffer's input, so that the macro is clocked at
-# the depth of the registers around it.
+# Each macro's buffer stands at the macro's clock pin, in the clock row
+# there, and hangs from the input of the nearest leaf buffer of the
+# macro's own clock net, so that the macro is clocked at the depth of the
+# registers around it. Macro rows leave only upright channels, so a leaf
+# buffer's distance across them counts four times.
 set index 0
+set macro_buffers {}
 dict for {key iterms} $macro_clocks {
   lassign $key inst net
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set parent $net
-  set place  {}
   set best   inf
   foreach leaf [clock_leaves $net] {
     set driver [$leaf getFirstOutput]
@@ -84,10 +86,9 @@ dict for {key iterms} $macro_clocks {
       continue
     }
     lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {4 * abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} {
       set best   $distance
-      set place  [list $x $y]
       foreach input [[$driver getInst] getITerms] {
         if {[$input isInputSignal]} {
           set parent [$input getNet]
@@ -104,15 +105,25 @@ dict for {key iterms} $macro_clocks {
   foreach iterm $iterms {
     $iterm connect $leaf_net
   }
-  if {[llength $place]} {
-    $buffer setLocation {*}$place
-    $buffer setPlacementStatus PLACED
-  }
-  puts [format "cts: %s on %s from %s" [$inst getName] [$leaf_net getName] [$parent getName]]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer $inst $parent]
   incr index
 }
 global_connect
 detailed_placement
+
+# Later repairs moved a bank's clock buffer 25 um off its clock row, which
+# delayed that clock by 60 ps at every corner. The buffers stay where they
+# stand now.
+foreach entry $macro_buffers {
+  lassign $entry buffer inst parent
+  $buffer setPlacementStatus FIRM
+  set_dont_touch [get_cells [$buffer getName]]
+  lassign [$buffer getLocation] x y
+  puts [format "cts: %s at %.3f %.3f for %s from %s" [$buffer getName] [um $x] [um $y] \
+    [$inst getName] [$parent getName]]
+}
 
 # Port budgets now count from the tree's mean arrival
 set clock_tree_built 1

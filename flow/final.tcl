@@ -7,12 +7,8 @@ source flow/common.tcl
 # One corner a session, so that no figure mixes corners
 set corner $::env(FLOW_CORNER)
 set clock_tree_built 1
-load_stage route $corner
+load_design eco $corner
 run_hook final
-
-foreach port $flow_free_ports {
-  unset_case_analysis [get_ports $port]
-}
 
 # The final database and DEF are written once, ahead of extraction
 if {$corner eq [lindex $timing_corners 0]} {
@@ -27,7 +23,10 @@ if {$corner eq [lindex $timing_corners 0]} {
 # The timer reads the extraction back from its SPEF file
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/$corner.spef
-read_spef  $build/final/$corner.spef
+read_extracted $build/final/$corner.spef $corner
+foreach port $flow_free_ports {
+  unset_case_analysis [get_ports $port]
+}
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -124,6 +124,56 @@ foreach row [[block] getRows] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock rows
+# ----------------------------------------------------------------------------
+
+# The bank clock pins lie at the far end of the pin channels, up to 88 um
+# from the nearest row, and a buffer at the channel mouth left the clock
+# 100 ps late with a 260 ps slew. Each channel gets one short row at the
+# height of each macro row's clock pins, and its two macros' clock buffers
+# are placed there, one at each end. The row starts just before a strap
+# pair and ends just after the next, so that each buffer sits under its
+# own pair; 4 um of rail left 1.0% of drop on VSS.
+set any_row     [lindex [[block] getRows] 0]
+set row_site    [$any_row getSite]
+set site_pitch  [$row_site getWidth]
+set row_y_first [[$any_row getBBox] yMin]
+set row_step    [dbu $row_height]
+set first_index [expr {round(double($row_y_first - [dbu $core_y0]) / $row_step)}]
+set first_flip  [expr {[$any_row getOrient] eq "MX"}]
+
+set clock_rows {}
+foreach inst [instances_of $bank_master] {
+  if {![regexp {u_ram_hi$} [$inst getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm [lindex $macro_clock_pins 0]]
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
+  set column [expr {[um [[$inst getBBox] xMin]] > $high_x(0) + 1.0}]
+  set channel_x0 [expr {$high_x($column) - $pin_channel}]
+  set strap      [expr {$core_x0 + $strap_offset + $strap_pitch * \
+    ceil(($channel_x0 + $clock_row_clearance - $core_x0 - $strap_offset) / $strap_pitch)}]
+  set x0     [expr {[dbu [expr {$strap - $clock_row_lead}]] - [dbu $core_x0]}]
+  set x0     [expr {[dbu $core_x0] + ($x0 / $site_pitch) * $site_pitch}]
+  if {[um $x0] + $clock_row_width > $high_x($column)} {
+    error "macros: clock row at [um $x0] does not fit its channel"
+  }
+  set sites  [expr {int([dbu $clock_row_width] / $site_pitch)}]
+  set index  [expr {($pin_y - [dbu $core_y0]) / $row_step}]
+  set y0     [expr {[dbu $core_y0] + $index * $row_step}]
+  set flip   [expr {($index - $first_index + $first_flip) % 2}]
+  set name   clock_row_[llength $clock_rows]
+  odb::dbRow_create [block] $name $row_site $x0 $y0 [expr {$flip ? "MX" : "R0"}] HORIZONTAL \
+    $sites $site_pitch
+  lappend clock_rows $name
+  puts [format "clock row %-12s %8.3f %8.3f  %d sites" $name [um $x0] [um $y0] $sites]
+}
+
+# ----------------------------------------------------------------------------
+# Strip
+# ----------------------------------------------------------------------------
+
 # The strip beside the bank block reaches the rest of the slice only
 # across its south end, since the macros close M2 to M4 to its west. Its
 # far part is kept clear of cells by a soft blockage, so that fewer nets

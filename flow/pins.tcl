@@ -66,12 +66,29 @@ foreach group [dict keys $names] {
   }
 }
 
+# The pin placer reads the short clock rows in the pin channels and then
+# shifts the return group by 0.864 um. The top is routed against the pins
+# as placed without them, so they are lifted while the pins are placed.
+set lifted_rows {}
+foreach row [[block] getRows] {
+  if {[string match clock_row_* [$row getName]]} {
+    lappend lifted_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+      [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+}
+
 # The clock enters in the gap after its group, on the upper pin layer
 place_pin -pin_name $clock_port -layer [lindex $pin_layers end] \
   -location [list $clock_x [um [$die yMin]]] -force_to_die_boundary
 
 place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers -corner_avoidance 0 \
   -min_distance $pin_spacing -min_distance_in_tracks
+
+foreach row $lifted_rows {
+  lassign $row name site x y orient sites spacing
+  odb::dbRow_create [block] $name $site $x $y $orient HORIZONTAL $sites $spacing
+}
 
 # ----------------------------------------------------------------------------
 # Checkpoint

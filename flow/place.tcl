@@ -14,13 +14,25 @@ set_dont_use [concat $kit_dont_use $no_twin]
 # Global placement
 # ----------------------------------------------------------------------------
 
-if {$port_buffers} {
-  buffer_ports -inputs -outputs
+# The macros' clock rows stay empty until the clock tree stage
+set clock_row_blockages {}
+foreach row [[block] getRows] {
+  if {[string match clock_row_* [$row getName]]} {
+    set box [$row getBBox]
+    lappend clock_row_blockages [create_blockage -region [list [um [$box xMin]] [um [$box yMin]] \
+      [um [$box xMax]] [um [$box yMax]]]]
+  }
 }
 
 global_placement -timing_driven -routability_driven -density $place_density
 
 source flow/scan_stitch.tcl
+
+# Ports are buffered once the chains are stitched, so that the scan ports
+# get their buffers too
+if {$port_buffers} {
+  buffer_ports -inputs -outputs
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -34,6 +46,9 @@ repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement
 optimize_mirroring
+foreach blockage $clock_row_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

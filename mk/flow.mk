@@ -25,7 +25,7 @@ NETLIST_vmem       ?= $(BUILD)/vmem/synth/vmem.v
 sdc_files = $(wildcard $(dir $(SDC_$(1)))*.sdc)
 
 # Stage order
-STAGES          := floorplan macros pdn pins scan place cts route
+STAGES          := floorplan macros pdn pins scan place cts route eco
 input_floorplan  = $(NETLIST_$(1))
 input_macros     = $(BUILD)/$(1)/floorplan/$(1).odb
 input_pdn        = $(BUILD)/$(1)/macros/$(1).odb
@@ -34,6 +34,7 @@ input_scan       = $(BUILD)/$(1)/pins/$(1).odb
 input_place      = $(BUILD)/$(1)/scan/$(1).odb
 input_cts        = $(BUILD)/$(1)/place/$(1).odb
 input_route      = $(BUILD)/$(1)/cts/$(1).odb
+input_eco        = $(BUILD)/$(1)/route/$(1).odb
 script_scan      = flow/scan_swap.tcl
 script_place     = flow/place.tcl flow/scan_stitch.tcl
 
@@ -83,8 +84,8 @@ endef
 CORNERS := SS FF
 
 define corner_rules
-$(BUILD)/$(1)/$(2)/$(3).sum: FORCE | $(BUILD)/$(1)/route/$(1).odb $(if $(filter abstract,$(2)),$(BUILD)/$(1)/abstract/sdc/func.sdc)
-	@scripts/stamp.sh $$@ -s "$(TOOL_VERSIONS)" $(BUILD)/$(1)/route/$(1).odb flow/$(2).tcl \
+$(BUILD)/$(1)/$(2)/$(3).sum: FORCE | $(BUILD)/$(1)/eco/$(1).odb $(if $(filter abstract,$(2)),$(BUILD)/$(1)/abstract/sdc/func.sdc)
+	@scripts/stamp.sh $$@ -s "$(TOOL_VERSIONS)" $(BUILD)/$(1)/eco/$(1).odb flow/$(2).tcl \
 	  $(call stage_hook,$(2)) $(FLOW_COMMON) $(SETTINGS_$(1)) $(call sdc_files,$(1))
 
 $(BUILD)/$(1)/$(2)/$(3).done: $(BUILD)/$(1)/$(2)/$(3).sum
@@ -136,7 +137,7 @@ $(BUILD)/%/place.png: $(BUILD)/%/place/$$*.def flow/picture.tcl
 
 .PHONY: synth-vmem_slice floorplan-vmem_slice macros-vmem_slice pdn-vmem_slice \
         pins-vmem_slice scan-vmem_slice place-vmem_slice cts-vmem_slice route-vmem_slice \
-        final-vmem_slice abstract-vmem_slice
+        eco-vmem_slice final-vmem_slice abstract-vmem_slice
 
 synth-vmem_slice: $(BUILD)/vmem_slice/synth/vmem_slice.v                 ## synthesize the slice
 floorplan-vmem_slice: $(BUILD)/vmem_slice/floorplan/vmem_slice.odb       ## slice die, rows and tracks
@@ -147,6 +148,7 @@ scan-vmem_slice: $(BUILD)/vmem_slice/scan/vmem_slice.odb                 ## swap
 place-vmem_slice: $(BUILD)/vmem_slice/place/vmem_slice.odb $(BUILD)/vmem_slice/place.png  ## place the slice
 cts-vmem_slice: $(BUILD)/vmem_slice/cts/vmem_slice.odb                   ## slice clock tree and hold repair
 route-vmem_slice: $(BUILD)/vmem_slice/route/vmem_slice.odb               ## route the slice
+eco-vmem_slice: $(BUILD)/vmem_slice/eco/vmem_slice.odb                   ## slice timing repair on extracted wires
 final-vmem_slice: $(BUILD)/vmem_slice/final/vmem_slice.gds $(foreach corner,$(CORNERS),$(BUILD)/vmem_slice/final/$(corner).done)  ## final slice: GDS, parasitics and timing per corner
 abstract-vmem_slice: $(foreach corner,$(CORNERS),$(BUILD)/vmem_slice/abstract/$(corner).done)  ## slice LEF and Liberty per corner
 
@@ -155,7 +157,7 @@ abstract-vmem_slice: $(foreach corner,$(CORNERS),$(BUILD)/vmem_slice/abstract/$(
 # ----------------------------------------------------------------------------
 
 .PHONY: synth-vmem floorplan-vmem macros-vmem pdn-vmem pins-vmem scan-vmem place-vmem \
-        cts-vmem route-vmem final-vmem
+        cts-vmem route-vmem eco-vmem final-vmem
 
 synth-vmem: $(BUILD)/vmem/synth/vmem.v                             ## synthesize the top
 floorplan-vmem: $(BUILD)/vmem/floorplan/vmem.odb                   ## top die, rows and tracks
@@ -166,4 +168,5 @@ scan-vmem: $(BUILD)/vmem/scan/vmem.odb                             ## swap the t
 place-vmem: $(BUILD)/vmem/place/vmem.odb $(BUILD)/vmem/place.png   ## place the top
 cts-vmem: $(BUILD)/vmem/cts/vmem.odb                               ## top clock tree and hold repair
 route-vmem: $(BUILD)/vmem/route/vmem.odb                           ## route the top
+eco-vmem: $(BUILD)/vmem/eco/vmem.odb                               ## top timing repair on extracted wires
 final-vmem: $(BUILD)/vmem/final/vmem.gds $(foreach corner,$(CORNERS),$(BUILD)/vmem/final/$(corner).done)  ## final top: GDS, parasitics and timing per corner

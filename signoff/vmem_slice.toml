@@ -5,10 +5,14 @@
 include = "signoff/vmem_slice.limits.toml"
 design  = "designs/vmem_slice.json"
 
+# The build folder can be moved with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/vmem_slice/synth/vmem_slice.v"
-def   = "build/vmem_slice/final/vmem_slice.def"
-gds   = "build/vmem_slice/final/vmem_slice.gds"
+synth = "$build/vmem_slice/synth/vmem_slice.v"
+def   = "$build/vmem_slice/final/vmem_slice.def"
+gds   = "$build/vmem_slice/final/vmem_slice.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -39,16 +43,17 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # ----------------------------------------------------------------------------
 
 # The top's share of each path across the slice's edge, as derived in the
-# functional constraints. The slice keeps the rest of 694 ps.
+# functional constraints. The slice keeps the rest of 694 ps. Inputs from
+# the top's registers change no sooner than 20 ps after the clock.
 [[timing.port]]
 name     = ["bc_*", "xb_*", "reg_sel", "reg_bank", "reg_clear"]
 modes    = ["func"]
-input_ns = [0.0, 0.500]            # into the slice's input registers
+input_ns = [0.020, 0.500]          # into the slice's input registers
 
 [[timing.port]]
 name     = ["rt_grant"]
 modes    = ["func"]
-input_ns = [0.0, 0.600]            # the crossbar's pick, registered beside the pin
+input_ns = [0.020, 0.600]          # the crossbar's pick, registered beside the pin
 
 [[timing.port]]
 name      = ["rt_valid", "rt_port", "rt_next_valid", "rt_next_port"]
@@ -58,7 +63,7 @@ output_ns = [0.0, 0.550]           # candidates that the crossbar arbitrates on
 [[timing.port]]
 name     = ["rst"]
 modes    = ["func"]
-input_ns = [0.0, 0.357]            # fans out to every register
+input_ns = [0.020, 0.357]          # fans out to every register
 
 [[timing.port]]
 name      = ["deq_pulse", "rt_tag", "rt_data", "ld_*", "reg_rdata", "reg_rvalid"]
@@ -69,6 +74,11 @@ output_ns = [0.0, 0.500]           # from slice registers
 name       = ["scan*"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["bc_*", "xb_*", "reg_sel", "reg_bank", "reg_clear", "rst", "rt_grant"]
+modes      = ["scan_shift"]
+input_pct  = [0.2, 40.0]           # from the top's registers, as in func
 
 [[timing.port]]
 name       = ["*"]

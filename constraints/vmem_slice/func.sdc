@@ -51,11 +51,15 @@ set registered_inputs  [get_ports {bc_* xb_* reg_sel reg_bank reg_clear}]
 set grant_inputs       [get_ports rt_grant]
 set reset_input        [get_ports rst]
 
-set_input_delay {*}$core -min 0   $registered_inputs
+# Each of these inputs leaves a register of the top, and no register of the
+# kit switches its output sooner than 21 ps after its clock at FF with the
+# early derate (SLVT, no load). The slice counts on 20 ps, so that hold
+# repair leaves its input registers unpadded.
+set_input_delay {*}$core -min 20  $registered_inputs
 set_input_delay {*}$core -max 500 $registered_inputs
-set_input_delay {*}$core -min 0   $grant_inputs
+set_input_delay {*}$core -min 20  $grant_inputs
 set_input_delay {*}$core -max 600 $grant_inputs
-set_input_delay {*}$core -min 0   $reset_input
+set_input_delay {*}$core -min 20  $reset_input
 set_input_delay {*}$core -max 357 $reset_input
 
 set candidate_outputs  [get_ports {rt_valid rt_port rt_next_valid rt_next_port}]

@@ -22,11 +22,15 @@ set shift [at_mean_arrival clk]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Every port takes 40% of the shift period.
-set inputs  [get_ports {bc_* xb_* reg_sel reg_bank reg_clear rst rt_grant scan_en scan_in}]
-set outputs [all_outputs]
+# Every port takes 40% of the shift period. Inputs from the top's
+# registers arrive no sooner than in functional mode.
+set registered_inputs [get_ports {bc_* xb_* reg_sel reg_bank reg_clear rst rt_grant}]
+set scan_inputs       [get_ports {scan_en scan_in}]
+set outputs           [all_outputs]
 
-set_input_delay  {*}$shift -min 0    $inputs
-set_input_delay  {*}$shift -max 4000 $inputs
+set_input_delay  {*}$shift -min 20   $registered_inputs
+set_input_delay  {*}$shift -max 4000 $registered_inputs
+set_input_delay  {*}$shift -min 0    $scan_inputs
+set_input_delay  {*}$shift -max 4000 $scan_inputs
 set_output_delay {*}$shift -min 0    $outputs
 set_output_delay {*}$shift -max 4000 $outputs

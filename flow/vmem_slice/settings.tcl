@@ -52,6 +52,13 @@ set block_halo      {2.0 3.0}
 # counted from the block's south edge. A soft blockage covers the rest.
 set strip_depth     42.0
 
+# A short row in each pin channel, at the bank clock pins, holds the
+# macros' clock buffers. It starts 0.2 um before the first strap pair that
+# lies 0.5 um or more inside the channel, and spans one strap pitch and more.
+set clock_row_width     6.000
+set clock_row_lead      0.200
+set clock_row_clearance 0.500
+
 # Return buffer, pins facing west into its own channel
 set return_master   fakeregfile_64x64
 set return_lift     10.0
@@ -141,3 +148,16 @@ set route_iterations   64
 # Extraction read the long SRAM input wires of the north row 40 ps slower
 # than the global routes did, so repair on global routes aims that far on.
 set route_setup_margin 40
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Setup is aimed at 0, and hold repair pads only the ends that miss by
+# 2 ps. Padding every near end to 10 ps added 900 buffers, and their routes
+# pushed a north-row SRAM input 30 ps late.
+set eco_setup_margin 0
+set eco_hold_margin  2
+
+# Ends still short after the repair whose cells are made faster
+set eco_upsize_ends  300

@@ -1,0 +1,7 @@
+# ============================================================================
+# eco.tcl : optimizer settings of the layout tool
+# ============================================================================
+
+# Every port keeps a buffer of its own, standing at its pin, so that the
+# block's timing model sees one cell at each port and no inner wire.
+set_opt_config -keep_port_buffers 1

@@ -20,7 +20,10 @@ estimates.
 =======
 
 The slice runs are listed below. Runs up to 15 used working copies of the
-RTL that preceded its first commit, and run 16 that of commit a241425.
+RTL that preceded its first commit, and run 16 that of commit a241425. Runs
+17 to 25 used the RTL of commit 62ad6a2, and run 25 is the flow of commit
+3cb3c8b. Figures of sign-off runs are those of the sign-off command at SS
+(setup) and FF (hold), in both modes.
 
 =====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
 Run    Stage         WNS ps   TNS ps   Hold ps   Util     Overflow              DRC    Area um2    Record
@@ -33,6 +36,10 @@ TS     place         -45.5    -76.3    +8.7      58%      207 edges             
 13     place         +26.0    0        +7.6      67%      ..                    ..     8,847.5     ``slice_first_route``
 15     route         -30.9    -122.0   +6.5      70%      484 edges             0      8,847.5     ``slice_first_route``
 16     route         -16.6    -171.8   +4.5      70%      ..                    0      9,462.2     ``slice_first_route``
+17     sign-off      -125.5   ..       -6.6      ..       ..                    0      9,454.5     ``slice_closure``
+18     final         -6.5     -18.9    +8.8      ..       ..                    0      ..          ``slice_closure``
+22     sign-off      -0.5     ..       +3.2      ..       ..                    0      ..          ``slice_closure``
+25     sign-off      +0.6     0        +3.2      69.9%    ..                    0      9,454.5     ``slice_closure``
 =====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
 
 2 Top

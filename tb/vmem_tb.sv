@@ -206,6 +206,13 @@ module vmem_tb;
   longint        falls_held       = 0;
   longint        falls_credit     = 0;
 
+  // Directed cases: known words, ready watch and transfers in the model
+  logic [63:0]   known [int];
+  longint        ready_low_cycles = 0;
+  bit            capture_on       = 1'b0;
+  bank_request   captured       [$];
+  longint        captured_cycle [$];
+
   // Lowest THRESHOLD that can govern ready while a write is on its way
   int            threshold_floor  = QUEUE_DEPTH;
   longint        threshold_sync   = -1;
@@ -349,6 +356,10 @@ module vmem_tb;
       word = model.execute(p, pending_store[p], pending_addr[p], pending_tag[p],
                            pending_wdata[p], request);
       check(board.commit(p, pending_store[p], pending_addr[p], word, request, cycle));
+      if (capture_on) begin
+        captured.push_back(request);
+        captured_cycle.push_back(cycle);
+      end
       if (trace)
         $display("core %0d: port %0d %s 0x%04h bank %0d", cycle, p,
                  pending_store[p] ? "store" : "load ", pending_addr[p], bank_of(pending_addr[p]));
@@ -439,6 +450,8 @@ module vmem_tb;
       threshold_sync = -1;
     end
 
+    if (ready_seen && req_ready != '1)
+      ready_low_cycles++;
     stalled = ready_seen && req_ready == '0;
     board.note_cycle(cycle, stalled, model.timing);
 
@@ -1423,11 +1436,417 @@ module vmem_tb;
     expect_all_registers();
   endtask
 
+  // ==========================================================================
+  // Cases from the protocol models
+  // ==========================================================================
+
+  // Stores a fresh word into every address, in rows of distinct banks
+  task automatic write_known(int addrs [$]);
+    request_row row;
+    bit         used [BANKS];
+    int         port;
+
+    row  = null;
+    port = PORTS;
+    foreach (addrs[i]) begin
+      if (port == PORTS || used[bank_of(addrs[i])]) begin
+        if (row != null) begin
+          throttle();
+          rows.push_back(row);
+        end
+        row  = new;
+        port = 0;
+        foreach (used[b])
+          used[b] = 1'b0;
+      end
+      known[addrs[i]] = random.word();
+      row.write(port, addrs[i], known[addrs[i]]);
+      used[bank_of(addrs[i])] = 1'b1;
+      port++;
+    end
+    if (row != null) begin
+      throttle();
+      rows.push_back(row);
+    end
+  endtask
+
+  // Loads of spare words until the next tag of each port is 0. A row sends
+  // its ports to distinct banks, away from banks 0 to 2.
+  task automatic align_tags(int ports [$]);
+    localparam int SPARE_ROW = 510;
+    int         left [PORTS];
+    int         most;
+    request_row row;
+
+    wait_rows_done();
+    most = 0;
+    foreach (left[p])
+      left[p] = 0;
+    foreach (ports[i]) begin
+      left[ports[i]] = (TAGS - model.load_count[ports[i]] % TAGS) % TAGS;
+      if (left[ports[i]] > most)
+        most = left[ports[i]];
+    end
+    for (int k = 0; k < most; k++) begin
+      row = new;
+      foreach (ports[i])
+        if (k < left[ports[i]])
+          row.load(ports[i], address_in_bank(3 + (k + 4 * i) % (BANKS - 3), SPARE_ROW));
+      throttle();
+      rows.push_back(row);
+    end
+    drain();
+  endtask
+
+  function automatic int release_count(int port);
+    int count;
+    count = 0;
+    foreach (board.records[i])
+      if (board.records[i].port == port)
+        count++;
+    return count;
+  endfunction
+
+  // The kept releases of the port carry exactly these words, in order
+  function automatic void expect_releases(string name, int port, int addrs [$]);
+    int k;
+    if (release_count(port) != addrs.size())
+      fail($sformatf("%s: port %0d released %0d loads, expected %0d", name, port, release_count(port), addrs.size()));
+    k = 0;
+    foreach (board.records[i])
+      if (board.records[i].port == port) begin
+        if (board.records[i].data !== known[addrs[k]])
+          fail($sformatf("%s: release %0d of port %0d carries %016h, expected %016h from address 0x%04h",
+                         name, k, port, board.records[i].data, known[addrs[k]], addrs[k]));
+        k++;
+      end
+  endfunction
+
+  function automatic void expect_latency(string name, int port);
+    foreach (board.records[i])
+      if (board.records[i].port == port && board.records[i].release_cycle != board.records[i].cycle + LATENCY)
+        fail($sformatf("%s: port %0d released the load of cycle %0d in cycle %0d, expected cycle %0d",
+                       name, port, board.records[i].cycle, board.records[i].release_cycle,
+                       board.records[i].cycle + LATENCY));
+  endfunction
+
+  // T1, one load alone, then bank 0 hands a word to ports 0, 1 and 2 in
+  // turn. A word taken twice is written into the return buffer at its own
+  // tag and only leaves when the tags wrap, so 64 more loads of port 1
+  // follow the first.
+  task automatic case_t1();
+    localparam int STREAM_ROW = 120;
+    int         first [$];
+    int         stream [$];
+    int         expected [$];
+    request_row row;
+
+    first = '{2, 0, 63, 94};
+    if (bank_of(2) != 2 || bank_of(0) != 0 || bank_of(63) != 0 || bank_of(94) != 0)
+      fail("T1: bank mapping of addresses 2, 0, 63 and 94");
+    stim.spread_words(stream, 0, STREAM_ROW, TAGS);
+    align_tags('{1});
+    write_known(first);
+    write_known(stream);
+    quiesce();
+
+    board.records.delete();
+    board.keep_records = 1'b1;
+    row = new;
+    row.load(1, 2);
+    rows.push_back(row);
+    clk_cycles(3 * LATENCY);
+    if (release_count(1) != 1)
+      fail($sformatf("T1: port 1 released %0d loads for one", release_count(1)));
+    expect_latency("T1", 1);
+
+    expected.push_back(2);
+    foreach (stream[i]) begin
+      row = new;
+      row.load(1, stream[i]);
+      throttle();
+      rows.push_back(row);
+      expected.push_back(stream[i]);
+    end
+    drain();
+    expect_releases("T1", 1, expected);
+
+    board.records.delete();
+    for (int k = 0; k < 3; k++) begin
+      row = new;
+      row.load(k, first[k + 1]);
+      rows.push_back(row);
+    end
+    drain();
+    board.keep_records = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      expect_releases("T1", k, '{first[k + 1]});
+      expect_latency("T1", k);
+    end
+  endtask
+
+  // T2, port 1's tags 0 and 1 reach the merge from both halves in one
+  // cycle. Its tag 0 shares bank 0 with port 0's load and leaves the bank a
+  // cycle late, beside tag 1 from bank 2 in the east half.
+  task automatic case_t2();
+    request_row row;
+
+    align_tags('{0, 1});
+    write_known('{0, 63, 2});
+    quiesce();
+    if (model.expected_tag(0) != 0 || model.expected_tag(1) != 0)
+      fail("T2: ports 0 and 1 do not start at tag 0");
+
+    board.records.delete();
+    board.keep_records = 1'b1;
+    row = new;
+    row.load(0, 0);
+    row.load(1, 63);
+    rows.push_back(row);
+    row = new;
+    row.load(1, 2);
+    rows.push_back(row);
+    drain();
+    board.keep_records = 1'b0;
+    expect_releases("T2", 0, '{0});
+    expect_releases("T2", 1, '{63, 2});
+  endtask
+
+  // T3, the pattern of finding R2 with exactly one free credit. Rows of two
+  // stores launch into an idle bank one a cycle, and a credit is used again
+  // ARRIVAL_DELAY + CREDIT_RETURN cycles after its launch, which sets the
+  // number of fill stores. No fill row is held. Port 0's store of the next
+  // row then launches alone, and port 0's load of the word that port 1's
+  // held store writes waits in the request stage.
+  task automatic case_t3(int bank, int threshold);
+    localparam int FIRST_ROW = 130;
+    int          cycles;
+    int          returned;
+    int          fill;
+    int          target;
+    int          words [$];
+    int          last;
+    longint      launch_first;
+    longint      launch_second;
+    request_row  row;
+
+    cycles   = 0;
+    returned = 0;
+    while (2 * cycles - returned < QUEUE_DEPTH - 1) begin
+      cycles++;
+      returned = later(0, cycles - ARRIVAL_DELAY - CREDIT_RETURN + 1);
+    end
+    fill = QUEUE_DEPTH - 1 + returned;
+
+    target = address_in_bank(bank, FIRST_ROW);
+    stim.add_words(words, bank, 0, FIRST_ROW + 1, fill + 1);
+    write_known('{target});
+    reg_write(ADDR_THRESHOLD, threshold);
+    quiesce();
+
+    board.records.delete();
+    board.keep_records = 1'b1;
+    captured.delete();
+    captured_cycle.delete();
+    capture_on = 1'b1;
+    for (int i = 0; i < fill; i += BANK_WRITES) begin
+      row = new;
+      for (int k = i; k < i + BANK_WRITES && k < fill; k++) begin
+        known[words[k]] = random.word();
+        row.write(k % PORTS, words[k], known[words[k]]);
+      end
+      rows.push_back(row);
+    end
+    row = new;
+    known[words[fill]] = random.word();
+    known[target]      = random.word();
+    row.write(0, words[fill], known[words[fill]]);
+    row.write(1, target, known[target]);
+    rows.push_back(row);
+    row = new;
+    row.load(0, target);
+    rows.push_back(row);
+    drain();
+    capture_on         = 1'b0;
+    board.keep_records = 1'b0;
+
+    last          = captured.size() - 1;
+    launch_first  = captured[last - 2].arrival_cycle - ARRIVAL_DELAY;
+    launch_second = captured[last - 1].arrival_cycle - ARRIVAL_DELAY;
+    if (launch_second <= launch_first)
+      fail($sformatf("T3 at THRESHOLD %0d: port 1's store launched with port 0's in cycle %0d, so the row never met one free credit",
+                     threshold, launch_first));
+    if (captured_cycle[last] >= launch_first)
+      fail($sformatf("T3 at THRESHOLD %0d: port 0's load transferred in cycle %0d, not before its store launched in cycle %0d",
+                     threshold, captured_cycle[last], launch_first));
+    expect_releases("T3", 0, '{target});
+    reg_write(ADDR_THRESHOLD, QUEUE_DEPTH);
+  endtask
+
+  // Stores first back up three banks of the west half and one of the east
+  // half, so that port 0's loads queue behind them and come out together.
+  // Half of port 0's loads go to bank 16 and the rest to four other banks,
+  // two of them not backed up, so each bank hands over a word for port 0
+  // only now and then and its return FIFO fills with a read in flight.
+  // Loads of other ports queue behind port 0's in bank 16. A row never
+  // sends two loads to one bank, so no row waits on a rank.
+  task automatic push_return_stall(int first_row, ref int plan [PORTS][$]);
+    localparam int PORT0 = 16;
+    int         backed [4];
+    int         pattern [8];
+    int         used [BANKS];
+    int         behind_count;
+    int         words [$];
+    request_row row;
+    request_row stall_rows [$];
+
+    backed  = '{16, 17, 20, 18};
+    pattern = '{16, 17, 16, 20, 16, 18, 16, 24};
+    foreach (used[b])
+      used[b] = 0;
+
+    behind_count = 0;
+    for (int i = 0; i < PORT0; i++) begin
+      int bank;
+      int addr;
+      bank = pattern[i % 8];
+      addr = address_in_bank(bank, first_row + used[bank]);
+      used[bank]++;
+      row = new;
+      row.load(0, addr);
+      plan[0].push_back(addr);
+      words.push_back(addr);
+      if (bank != 16) begin
+        int port;
+        port = 1 + behind_count % (PORTS - 1);
+        addr = address_in_bank(16, first_row + used[16]);
+        used[16]++;
+        row.load(port, addr);
+        plan[port].push_back(addr);
+        words.push_back(addr);
+        behind_count++;
+      end
+      stall_rows.push_back(row);
+    end
+    write_known(words);
+    quiesce();
+
+    for (int r = 0; r < 8; r++) begin
+      row = new;
+      for (int p = 0; p < PORTS; p++)
+        row.write(p, address_in_bank(backed[p / 2], first_row + 32 + 2 * r + p % 2), random.word());
+      rows.push_back(row);
+    end
+    foreach (stall_rows[i])
+      rows.push_back(stall_rows[i]);
+  endtask
+
+  // T4, every load of the stall releases its own word. The bank
+  // controllers' overflow assertion checks each return FIFO on the way.
+  task automatic case_t4();
+    int plan [PORTS][$];
+
+    board.records.delete();
+    board.keep_records = 1'b1;
+    push_return_stall(240, plan);
+    drain();
+    board.keep_records = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      expect_releases("T4", p, plan[p]);
+  endtask
+
+  // T5, a store of port 1 and then loads of its word on ports 0 and 1 in
+  // one row, sent while bank 16 stalls on its return FIFO with its credits
+  // spent, so that it returns a credit only now and then
+  task automatic case_t5();
+    localparam int PAIRS = 8;
+    int         plan [PORTS][$];
+    int         pairs [$];
+    request_row row;
+
+    stim.add_words(pairs, 16, 0, 300, PAIRS);
+    write_known(pairs);
+    board.records.delete();
+    board.keep_records = 1'b1;
+    push_return_stall(320, plan);
+    foreach (pairs[k]) begin
+      row = new;
+      known[pairs[k]] = random.word();
+      row.write(1, pairs[k], known[pairs[k]]);
+      rows.push_back(row);
+      row = new;
+      row.load(0, pairs[k]);
+      row.load(1, pairs[k]);
+      rows.push_back(row);
+      plan[0].push_back(pairs[k]);
+      plan[1].push_back(pairs[k]);
+    end
+    drain();
+    board.keep_records = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      expect_releases("T5", p, plan[p]);
+  endtask
+
+  // T6, single loads to one bank, each sent once the last has returned. A
+  // dequeue pulse lost on its way to the credits would stop the bank after
+  // QUEUE_DEPTH of them.
+  task automatic case_t6(int bank);
+    localparam int LOADS     = 40;
+    localparam int FIRST_ROW = 230;
+    int         words [$];
+    int         expected [$];
+    longint     low_before;
+    request_row row;
+
+    stim.add_words(words, bank, 0, FIRST_ROW, 4);
+    write_known(words);
+    quiesce();
+
+    board.records.delete();
+    board.keep_records = 1'b1;
+    low_before = ready_low_cycles;
+    for (int k = 0; k < LOADS; k++) begin
+      int waited;
+      row = new;
+      row.load(1, words[k % words.size()]);
+      rows.push_back(row);
+      expected.push_back(words[k % words.size()]);
+      waited = 0;
+      do begin
+        @(negedge clk);
+        waited++;
+        if (waited > 3 * LATENCY)
+          fail($sformatf("T6: load %0d of %0d to bank %0d not released after %0d cycles",
+                         k + 1, LOADS, bank, 3 * LATENCY));
+      end while (rows.size() > 0 || !row_complete() || board.outstanding(1) > 0);
+    end
+    board.keep_records = 1'b0;
+    if (ready_low_cycles != low_before)
+      fail($sformatf("T6: reqP_ready low in %0d cycles", ready_low_cycles - low_before));
+    expect_releases("T6", 1, expected);
+    expect_latency("T6", 1);
+  endtask
+
   task automatic step(string name);
     $display("%s from clk cycle %0d", name, cycle);
   endtask
 
+  // T6 comes before any case that puts more than QUEUE_DEPTH requests on one
+  // bank, so that a lost credit stops T6 and not an earlier case
   task automatic test_review();
+    step("T1");
+    case_t1();
+    step("T2");
+    case_t2();
+    step("T6");
+    case_t6(27);
+    step("T3");
+    case_t3(11, QUEUE_DEPTH);
+    case_t3(13, 12);
+    step("T4");
+    case_t4();
+    step("T5");
+    case_t5();
     step("bank rows");
     case_bank_row(7, 3);
     case_bank_row(5, 17);

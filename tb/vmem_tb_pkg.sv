@@ -404,6 +404,7 @@ package vmem_tb_pkg;
     int          addr;
     longint      cycle;
     longint      release_cycle;
+    logic [63:0] data;
   endclass
 
   // A load is held to its release time when the memory met no bank
@@ -559,6 +560,7 @@ package vmem_tb_pkg;
         record.addr          = load.addr;
         record.cycle         = load.cycle;
         record.release_cycle = cycle;
+        record.data          = data;
         records.push_back(record);
       end
 

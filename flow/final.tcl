@@ -20,10 +20,17 @@ if {$corner eq [lindex $timing_corners 0]} {
 # Extraction
 # ----------------------------------------------------------------------------
 
-# The timer reads the extraction back from its SPEF file
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final/$corner.spef
-read_extracted $build/final/$corner.spef $corner
+# The timer reads the extraction back from its SPEF file. A layout with
+# shorts cannot be extracted. It is then timed on placement estimates and
+# gets no SPEF, so that every later check that needs one fails.
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "final: timed on placement estimates, extraction refused: $message"
+  read_constraints
+  estimate_parasitics -placement
+} else {
+  write_spef $build/final/$corner.spef
+  read_extracted $build/final/$corner.spef $corner
+}
 foreach port $flow_free_ports {
   unset_case_analysis [get_ports $port]
 }

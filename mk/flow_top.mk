@@ -1,33 +1,28 @@
 # ============================================================================
-# flow_top.mk : slice views that the top needs before the slice routes
+# flow_top.mk : slice views and final layout of the top
 # ============================================================================
 
-# The top takes the slice as it stands in the slice's latest placement. Its
-# views are written from that database without running the slice's flow,
-# so that the top never starts a slice run of its own.
-SLICE_PLACED      ?= $(BUILD)/vmem_slice/place/vmem_slice.odb
-SLICE_PLACE_VIEWS := $(BUILD)/vmem_slice/abstract_place
+# The top takes the routed slice through the LEF and the per-corner Liberty
+# of the slice's abstract stage. Each corner's view comes from a session of
+# its own, timed without driving cells.
+SLICE_VIEWS := $(BUILD)/vmem_slice/abstract
+SLICE_DONE  := $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/$(corner).done)
+SLICE_GDS   := $(BUILD)/vmem_slice/final/vmem_slice.gds
 
-.PRECIOUS: $(SLICE_PLACE_VIEWS)/%.sum
+# Sign-off also times the top at the typical corner, which the layout
+# stages never load
+$(eval $(call corner_rules,vmem_slice,abstract,TT))
 
-$(SLICE_PLACE_VIEWS)/%.sum: FORCE | $(BUILD)/vmem_slice/abstract/sdc/func.sdc
-	@test -f $(SLICE_PLACED) || { echo "no placed slice in $(SLICE_PLACED): make place-vmem_slice"; exit 1; }
-	@scripts/stamp.sh $@ -s "$(TOOL_VERSIONS)" $(SLICE_PLACED) flow/vmem/abstract_place.tcl \
-	  $(FLOW_COMMON) $(SETTINGS_vmem_slice) $(call sdc_files,vmem_slice)
+# Every top stage that reads the views waits for them
+$(BUILD)/vmem/synth/vmem.v: $(SLICE_VIEWS)/SS.done
+$(foreach stage,$(STAGES),$(BUILD)/vmem/$(stage)/vmem.odb): $(SLICE_DONE)
+$(foreach corner,$(CORNERS),$(BUILD)/vmem/final/$(corner).done): $(SLICE_DONE)
 
-$(SLICE_PLACE_VIEWS)/vmem_slice_%.lib: $(SLICE_PLACE_VIEWS)/%.sum
-	@echo "placed views of vmem_slice at $*"
-	@$(call flow_env,vmem_slice) FLOW_CORNER=$* FLOW_PLACED=$(SLICE_PLACED) \
-	  FLOW_SDC=$(BUILD)/vmem_slice/abstract/sdc/func.sdc \
-	  $(call pnr_run,flow/vmem/abstract_place.tcl,$(SLICE_PLACE_VIEWS)/$*.log)
-	@test -f $@
+# The top's layout takes the slice's in place of its abstract
+$(BUILD)/vmem/final/vmem.gds: $(BUILD)/vmem/final/vmem.def $(SLICE_DONE) $(SLICE_GDS) scripts/def2gds.py
+	@$(KLAYOUT) -zz -r scripts/def2gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def=$< -rd lefs="$(KIT_LEFS) $(SLICE_VIEWS)/vmem_slice.lef" -rd gds="$(KIT_GDS) $(SLICE_GDS)" \
+	  -rd top=vmem -rd out=$@ > $(basename $@).gds.log 2>&1
 
-$(SLICE_PLACE_VIEWS)/vmem_slice.lef: $(SLICE_PLACE_VIEWS)/vmem_slice_SS.lib ;
-
-# The top's synthesis, floorplan and placement read these views
-$(BUILD)/vmem/synth/vmem.v: $(SLICE_PLACE_VIEWS)/vmem_slice_SS.lib
-$(BUILD)/vmem/floorplan/vmem.odb: $(SLICE_PLACE_VIEWS)/vmem_slice.lef $(SLICE_PLACE_VIEWS)/vmem_slice_SS.lib
-$(BUILD)/vmem/place/vmem.odb: $(SLICE_PLACE_VIEWS)/vmem_slice_SS.lib
-
-.PHONY: views-vmem_slice-place
-views-vmem_slice-place: $(foreach corner,$(CORNERS),$(SLICE_PLACE_VIEWS)/vmem_slice_$(corner).lib)  ## slice LEF and Liberty from its placement, for the top
+.PHONY: views-vmem_slice
+views-vmem_slice: $(SLICE_DONE) $(SLICE_VIEWS)/TT.done  ## slice LEF and Liberty per corner, for the top

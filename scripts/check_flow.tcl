@@ -312,11 +312,27 @@ proc slack_check {kind corner report} {
   }
 }
 
+# Slack read on placement estimates, where the layout could not be
+# extracted, stands for no result
+proc extraction_check {corner log} {
+  set title "extraction $corner"
+  if {![file exists $log]} {
+    broken $title "no log $log"
+    return
+  }
+  set channel [open $log]
+  set refused [regexp {extraction refused: ([^\n]*)} [read $channel] -> reason]
+  close $channel
+  verdict [expr {!$refused}] $title slack extraction/$corner \
+    [expr {$refused ? "timed on placement estimates, extraction refused ($reason)" : "extracted"}]
+}
+
 proc timing_checks {} {
   global build stage timing_corners
   switch $stage {
     final - route {
       foreach corner $timing_corners {
+        extraction_check $corner $build/final/$corner.log
         foreach kind {setup hold} {
           slack_check $kind $corner $build/final/${corner}_$kind.rpt
         }

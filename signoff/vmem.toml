@@ -5,14 +5,14 @@
 include = "signoff/vmem.limits.toml"
 design  = "design.json"
 
-# An early run can point the slice's views at an earlier build by -D.
+# A run on another build folder sets it by -D build=FOLDER.
 [vars]
-slice_views = "build/vmem_slice/final"
+build = "build"
 
 [files]
-synth = "build/vmem/synth/vmem.v"
-def   = "build/vmem/final/vmem.def"
-gds   = "build/vmem/final/vmem.gds"
+synth = "$build/vmem/synth/vmem.v"
+def   = "$build/vmem/final/vmem.def"
+gds   = "$build/vmem/final/vmem.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -34,9 +34,9 @@ sdc  = ["constraints/vmem/scan_shift.sdc"]
 # the views that its own flow writes.
 [[macro]]
 name = "vmem_slice"
-lef  = "$slice_views/vmem_slice.lef"
-gds  = "$slice_views/vmem_slice.gds"
-lib  = { SS = "$slice_views/vmem_slice_SS.lib", TT = "$slice_views/vmem_slice_TT.lib", FF = "$slice_views/vmem_slice_FF.lib" }
+lef  = "$build/vmem_slice/abstract/vmem_slice.lef"
+gds  = "$build/vmem_slice/final/vmem_slice.gds"
+lib  = { SS = "$build/vmem_slice/abstract/vmem_slice_SS.lib", TT = "$build/vmem_slice/abstract/vmem_slice_TT.lib", FF = "$build/vmem_slice/abstract/vmem_slice_FF.lib" }
 
 # The slice's memories, for the models that the testbench runs.
 [[macro]]
@@ -58,6 +58,12 @@ hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched in layout, and the RTL ties scan_out low"
+
+# SEQ is handled like NONSEQ and IDLE like BUSY, so only htrans[1] selects
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave has no burst logic, so htrans[1] alone tells a transfer from IDLE and BUSY"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

@@ -87,6 +87,13 @@ for {set column 0} {$column < 3} {incr column} {
 }
 create_blockage -region [list $column_x0(0) $north_y0 $column_x1(3) $die_height] -soft
 
+# The east strip holds the load-data registers, which placement fixes
+# beside their pins. Left open, it drew the east half crossbar's queues of
+# ports 2, 3, 6 and 7 away from their merges, and their words then crossed
+# column 3 twice.
+set die_width [um [[[block] getDieArea] xMax]]
+create_blockage -region [list $column_x1(3) 0 $die_width $die_height] -soft
+
 # ----------------------------------------------------------------------------
 # Checkpoint
 # ----------------------------------------------------------------------------

@@ -41,33 +41,32 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing 
   -pitch $strap_pitch -offset $strap_offset
 
 # M8 pairs are dense over the far halves of the slice rows, where the macro
-# blocks draw most of the current, and sparse across the bus bands next to
-# the spine: one pair in the middle of each band and two on the spine.
+# blocks draw most of the current. The bus bands next to the spine have
+# none, and the spine has a few for its own cells.
+set core_y0     [um [[[block] getCoreArea] yMin]]
 set spine_y0    [um [[[[block] findInst u_slice0] getBBox] yMax]]
 set spine_y1    [um [[[[block] findInst u_slice4] getBBox] yMin]]
 set band_south  [expr {$spine_y0 - $bus_band}]
 set band_north  [expr {$spine_y1 + $bus_band}]
 set pair_height [expr {2 * $upper_width + $upper_spacing}]
 
+# Pairs on a pitch from die height first to last. The tool counts
+# -number_of_straps in pairs, and the offset from the core's edge.
 proc m8_pairs {first last pitch} {
   set count [expr {int(floor(($last - $first - $::pair_height) / $pitch + 1e-6)) + 1}]
   add_pdn_stripe -grid core -layer M8 -width $::upper_width -spacing $::upper_spacing \
-    -pitch $pitch -offset $first -number_of_straps [expr {2 * $count}]
+    -pitch $pitch -offset [expr {$first - $::core_y0}] -number_of_straps $count
   return $count
 }
 
-set spine_pitch [expr {($spine_y1 - $spine_y0) / 2.0}]
+set spine_pitch [expr {($spine_y1 - $spine_y0) / $spine_pairs}]
 set dense  [m8_pairs [expr {$m8_pitch / 2}] $band_south $m8_pitch]
 incr dense [m8_pairs [expr {$band_north + $m8_pitch / 2}] $die_height $m8_pitch]
-set sparse  [m8_pairs [expr {$band_south + ($bus_band - $pair_height) / 2}] \
-  [expr {$band_south + ($bus_band + $pair_height) / 2}] $m8_pitch]
-incr sparse [m8_pairs [expr {$spine_y1 + ($bus_band - $pair_height) / 2}] \
-  [expr {$spine_y1 + ($bus_band + $pair_height) / 2}] $m8_pitch]
-incr sparse [m8_pairs [expr {$spine_y0 + ($spine_pitch - $pair_height) / 2}] $spine_y1 $spine_pitch]
-puts "pdn: $dense M8 pairs over the far halves, $sparse across the bands and the spine"
+set sparse [m8_pairs [expr {$spine_y0 + ($spine_pitch - $pair_height) / 2}] $spine_y1 $spine_pitch]
+puts "pdn: $dense M8 pairs over the far halves, $sparse in the spine, none in the bus bands"
 
-# The strips carry most of the top's current on 12 and 6 um of width, more
-# than their M5 straps can take to M8 pairs 30 um apart in the bands. M7
+# The strips carry most of the top's current on 12 um of width each, more
+# than their M5 straps can take to M8 pairs that leave the bands out. M7
 # pairs confined to the strips join every rail to M8 there. They sit
 # between the M5 pairs on the same pitch, since a stack onto an M7 strap
 # that overlaps an M5 strap was left out by pdngen. Offsets count from the
@@ -79,7 +78,7 @@ proc strip_m7 {x0 x1} {
   set pair  [expr {1.5 * $::strip_m7_width + $::strip_m7_spacing}]
   set pairs [expr {int(floor(($x1 - $first - $pair) / $::strap_pitch + 1e-6)) + 1}]
   add_pdn_stripe -grid core -layer M7 -width $::strip_m7_width -spacing $::strip_m7_spacing \
-    -pitch $::strap_pitch -offset $first -number_of_straps [expr {2 * $pairs}]
+    -pitch $::strap_pitch -offset $first -number_of_straps $pairs
   return $pairs
 }
 

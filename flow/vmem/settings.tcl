@@ -23,12 +23,12 @@ set async_flop      DFFASRHQNx1
 # Slice views
 # ----------------------------------------------------------------------------
 
-# Until the slice is routed, the top reads the LEF and the per-corner
-# Liberty written from the slice's placement. SLICE_VIEWS points elsewhere.
+# The top reads the LEF and the per-corner Liberty that the routed slice's
+# abstract stage writes. SLICE_VIEWS points elsewhere.
 if {[info exists ::env(SLICE_VIEWS)]} {
   set slice_views $::env(SLICE_VIEWS)
 } else {
-  set slice_views [file join [file dirname $::env(FLOW_BUILD)] vmem_slice abstract_place]
+  set slice_views [file join [file dirname $::env(FLOW_BUILD)] vmem_slice abstract]
 }
 
 proc macro_lef {master} {
@@ -64,9 +64,16 @@ set signal_rc_layer M6
 # slice's outline, and each height is a whole number of rows.
 set slice_master    vmem_slice
 set west_strip      12.0
-set east_strip      6.0
 set north_strip     5.0
-set spine_height    16.2
+
+# The east strip holds the 520 load-data registers and takes the wires
+# that run to them from every slice's load pins
+set east_strip      12.0
+
+# The spine takes the height that brings the die to 1.6 to 1. At 16.2 um
+# each half crossbar spread over some 200 um of spine, so its return words
+# crossed the columns, and the spine's tracks were short by a third.
+set spine_height    35.37
 set column_channel  8.0
 set margin_sites    4
 set margin_rows     1
@@ -108,12 +115,15 @@ set strip_m7_shift   0.900
 
 # M8 and M9 cover the die. M8 runs along x over the slices' M5 straps, so
 # its pitch sets how densely the stacks reach the slices. The bands next
-# to the spine, where the top's buses run on M6, get one pair each.
+# to the spine carry the top's buses on M6 and get no M8 at all, because
+# every stack under an M8 strap closes M6 across the strap's width. The
+# slices' own M5 straps carry the current of the bands' cells.
 set upper_width     1.600
 set upper_spacing   1.000
 set m8_pitch        10.800
 set m9_pitch        21.600
 set bus_band        70.0
+set spine_pairs     2
 
 # Cut pitches above M6. Without them pdngen's arrays break the V6 and V7
 # spacing rules and the M8 to M9 cut rule.
@@ -180,9 +190,42 @@ set reset_pin       rst_n
 set reset_repeater  BUFx12f_ASAP7_75t_SL
 set reset_spacing   100.0
 
+# Clock nets keep to the layers that their wires are estimated on
 set signal_layers   M2-M7
-set clock_layers    M4-M7
+set clock_layers    M6-M7
 set place_density   0.70
 set port_buffers    1
 set max_fanout      24
 set setup_margin    0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The slices stay on the register tree. Their clock pins are sinks with
+# the insertion delay of their views, so the tree clocks them that much
+# ahead of the top's registers.
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer      BUFx12f_ASAP7_75t_L
+set cts_cluster_size     24
+set cts_cluster_diameter 30
+set cts_tool_options     {}
+set hold_margin          10
+
+# The stage scripts of the clock tree repair each mode with its own
+# constraints, so scan_en stays held wherever the functional file is read.
+# Left free there, its paths to every scan and clock-gate pin were timed at
+# the functional period and missed by 900 ps.
+set flow_free_ports      {}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustments  {M2 0.30 M3 0.20 M4 0.20 M5 0.20 M6 0.10 M7 0.10}
+set route_iterations   64
+set route_setup_margin 20
+
+# Repair on extracted wires
+set eco_setup_margin   0
+set eco_hold_margin    5

@@ -5,8 +5,8 @@
 # Outline: about 1.6 times as wide as tall
 proc outline_check {width height} {
   set ratio [expr {$width / $height}]
-  verdict [expr {$ratio >= 1.5 && $ratio <= 1.7}] outline \
-    [format "%.2f x %.2f um, %.2f to 1, target about 1.6 (1.5 to 1.7)" $width $height $ratio]
+  verdict [expr {$ratio >= 1.55 && $ratio <= 1.65}] outline \
+    [format "%.2f x %.2f um, %.2f to 1, target about 1.6 (1.55 to 1.65)" $width $height $ratio]
 }
 
 # Slices: south row mirrored about x, north row upright

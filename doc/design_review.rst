@@ -131,10 +131,12 @@ runs pass with the launch rule of R11.
        buses run on M6 in a 70 um band over each slice row next to the spine,
        with M7 drops and sparse power via stacks there. Columns 1 and 3 are
        mirrored about y, so no return bus crosses a column. Slice pins are on
-       M3 and M5. The spine is 16.2 um tall, set at the first top placements.
-     - Open: a global route of the placed top (top placement runs, T12) finds
-       4,256 nets across the spine segment over column 1 against 3,689 tracks
-       and 27% of the die over capacity. The top does not route yet.
+       M3 and M5. The spine is 35.37 um tall, so that each half crossbar
+       stays between its column pair, and the bands carry no M8 straps,
+       whose stacks close M6.
+     - top placement runs T12 and T14 (28% of the die over capacity with a
+       16.2 um spine) and P1 to P4 (no overfull edge at P4), and the top's
+       route runs
    * - R10
      - H
      - With pins facing the spine each macro is rotated to 42 um wide, so four

@@ -11,14 +11,11 @@ Denbigh-VMEM Integration Notes
 
 Denbigh-VMEM (``vmem``) is the 128 KiB vector local memory of one vector
 core, with eight request ports, eight load-data ports and an AHB-Lite slave
-for its registers. It is a hard block in ASAP7 of 502.36 x 294.84 um, placed
-between the address generators to the west and the register file to the east.
-Its ports and their behaviour are given in the Denbigh-VMEM Interface
-Specification. The outline and pin positions below are those of the first
-placement. The outline is 1.70 to 1 and misses the planned ratio of about 1.6
-to 1, because it follows the outline of the slice, the block's hardened part.
-The slice outline will be revisited before RTL freeze, so the outline may
-still change. The block does not yet route at the top level.
+for its registers. It is a hard block in ASAP7 of 508.36 x 314.01 um (1.62
+to 1), placed between the address generators to the west and the register
+file to the east. Its ports and their behaviour are given in the Denbigh-VMEM
+Interface Specification. The outline is fixed at RTL freeze, and the pin
+positions below are those of the routed block.
 
 2 Clocks
 ========

@@ -41,7 +41,7 @@ Load latency               11 cycles without bank conflicts (limit 12)
 Bank-queue depth           ``QUEUE_DEPTH`` = 16 (legal 4 to 16)
 Bank-queue writes          ``BANK_WRITES`` = 2 per bank and cycle
 Cells                      about 267,000 at placement
-Outline                    502.36 x 294.84 um (first placement)
+Outline                    508.36 x 314.01 um (1.62 to 1)
 =========================  ====================================================
 
 1.1 Names
@@ -659,13 +659,10 @@ longest wire stage of the top, and it sets where the half crossbars stand.
 9.1 Outline and regions
 -----------------------
 
-The die is 502.36 um wide and 294.84 um tall (1.70 to 1), as built for the
-first placement. It lies between the address generators to the west and the
-register file to the east. The plan asked for about 1.6 to 1, and the ratio
-follows the slice's outline. With the 147.15 um slice of the first slice
-placement the die was 502.36 x 315.63 um (1.59 to 1), and with the present
-slice of 136.62 um the target is missed. The slice outline will be revisited
-before RTL freeze. The regions are listed below.
+The die is 508.36 um wide and 314.01 um tall (1.62 to 1, 159,630 um2). It
+lies between the address generators to the west and the register file to the
+east. The slice's outline is set by its utilization, so the spine takes the
+height that brings the die to about 1.6 to 1. The regions are listed below.
 
 ============  ==========================================  ==================================================
 Region        Size                                        Content
@@ -675,9 +672,9 @@ Slices        4 columns by 2 rows, each 115.02 x 136.62   slices 0 to 3 in the s
 West strip    12.1 um wide, full height                   request stage, skew unit, launch and credit unit,
                                                           control slave, reset synchronizers of the west
                                                           edge
-Spine         16.2 um tall, between the rows              broadcast register at the west end, half crossbars
+Spine         35.37 um tall, between the rows             broadcast register at the west end, half crossbars
                                                           at the column pairs, merges, register bus
-East strip    6.2 um wide, full height                    load-data registers beside their pins, the
+East strip    12.15 um wide, full height                  load-data registers beside their pins, the
                                                           load-port reset synchronizer
 North strip   5.13 um tall                                clock and scan buffers, ``rst_n`` repeaters to the
                                                           east strip, room for the late change
@@ -688,14 +685,16 @@ x, and columns 1 and 3 are also mirrored about y, so that the return pins of
 every slice face its half crossbar. The slices of the south row are placed MX
 in columns 0 and 2 and R180 in columns 1 and 3, and those of the north row R0
 and MY. Soft blockages keep global placement out of the channels and the north
-strip, which take only repair buffers.
+strip, which take only repair buffers. A soft blockage over the east strip
+keeps the east half crossbar's output queues in the spine, so that their words
+do not cross column 3 twice.
 
 The slices stand on a 0.144 um grid, the common multiple of the M3 and M5
 track pitches, so the strips and channels differ from their nominal sizes by a
 few tens of nanometres. The width adds up as
-12.096 + 4 x 115.02 + 24.03 + 6.156 = 502.362 um, where 24.03 um are the three
-channels, and the height as 0.27 + 2 x 136.62 + 16.2 + 5.13 = 294.84 um, where
-0.27 um is the row margin at the south edge.
+12.096 + 4 x 115.02 + 24.03 + 12.15 = 508.356 um, where 24.03 um are the
+three channels, and the height as 0.27 + 2 x 136.62 + 35.37 + 5.13 = 314.01 um,
+where 0.27 um is the row margin at the south edge.
 
 9.2 Slice
 ---------
@@ -938,25 +937,36 @@ register bus, 11 command wires and 33 read wires for each of 6 slices    209
 total                                                                    1,765
 =======================================================================  =====
 
-The return words of each bank and the grants stay between a slice and the half
-crossbar that it faces, and cross no column. M6 gives 15.6 tracks per um over
-the slices, so two bands of 70 um give 2,184 tracks, and the spine of 16.2 um
-adds 337 tracks on M4 and 253 on M6, about 2,770 in all for the 1,765 bus
-wires. The spine's height of 16.2 um was set at the first placements of the
-top, which started from 10.26 um.
+The plan held the return words of each bank and the grants between a slice
+and the half crossbar that it faces, so that they cross no column. M6 gives
+15.6 tracks per um over the slices, so two bands of 70 um give 2,184 tracks,
+and the spine adds its own tracks on M4 and M6.
 
-The count did not hold. A global route of the placed top (run T12, without
-layer adjustment) finds 4,256 nets that must cross the spine segment over
-column 1 against 3,689 tracks, and 27% of the die over capacity, worst at the
-east half crossbar. A spine of 24.3 um, tried on an earlier placement, still
-left 27% of the die over capacity. The top does not route yet, and this stays
-open under finding R9.
+The count did not hold with a spine of 16.2 um. A global route of the placed
+top (run T14) found 28% of the die over capacity, worst at the spine's edge
+over column 3. Net bounding boxes of that placement cross a vertical cut over
+column 1 about 2,530 times and one over column 3 about 2,860 times, against
+the plan's 1,765, for three reasons listed below.
+
+* A half crossbar's cells need about 200 um of a spine of 16.2 um, so its
+  return words and output queues ran along the spine across the columns (704
+  and 857 return wires at the two cuts, none planned).
+* M8 power straps, whose stacks to the slices' M5 close M6 across their width,
+  stood in the bus bands next to the spine, because the grid script counted
+  strap pairs as single straps.
+* M7 is the only vertical layer over the slices, so every wire pushed out of
+  the spine needs it near the pin edge.
+
+The spine is therefore 35.37 um tall, the bus bands carry no M8, and a soft
+blockage keeps the east half crossbar out of the east strip. Placement P4 of
+the top runs then globally routes without an overfull gcell edge, and the cut
+over column 3 falls to about 2,070 nets.
 
 11.8 Pins
 ---------
 
 The west edge carries 696 request pins, 86 AHB-Lite pins and 2 resets, 784 in
-all over 294.84 um, or one pin per 0.38 um against an M4 pitch of 0.048 um. The
+all over 314.01 um, or one pin per 0.40 um against an M4 pitch of 0.048 um. The
 260 pins of load-data ports 4 to 7 take the northernmost 80 um of the east
 edge, one per 0.31 um. A slice has 1,163 pins besides ``clk`` on its 115 um
 spine edge, one per 0.10 um, which uses about one in five of its 5,590 tracks
@@ -1050,3 +1060,7 @@ T5    rank counted again over waiting slots; two loads of   no queue overflow, c
 T6    dequeue pulse not subtracted; more than QUEUE_DEPTH   every load returns and ready stays
       single loads to one bank, each after the last         high
 ====  ====================================================  ===================================
+
+With a queue depth of 16, a bank that accesses in every cycle returns a credit
+in every cycle once 15 credits are in use, and T5 therefore sends its rows
+while bank 16 waits on its return FIFO behind the words of port 0, as in T4.

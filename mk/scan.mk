@@ -14,7 +14,7 @@ SCAN_SECONDS ?= 1800
 
 # Netlists under test; the top's slices are simulated as the slice netlist
 SCAN_NETLIST_vmem_slice ?= $(BUILD)/vmem_slice/final/vmem_slice.v
-SCAN_NETLIST_vmem       ?= $(BUILD)/vmem/place/vmem.v
+SCAN_NETLIST_vmem       ?= $(BUILD)/vmem/final/vmem.v
 SCAN_BLOCKS_vmem_slice  :=
 SCAN_BLOCKS_vmem        ?= $(SCAN_NETLIST_vmem_slice)
 

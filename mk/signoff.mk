@@ -27,9 +27,17 @@ early-vmem: ## constraints of the top before routing
 
 # The top's check of its levels reads the slice's report, so the slice runs
 # first. A failed slice still lets the top run, and the target fails after.
-# Each run writes its figures to runs/signoff.csv, which is committed.
-signoff: ## full sign-off of the slice, then the top
+# Each run writes its figures to runs/signoff.csv, which is committed. The
+# project's own checks follow on the same results.
+SIGNOFF_CHECKS := flat-timing clock-skew clock-slew slvt-share ir-sum bench-figures
+
+signoff: ## full sign-off of the slice, then the top, then the own checks
+	$(MAKE) --no-print-directory final-vmem_slice views-vmem_slice final-vmem
 	status=0; \
 	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vmem_slice || status=1; \
 	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vmem || status=1; \
+	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/vmem.design || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status

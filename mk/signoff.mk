@@ -13,11 +13,11 @@ early_input = $(firstword $(wildcard $(BUILD)/$(1)/place/$(1).def) $(BUILD)/$(1)
 lock: ## compare the limit files with the locked originals
 	$(SIGNOFF) lock
 
-check-design: ## design description, testbench and mutants of the top on the RTL
-	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/vmem.design
+check-design: ## design description, testbench, coverage and mutants of the top on the RTL
+	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/vmem.design
 
-check-design-vmem_slice: ## design description, testbench and mutants of the slice on the RTL
-	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/vmem_slice.design
+check-design-vmem_slice: ## design description, testbench, coverage and mutants of the slice on the RTL
+	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/vmem_slice.design
 
 early-vmem_slice: ## constraints of the slice before routing
 	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --early $(call early_input,vmem_slice) --out $(SIGNOFF_OUT)/vmem_slice.early

@@ -47,7 +47,10 @@ TS     place         -45.5    -76.3    +8.7      58%      207 edges             
 
 The top runs are listed below. Utilization counts the top's own cells over its
 own rows (strips, spine, channels, north strip). Runs T13 and T14 used the
-RTL of commit 6c66931, and T14 the slice constraints of commit 1421380.
+RTL of commit 6c66931, and T14 the slice constraints of commit 1421380. Runs
+P1 to R4 used the RTL of commit 62ad6a2, the top flow of commit c77b08b and
+the views of the slice as routed before its closure runs. The route figures
+of R4 are those of the sign-off command's own extraction.
 
 =====  =======  =======  =======  ========  =======  =============================  ==========  ===========================
 Run    Stage    WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
@@ -57,4 +60,8 @@ T6     place    -42.9    -30.8    +16.1     35%      25% of the die (scratch)   
 T12    place    -73.3    -36.2    0.0       35.5%    27% of the die (scratch)       49,671      ``top_placement``
 T13    place    -36.6    -8.04    -1.8      40.9%    not run                        56,908      ``top_placement``
 T14    place    +0.1     0        +20.5     40.9%    not run                        57,233      ``top_placement``
+P1     place    -83.5    -84.4    +16.4     ..       15,894 edges                   61,999      ``top_route``
+P4     place    +37.4    0        +21.2     ..       0 edges                        58,768      ``top_route``
+R4     cts      +12.1    0        +10.0     ..       ..                             ..          ``top_route``
+R4     route    -238     ..       -18.5     ..       88 router violations           58,679      ``top_route``
 =====  =======  =======  =======  ========  =======  =============================  ==========  ===========================

@@ -40,7 +40,7 @@ Throughput                 8 accesses per cycle, 89.6 GB/s
 Load latency               11 cycles without bank conflicts (limit 12)
 Bank-queue depth           ``QUEUE_DEPTH`` = 16 (legal 4 to 16)
 Bank-queue writes          ``BANK_WRITES`` = 2 per bank and cycle
-Cells                      about 267,000 at placement
+Cells                      about 290,800 after layout
 Outline                    508.36 x 314.01 um (1.62 to 1)
 =========================  ====================================================
 
@@ -751,7 +751,7 @@ built for it. Ports 4 to 7 sit in the northernmost 80 um of the east edge, and
 their 260 output registers and clock leaves stand at the north-east corner from
 the start, held beside their pins by the placement flow. The ECO then only
 moves pins and adds buffers, for which the north strip keeps room (finding
-R8). The ECO has not yet been tried, and the top has no clock tree yet.
+R8). The ECO has not yet been tried.
 
 10 Power
 ========
@@ -795,17 +795,17 @@ marked as such.
 11.1 Cells
 ----------
 
-The counts below come from synthesis and placement at ``QUEUE_DEPTH`` = 16
-(slice placement and routing runs, run 16, and top placement runs, run T13).
-Placed counts include repair buffers and the scan flip-flops and exclude tap
-cells.
+The counts below come from synthesis and layout at ``QUEUE_DEPTH`` = 16
+(slice run 25 and top run R4). The slice's count after layout includes
+repair buffers, the clock tree and the scan flip-flops, and excludes tap and
+fill cells.
 
 ============  ==============  ============  ==========  ==================
-Level         Synthesized     Placed        Instances   Placed, in all
+Level         Synthesized     After layout  Instances   After layout, all
 ============  ==============  ============  ==========  ==================
-Slice         22,156          26,251        8           210,008
-Top           about 35,000    56,908        1           56,908
-Block                                                   about 267,000
+Slice         21,839          29,019        8           232,152
+Top           about 35,000    58,679        1           58,679
+Block                                                   about 290,800
 ============  ==============  ============  ==========  ==================
 
 The plan estimated 33,000 cells per slice and 30,000 for the top, 294,000 in
@@ -820,31 +820,32 @@ the 1,550 per step that the plan derived for eight writes. The bank queues at
 depth 16 therefore come to about 17,000 - 10,684 + 3,555 = 9,900 cells
 (estimate, section 1.2).
 
-Even at the top of the legal range a slice places at 26,251 cells, 6,750 below
-the plan, and the block comes to about 8 x 26,250 + 57,000 = 267,000 cells,
-28,000 below 295,000. ``QUEUE_DEPTH`` is therefore 16, the legal depth nearest
-the intended total. No logic was added to reach a size. The top places at
-almost twice the plan's figure, and most of the growth from synthesis to
-placement is repair buffering of its long wires.
+At the top of the legal range the block comes to about 8 x 29,000 + 58,700
+= 290,800 cells after layout, 4,200 below the intended 295,000.
+``QUEUE_DEPTH`` is therefore 16, the legal depth nearest the intended total.
+No logic was added to reach a size. The top is almost twice the plan's
+figure, and most of its growth from synthesis is repair and hold buffering of
+its long wires.
 
 11.2 Area and utilization
 -------------------------
 
 Utilization counts cells, macros and tap cells over the region's rows. In the
 slice, synthesis gives 3,729 um2 of cells beside 5,852 um2 of macros, which
-puts the core of 113.94 x 135.54 um (15,443 um2) at 62.0% at floorplan. The
-figures at placement are listed below.
+puts the core of 113.94 x 135.54 um (15,443 um2) at 62.0% at floorplan, and
+the routed slice of run 25 stands at 69.9%. The top's regions are listed below
+with the utilization of placement T12, measured on the earlier outline with a
+16.2 um spine and a 6.2 um east strip. Their figures on the present outline
+were not measured region by region.
 
 ==========================  ==========================  ===============================
-Region                      Size                        Utilization at placement
+Region                      Size                        Utilization at placement T12
 ==========================  ==========================  ===============================
-Slice core                  113.94 x 135.54 um          about 67.5% (run 16)
-West strip                  12.1 um wide, full height   58% (run T12)
-Spine                       16.2 um tall                60% (run T12)
-East strip                  6.2 um wide, full height    28% (run T12)
-Channels                    about 8 um wide             3% (run T12)
-North strip                 5.13 um tall                about 0.5% (run T12)
-Top's rows together                                     40.9% (run T13)
+West strip                  12.1 um wide, full height   58%
+Spine                       35.37 um tall               60% (at 16.2 um)
+East strip                  12.15 um wide, full height  28% (at 6.2 um)
+Channels                    about 8 um wide             3%
+North strip                 5.13 um tall                about 0.5%
 ==========================  ==========================  ===============================
 
 The macro block with its halos takes 93 x 87 um of the slice core, which
@@ -1064,3 +1065,22 @@ T6    dequeue pulse not subtracted; more than QUEUE_DEPTH   every load returns a
 With a queue depth of 16, a bank that accesses in every cycle returns a credit
 in every cycle once 15 credits are in use, and T5 therefore sends its rows
 while bank 16 waits on its return FIFO behind the words of port 0, as in T4.
+
+13 RTL status
+=============
+
+RTL freeze is not declared. The first full sign-off of the top (run R4) calls
+for two RTL changes, listed below, and the outlines that freeze would fix are
+those of the present layout: the slice at 115.02 x 136.62 um (15,714 um2, 62.0%
+at floorplan) and the top at 508.36 x 314.01 um (159,630 um2, 1.62 to 1).
+
+==============================  ==================================================
+Path                            Change that the runs call for
+==============================  ==================================================
+``ld_data`` of slices 0, 1, 4   A register stage at the column pairs, because
+and 5 to the east strip         about 750 ps of routed wire meets a 500 ps share.
+                                The load latency becomes 12 cycles, the limit.
+``rst_n`` to the reset          A repeater stage or a synchronizer nearer the
+pipeline                        pipeline, because recovery misses by 90 ps across
+                                the wider die.
+==============================  ==================================================

@@ -20,12 +20,12 @@ $(foreach level,vmem_slice vmem,$(eval $(call floorplan_check_rules,$(level))))
 
 # Small layout pictures for the README, written by this target
 .PHONY: pictures
-pictures: $(BUILD)/vmem_slice/place/vmem_slice.def $(BUILD)/vmem/place/vmem.def  ## README pictures of both placed levels
+pictures: $(BUILD)/vmem_slice/final/vmem_slice.def $(BUILD)/vmem/final/vmem.def  ## README pictures of both final levels
 	@mkdir -p doc/images
 	@FLOW_SETTINGS=$(SETTINGS_vmem_slice) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_RESOLUTION=0.25 \
-	  FLOW_DEF=$(BUILD)/vmem_slice/place/vmem_slice.def FLOW_IMAGE=doc/images/vmem_slice_place.png \
+	  FLOW_DEF=$(BUILD)/vmem_slice/final/vmem_slice.def FLOW_IMAGE=doc/images/vmem_slice_final.png \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/picture.tcl > /dev/null 2>&1
 	@FLOW_SETTINGS=$(SETTINGS_vmem) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_RESOLUTION=0.8 FLOW_BUILD=$(BUILD)/vmem \
-	  FLOW_DEF=$(BUILD)/vmem/place/vmem.def FLOW_IMAGE=doc/images/vmem_place.png \
+	  FLOW_DEF=$(BUILD)/vmem/final/vmem.def FLOW_IMAGE=doc/images/vmem_final.png \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit flow/picture.tcl > /dev/null 2>&1
 	@ls -l doc/images

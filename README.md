@@ -10,74 +10,96 @@ order. It is built in ASAP7 at 1.40 GHz in two levels: the slice
 `vmem_slice`, hardened once and placed eight times, and the top `vmem`.
 72 SRAM macros in all.
 
-| Slice, placed (115.02 x 136.62 um) | Top, placed (502.36 x 294.84 um) |
+| Slice, routed (115.02 x 136.62 um, run 25) | Top, routed (508.36 x 314.01 um, run R4) |
 |---|---|
-| ![slice](doc/images/vmem_slice_place.png) | ![top](doc/images/vmem_place.png) |
+| ![slice](doc/images/vmem_slice_final.png) | ![top](doc/images/vmem_final.png) |
 
-The design is **not signed off**. The full sign-off command has not yet been
-run on either level; the slice is routed and the top is placed.
+**The slice is signed off** (SIGNOFF PASS, 27 checks, run 25). **The top is
+not**: it is routed with 88 router violations left, and its first full
+sign-off run fails on slack, routing, LVS, IR drop, DRC, electrical and port
+skew, each listed in `signoff/pending` with its cause.
 
 ## Targets and results
 
-The figures below come from the runs named, recorded in `runs/`. Slice run 16
-used the RTL of commit a241425; top run T14 the RTL of commit 6c66931 with the
-slice constraints of commit 1421380. Bench figures come from the testbench's
-workload run on the RTL of commit 6c66931. Figures that rest on the macros'
-typical-only Liberty are estimates.
+The figures below come from the runs named, recorded in `runs/`. Slice run 25
+is the flow of commit 3cb3c8b on the RTL of commit 62ad6a2, and its sign-off
+is recorded in `runs/signoff.csv`. Top run R4 is the flow of commit c77b08b on
+the same RTL, with the views of an earlier routed slice. Bench, coverage and
+mutant figures come from the sign-off command on commit 9302219. Figures that
+rest on the macros' typical-only Liberty are estimates.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 714 ps | slice -16.6 ps routed, extracted; top +0.1 ps placed | 16, T14 | open |
-| Hold at FF | 0 ps | slice +4.5 ps routed; top not run | 16 | open |
+| Core clock, setup at SS with 5% OCV | 714 ps | slice +0.6 ps; top -238 ps (sign-off's extraction) | 25, R4 | slice met, top open |
+| Hold at FF, both modes | 0 ps | slice +3.2 ps; top -18.5 ps | 25, R4 | slice met, top open |
 | Throughput | 8 elements per cycle | 8.000 | bench `test=workload` | met |
 | Load latency without conflicts | 12 cycles | 11 | bench `test=workload` | met |
-| SLVT share | at most 32% | slice 13.9%, top 29.2% (placed) | 16, T14 | met at placement |
-| Slice utilization at start | 62% | 62.0% | 16 | met |
-| Outline aspect | about 1.6 to 1 | 1.70 to 1 | T14 | open, listed |
-| Clock skew | 60 ps slice, 120 ps hierarchy | slice 14.7 ps between registers; hierarchy not run | 15 | open |
-| Static IR drop | 2% per rail, 1% each level | top's own cells 0.73% VDD, 0.76% VSS; slices' current not counted | T11 | open |
-| Cells as placed | about 295,000 | about 267,000 (26,251 per slice, 57,233 top) | 16, T14 | see runs/slice_first_synthesis.rst |
-| Router DRC | 0 | slice 0; top not routed | 16 | open at the top |
-| Port budgets, skew at port registers | limits files | not yet measured by sign-off | | open |
+| Coverage, lines and branches | 90% | top 99.3% and 99.0%, slice 99.1% and 98.4% | sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 control | top 27 and 20, slice 29 and 18 | sign-off | met |
+| SLVT share | at most 32% of cells | slice 18.3%, top 28.2% (placed) | 25, P4 | met |
+| Slice utilization at start | 62% | 62.0% (69.9% routed) | 25 | met |
+| Outline aspect | about 1.6 to 1 | 1.62 to 1 | R4 | met |
+| Clock skew | 60 ps slice, 120 ps hierarchy | slice 27.6 ps; hierarchy 78.8 ps at the tree, not measured on extracted wires | 25, R4 | slice met, top open |
+| Static IR drop | 1% each level, 2% together | slice 0.59% VDD, 0.56% VSS; top 2.97% VDD, 2.61% VSS | 25, R4 | slice met, top open |
+| Router and sign-off DRC | 0 | slice 0; top 88 router violations, 912 M6 width markers | 25, R4 | slice met, top open |
+| Cells after layout | about 295,000 | about 290,800 (29,019 per slice, 58,679 top) | 25, R4 | see specification section 11.1 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (`doc/`), the RTL of
-both levels at full size, the reference model and the twelve-run testbench,
-the protocol models (`make model`), constraints by mode for both levels, the
-flow from synthesis to GDS for the slice and to placement for the top, the
-floorplan and scan check, and the landing checks.
+Closed: the specification, interface, review table and integration notes
+(`doc/`), the RTL of both levels at full size, the reference model and the
+twelve-run testbench with the protocol models' cases T1 to T6, coverage and
+mutants at both levels, the protocol models (`make model`), constraints by
+mode, the slice's flow through an ECO stage to GDS and its sign-off, the
+top's floorplan, clock tree and route, the scan shift simulation of both
+levels, the four-state reset simulation, and the project's own checks for
+flat timing, skew, clock slew, SLVT share, summed IR drop and bench figures.
 
 Open:
-- The top does not route yet: its global route overflows in the spine, where
-  more nets cross the segment over column 1 than it has tracks (design review
-  R9). Its clock tree, routing, hold at FF and scan-shift timing are not run.
-- The routed slice misses setup by 16.6 ps at SS.
-- The top's outline is 1.70 to 1 with the current slice outline, against about
-  1.6 (listed in `signoff/pending`).
-- The full sign-off command, flat timing across the hierarchy, the scan shift
-  simulation, the four-state reset simulation and IR drop with the slices'
-  current have not been run. RTL freeze is not declared.
+- The top's detailed route leaves 88 shorts at the slices' pin edges, where
+  pins stand 14 per um against 15.6 M7 tracks per um. A layout with shorts
+  cannot be extracted, so the top's ECO stage repairs nothing and the flow
+  times its final layout on placement estimates. Spreading the slice's pin
+  groups, or a cell-free strip along each pin edge, is the next step.
+- The top's slack: load data from the western slices needs about 750 ps of
+  wire to the east strip against a 500 ps share, and the `rst_n` recovery
+  misses by 90 ps. Both call for RTL changes (specification, section 13), so
+  RTL freeze is not declared.
+- The top's IR drop in the west strip, its via stacks' M6 width markers, a
+  buffer tree for `scan_en`, and port skew on two port registers.
+- Flat timing and skew across the hierarchy have scripts (`make flat-timing`,
+  `make clock-skew`) but no result, because the top has no SPEF.
+  `make signoff` has not been run from a clean checkout; the slice's sign-off
+  was run on a build of the same files.
 - The late-change revision has not been started.
+
+Known weaknesses of the checks: the bench's model follows the return path only
+roughly, so a test that runs a bank out of credits while returns back up can
+see an unexplained fall of ready; the bench's stimulus depends on the start
+state through the unreset `core_up` synchronizer; three top mutants and one
+slice mutant survive with stated reasons (`runs/` and the sign-off reports).
+The four-state reset run is on RTL, where an `if` on an unknown value can hide
+it, and a shift test cannot see two flops exchanged within one chain.
 
 `signoff/pending` lists every open sign-off item with its reason.
 
 ## Use
 
-Required tools: the `signoff` command (the project's sign-off), OpenROAD,
-Yosys, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME`, and the synthesis, layout, simulation and equivalence tools
-named in `tools/README.rst`. `scripts/setup.sh` installs the Debian packages
-the project uses.
+Required tools: the `signoff` command (the project's sign-off), OpenROAD and
+its `sta`, Yosys, Verilator, KLayout and the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME`, and the synthesis, layout, simulation
+and equivalence tools named in `tools/README.rst`. `scripts/setup.sh`
+installs the Debian packages the project uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check of a landing, from a clean checkout |
-| `make place-vmem_slice`, `make final-vmem_slice` | slice placement, routing, GDS and timing |
-| `make place-vmem` | top placement, with slice views from its placement |
+| `make ci` | the test command: every check of a landing, from a clean checkout (about 100 minutes at 8 threads, most of it the top's detailed route) |
+| `make final-vmem_slice`, `make final-vmem` | each level through routing, ECO, GDS and timing per corner |
 | `make check-floorplan-vmem` | the placed top against its floorplan and scan targets |
+| `make scan-shift-vmem`, `make fourstate` | scan shift through every chain, four-state reset run |
+| `make own-checks` | flat timing, skew, clock slew, SLVT, IR sum and bench figures |
 | `make model` | the Murphi models of ordering and flow control (outside CI) |
-| `make signoff` | the full sign-off of the slice and then the top |
+| `make signoff` | both levels from scratch, the full sign-off of each, then the own checks |
 | `make help` | every target |
 
 `build/` may be a link to a folder outside the checkout; every result is

@@ -22,6 +22,8 @@ check-design-vmem_slice: ## design description, testbench, coverage and mutants 
 early-vmem_slice: ## constraints of the slice before routing
 	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --early $(call early_input,vmem_slice) --out $(SIGNOFF_OUT)/vmem_slice.early
 
+# Sign-off times the top at TT too, which takes the slice's TT view
+early-vmem: $(BUILD)/vmem_slice/abstract/TT.done
 early-vmem: ## constraints of the top before routing
 	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --early $(call early_input,vmem) --out $(SIGNOFF_OUT)/vmem.early
 

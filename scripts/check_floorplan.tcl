@@ -129,10 +129,23 @@ foreach inst $macro_insts {
     "$orient at [format {%.2f %.2f} [um [$box xMin]] [um [$box yMin]]], allowed $allowed"
 }
 
-# Keep-outs: no standard cell inside a macro's halo
+# Keep-outs: no standard cell inside a macro's halo, except those that the
+# targets place there on purpose
+set exempt [expr {[info exists check_halo_exempt] ? $check_halo_exempt : {}}]
 set intruders 0
+set intruder_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set name [$inst getName]
+  set skip 0
+  foreach pattern $exempt {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
     continue
   }
   set box [$inst getBBox]
@@ -142,11 +155,12 @@ foreach inst [$block getInsts] {
     if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo \
           && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
       incr intruders
+      lappend intruder_names $name
       break
     }
   }
 }
-verdict [expr {$intruders == 0}] keep_outs "$intruders cells within $check_halo um of a macro"
+verdict [expr {$intruders == 0}] keep_outs "$intruders cells within $check_halo um of a macro [lrange $intruder_names 0 4]"
 
 level_checks
 

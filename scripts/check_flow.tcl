@@ -13,7 +13,8 @@ set mode   [file rootname [file tail $::env(FLOW_SDC)]]
 # ----------------------------------------------------------------------------
 
 # Rows of signoff/pending as {key reason}. Keys without a colon belong to
-# the project's own checks and cover nothing here. A row without a reason
+# the project's own checks and cover nothing here, except the gate's own
+# flow/ rows. A row without a reason
 # cannot be judged, so it fails the gate like any other unreadable input.
 set pending {}
 set pending_errors {}
@@ -41,7 +42,12 @@ proc pending_row {check item} {
   foreach row $::pending {
     lassign $row key reason
     set parts [split $key :]
-    if {[llength $parts] < 2} {
+    if {[string match flow/* $key]} {
+      # The gate's own rows, flow/LEVEL/CHECK/ITEM, which sign-off leaves
+      # alone: for figures of the flow's timer that sign-off reads otherwise
+      set parts [split $key /]
+      set parts [list [lindex $parts 1] [lindex $parts 2] [join [lrange $parts 3 end] /]]
+    } elseif {[llength $parts] < 2} {
       continue
     }
     set name_pattern  [lindex $parts 0]

@@ -21,6 +21,10 @@ for {set bank 0} {$bank < 4} {incr bank} {
   dict set check_orient_of "u_bank$bank.u_ram.u_ram_hi" R0
 }
 set check_halo        1.0
+
+# The SRAM clock rows run across the pin channels up to the macros, so
+# their end caps stand inside the halo
+set check_halo_exempt {PHY_EDGE_clock_row_*}
 set check_channel     12.0
 
 # Pins and layers

@@ -15,7 +15,8 @@ order. It is built in ASAP7 at 1.40 GHz in two levels: the slice
 | ![slice](doc/images/vmem_slice_final.png) | ![top](doc/images/vmem_final.png) |
 
 **The slice is signed off** (SIGNOFF PASS, 27 checks, run 25). **The top is
-not**: it is routed with 88 router violations left, and its first full
+not**: it is routed with router violations left (88 in run R4, 3,562 in the
+CI build of commit e08a0a5, where the router stopped after six rounds), and its first full
 sign-off run fails on slack, routing, LVS, IR drop, DRC, electrical and port
 skew, each listed in `signoff/pending` with its cause.
 
@@ -41,7 +42,7 @@ rest on the macros' typical-only Liberty are estimates.
 | Outline aspect | about 1.6 to 1 | 1.62 to 1 | R4 | met |
 | Clock skew | 60 ps slice, 120 ps hierarchy | slice 27.6 ps; hierarchy 78.8 ps at the tree, not measured on extracted wires | 25, R4 | slice met, top open |
 | Static IR drop | 1% each level, 2% together | slice 0.59% VDD, 0.56% VSS; top 2.97% VDD, 2.61% VSS | 25, R4 | slice met, top open |
-| Router and sign-off DRC | 0 | slice 0; top 88 router violations, 912 M6 width markers | 25, R4 | slice met, top open |
+| Router and sign-off DRC | 0 | slice 0; top 88 router violations (3,562 in CI), 912 M6 width markers | 25, R4 | slice met, top open |
 | Cells after layout | about 295,000 | about 290,800 (29,019 per slice, 58,679 top) | 25, R4 | see specification section 11.1 |
 
 ## What is closed and what is open
@@ -56,7 +57,7 @@ levels, the four-state reset simulation, and the project's own checks for
 flat timing, skew, clock slew, SLVT share, summed IR drop and bench figures.
 
 Open:
-- The top's detailed route leaves 88 shorts at the slices' pin edges, where
+- The top's detailed route leaves shorts at the slices' pin edges, where
   pins stand 14 per um against 15.6 M7 tracks per um. A layout with shorts
   cannot be extracted, so the top's ECO stage repairs nothing and the flow
   times its final layout on placement estimates. Spreading the slice's pin
@@ -67,6 +68,9 @@ Open:
   RTL freeze is not declared.
 - The top's IR drop in the west strip, its via stacks' M6 width markers, a
   buffer tree for `scan_en`, and port skew on two port registers.
+- The flow's own timer reads the slice's output paths 15 to 20 ps worse than
+  sign-off, so its final report shows -5.8 ps at SS where sign-off passes; the
+  flow gate lists this under a row of its own.
 - Flat timing and skew across the hierarchy have scripts (`make flat-timing`,
   `make clock-skew`) but no result, because the top has no SPEF.
   `make signoff` has not been run from a clean checkout; the slice's sign-off
@@ -93,7 +97,7 @@ installs the Debian packages the project uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check of a landing, from a clean checkout (about 100 minutes at 8 threads, most of it the top's detailed route) |
+| `make ci` | the test command: every check of a landing, from a clean checkout (29 minutes on an idle machine at 8 threads, of which the top's detailed route takes 18) |
 | `make final-vmem_slice`, `make final-vmem` | each level through routing, ECO, GDS and timing per corner |
 | `make check-floorplan-vmem` | the placed top against its floorplan and scan targets |
 | `make scan-shift-vmem`, `make fourstate` | scan shift through every chain, four-state reset run |

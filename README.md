@@ -22,7 +22,8 @@ skew, each listed in `signoff/pending` with its cause.
 
 ## Targets and results
 
-The figures below come from the runs named, recorded in `runs/`. Slice run 25
+The figures below come from the runs named, recorded in `runs/`. CI passed on
+commit ff9f7e1 from a clean clone in 30 minutes. Slice run 25
 is the flow of commit 3cb3c8b on the RTL of commit 62ad6a2, and its sign-off
 is recorded in `runs/signoff.csv`. Top run R4 is the flow of commit c77b08b on
 the same RTL, with the views of an earlier routed slice. Bench, coverage and
@@ -97,7 +98,7 @@ installs the Debian packages the project uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check of a landing, from a clean checkout (29 minutes on an idle machine at 8 threads, of which the top's detailed route takes 18) |
+| `make ci` | the test command: every check of a landing, from a clean checkout (about 30 minutes on an idle machine at 8 threads, of which the top's detailed route takes 18) |
 | `make final-vmem_slice`, `make final-vmem` | each level through routing, ECO, GDS and timing per corner |
 | `make check-floorplan-vmem` | the placed top against its floorplan and scan targets |
 | `make scan-shift-vmem`, `make fourstate` | scan shift through every chain, four-state reset run |

@@ -57,5 +57,7 @@ ci: ## every check of a landing, from a clean checkout
 	wait $$layout || status=1; \
 	cat $(CI_LOG)/rtl.log $(CI_LOG)/layout.log; \
 	echo "ci: $$(cat $(CI_LOG)/*.failed 2>/dev/null | wc -l) steps failed in $$(( $$(date +%s) - start )) s"; \
-	cat $(CI_LOG)/*.failed 2>/dev/null | sed 's/^/ci: failed /'; \
+	for f in $(CI_LOG)/*.failed; do \
+	  if test -f "$$f"; then sed 's/^/ci: failed /' "$$f"; fi; \
+	done; \
 	test $$status -eq 0

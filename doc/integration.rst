@@ -30,7 +30,7 @@ Clock      Frequency    Period     Scan shift    Use
 =========  ===========  =========  ============  ======================================
 
 The block's own budget includes 20 ps of setup and 8 ps of hold uncertainty on
-each clock. Both clocks must run while a reset is held, because all but 21 of
+each clock. Both clocks must run while a reset is held, because all but 9 of
 the block's flip-flops reset synchronously.
 
 3 Resets

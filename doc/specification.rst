@@ -434,10 +434,7 @@ Flip-flops                         Count        Cleared by     Released by      
 ``u_load_reset_sync``              2            ``rst_n``      ``clk``, two stages   the gate of ``ld<p>_valid``
 ``u_fabric_reset_sync``            2            ``hresetn``    ``hclk``, two stages  the control slave
 reset pipeline, first stage        1            ``rst_n``      core reset            the slice stages
-reset pipeline, slice stages       8            ``rst_n``      first stage           ``rst`` of each slice
-reset pipeline, region stages      4            ``rst_n``      core reset            west crossbar, east crossbar,
-                                                                                     merges, load-data registers
-total                              21
+total                              9
 =================================  ===========  =============  ====================  ==============================
 
 The core and request-port synchronizers stand at the ``rst_n`` pin and the
@@ -448,11 +445,15 @@ every flip-flop that it clears is limited to one core period, so all release
 in the same or adjacent cycles.
 
 Each far region of the top (each half crossbar, the merges and the load-data
-registers) takes its reset from a pipeline stage of its own, so no synchronous
-reset crosses the die within a cycle. Because ``rst_n`` clears the stages at
-once, the slices and the far regions are in reset from the moment ``rst_n``
-falls. They are released through the stages, the regions one edge and the
-slices two edges after the top. The request-port and load-port synchronizers
+registers) takes its reset from a pipeline stage of its own, and each slice
+from a stage beside it, so no reset crosses the die within a cycle. These 12
+stages are plain scan flip-flops clocked by ``clk``. The region stages follow
+the core reset and the slice stages follow the first stage, which ``rst_n``
+clears at once beside its pin. The regions and slices therefore enter reset at
+the first ``clk`` edge after ``rst_n`` falls, and are released one edge
+(regions) and two edges (slices) after the top. ``rst_n`` clears no flip-flop
+away from its own pin except the load-port synchronizer, whose wire runs on
+repeaters of its own. The request-port and load-port synchronizers
 drive only the gates of ``req<p>_ready`` and ``ld<p>_valid``, which therefore
 fall as soon as ``rst_n`` is asserted, with no path from the main reset tree.
 Transfers are taken from the gated ``ready``, because the request-port and core
@@ -472,8 +473,8 @@ that may miss the change and one for each stage.
 Chain  Reset        Events                                                        clk  hclk
 =====  ===========  ============================================================  ===  ====
 A      ``rst_n``    top core flip-flops clear (the synchronizer asserts at once)  1    0
-B      ``rst_n``    the pipeline stages set at once, then the slices and the      1    0
-                    far regions of the top clear
+B      ``rst_n``    the pipeline stages set at the first edge, then the slices    2    0
+                    and the far regions of the top clear
 C      ``rst_n``    ``core_up`` clears, the slave's synchronizer sees it, and     1    4
                     the slave drops a waiting ``req_f`` with an ERROR
 D      ``hresetn``  fabric flip-flops clear                                       0    1
@@ -522,7 +523,7 @@ while ``scan_en`` is 1.
 
 The top has eleven chains and each slice has two. The table below gives the
 top chains. No chain mixes ``clk`` and ``hclk`` flip-flops, so the two clocks
-need no phase relation while shifting. The 21 flip-flops with an asynchronous
+need no phase relation while shifting. The nine flip-flops with an asynchronous
 reset of section 5 stay off the chains, because their cell has no scan
 version. The scan stage of the layout flow counts them and stops on any other
 flip-flop that it cannot swap.
@@ -1069,18 +1070,47 @@ while bank 16 waits on its return FIFO behind the words of port 0, as in T4.
 13 RTL status
 =============
 
-RTL freeze is not declared. The first full sign-off of the top (run R4) calls
-for two RTL changes, listed below, and the outlines that freeze would fix are
-those of the present layout: the slice at 115.02 x 136.62 um (15,714 um2, 62.0%
-at floorplan) and the top at 508.36 x 314.01 um (159,630 um2, 1.62 to 1).
+RTL freeze is declared. The outlines that it fixes are given below. The slice
+outline gives 62% utilization at floorplan, and the top outline follows from
+the slice and the regions of section 9.1.
 
-==============================  ==================================================
-Path                            Change that the runs call for
-==============================  ==================================================
-``ld_data`` of slices 0, 1, 4   A register stage at the column pairs, because
-and 5 to the east strip         about 750 ps of routed wire meets a 500 ps share.
-                                The load latency becomes 12 cycles, the limit.
-``rst_n`` to the reset          A repeater stage or a synchronizer nearer the
-pipeline                        pipeline, because recovery misses by 90 ps across
-                                the wider die.
-==============================  ==================================================
+=====  ======================  ===========  =====================================
+Level  Width x height          Die area     Derivation
+=====  ======================  ===========  =====================================
+slice  115.02 x 136.62 um      15,714 um2   3,729 um2 of cells and 5,852 um2 of
+                                            macros in a core of 113.94 x 135.54
+                                            um (62.0%)
+top    508.356 x 314.01 um     159,630 um2  four slice columns, three channels
+                                            and two strips across, two slice
+                                            rows, the spine and the north strip
+                                            up, 1.62 to 1
+=====  ======================  ===========  =====================================
+
+The first full sign-off of the top (run R4) called for the two changes below,
+which precede the freeze. From the freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test.
+
+===================================  ============================================
+Change                               Reason
+===================================  ============================================
+The reset pipeline's slice and       ``rst_n`` cleared them across the die, and
+region stages lose their             recovery missed by 90 ps. They now follow
+asynchronous clear (section 5)       the first stage and the core reset at the
+                                     next ``clk`` edge, so ``rst_n`` clears only
+                                     flip-flops at its pin and the load-port
+                                     synchronizer.
+The bank controller's grant          ``rt_grant`` is the slice's tightest input
+register loses its synchronous       (about 1 ps of margin in the slice's
+reset                                sign-off). The crossbar grants nothing to
+                                     a bank that offers no word, which holds
+                                     from the first edge of reset, so the
+                                     register is low when reset ends.
+===================================  ============================================
+
+The same run found ``ld_data`` of slices 0, 1, 4 and 5 about 240 ps late at
+the east strip. That layout had no timing repair on routed wires, and its
+path ran through six small buffers of 100 to 145 ps each over about 450 um,
+against about 65 ps per 100 um of repeated M6 wire. The load path therefore
+keeps its single top stage, and a register stage at the column pairs (load
+latency 12 cycles, the limit) stays in reserve should the repaired layout
+still miss.

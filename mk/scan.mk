@@ -18,11 +18,11 @@ SCAN_NETLIST_vmem       ?= $(BUILD)/vmem/final/vmem.v
 SCAN_BLOCKS_vmem_slice  :=
 SCAN_BLOCKS_vmem        ?= $(SCAN_NETLIST_vmem_slice)
 
-# Planned chains, and flops that stay off them (the 21 asynchronous-reset
+# Planned chains, and flops that stay off them (the 9 asynchronous-reset
 # flops of the top's reset structure)
 SCAN_CHAINS_vmem_slice := 2
 SCAN_CHAINS_vmem       := 11
-SCAN_PLAIN             := {"vmem_slice": 0, "vmem": 21}
+SCAN_PLAIN             := {"vmem_slice": 0, "vmem": 9}
 
 # ----------------------------------------------------------------------------
 # Cell models

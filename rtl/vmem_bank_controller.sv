@@ -61,13 +61,12 @@ module vmem_bank_controller
   // --------------------------------------------------------------------------
 
   // The crossbar's pick is registered here, beside the FIFO, so that the
-  // grant that switches the offered word comes from a local flip-flop.
+  // grant that switches the offered word comes from a local flip-flop. It
+  // has no reset: rt_grant sits on the slice's tightest input path, and the
+  // crossbar grants nothing while this bank offers no word, which is so
+  // from the first edge of reset, so the register is low when reset ends.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      grant <= 1'b0;
-    end else begin
-      grant <= rt_grant;
-    end
+    grant <= rt_grant;
   end
 
   // --------------------------------------------------------------------------

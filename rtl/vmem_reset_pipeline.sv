@@ -15,25 +15,28 @@ module vmem_reset_pipeline
   output logic              load_rst
 );
 
-  // The first stage stands in the west strip and the second beside each
-  // slice, so every stage of the reset crossing starts and ends at a
-  // register. rst_n clears the stages at once, as it does the synchronizer
-  // before them, so a slice is in reset from the moment rst_n falls and
-  // leaves it two edges after the top.
+  // The first stage stands in the west strip beside rst_n, which clears it
+  // at once, as it does the synchronizer before it. The second stage
+  // stands beside each slice and each far region and clears at the next
+  // clk edge from the first stage or the core reset. rst_n thus reaches
+  // only flip-flops at its own pin, and no asynchronous reset has to
+  // cross the die within a cycle. A slice enters reset at the first edge
+  // after rst_n falls and leaves it two edges after the top.
   logic              running;
   logic [SLICES-1:0] slice_running;
   logic [3:0]        region_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running        <= 1'b0;
-      slice_running  <= '0;
-      region_running <= '0;
+      running <= 1'b0;
     end else begin
-      running        <= ~rst;
-      slice_running  <= {SLICES{running}};
-      region_running <= {4{~rst}};
+      running <= ~rst;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_running  <= {SLICES{running}};
+    region_running <= {4{~rst}};
   end
 
   // One stage for each region of the top away from the west strip, so that

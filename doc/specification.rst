@@ -409,11 +409,16 @@ raises ``ack_c``. The reset lengths of section 5.1 allow every register access
 up to four ``clk`` edges from its start to ``ack_c``.
 
 The synchronizers are ``vmem_sync`` instances. The paths into their first
-stage and from the held fields into the other domain are limited to one core
-period (714 ps) with a maximum delay that ignores clock latency, and their
-hold checks are cut. The receiver uses the held fields at least two of its
-edges after the flag that announces them, so one core period leaves more than
-a full period of the receiving clock as margin.
+stage and from the core's held read data into the fabric domain are limited
+to one core period (714 ps) with a maximum delay that ignores clock latency.
+The paths from the fabric's held fields into the core domain run through the
+core's register decode across the west strip and are limited to one and a
+half core periods (1,071 ps). Every hold check of a crossing is cut. The
+receiver uses the held fields at least two of its edges after the flag that
+announces them, that is at least 1,428 ps later in the core and 2,500 ps in
+the fabric, so each bound leaves at least half a period of the receiving
+clock as margin. Run R4 found the core's decode paths 74 ps over the former
+bound of one core period.
 
 5 Resets
 ========

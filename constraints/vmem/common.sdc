@@ -78,18 +78,20 @@ set fabric_held  [get_cells {u_control_slave.cross_addr* u_control_slave.cross_w
 set core_held    [get_cells u_register_file.cross_rdata*]
 
 # The clocks are asynchronous. The request, acknowledge and core-up flags
-# enter two-flop synchronizers, and the held fields are read only after the
-# flag that follows them has passed its synchronizer, at least one period of
-# the reading clock later. Bound each crossing to one core period and cut
-# its hold check.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
-set_false_path -hold                    -from [get_clocks hclk] -to $request_sync
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk]  -to $ack_sync
-set_false_path -hold                    -from [get_clocks clk]  -to $ack_sync
-set_max_delay 714 -ignore_clock_latency -from $fabric_held      -to [get_clocks clk]
-set_false_path -hold                    -from $fabric_held      -to [get_clocks clk]
-set_max_delay 714 -ignore_clock_latency -from $core_held        -to [get_clocks hclk]
-set_false_path -hold                    -from $core_held        -to [get_clocks hclk]
+# enter two-flop synchronizers, bounded to one core period. The held fields
+# are read only after the flag that follows them has passed its
+# synchronizer, at least two periods of the reading clock later. The fabric
+# fields fan out through the core's register decode across the west strip,
+# so they get one and a half core periods, which still leaves half a period.
+# Every crossing's hold check is cut.
+set_max_delay 714  -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
+set_false_path -hold                     -from [get_clocks hclk] -to $request_sync
+set_max_delay 714  -ignore_clock_latency -from [get_clocks clk]  -to $ack_sync
+set_false_path -hold                     -from [get_clocks clk]  -to $ack_sync
+set_max_delay 1071 -ignore_clock_latency -from $fabric_held      -to [get_clocks clk]
+set_false_path -hold                     -from $fabric_held      -to [get_clocks clk]
+set_max_delay 714  -ignore_clock_latency -from $core_held        -to [get_clocks hclk]
+set_false_path -hold                     -from $core_held        -to [get_clocks hclk]
 
 # ----------------------------------------------------------------------------
 # Clock arrival

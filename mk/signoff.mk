@@ -30,8 +30,13 @@ early-vmem: ## constraints of the top before routing
 # The top's check of its levels reads the slice's report, so the slice runs
 # first. A failed slice still lets the top run, and the target fails after.
 # Each run writes its figures to runs/signoff.csv, which is committed. The
-# project's own checks follow on the same results.
+# project's own checks follow on the same results: the netlists and
+# parasitics that sign-off itself exported and extracted, which exist even
+# where the flow's own extraction refused a layout.
 SIGNOFF_CHECKS := flat-timing clock-skew clock-slew slvt-share ir-sum bench-figures
+SIGNOFF_VIEWS  := $(foreach level,vmem_slice vmem,\
+                    FINAL_NETLIST_$(level)=$(SIGNOFF_OUT)/$(level)/layout/final.v \
+                    PARASITICS_$(level)=$(SIGNOFF_OUT)/$(level)/parasitics)
 
 signoff: ## full sign-off of the slice, then the top, then the own checks
 	$(MAKE) --no-print-directory final-vmem_slice views-vmem_slice final-vmem
@@ -40,6 +45,6 @@ signoff: ## full sign-off of the slice, then the top, then the own checks
 	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vmem || status=1; \
 	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/vmem.design || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_VIEWS) $$check || status=1; \
 	done; \
 	exit $$status

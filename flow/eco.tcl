@@ -5,6 +5,8 @@
 source flow/common.tcl
 
 set clock_tree_built 1
+set setup_repair_options {}
+set hold_repair_options  {}
 load_design route $timing_corners
 run_hook eco
 
@@ -55,7 +57,7 @@ global_route -start_incremental
 
 # Sign-off read one slew 1% over its limit that this extraction had under
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
+repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
 
 # The repair leaves ends a few ps short where no single step pays for
 # itself. Each cell on their worst paths, the launching register included,
@@ -106,8 +108,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 puts "eco: $resized cells made faster"
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_placing_again \
-  -skip_cell_moves
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
 # Only new and resized cells may move while they are legalized
 set locked {}

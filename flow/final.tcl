@@ -7,6 +7,7 @@ source flow/common.tcl
 # One corner a session, so that no figure mixes corners
 set corner $::env(FLOW_CORNER)
 set clock_tree_built 1
+set extraction_fault_options {}
 load_design eco $corner
 run_hook final
 
@@ -21,15 +22,37 @@ if {$corner eq [lindex $timing_corners 0]} {
 # ----------------------------------------------------------------------------
 
 # The timer reads the extraction back from its SPEF file. A layout with
-# shorts cannot be extracted. It is then timed on placement estimates and
-# gets no SPEF, so that every later check that needs one fails.
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-  puts "final: timed on placement estimates, extraction refused: $message"
+# shorts is refused at first. It is then extracted with its faults kept,
+# else from its DEF by OpenROAD. Where all of these fail it is timed on
+# placement estimates and gets no SPEF, so that every later check that
+# needs one fails.
+set rules $platform/rcx_patterns.rules
+set spef  $build/final/$corner.spef
+file delete $spef
+if {![catch {extract_parasitics -ext_model_file $rules} refusal]} {
+  puts "final: extracted"
+  write_spef $spef
+} elseif {$extraction_fault_options ne {}
+          && ![catch {extract_parasitics -ext_model_file $rules {*}$extraction_fault_options}]} {
+  puts "final: extracted with the layout's faults kept, after a refusal: $refusal"
+  write_spef $spef
+} else {
+  set ::env(EXTRACT_DEF)  $build/eco/$level.def
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec openroad -threads $::env(THREADS) -no_init -no_splash -exit \
+                scripts/extract_spef.tcl > $build/final/${corner}_extract.log 2>@1}]} {
+    file delete $spef
+    puts "final: timed on placement estimates, extraction refused: $refusal, and OpenROAD\
+      failed, see $build/final/${corner}_extract.log"
+  } else {
+    puts "final: extracted from the DEF by OpenROAD, after a refusal: $refusal"
+  }
+}
+if {[file exists $spef]} {
+  read_extracted $spef $corner
+} else {
   read_constraints
   estimate_parasitics -placement
-} else {
-  write_spef $build/final/$corner.spef
-  read_extracted $build/final/$corner.spef $corner
 }
 foreach port $flow_free_ports {
   unset_case_analysis [get_ports $port]

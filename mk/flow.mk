@@ -38,6 +38,10 @@ input_eco        = $(BUILD)/$(1)/route/$(1).odb
 script_scan      = flow/scan_swap.tcl
 script_place     = flow/place.tcl flow/scan_stitch.tcl
 
+# Scripts that a stage runs besides its own, at every level
+extra_eco        = scripts/extract_spef.tcl
+extra_final      = scripts/extract_spef.tcl
+
 # A level may replace a stage's script with flow/LEVEL/STAGE.tcl
 stage_script = $(or $(wildcard flow/$(2)/$(1).tcl),$(script_$(1)),flow/$(1).tcl)
 stage_hook   = $(wildcard $(TOOL_HOOKS)/$(1).tcl)
@@ -68,7 +72,7 @@ endef
 define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.sum: FORCE | $(call input_$(2),$(1))
 	@scripts/stamp.sh $$@ -s "$(TOOL_VERSIONS)" $(call input_$(2),$(1)) \
-	  $(call stage_script,$(2),$(1)) $(call stage_hook,$(2)) $(FLOW_COMMON) \
+	  $(call stage_script,$(2),$(1)) $(extra_$(2)) $(call stage_hook,$(2)) $(FLOW_COMMON) \
 	  $(SETTINGS_$(1)) $(call sdc_files,$(1))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sum
@@ -86,7 +90,7 @@ CORNERS := SS FF
 define corner_rules
 $(BUILD)/$(1)/$(2)/$(3).sum: FORCE | $(BUILD)/$(1)/eco/$(1).odb $(if $(filter abstract,$(2)),$(BUILD)/$(1)/abstract/sdc/func.sdc)
 	@scripts/stamp.sh $$@ -s "$(TOOL_VERSIONS)" $(BUILD)/$(1)/eco/$(1).odb flow/$(2).tcl \
-	  $(call stage_hook,$(2)) $(FLOW_COMMON) $(SETTINGS_$(1)) $(call sdc_files,$(1))
+	  $(extra_$(2)) $(call stage_hook,$(2)) $(FLOW_COMMON) $(SETTINGS_$(1)) $(call sdc_files,$(1))
 
 $(BUILD)/$(1)/$(2)/$(3).done: $(BUILD)/$(1)/$(2)/$(3).sum
 	@echo "$(2) of $(1) at $(3)"

@@ -265,16 +265,22 @@ proc layout_checks {} {
 # Router violations
 # ----------------------------------------------------------------------------
 
+# The last detailed route is the eco stage's where it rerouted, else the
+# route stage's
 proc router_check {} {
   global build
-  set log $build/route/route.log
   set count {}
-  if {[file exists $log]} {
-    set channel [open $log]
-    foreach line [split [read $channel] \n] {
-      regexp {Number of violations = (\d+)} $line -> count
+  foreach log [list $build/eco/eco.log $build/route/route.log] {
+    if {[file exists $log]} {
+      set channel [open $log]
+      foreach line [split [read $channel] \n] {
+        regexp {Number of violations = (\d+)} $line -> count
+      }
+      close $channel
     }
-    close $channel
+    if {$count ne ""} {
+      break
+    }
   }
   if {$count eq ""} {
     broken "router DRC" "no violation count in $log"
@@ -318,19 +324,28 @@ proc slack_check {kind corner report} {
   }
 }
 
-# Slack read on placement estimates, where the layout could not be
-# extracted, stands for no result
-proc extraction_check {corner log} {
+# How the final stage got its parasitics, from its log. Slack read on
+# placement estimates stands for no result, and so does extraction
+# without the SPEF that it should have left.
+proc extraction_check {corner log spef} {
   set title "extraction $corner"
   if {![file exists $log]} {
     broken $title "no log $log"
     return
   }
   set channel [open $log]
-  set refused [regexp {extraction refused: ([^\n]*)} [read $channel] -> reason]
+  set found [regexp -line {^final: ((extracted|timed on placement estimates).*)$} [read $channel] \
+    -> outcome kind]
   close $channel
-  verdict [expr {!$refused}] $title slack extraction/$corner \
-    [expr {$refused ? "timed on placement estimates, extraction refused ($reason)" : "extracted"}]
+  if {!$found} {
+    broken $title "no extraction outcome in $log"
+  } elseif {$kind ne "extracted"} {
+    verdict 0 $title slack extraction/$corner $outcome
+  } elseif {![file exists $spef] || [file size $spef] == 0} {
+    broken $title "$outcome, but no SPEF $spef"
+  } else {
+    verdict 1 $title slack extraction/$corner "$outcome ($spef)"
+  }
 }
 
 proc timing_checks {} {
@@ -338,7 +353,7 @@ proc timing_checks {} {
   switch $stage {
     final - route {
       foreach corner $timing_corners {
-        extraction_check $corner $build/final/$corner.log
+        extraction_check $corner $build/final/$corner.log $build/final/$corner.spef
         foreach kind {setup hold} {
           slack_check $kind $corner $build/final/${corner}_$kind.rpt
         }

@@ -5,7 +5,11 @@
 source flow/common.tcl
 
 set clock_tree_built 1
-load_stage route $timing_corners
+set extraction_fault_options {}
+set setup_repair_options     {}
+set hold_repair_options      {}
+set route_options            {}
+load_design route $timing_corners
 run_hook eco
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -16,18 +20,32 @@ source flow/vmem/skew.tcl
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# One set of extraction rules serves every corner. A layout with shorts
-# cannot be extracted, so the routed database then passes on unrepaired,
-# to keep its GDS and sign-off within reach.
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-  puts "eco: no repair, extraction refused: $message"
-  save_stage eco
-  exit 0
+# One set of rules serves every corner, so one SPEF does too. A layout
+# with shorts is refused at first. It is then extracted with its faults
+# kept, else from its DEF by OpenROAD, and without parasitics it passes on
+# unrepaired, to keep its GDS and sign-off within reach.
+set rules $platform/rcx_patterns.rules
+set spef  $build/eco/routed.spef
+file delete $spef
+if {![catch {extract_parasitics -ext_model_file $rules} refusal]} {
+  puts "eco: extracted"
+  write_spef $spef
+} elseif {$extraction_fault_options ne {}
+          && ![catch {extract_parasitics -ext_model_file $rules {*}$extraction_fault_options}]} {
+  puts "eco: extracted with the layout's faults kept, after a refusal: $refusal"
+  write_spef $spef
+} else {
+  set ::env(EXTRACT_DEF)  $build/route/$level.def
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec openroad -threads $::env(THREADS) -no_init -no_splash -exit \
+                scripts/extract_spef.tcl > $build/eco/extract.log 2>@1}]} {
+    puts "eco: no repair, extraction refused: $refusal, and OpenROAD failed, see $build/eco/extract.log"
+    save_stage eco
+    exit 0
+  }
+  puts "eco: extracted from the DEF by OpenROAD, after a refusal: $refusal"
 }
-write_spef $build/eco/routed.spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $build/eco/routed.spef
-}
+read_extracted $spef $timing_corners
 report_summary routed
 report_hierarchy_skew routed
 
@@ -35,12 +53,14 @@ report_hierarchy_skew routed
 # Repair
 # ----------------------------------------------------------------------------
 
-# Cells, places and net pins as routed, to find what the repair touches
+# Cells, places and net pins as routed, to find what the repair touches.
+# A cell that only changes its threshold flavour keeps its layout and
+# wires, so it counts by its footprint.
 proc layout_state {} {
   set cells {}
   foreach inst [[block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
-      [$inst getOrient]]
+    dict set cells [$inst getName] [list [footprint [[$inst getMaster] getName]] \
+      {*}[$inst getLocation] [$inst getOrient]]
   }
   set nets {}
   foreach net [[block] getNets] {
@@ -57,18 +77,61 @@ proc layout_state {} {
 remove_fillers
 lassign [layout_state] routed_cells routed_nets
 
-# Timing only, as on global routes: slew and load repair buffers every
-# net that crosses a slice
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again -skip_cell_moves
-repair_timing -hold -hold_margin $eco_hold_margin -skip_placing_again -skip_cell_moves
+
+# Scan enable tree. Every mode holds scan_en by case analysis, so no
+# earlier repair sees its slew, and trees sized on placement estimates
+# came out with two to four times that slew once routed. It is left free
+# here with every other signal net set dont_touch, so that repair_design
+# buffers this tree alone, and the constraints are then read again.
+set scan_nets [list [[[block] findBTerm $scan_enable] getNet]]
+for {set index 0} {$index < [llength $scan_nets]} {incr index} {
+  foreach iterm [[lindex $scan_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]
+        || ![get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend scan_nets [$output getNet]
+      }
+    }
+  }
+}
+set tree [dict create]
+foreach net $scan_nets {
+  dict set tree [$net getName] 1
+}
+set held {}
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]
+      || [dict exists $tree [$net getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend held $net
+}
+unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin 10
+foreach net $held {
+  $net setDoNotTouch 0
+}
+read_constraints
+
+# Timing only, as on global routes: slew and load repair buffers every
+# net that crosses a slice. Setup repair keeps to the few-cell changes
+# and fixed places that the hook allows, because its buffering added 11,371 cells here and
+# left the router 37,464 nets to route again, which it could not close.
+repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
 # Only new and resized cells may move while they are legalized
 set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[dict exists $routed_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $routed_cells $name] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $routed_cells $name] 0] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -115,7 +178,7 @@ global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 detailed_route -output_drc $build/eco/drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -droute_end_iter $route_iterations -verbose 1
+  -droute_end_iter $route_iterations -verbose 1 {*}$route_options
 
 filler_placement [kit_fillers $cell_vts]
 global_connect

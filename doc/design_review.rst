@@ -131,9 +131,10 @@ runs pass with the launch rule of R11.
        buses run on M6 in a 70 um band over each slice row next to the spine,
        with M7 drops and sparse power via stacks there. Columns 1 and 3 are
        mirrored about y, so no return bus crosses a column. Slice pins are on
-       M3 and M5. The spine is 35.37 um tall, so that each half crossbar
-       stays between its column pair, and the bands carry no M8 straps,
-       whose stacks close M6.
+       M3 and M5. The spine is 44.01 um tall, so that each half crossbar
+       stays between its column pair and the spine's own nets need no more
+       M7 tracks at the pin edges than exist, and the bands carry no M8
+       straps, whose stacks close M6.
      - top placement runs T12 and T14 (28% of the die over capacity with a
        16.2 um spine) and P1 to P4 (no overfull edge at P4), and the top's
        route runs

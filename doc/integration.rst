@@ -11,7 +11,7 @@ Denbigh-VMEM Integration Notes
 
 Denbigh-VMEM (``vmem``) is the 128 KiB vector local memory of one vector
 core, with eight request ports, eight load-data ports and an AHB-Lite slave
-for its registers. It is a hard block in ASAP7 of 508.36 x 314.01 um (1.62
+for its registers. It is a hard block in ASAP7 of 508.36 x 322.65 um (1.58
 to 1), placed between the address generators to the west and the register
 file to the east. Its ports and their behaviour are given in the Denbigh-VMEM
 Interface Specification. The outline is fixed at RTL freeze, and the pin

@@ -41,7 +41,7 @@ Load latency               11 cycles without bank conflicts (limit 12)
 Bank-queue depth           ``QUEUE_DEPTH`` = 16 (legal 4 to 16)
 Bank-queue writes          ``BANK_WRITES`` = 2 per bank and cycle
 Cells                      about 290,800 after layout
-Outline                    508.36 x 314.01 um (1.62 to 1)
+Outline                    508.36 x 322.65 um (1.58 to 1)
 =========================  ====================================================
 
 1.1 Names
@@ -665,7 +665,7 @@ longest wire stage of the top, and it sets where the half crossbars stand.
 9.1 Outline and regions
 -----------------------
 
-The die is 508.36 um wide and 314.01 um tall (1.62 to 1, 159,630 um2). It
+The die is 508.36 um wide and 322.65 um tall (1.58 to 1, 164,021 um2). It
 lies between the address generators to the west and the register file to the
 east. The slice's outline is set by its utilization, so the spine takes the
 height that brings the die to about 1.6 to 1. The regions are listed below.
@@ -678,7 +678,7 @@ Slices        4 columns by 2 rows, each 115.02 x 136.62   slices 0 to 3 in the s
 West strip    12.1 um wide, full height                   request stage, skew unit, launch and credit unit,
                                                           control slave, reset synchronizers of the west
                                                           edge
-Spine         35.37 um tall, between the rows             broadcast register at the west end, half crossbars
+Spine         44.01 um tall, between the rows             broadcast register at the west end, half crossbars
                                                           at the column pairs, merges, register bus
 East strip    12.15 um wide, full height                  load-data registers beside their pins, the
                                                           load-port reset synchronizer
@@ -699,7 +699,7 @@ The slices stand on a 0.144 um grid, the common multiple of the M3 and M5
 track pitches, so the strips and channels differ from their nominal sizes by a
 few tens of nanometres. The width adds up as
 12.096 + 4 x 115.02 + 24.03 + 12.15 = 508.356 um, where 24.03 um are the
-three channels, and the height as 0.27 + 2 x 136.62 + 35.37 + 5.13 = 314.01 um,
+three channels, and the height as 0.27 + 2 x 136.62 + 44.01 + 5.13 = 322.65 um,
 where 0.27 um is the row margin at the south edge.
 
 9.2 Slice
@@ -764,9 +764,14 @@ R8). The ECO has not yet been tried.
 
 Slices carry M1 and M2 rails and M5 straps, with their supply pins on M5. The
 top's grid is M8 and M9 over the whole die, with via stacks to the slices' M5
-straps and to the top's own rails. The via stacks are sparse in the routing
-bands of section 11.7 and dense over the macro blocks at the far edge of each
-slice, where most of the current is drawn.
+straps and to the top's own rails. Over the macro blocks at the far edge of
+each slice, where most of the current is drawn, M8 pairs stand every 10.8 um
+and their stacks reach the slices' M5. In the routing bands of section 11.7
+the M8 pairs stop at the slice columns, since every stack to M5 closes M6
+across its strap, and join only the M7 pairs of the west and east strips. The
+spine takes five M8 pairs, through which the channels' M5 straps reach M8.
+Each stack from M5 to M8 keeps eight rows of cuts, which holds its M6 patch to
+614 nm against the 640 nm limit on that layer's width.
 
 Static IR drop may be at most 2% per rail. It is split as 1% in the slice, from
 its M5 supply pins to every cell and macro, and 1% in the top, from its M9
@@ -848,7 +853,7 @@ were not measured region by region.
 Region                      Size                        Utilization at placement T12
 ==========================  ==========================  ===============================
 West strip                  12.1 um wide, full height   58%
-Spine                       35.37 um tall               60% (at 16.2 um)
+Spine                       44.01 um tall               60% (at 16.2 um)
 East strip                  12.15 um wide, full height  28% (at 6.2 um)
 Channels                    about 8 um wide             3%
 North strip                 5.13 um tall                about 0.5%
@@ -964,16 +969,26 @@ the plan's 1,765, for three reasons listed below.
 * M7 is the only vertical layer over the slices, so every wire pushed out of
   the spine needs it near the pin edge.
 
-The spine is therefore 35.37 um tall, the bus bands carry no M8, and a soft
-blockage keeps the east half crossbar out of the east strip. Placement P4 of
-the top runs then globally routes without an overfull gcell edge, and the cut
-over column 3 falls to about 2,070 nets.
+The spine was therefore made 35.37 um tall, the bus bands carry no M8, and a
+soft blockage keeps the east half crossbar out of the east strip. Placement P4
+of the top runs then globally routes without an overfull gcell edge, and the
+cut over column 3 falls to about 2,070 nets.
+
+The detailed route of that outline still left shorts at the slices' pin edges
+(88 in run R4, 3,562 where the router stopped after six rounds). About three
+quarters of the M7 wires that cross a pin edge belong to nets whose pins all
+lie in the spine or on its pin edges. The spine being full along x, they
+climb over the slices on M7, run on M6 in the first 10 um of the band and come
+back, and at x 140 to 200 um and 340 to 400 um they need more M7 tracks at the
+pin edge (up to 17.5 per um) than exist (15.6 per um). A spine of 44.01 um,
+which keeps the phase of the rows and of the M4 and M6 tracks, brings the
+densest crossings to 14.6 per um, and the top then routes without a violation.
 
 11.8 Pins
 ---------
 
 The west edge carries 696 request pins, 86 AHB-Lite pins and 2 resets, 784 in
-all over 314.01 um, or one pin per 0.40 um against an M4 pitch of 0.048 um. The
+all over 322.65 um, or one pin per 0.41 um against an M4 pitch of 0.048 um. The
 260 pins of load-data ports 4 to 7 take the northernmost 80 um of the east
 edge, one per 0.31 um. A slice has 1,163 pins besides ``clk`` on its 115 um
 spine edge, one per 0.10 um, which uses about one in five of its 5,590 tracks
@@ -1085,11 +1100,14 @@ Level  Width x height          Die area     Derivation
 slice  115.02 x 136.62 um      15,714 um2   3,729 um2 of cells and 5,852 um2 of
                                             macros in a core of 113.94 x 135.54
                                             um (62.0%)
-top    508.356 x 314.01 um     159,630 um2  four slice columns, three channels
+top    508.356 x 322.65 um     164,021 um2  four slice columns, three channels
                                             and two strips across, two slice
                                             rows, the spine and the north strip
-                                            up, 1.62 to 1
+                                            up, 1.58 to 1
 =====  ======================  ===========  =====================================
+
+The top outline is 8.64 um taller than that of run R4, because the spine of
+35.37 um left router shorts at the slices' pin edges (section 11.7).
 
 The first full sign-off of the top (run R4) called for the two changes below,
 which precede the freeze. From the freeze on, an RTL change needs a reason

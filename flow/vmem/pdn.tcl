@@ -40,9 +40,9 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 
-# M8 pairs are dense over the far halves of the slice rows, where the macro
-# blocks draw most of the current. The bus bands next to the spine have
-# none, and the spine has a few for its own cells.
+# M8 pairs stand on one pitch over both slice rows, and a few in the spine
+# serve its own cells. Over the bus bands they are cut back to the strips
+# further down.
 set core_y0     [um [[[block] getCoreArea] yMin]]
 set spine_y0    [um [[[[block] findInst u_slice0] getBBox] yMax]]
 set spine_y1    [um [[[[block] findInst u_slice4] getBBox] yMin]]
@@ -60,17 +60,16 @@ proc m8_pairs {first last pitch} {
 }
 
 set spine_pitch [expr {($spine_y1 - $spine_y0) / $spine_pairs}]
-set dense  [m8_pairs [expr {$m8_pitch / 2}] $band_south $m8_pitch]
-incr dense [m8_pairs [expr {$band_north + $m8_pitch / 2}] $die_height $m8_pitch]
+set south  [m8_pairs [expr {$m8_pitch / 2}] $spine_y0 $m8_pitch]
+set north  [m8_pairs [expr {$spine_y1 + $m8_pitch / 2}] $die_height $m8_pitch]
 set sparse [m8_pairs [expr {$spine_y0 + ($spine_pitch - $pair_height) / 2}] $spine_y1 $spine_pitch]
-puts "pdn: $dense M8 pairs over the far halves, $sparse in the spine, none in the bus bands"
+puts "pdn: M8 pairs, $south over the south row, $north over the north row, $sparse in the spine"
 
-# The strips carry most of the top's current on 12 um of width each, more
-# than their M5 straps can take to M8 pairs that leave the bands out. M7
-# pairs confined to the strips join every rail to M8 there. They sit
-# between the M5 pairs on the same pitch, since a stack onto an M7 strap
-# that overlaps an M5 strap was left out by pdngen. Offsets count from the
-# core's lower left corner.
+# The strips carry most of the top's current on 12 um of width each. M7
+# pairs confined to the strips join every rail to M8 there, and over the
+# bands they are the only way up. They sit between the M5 pairs on the
+# same pitch, since a stack onto an M7 strap that overlaps an M5 strap was
+# left out by pdngen. Offsets count from the core's lower left corner.
 proc strip_m7 {x0 x1} {
   set first [expr {$::strap_offset + $::strip_m7_shift}]
   set first [expr {$first + ceil(($x0 + $::strip_m7_width / 2 - $first) / $::strap_pitch - 1e-6) \
@@ -94,10 +93,17 @@ puts "pdn: M7 pairs, $west_pairs in the west strip, $east_pairs in the east stri
 add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_spacing \
   -pitch $m9_pitch -offset [expr {$m9_pitch / 2}]
 
+# The first VDD strap on M9 stands over the slice column, out of reach of
+# the west strip's M8 segments in the bands. A strap of its own midway
+# between the core edge and the first VSS strap takes them up. Offsets of
+# straps count to their centres.
+add_pdn_stripe -grid core -layer M9 -width $upper_width -pitch $m9_pitch \
+  -offset [expr {($m9_pitch / 2 - $upper_width / 2) / 2}] -nets VDD -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
@@ -108,9 +114,45 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # The slices' M5 straps are their supply pins. Stacks join them to every M8
 # strap that crosses them, so the M8 pitch alone sets their density.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -halo {0 0 0 0}
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7 -max_rows $stack_rows
+
+# ----------------------------------------------------------------------------
+# Bus bands
+# ----------------------------------------------------------------------------
+
+# Blockages held while pdngen runs keep the buses' M6 free. On M8 over the
+# slice columns they cut the band pairs back to the strips, and they stop
+# one M8 spacing short of the spine, or pdngen cuts the spine's edge straps
+# too. On M6 along the strips' M5 pairs they keep those pairs from stacking
+# up to the segments, so that the segments reach M7 only. The strips'
+# rails keep their stacks to M5 and M7.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m8 [[ord::get_db_tech] findLayer M8]
+set bands [list $band_south $spine_y0 $spine_y1 $band_north]
+set blockages {}
+foreach {y0 y1} [list $band_south [expr {$spine_y0 - $upper_spacing}] \
+  [expr {$spine_y1 + $upper_spacing}] $band_north] {
+  lappend blockages [odb::dbObstruction_create [block] $m8 [dbu $west_x1] [dbu $y0] \
+    [dbu $east_x0] [dbu $y1]]
+}
+
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+for {set x [expr {$core_x0 + $strap_offset - $strap_width / 2}]} {$x < $core_x1} \
+  {set x [expr {$x + $strap_pitch}]} {
+  if {$x > $west_x1 && $x + $pair_width < $east_x0} {
+    continue
+  }
+  foreach {y0 y1} $bands {
+    lappend blockages [odb::dbObstruction_create [block] $m6 [dbu [expr {$x - $strap_spacing}]] \
+      [dbu $y0] [dbu [expr {$x + $pair_width + $strap_spacing}]] [dbu $y1]]
+  }
+}
 
 pdngen
+
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 # ----------------------------------------------------------------------------
 # Checkpoint

@@ -70,10 +70,13 @@ set north_strip     5.0
 # that run to them from every slice's load pins
 set east_strip      12.0
 
-# The spine takes the height that brings the die to 1.6 to 1. At 16.2 um
-# each half crossbar spread over some 200 um of spine, so its return words
-# crossed the columns, and the spine's tracks were short by a third.
-set spine_height    35.37
+# The spine takes the height that brings the die to about 1.6 to 1. At
+# 16.2 um each half crossbar spread over some 200 um of spine, so its
+# return words crossed the columns. At 35.37 um the spine's own nets still
+# climbed over the slices on M7 and needed more tracks at the pin edges
+# than exist, and the router left shorts there. 8.64 um more keeps the
+# phase of the rows and of the M4 and M6 tracks.
+set spine_height    44.01
 set column_channel  8.0
 set margin_sites    4
 set margin_rows     1
@@ -115,20 +118,25 @@ set strip_m7_shift   0.900
 
 # M8 and M9 cover the die. M8 runs along x over the slices' M5 straps, so
 # its pitch sets how densely the stacks reach the slices. The bands next
-# to the spine carry the top's buses on M6 and get no M8 at all, because
-# every stack under an M8 strap closes M6 across the strap's width. The
-# slices' own M5 straps carry the current of the bands' cells.
+# to the spine carry the top's buses on M6, so their M8 pairs stop at the
+# slice columns and join the strips' M7 only. The slices' own M5 straps
+# carry the current of the bands' cells. The channels' M5 straps in the
+# bands reach M8 only in the spine, which therefore takes five pairs.
 set upper_width     1.600
 set upper_spacing   1.000
 set m8_pitch        10.800
 set m9_pitch        21.600
 set bus_band        70.0
-set spine_pairs     2
+set spine_pairs     5
 
 # Cut pitches above M6. Without them pdngen's arrays break the V6 and V7
 # spacing rules and the M8 to M9 cut rule.
 set cut_pitch_m6_m7 {0.34 0.08}
 set cut_pitch_m8_m9 0.114
+
+# Stacks from M5 to M8 keep 8 rows of cuts, which holds their M6 patch to
+# 614 nm against the 640 nm limit on its height
+set stack_rows      8
 
 # M8 and M9 carry no resistance in the platform; these are the extraction
 # rules' values in ohm per um

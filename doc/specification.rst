@@ -40,7 +40,7 @@ Throughput                 8 accesses per cycle, 89.6 GB/s
 Load latency               11 cycles without bank conflicts (limit 12)
 Bank-queue depth           ``QUEUE_DEPTH`` = 16 (legal 4 to 16)
 Bank-queue writes          ``BANK_WRITES`` = 2 per bank and cycle
-Cells                      about 290,800 after layout
+Cells                      about 294,350 after layout
 Outline                    508.36 x 322.65 um (1.58 to 1)
 =========================  ====================================================
 
@@ -706,7 +706,7 @@ where 0.27 um is the row margin at the south edge.
 ---------
 
 The slice die is 115.02 x 136.62 um with a core of 113.94 x 135.54 um. It is
-at 62.0% utilization at floorplan and at about 67.5% after placement. The
+at 62.1% utilization at floorplan and at about 67.5% after placement. The
 eight bank macros stand upright in a block of four facing pairs against the
 north edge, which is the edge away from the spine in the slice's own frame.
 Column c and row r of the block hold bank 2r + c. ``u_ram_lo`` is placed MY on
@@ -807,16 +807,16 @@ marked as such.
 ----------
 
 The counts below come from synthesis and layout at ``QUEUE_DEPTH`` = 16
-(slice run 25 and top run R4). The slice's count after layout includes
+(slice run 26 and top run R6). The slice's count after layout includes
 repair buffers, the clock tree and the scan flip-flops, and excludes tap and
 fill cells.
 
 ============  ==============  ============  ==========  ==================
 Level         Synthesized     After layout  Instances   After layout, all
 ============  ==============  ============  ==========  ==================
-Slice         21,839          29,019        8           232,152
-Top           about 35,000    58,679        1           58,679
-Block                                                   about 290,800
+Slice         22,150          28,903        8           231,224
+Top           about 35,000    63,124        1           63,124
+Block                                                   about 294,350
 ============  ==============  ============  ==========  ==================
 
 The plan estimated 33,000 cells per slice and 30,000 for the top, 294,000 in
@@ -831,8 +831,8 @@ the 1,550 per step that the plan derived for eight writes. The bank queues at
 depth 16 therefore come to about 17,000 - 10,684 + 3,555 = 9,900 cells
 (estimate, section 1.2).
 
-At the top of the legal range the block comes to about 8 x 29,000 + 58,700
-= 290,800 cells after layout, 4,200 below the intended 295,000.
+At the top of the legal range the block comes to about 8 x 28,900 + 63,100
+= 294,350 cells after layout, 650 below the intended 295,000.
 ``QUEUE_DEPTH`` is therefore 16, the legal depth nearest the intended total.
 No logic was added to reach a size. The top is almost twice the plan's
 figure, and most of its growth from synthesis is repair and hold buffering of
@@ -842,9 +842,9 @@ its long wires.
 -------------------------
 
 Utilization counts cells, macros and tap cells over the region's rows. In the
-slice, synthesis gives 3,729 um2 of cells beside 5,852 um2 of macros, which
-puts the core of 113.94 x 135.54 um (15,443 um2) at 62.0% at floorplan, and
-the routed slice of run 25 stands at 69.9%. The top's regions are listed below
+slice, synthesis gives 3,735 um2 of cells beside 5,852 um2 of macros, which
+puts the core of 113.94 x 135.54 um (15,443 um2) at 62.1% at floorplan, and
+the routed slice of run 26 stands at 69.8%. The top's regions are listed below
 with the utilization of placement T12, measured on the earlier outline with a
 16.2 um spine and a 6.2 um east strip. Their figures on the present outline
 were not measured region by region.
@@ -1097,9 +1097,9 @@ the slice and the regions of section 9.1.
 =====  ======================  ===========  =====================================
 Level  Width x height          Die area     Derivation
 =====  ======================  ===========  =====================================
-slice  115.02 x 136.62 um      15,714 um2   3,729 um2 of cells and 5,852 um2 of
+slice  115.02 x 136.62 um      15,714 um2   3,735 um2 of cells and 5,852 um2 of
                                             macros in a core of 113.94 x 135.54
-                                            um (62.0%)
+                                            um (62.1%)
 top    508.356 x 322.65 um     164,021 um2  four slice columns, three channels
                                             and two strips across, two slice
                                             rows, the spine and the north strip

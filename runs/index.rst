@@ -22,7 +22,8 @@ estimates.
 The slice runs are listed below. Runs up to 15 used working copies of the
 RTL that preceded its first commit, and run 16 that of commit a241425. Runs
 17 to 25 used the RTL of commit 62ad6a2, and run 25 is the flow of commit
-3cb3c8b. Figures of sign-off runs are those of the sign-off command at SS
+3cb3c8b. Run 26 is ``make signoff`` on a clean clone of commit 603826a, with
+the RTL of commit c614cdc. Figures of sign-off runs are those of the sign-off command at SS
 (setup) and FF (hold), in both modes.
 
 =====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
@@ -40,6 +41,7 @@ TS     place         -45.5    -76.3    +8.7      58%      207 edges             
 18     final         -6.5     -18.9    +8.8      ..       ..                    0      ..          ``slice_closure``
 22     sign-off      -0.5     ..       +3.2      ..       ..                    0      ..          ``slice_closure``
 25     sign-off      +0.6     0        +3.2      69.9%    ..                    0      9,454.5     ``slice_closure``
+26     sign-off      +6.9     0        +5.7      69.8%    ..                    0      ..          ``top_closure``
 =====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
 
 2 Top
@@ -50,7 +52,10 @@ own rows (strips, spine, channels, north strip). Runs T13 and T14 used the
 RTL of commit 6c66931, and T14 the slice constraints of commit 1421380. Runs
 P1 to R4 used the RTL of commit 62ad6a2, the top flow of commit c77b08b and
 the views of the slice as routed before its closure runs. The route figures
-of R4 are those of the sign-off command's own extraction.
+of R4 are those of the sign-off command's own extraction. R5 is read on
+global routes (RTL of commit 62ad6a2, spine of 44.01 um), and R6 is the flow
+of commit ecd14f2 on the RTL of commit c614cdc, whose ``make signoff`` run on
+commit 603826a gave the same layout and the sign-off figures.
 
 =====  =======  =======  =======  ========  =======  =============================  ==========  ===========================
 Run    Stage    WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
@@ -64,4 +69,7 @@ P1     place    -83.5    -84.4    +16.4     ..       15,894 edges               
 P4     place    +37.4    0        +21.2     ..       0 edges                        58,768      ``top_route``
 R4     cts      +12.1    0        +10.0     ..       ..                             ..          ``top_route``
 R4     route    -238     ..       -18.5     ..       88 router violations           58,679      ``top_route``
+R5     route    -171.8   -185.8   -13.4     ..       9,162 edges, 0 router viol.    ..          ``top_closure``
+R6     final    -156.9   ..       +5.4      ..       0 router violations            ..          ``top_closure``
+R6     sign-off -147.0   ..       +4.5      ..       0 router violations            63,124      ``top_closure``
 =====  =======  =======  =======  ========  =======  =============================  ==========  ===========================

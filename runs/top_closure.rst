@@ -81,28 +81,40 @@ five pairs, and every M5 to M8 stack keeps eight rows of cuts, which gives an
 M6 patch of 614 nm against the 640 nm limit. A scratch build with this grid
 on the old spine read 0.754% on VDD and 1.081% on VSS at sign-off.
 
-5 Run R6
-========
+5 Run R6 and its sign-off
+=========================
 
 Run R6 is both levels built at 8 threads on commit ecd14f2, with the RTL of
 commit c614cdc (reset pipeline and grant register), the crossing bound of
 commit 2344134, the spine of 44.01 um, the new grid and the eco stage above.
-Its sign-off ran on the GDS merge of commit 734452c, which gives the merge
-absolute LEF paths. Before that fix seven of the eight slices stood away from
-their places in the GDS, which sign-off's LVS reported.
+A first sign-off of that build found seven of the eight slices away from
+their places in the GDS, because the GDS merge gave the slice's LEF a
+relative path that the reader counts from the DEF's folder. Commit 734452c
+fixed the merge, and LVS then passed. ``make signoff`` on a clean clone of
+commit 603826a (run 26 of the slice and R6 of the top, after ``make ci`` in
+the same clone) rebuilt the same layout at 8 threads, with the same slack to
+the picosecond, and gave the sign-off figures below.
 
-==============================  ==================  ===================
+==============================  ==================  =========================
 Figure                          Flow                Sign-off
-==============================  ==================  ===================
-Router violations               0 (route and eco)   routing passes
-SS setup                        -156.9 ps           -147.0 ps
+==============================  ==================  =========================
+Router violations               0 (route and eco)   0, routing passes
+SS setup                        -156.9 ps           -147.0 ps, open
 TT setup                        ..                  +45.1 ps
 FF setup                        +145.2 ps           +155.4 ps
-SS hold                         +33.4 ps            +33.3 ps
+SS hold                         +33.4 ps            ..
 FF hold, both modes             +5.4 ps             +4.5 ps
-IR drop VDD / VSS               ..                  passes / 1.14%
-Slew, capacitance               ..                  electrical passes
-==============================  ==================  ===================
+Clock skew, top registers       ..                  55.9 ps
+Port-register skew              ..                  32.9 ps (limit 35.7)
+DRC, LVS, electrical, clocks    ..                  pass (337 of 1,683
+                                                    windows drawn for DRC)
+IR drop VDD / VSS               ..                  21.3% / 36.7%, open
+Cells, power                    63,124              617 mW
+==============================  ==================  =========================
+
+The sign-off verdict of the top is SIGNOFF OPEN: 26 checks pass, and slack
+and IR drop are open under their pending rows. The slice passes (SIGNOFF
+PASS, run 26, setup +6.9 ps at SS, hold +5.7 ps at FF).
 
 The worst setup paths run from the broadcast register in the west strip to
 the ``bc_`` inputs of slices 3 and 7. The broadcast register's clock passes
@@ -111,5 +123,14 @@ the slot's clock gate and comes out about 260 ps after the slices' clock pins
 the 450 um of wire to the far slices take about 550 ps through eight
 repeaters against a 500 ps share. A broadcast register at the middle of the
 spine was tried on the 35.37 um spine and failed global routing, because the
-launch and broadcast buses then both crossed the west half of the spine. The
-open item stays in ``signoff/pending`` with these figures.
+launch and broadcast buses then both crossed the west half of the spine.
+
+The IR figures of the sign-off run count each slice with its own run's power,
+70.8 mW, which the analysis puts on one node at the slice's centre (149 mV at
+u_slice1, 257 mV at u_slice4). The slice draws that current over its M5
+straps across its whole area, so the figure is not one of the grid. Without
+the slices' current, in the first sign-off of run R6 made before the slice's
+own run, VDD passed and VSS read 1.14% at the foot of the channel between
+columns 2 and 3, just north of the spine. Both are open in
+``signoff/pending``, the first as a ``tool:`` row, and no own check with the
+slices' current spread over their supply pins stands in yet.

@@ -25,7 +25,7 @@ set clock_rc_layer  M5
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die in um, core margin in sites and rows. Synthesis gives 3,729 um2 of
+# Die in um, core margin in sites and rows. Synthesis gives 3,735 um2 of
 # cells beside 5,852 um2 of macros, so a core of 113.94 by 135.54 um
 # (502 rows of core) starts at 62% utilization.
 set die_width       115.020

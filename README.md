@@ -10,81 +10,92 @@ order. It is built in ASAP7 at 1.40 GHz in two levels: the slice
 `vmem_slice`, hardened once and placed eight times, and the top `vmem`.
 72 SRAM macros in all.
 
-| Slice, routed (115.02 x 136.62 um, run 25) | Top, routed (508.36 x 314.01 um, run R4) |
+| Slice, routed (115.02 x 136.62 um) | Top, routed (508.36 x 322.65 um) |
 |---|---|
 | ![slice](doc/images/vmem_slice_final.png) | ![top](doc/images/vmem_final.png) |
 
-**The slice is signed off** (SIGNOFF PASS, 27 checks, run 25). **The top is
-not**: it is routed with router violations left (88 in run R4, 3,562 in the
-CI build of commit e08a0a5, where the router stopped after six rounds), and its first full
-sign-off run fails on slack, routing, LVS, IR drop, DRC, electrical and port
-skew, each listed in `signoff/pending` with its cause.
+**RTL freeze is declared** (specification, section 13), with the slice at
+115.02 x 136.62 um and the top at 508.356 x 322.65 um. **The slice is signed
+off** (SIGNOFF PASS). **The top is not** (SIGNOFF OPEN): it routes and
+extracts clean and passes 26 checks, and two items stay open in
+`signoff/pending` with their causes. SS setup misses by 147 ps on the
+broadcast register's paths to the far slices. The IR drop check puts each
+slice's whole current on one node and reads 21% and 37% there (a `tool:`
+row); without the slices' current the top's grid read VSS 1.14% against 1%.
 
 ## Targets and results
 
-The figures below come from the runs named, recorded in `runs/`. CI passed on
-commit ff9f7e1 from a clean clone in 30 minutes. Slice run 25
-is the flow of commit 3cb3c8b on the RTL of commit 62ad6a2, and its sign-off
-is recorded in `runs/signoff.csv`. Top run R4 is the flow of commit c77b08b on
-the same RTL, with the views of an earlier routed slice. Bench, coverage and
-mutant figures come from the sign-off command on commit 9302219. Figures that
-rest on the macros' typical-only Liberty are estimates.
+The figures below come from `make signoff` run once on a clean clone of
+commit 603826a with an empty build folder, after `make ci` in the same clone
+(slice run 26 and top run R6 in `runs/`, figures in `runs/signoff.csv`); the
+later commits change documents, pending rows and comments only. `make ci`
+passed on that clone with an empty HOME in 20 minutes (`.ci/run`, 8 and 4
+threads). Bench, coverage and mutant figures come from the same sign-off
+runs, on the RTL of commit c614cdc. Figures that rest on the macros'
+typical-only Liberty are estimates.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 714 ps | slice +0.6 ps; top -238 ps (sign-off's extraction) | 25, R4 | slice met, top open |
-| Hold at FF, both modes | 0 ps | slice +3.2 ps; top -18.5 ps | 25, R4 | slice met, top open |
+| Core clock, setup at SS with 5% OCV | 714 ps | slice +6.9 ps; top -147.0 ps (flat across both levels -147.5 ps) | 26, R6 | slice met, top open |
+| Hold at FF, both modes | 0 ps | slice +5.7 ps; top +4.5 ps (flat: -18.3 ps at FF and -2.5 ps at SS on request-port inputs, from the flat session's port reference, see `signoff/pending`) | 26, R6 | met at each level |
 | Throughput | 8 elements per cycle | 8.000 | bench `test=workload` | met |
 | Load latency without conflicts | 12 cycles | 11 | bench `test=workload` | met |
-| Coverage, lines and branches | 90% | top 99.3% and 99.0%, slice 99.1% and 98.4% | sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27 and 20, slice 29 and 18 | sign-off | met |
-| SLVT share | at most 32% of cells | slice 18.3%, top 28.2% (placed) | 25, P4 | met |
-| Slice utilization at start | 62% | 62.0% (69.9% routed) | 25 | met |
-| Outline aspect | about 1.6 to 1 | 1.62 to 1 | R4 | met |
-| Clock skew | 60 ps slice, 120 ps hierarchy | slice 27.6 ps; hierarchy 78.8 ps at the tree, not measured on extracted wires | 25, R4 | slice met, top open |
-| Static IR drop | 1% each level, 2% together | slice 0.59% VDD, 0.56% VSS; top 2.97% VDD, 2.61% VSS | 25, R4 | slice met, top open |
-| Router and sign-off DRC | 0 | slice 0; top 88 router violations (3,562 in CI), 912 M6 width markers | 25, R4 | slice met, top open |
-| Cells after layout | about 295,000 | about 290,800 (29,019 per slice, 58,679 top) | 25, R4 | see specification section 11.1 |
+| Coverage, lines and branches | 90% | top 99.3% and 98.9%, slice 99.1% and 98.3% | sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 control | top 28 and 20, slice 29 and 18 | sign-off | met |
+| SLVT share | at most 32% of cells | slice 19.3%, top 18.5% | 26, R6 | met |
+| Slice utilization at start | 62% | 62.1% (69.8% routed) | 26 | met |
+| Outline aspect | about 1.6 to 1 | 1.58 to 1 (508.36 x 322.65 um) | R6 | met |
+| Clock skew | 60 ps slice, 120 ps hierarchy | slice 35.4 ps SS, 30.1 ps FF; hierarchy 87.9 ps SS, 62.8 ps FF (own script, sign-off's parasitics) | 26, R6 | met |
+| Static IR drop | 1% each level, 2% together | slice 0.59%; top open: sign-off reads 21.3% VDD and 36.7% VSS with each slice's current on one node (`tool:` row), and the grid alone read VSS 1.14% | 26, R6 | slice met, top open |
+| Router and sign-off DRC | 0 | 0 at both levels (sign-off's deck on a drawn sample of windows) | 26, R6 | met |
+| Cells after layout | about 295,000 | about 294,350 (28,903 per slice, 63,124 top) | 26, R6 | met |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration notes
-(`doc/`), the RTL of both levels at full size, the reference model and the
-twelve-run testbench with the protocol models' cases T1 to T6, coverage and
-mutants at both levels, the protocol models (`make model`), constraints by
-mode, the slice's flow through an ECO stage to GDS and its sign-off, the
-top's floorplan, clock tree and route, the scan shift simulation of both
+(`doc/`), the RTL of both levels at full size and its freeze, the reference
+model and the twelve-run testbench with the protocol models' cases T1 to T6,
+coverage and mutants at both levels in CI, the protocol models
+(`make model`), constraints by mode, both levels' flows through routing, an
+ECO stage on extracted wires and GDS, the slice's sign-off, the top's clean
+route, LVS, electrical and clock checks, the scan shift simulation of both
 levels, the four-state reset simulation, and the project's own checks for
-flat timing, skew, clock slew, SLVT share, summed IR drop and bench figures.
+flat timing, skew, clock slew, SLVT share, summed IR drop and bench figures,
+run by `make signoff` from a clean checkout.
 
 Open:
-- The top's detailed route leaves shorts at the slices' pin edges, where
-  pins stand 14 per um against 15.6 M7 tracks per um. A layout with shorts
-  cannot be extracted, so the top's ECO stage repairs nothing and the flow
-  times its final layout on placement estimates. Spreading the slice's pin
-  groups, or a cell-free strip along each pin edge, is the next step.
-- The top's slack: load data from the western slices needs about 750 ps of
-  wire to the east strip against a 500 ps share, and the `rst_n` recovery
-  misses by 90 ps. Both call for RTL changes (specification, section 13), so
-  RTL freeze is not declared.
-- The top's IR drop in the west strip, its via stacks' M6 width markers, a
-  buffer tree for `scan_en`, and port skew on two port registers.
-- The flow's own timer reads the slice's output paths 15 to 20 ps worse than
-  sign-off, so its final report shows -5.8 ps at SS where sign-off passes; the
-  flow gate lists this under a row of its own.
-- Flat timing and skew across the hierarchy have scripts (`make flat-timing`,
-  `make clock-skew`) but no result, because the top has no SPEF.
-  `make signoff` has not been run from a clean checkout; the slice's sign-off
-  was run on a build of the same files.
+- The top's SS setup: the broadcast register stands in the west strip, its
+  gated clock comes out about 260 ps after the slices' clock pins once
+  routed, and its wires to slices 3 and 7 take about 550 ps against a
+  500 ps share. TT and FF setup and every hold pass. A broadcast register at
+  the middle of the spine failed global routing on the former spine and has
+  not been tried on the present one; a useful-skew or earlier clock for the
+  broadcast register's gates is the other candidate.
+- The top's VSS drop of 1.14% at the foot of the channel between columns 2
+  and 3, just north of the spine. The two levels' sum is within 2%.
+- Flat hold reads -18.3 ps at FF and -2.5 ps at SS on request-port inputs.
+  The flat session refers the port delays to a slice register's arrival,
+  where the top's own sign-off refers them to its own registers and passes
+  at +4.5 ps. Only the 20 worst paths of each session were read, all of them
+  port inputs, so an internal hold miss across the hierarchy below them is
+  not excluded.
+- The flow's own timer reads the slice's output paths 15 to 25 ps worse than
+  sign-off, so its final report shows -16.0 ps at SS where sign-off passes at
+  +6.9 ps; the flow gate lists this under a row of its own.
 - The late-change revision has not been started.
 
 Known weaknesses of the checks: the bench's model follows the return path only
 roughly, so a test that runs a bank out of credits while returns back up can
-see an unexplained fall of ready; the bench's stimulus depends on the start
-state through the unreset `core_up` synchronizer; three top mutants and one
-slice mutant survive with stated reasons (`runs/` and the sign-off reports).
-The four-state reset run is on RTL, where an `if` on an unknown value can hide
+see an unexplained fall of ready, and top mutant 5 (the merge's priority
+toggling after bank conflicts, which shifts port-0 releases by a cycle) is
+not caught, since the interface leaves that timing free (`runs/mutants.rst`).
+The bench's stimulus depends on the start state through the unreset
+`core_up` synchronizer. Two top mutants and three slice mutants survive
+(`runs/mutants.rst`); four of them change no value that the interface
+defines, and the miters that show it were run outside the repository. The
+four-state reset run is on RTL, where an `if` on an unknown value can hide
 it, and a shift test cannot see two flops exchanged within one chain.
+Sign-off's DRC samples windows of the die, not all of it.
 
 `signoff/pending` lists every open sign-off item with its reason.
 
@@ -98,7 +109,7 @@ installs the Debian packages the project uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check of a landing, from a clean checkout (about 30 minutes on an idle machine at 8 threads, of which the top's detailed route takes 18) |
+| `make ci` | the test command: every check of a landing, from a clean checkout (20 minutes from a clean clone at 8 and 4 threads) |
 | `make final-vmem_slice`, `make final-vmem` | each level through routing, ECO, GDS and timing per corner |
 | `make check-floorplan-vmem` | the placed top against its floorplan and scan targets |
 | `make scan-shift-vmem`, `make fourstate` | scan shift through every chain, four-state reset run |

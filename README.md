@@ -61,7 +61,8 @@ ECO stage on extracted wires and GDS, the slice's sign-off, the top's clean
 route, LVS, electrical and clock checks, the scan shift simulation of both
 levels, the four-state reset simulation, and the project's own checks for
 flat timing, skew, clock slew, SLVT share, summed IR drop and bench figures,
-run by `make signoff` from a clean checkout.
+run by `make signoff` from a clean checkout (99 minutes at 8 threads after
+`make ci` had built both levels in the same clone).
 
 Open:
 - The top's SS setup: the broadcast register stands in the west strip, its
@@ -71,8 +72,14 @@ Open:
   the middle of the spine failed global routing on the former spine and has
   not been tried on the present one; a useful-skew or earlier clock for the
   broadcast register's gates is the other candidate.
-- The top's VSS drop of 1.14% at the foot of the channel between columns 2
-  and 3, just north of the spine. The two levels' sum is within 2%.
+- The top's IR drop. Sign-off puts each slice's whole current on one node
+  at the slice's centre and reads 21.3% on VDD and 36.7% on VSS there, and
+  the own IR sum takes those figures. The slice draws its current over its
+  M5 straps across its whole area, so this is listed as a `tool:` row, and no
+  own check with the slices' current spread over their supply pins stands in
+  yet. Without the slices' current the top's grid read VSS 1.14% (limit 1%)
+  at the foot of the channel between columns 2 and 3, just north of the
+  spine, which is a miss of the grid.
 - Flat hold reads -18.3 ps at FF and -2.5 ps at SS on request-port inputs.
   The flat session refers the port delays to a slice register's arrival,
   where the top's own sign-off refers them to its own registers and passes

@@ -29,8 +29,9 @@ The figures below come from `make signoff` run once on a clean clone of
 commit 603826a with an empty build folder, after `make ci` in the same clone
 (slice run 26 and top run R6 in `runs/`, figures in `runs/signoff.csv`); the
 later commits change documents, pending rows and comments only. `make ci`
-passed on that clone with an empty HOME in 20 minutes (`.ci/run`, 8 and 4
-threads). Bench, coverage and mutant figures come from the same sign-off
+passed from a clean clone with an empty HOME (`.ci/run`, 8 and 4 threads) on
+that commit in 20 minutes and on commit 346b2ef, the last before this
+README's own changes, in 21 minutes. Bench, coverage and mutant figures come from the same sign-off
 runs, on the RTL of commit c614cdc. Figures that rest on the macros'
 typical-only Liberty are estimates.
 

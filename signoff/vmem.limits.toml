@@ -67,3 +67,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_elements_per_cycle"
 min = 8.0
+
+# Outline fixed at RTL freeze: 508.356 x 322.65 um, about 1.6 to 1, eight
+# slices at their starting utilization of 62% with the channels, spine and strips
+[[goal]]
+figure = "die_area_um2"
+max = 164022

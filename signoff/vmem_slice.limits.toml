@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 10.0                   # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# Outline fixed at RTL freeze: 115.02 x 136.62 um, 62% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 15715

@@ -9,3 +9,8 @@ set_opt_config -keep_port_buffers 1
 # The tree builder trades skew for data-path slack unless bounded. The
 # bound keeps 10 ps of the 60 ps skew limit in hand for routing.
 lappend ::cts_tool_options -max_skew 50
+
+# Estimates before routing follow the extraction rules where a level asks
+if {[info exists ::estimate_from_rules] && $::estimate_from_rules} {
+  set_extraction_rules_file $::platform/rcx_patterns.rules
+}

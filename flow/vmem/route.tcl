@@ -22,13 +22,24 @@ foreach {layer adjustment} $route_adjustments {
 
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
 
-# On global routes the crossbars' gated subtrees read up to 160 ps later
-# than on the placement estimate and the slices only 30 ps, and a repair
-# at this point buffered the die until it no longer routed. The figures
-# are reported, and timing is repaired on extracted wires instead.
 estimate_parasitics -global_routing
 report_summary global_route
 report_hierarchy_skew global_route
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+# With estimates from the extraction rules the die reaches this point
+# within 60 ps of the period, so setup repair here changes few cells. On
+# placement estimates of M6 it had read 216 ps short, and repair at this
+# point then buffered the die until it no longer routed.
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_summary global_route_repaired
 
 # ----------------------------------------------------------------------------
 # Detailed route

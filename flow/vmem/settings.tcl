@@ -51,10 +51,12 @@ proc macro_liberty {master} {
 set timing_corners  {SS FF}
 set clock_rc_layer  M6
 
-# The top's timing-critical wires are its buses across the die, which run
-# on M6 and M7 over the slices. The platform's mean of the lower layers
-# would charge them two and a half times M6's resistance before routing.
-set signal_rc_layer M6
+# Signal wires are estimated from the extraction rules before routing.
+# M6's figure read the broadcast paths 31 ps inside the period at the clock
+# tree and 157 ps outside it on routed wires, so repair ahead of routing
+# never buffered the buses across the die, and the routed stages ran at
+# 1.1 ns per mm. The rules read 123 ps short on the same tree.
+set estimate_from_rules 1
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -233,6 +235,11 @@ set flow_free_ports      {}
 set route_adjustments  {M2 0.30 M3 0.20 M4 0.20 M5 0.20 M6 0.10 M7 0.10}
 set route_iterations   64
 set route_setup_margin 20
+
+# Long nets that stay late on global routes may take up to twice the
+# least width on M4 and above, where tracks are free beside them. The
+# broadcast wires ran at 0.9 ns per mm, against 0.33 for the best wires.
+set late_net_width     2
 
 # Repair on extracted wires
 set eco_setup_margin   0

@@ -48,7 +48,7 @@
       "+test=stalls +seed=2",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2",
       "+test=crossing",
       "+test=crossing +seed=2",
       "+test=ahb"

@@ -88,9 +88,12 @@ runs pass with the launch rule of R11.
        after reset returns 0x1234. A gated valid bit can likewise raise a
        load-data valid that no request caused.
      - The clock-gate wrapper ORs the domain's reset into its enable.
-     - test=reset_core, test=reset_fabric, test=reset_both, and gate-level
-       runs from random and all-ones start states in the sign-off, which has
-       not yet run on either level (open)
+     - test=reset_core, test=reset_fabric and test=reset_both, which starts
+       the RTL with random values in every flip-flop and memory and checks
+       every register after both resets of the minimum length, and the
+       gate-level runs of the sign-off of commit 603826a, which passed at
+       both levels on the synthesized and the routed netlist from three
+       random starts and from all ones
    * - R6
      - H
      - The core loads read data D and raises its acknowledge, and ``rst_n``
@@ -202,7 +205,8 @@ runs pass with the launch rule of R11.
      - The held fields of the crossing (address, write data, write bit, read
        data) are plain enable flip-flops with no reset and no clock gate, so
        they change only when a new request is raised.
-     - test=crossing (seeds 1 and 2), each reset alone in each cycle of a
+     - test=crossing (seeds 1 and 2), ``hresetn`` alone, ``rst_n`` alone
+       and both together, each at the minimum length, in each cycle of a
        register read and write crossing, and test=reset_fabric
    * - S4
      - H

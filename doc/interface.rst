@@ -118,6 +118,38 @@ indefinitely, which is 8 elements per cycle or 89.6 GB/s at 1.40 GHz. A
 32-element vector at unit stride, or at any power-of-two stride up to 512
 words, whose base is a multiple of 32 strides, touches 32 distinct banks.
 
+3.5 Ready timing
+----------------
+
+``req<p>_ready`` is registered, and its value follows from the state of the
+memory at fixed edges. It is high in the cycle after edge E exactly when every
+condition below holds. A request is launched at the edge that loads it into
+the launch register and served at the edge of its SRAM access, which are
+edges 2 and 5 of a request without a conflict in the Denbigh-VMEM
+Specification, section 2. A load is released in the cycle in which
+``ld<p>_valid`` is high for it.
+
+=================  ==========================================================
+Condition          Rule
+=================  ==========================================================
+Reset              the core domain has left reset, which is from edge R+2 of
+                   section 8.1
+Rows               after edge E the request stage holds at most one row, so
+                   no row waits behind a held one
+Credits            for every bank, the requests launched at edges up to E-3
+                   less those served at edges up to E-5 are fewer than
+                   THRESHOLD
+Load limit         port p has fewer than 64 loads outstanding after edge E.
+                   A load counts from its transfer edge up to edge X+2, where
+                   it is released in the cycle after edge X.
+=================  ==========================================================
+
+The only free cycles are those of a THRESHOLD write. From its address phase
+until its OKAY response, ``req<p>_ready`` may follow the old value or the new
+one. A write abandoned by ``hresetn`` may or may not be performed (section
+8.4), so until the next THRESHOLD transfer completes ready may follow either
+value.
+
 4 Load-data ports
 =================
 
@@ -157,6 +189,22 @@ buffer (edge E+8 without a conflict). The return buffer adds no delay beyond
 tag order.
 
 ``ld<p>_valid`` is low while the core domain is in reset.
+
+4.3 Return merge
+----------------
+
+The words of port p reach its return buffer from two half crossbars, the west
+half for banks of slices 0, 1, 4 and 5 and the east half for slices 2, 3, 6
+and 7. Each half keeps up to two words for the port in a queue, and a merge
+takes one word per cycle from the heads of the two queues. When only one head
+is valid, the merge takes it. When both are valid, it takes the half that its
+priority bit names and then flips the bit. The bit names the west half after
+reset and changes only in such a cycle. A word at the head of its queue is
+therefore taken in that cycle or the next, so it waits one cycle at most, and
+a word that enters the queue behind another waits three cycles at most. Words
+of one port reach both halves in one cycle only after a bank conflict, so the
+waits occur only then, and they delay edge A of section 4.2 by the same number
+of cycles.
 
 5 AHB-Lite slave
 ================
@@ -279,8 +327,8 @@ below. All follow from the order of section 3.2.
      - Each port releases its own loads in its tag order. The relative timing
        of releases on different ports is free.
    * - Words of one port returning from several banks
-     - The order in which they reach the port's return buffer is free. The
-       release order is the tag order.
+     - They reach the port's return buffer in the merge order of section 4.3.
+       The release order is the tag order.
    * - Load with a tag out of sequence (skipped or repeated)
      - TAG_ERROR bit p is set, and the load is released in transfer order
        with its correct data. The port and all other ports continue normally.
@@ -399,9 +447,13 @@ is written with an address or data other than those issued. While
 ----------------------------
 
 When both resets are asserted together, everything returns to its reset state,
-and the memory content behaves as for ``rst_n`` in section 8.2. From any start
-state, once both resets have been held for the minimum length, every register
-reads its reset value and no ``ld<p>_valid`` occurs without a load request.
+and the memory content behaves as for ``rst_n`` in section 8.2. A register
+transfer in progress is abandoned unless it has already ended with OKAY, and
+it never ends with ERROR, because the fabric side enters reset as the core
+does. A testbench asserts both resets together in every cycle of the phases of
+section 8.4. From any start state, once both resets have been held for the
+minimum length, every register reads its reset value and no ``ld<p>_valid``
+occurs without a load request.
 
 9 Scan
 ======

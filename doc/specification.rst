@@ -216,8 +216,12 @@ to that.
 -----------------------
 
 The credit count used for the threshold, ``C_b``, is the number of requests
-launched to bank b and not yet reported dequeued. It may be registered one
-cycle late. ``ready`` falls for every port when any ``C_b`` is at or above
+launched to bank b and not yet reported dequeued. It counts a request from the
+edge after its launch, when the launch register holds it, until the edge at
+which its dequeue pulse lowers ``E_b``, three edges after the access. The
+comparison with ``THRESHOLD`` is registered, so ``ready`` follows ``C_b`` two
+edges later, as the Denbigh-VMEM Interface Specification, section 3.5, times
+it. ``ready`` falls for every port when any ``C_b`` is at or above
 ``THRESHOLD``. The register resets to ``QUEUE_DEPTH``, and a write outside 1 to
 ``QUEUE_DEPTH`` is clamped into that range. A write of 0 therefore cannot stop
 the ports (finding R7).
@@ -915,8 +919,9 @@ edges 2 and 3 and one at each of edges 9 to 12, and reach its SRAM at edges 5
 to 8 and 12 to 15.
 Traffic that gives each bank one request every four cycles, such as the
 vectors of section 11.3, holds about 1.75 credits per bank and keeps the full
-eight accesses per cycle at every legal depth. A ``THRESHOLD`` of 7 or less
-drops ``ready`` whenever one bank runs at one access per cycle.
+eight accesses per cycle at every legal depth. ``C_b`` holds each request for
+five edges (section 3.4), so a ``THRESHOLD`` of 5 or less drops ``ready``
+whenever one bank runs at one access per cycle.
 
 11.6 Load limit
 ---------------

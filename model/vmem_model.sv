@@ -156,7 +156,9 @@ package vmem_model_pkg;
   // model's service times become a lower bound. The model then counts as
   // uncertain until UNCERTAIN_TAIL cycles after its queues drain. A request
   // served while it is uncertain counts against its bank's credits until
-  // its latest service is known from the release of a load.
+  // its latest service is known from the release of a load. These bounds
+  // only decide which loads the latency window of the interface covers;
+  // the testbench's cycle model times ready and every release exactly.
   class launch_model;
     launch_row   rows            [$];
     bank_request flight          [$];
@@ -171,15 +173,10 @@ package vmem_model_pkg;
     longint      delayed_until   [BANKS];
     longint      confirmed_until [BANKS];
 
-    longint      launched_at     [BANKS][TIMING_KEEP];
     longint      served_at       [BANKS][TIMING_KEEP];
-    bit          held_at         [TIMING_KEEP];
-    int          lag_at          [TIMING_KEEP];
 
     longint      current;
     bit          held;
-    bit          maybe_held;
-    int          launch_lag;
     bit          conflict;
     longint      uncertain_until;
     int          involved_open;
@@ -205,22 +202,14 @@ package vmem_model_pkg;
         bank_next[b]       = 0;
         delayed_until[b]   = -1;
         confirmed_until[b] = 0;
-        for (int k = 0; k < TIMING_KEEP; k++) begin
-          launched_at[b][k] = 0;
-          served_at[b][k]   = 0;
-        end
+        for (int k = 0; k < TIMING_KEEP; k++)
+          served_at[b][k] = 0;
       end
       foreach (returning[p]) begin
         returning[p].delete();
         port_next[p] = 0;
       end
-      foreach (held_at[k]) begin
-        held_at[k] = 1'b0;
-        lag_at[k]  = 0;
-      end
       held          = 1'b0;
-      maybe_held    = 1'b0;
-      launch_lag    = 0;
       conflict      = 1'b0;
       involved_open = 0;
     endfunction
@@ -240,42 +229,6 @@ package vmem_model_pkg;
 
     function longint served_by(int bank, longint cycle);
       return known(cycle) ? served_at[bank][cycle % TIMING_KEEP] : 0;
-    endfunction
-
-    function longint launched_by(int bank, longint cycle);
-      return known(cycle) ? launched_at[bank][cycle % TIMING_KEEP] : 0;
-    endfunction
-
-    // Requests that the model served by the cycle but that the design may
-    // not have served yet
-    function int unsure(int bank, longint cycle);
-      int count;
-      count = 0;
-      for (int i = 0; i < unconfirmed[bank].size(); i++)
-        if (unconfirmed[bank][i].service_cycle <= cycle &&
-            (unconfirmed[bank][i].latest_service < 0 || unconfirmed[bank][i].latest_service > cycle))
-          count++;
-      return count;
-    endfunction
-
-    // Requests launched to the bank by the end of the cycle and not served
-    // by the end of the cycle lag cycles earlier, at most
-    function longint credit_count(int bank, longint cycle, int lag);
-      return launched_by(bank, cycle) - served_by(bank, cycle - lag) + unsure(bank, cycle - lag);
-    endfunction
-
-    // Cycles by which the design's launches may trail the model
-    function int lag_in(longint cycle);
-      return known(cycle) ? lag_at[cycle % TIMING_KEEP] : 0;
-    endfunction
-
-    // A row held in the cycle, or in one of the cycles before it by which
-    // the design may trail
-    function bit held_in(longint cycle);
-      for (longint k = cycle - lag_in(cycle); k <= cycle; k++)
-        if (known(k) && held_at[k % TIMING_KEEP])
-          return 1'b1;
-      return 1'b0;
     endfunction
 
     function bit idle();
@@ -382,7 +335,6 @@ package vmem_model_pkg;
 
       current    = cycle;
       held       = 1'b0;
-      maybe_held = 1'b0;
       conflict   = 1'b0;
       risk       = 1'b0;
       foreach (writes[b]) begin
@@ -405,8 +357,6 @@ package vmem_model_pkg;
           credits = launched[bank] - served_by(bank, cycle - CREDIT_RETURN);
           if (writes[bank] == BANK_WRITES || credits >= QUEUE_DEPTH)
             break;
-          if (credits + unsure(bank, cycle - CREDIT_RETURN) >= QUEUE_DEPTH)
-            maybe_held = 1'b1;
           request.arrival_cycle = cycle + ARRIVAL_DELAY;
           launched[bank]++;
           writes[bank]++;
@@ -420,14 +370,6 @@ package vmem_model_pkg;
           held_cycles++;
         end
       end
-
-      // Where the model launched on credits that the design may not have
-      // seen returned, the design may launch one cycle later, and it
-      // catches up in a cycle with no row to launch.
-      if (maybe_held && launch_lag < TIMING_KEEP / 2)
-        launch_lag++;
-      else if (!eligible && launch_lag > 0)
-        launch_lag--;
 
       // Queue heads
       foreach (queue[b])
@@ -466,12 +408,8 @@ package vmem_model_pkg;
         end
       confirm();
 
-      foreach (launched[b]) begin
-        launched_at[b][cycle % TIMING_KEEP] = launched[b];
-        served_at[b][cycle % TIMING_KEEP]   = served[b];
-      end
-      held_at[cycle % TIMING_KEEP] = held | maybe_held;
-      lag_at[cycle % TIMING_KEEP]  = launch_lag;
+      foreach (served[b])
+        served_at[b][cycle % TIMING_KEEP] = served[b];
     endfunction
   endclass
 

@@ -58,13 +58,12 @@ listed below.
        twelve runs show such shifts (4 to 36 releases each), and
        ``req<p>_ready``, the other ports and the AHB-Lite responses are
        unchanged.
-     - Not caught, because the Denbigh-VMEM Interface Specification leaves
-       this timing free. Both halves hold a word for one port only after a
-       bank conflict, and the order in which a port's words reach its return
-       buffer is free (section 7). The bound of section 4.2 after a conflict
-       runs from the word's arrival at the return buffer, which the ports
-       do not show. A test that pinned the release cycle would also reject
-       a merge that meets the interface.
+     - Not caught on that testbench, which left this timing free, as the
+       Denbigh-VMEM Interface Specification then did. Both halves hold a
+       word for one port only after a bank conflict. The interface now
+       states the merge's priority rule (section 4.3), and the testbench
+       predicts every release cycle from it and catches the mutant
+       (section 4 below).
    * - slice
      - 4
      - ``vmem_slice.sv:361``, bit 5 set in the reset value of ``reg_rdata``
@@ -96,8 +95,8 @@ listed below.
        writes over the runs).
      - Not observable. Proved as mutant 94.
 
-No testbench change was made, because none of the five changes a value that
-the interface defines at the top's ports.
+No testbench change was made then for mutants 4, 94 and 108 of the slice and
+4 of the top, because none of them changes a value at the top's ports.
 
 2 Figures
 =========
@@ -136,5 +135,46 @@ guarantee (at most two arrivals per cycle and no overfilled queue), and the
 broadcast proof leaves the slice's use of its slot registers to the argument
 above. Each proof was also seen to fail once: the queue miter with
 ``access`` left free, and the broadcast miter without the valid condition.
-The miters are kept outside the repository. Mutant 5 is left without a test,
-and its effect on release timing is the one open point of this record.
+The miters are kept outside the repository.
+
+4 Mutant 5 and the cycle model
+==============================
+
+The testbench now steps a cycle model of the request, launch, bank, return
+and release path of the Denbigh-VMEM Specification, sections 2 and 3, at
+every ``clk`` edge and compares ``req<p>_ready`` and ``ld<p>_valid`` with it
+in every cycle. Its merge follows the specification's rule, which changes the
+priority only in a cycle in which both halves hold a word, with the west half
+first after reset (sections 3.8 and 12.1).
+
+The mutant was planted in a copy of the RTL outside the repository. The merge
+is one module for all eight ports, so the copy changed every port's merge.
+Nine of the twelve runs fail at the first release that moves, as in the lines
+below. The workload run and both crossing runs pass, because no port's words
+meet at the merge in them.
+
+.. code-block:: text
+
+   +test=random +seed=1   BENCH FAIL ld7_valid 1, expected 0 (clk cycle 450)
+   +test=review           BENCH FAIL ld6_valid 0, expected 1 for the load of cycle 3071
+   +test=reset_both       BENCH FAIL ld2_valid 1, expected 0 (clk cycle 1595)
+
+The mutant still meets the bounds of the Denbigh-VMEM Interface
+Specification, section 4.3. A word that loses the merge in one cycle wins in
+the next, because the mutant's priority turns in every cycle, so it waits one
+cycle at most at the head of its queue and three in the queue. The catch
+therefore rests on the specification's merge rule and not on a rule of the
+interface, and any other merge order within the interface's bounds would fail
+the testbench in the same way.
+
+The design check's mutants run of the top on this testbench (run mut_1, on
+commit 57c3e0a with the testbench of this record, two threads, 963 s) drew
+the same mutants. It caught mutant 5, changed in the merge of port 0 alone, in
+the reset_fabric run, and 29 of 30 mutants over all modules and 20 of 20 in
+control logic. Mutant 4 of the top is the one survivor, as before. The slice's
+mutants were not run again on this testbench.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 963 s
+           note: survivor 4 (all): rtl/vmem_broadcast_register.sv:49: ...

@@ -202,9 +202,12 @@ module vmem_tb;
   bit            ahb_error_first  = 1'b0;
   int            crossing_waits   = 0;
 
-  // Causes of a fall of ready on every port
-  longint        falls_held       = 0;
-  longint        falls_credit     = 0;
+  // Cycle model of the core path and the loads that it carries
+  pipeline_model pipe;
+  pipe_request   pipe_loads [PORTS][$];
+  int            core_epoch       = 0;
+  longint        ready_checks     = 0;
+  longint        release_checks   = 0;
 
   // Directed cases: known words, ready watch and transfers in the model
   logic [63:0]   known [int];
@@ -212,12 +215,6 @@ module vmem_tb;
   bit            capture_on       = 1'b0;
   bank_request   captured       [$];
   longint        captured_cycle [$];
-
-  // Lowest THRESHOLD that can govern ready while a write is on its way
-  int            threshold_floor  = QUEUE_DEPTH;
-  longint        threshold_sync   = -1;
-  int            threshold_writes = 0;
-  int            threshold_synced = 0;
 
   // ==========================================================================
   // Utility functions
@@ -347,12 +344,19 @@ module vmem_tb;
 
   // Requests of one edge enter the model in port order
   task automatic commit_transfers();
+    pipe_request incoming [PORTS];
     model.begin_cycle(cycle);
     for (int p = 0; p < PORTS; p++) begin
       word_state   word;
       bank_request request;
+      int          bank;
+      incoming[p] = null;
       if (!pending[p])
         continue;
+      bank        = bank_of(pending_addr[p]);
+      incoming[p] = new(p, pending_store[p], bank, cycle);
+      if (!pending_store[p])
+        pipe_loads[p].push_back(incoming[p]);
       word = model.execute(p, pending_store[p], pending_addr[p], pending_tag[p],
                            pending_wdata[p], request);
       check(board.commit(p, pending_store[p], pending_addr[p], word, request, cycle));
@@ -371,6 +375,9 @@ module vmem_tb;
         first_transfer_cycle = cycle;
     end
     model.end_cycle();
+    pipe.clock_edge(incoming, cycle);
+    if (pipe.error != "")
+      fail(pipe.error);
   endtask
 
   always @(posedge clk) begin
@@ -388,34 +395,29 @@ module vmem_tb;
   // Load-data and ready checks
   // ==========================================================================
 
-  // A fall of ready on every port must come from a row held in the cycle
-  // before, a bank's credit count at THRESHOLD or the load limit of every
-  // port. The credit count is taken with every launch of the cycle before
-  // and with services only from the cycle CREDIT_RETURN + 1 before,
-  // because the design may register it one cycle late. Both are also taken
-  // from the cycles by which the design's launches may trail the model.
-  function automatic string unexplained_fall();
-    int threshold;
-    bit limited;
-    if (model.timing.held_in(cycle - 1)) begin
-      falls_held++;
-      return "";
+  // Ready and releases of the cycle against the cycle model. Ready must
+  // match the model for one of the THRESHOLD values that the register may
+  // hold while a write is on its way, and for exactly one value otherwise.
+  function automatic void check_cycle_model();
+    int k;
+    ready_checks++;
+    k = pipe.ready_match(req_ready);
+    if (k < 0)
+      fail($sformatf("reqP_ready %b, expected %b from THRESHOLD %0d (%0d values possible)",
+                     req_ready, pipe.ready_of(0), pipe.threshold_choice[0], pipe.choices));
+    for (int p = 0; p < PORTS; p++) begin
+      pipe_request expected;
+      expected = pipe.release_of(p);
+      if (ld_valid[p] !== (expected != null))
+        fail($sformatf("ld%0d_valid %b, expected %b%s", p, ld_valid[p], expected != null,
+                       (expected != null) ? $sformatf(" for the load of cycle %0d", expected.transfer_cycle) : ""));
+      if (expected == null)
+        continue;
+      release_checks++;
+      if (pipe_loads[p].size() == 0 || pipe_loads[p][0] != expected)
+        fail($sformatf("cycle model releases port %0d's load of cycle %0d out of transfer order", p, expected.transfer_cycle));
+      void'(pipe_loads[p].pop_front());
     end
-    threshold = (threshold_floor < model.threshold) ? threshold_floor : model.threshold;
-    for (longint k = cycle - 1 - model.timing.lag_in(cycle - 1); k < cycle; k++)
-      for (int b = 0; b < BANKS; b++)
-        if (model.timing.credit_count(b, k, CREDIT_RETURN + 1) >= threshold) begin
-          falls_credit++;
-          return "";
-        end
-    limited = 1'b1;
-    for (int p = 0; p < PORTS; p++)
-      if (board.outstanding(p) < OUTSTANDING - 2)
-        limited = 1'b0;
-    if (limited)
-      return "";
-    return $sformatf("reqP_ready low on every port with no row held in cycle %0d, no credit count at THRESHOLD %0d and no port at its load limit",
-                     cycle - 1, threshold);
   endfunction
 
   task automatic check_core_outputs();
@@ -442,18 +444,11 @@ module vmem_tb;
       ready_seen        = 1'b1;
       first_ready_cycle = cycle;
     end
-    // The floor follows the model once the write has governed ready and no
-    // later THRESHOLD write has been put on the bus
-    if (threshold_sync >= 0 && cycle >= threshold_sync) begin
-      if (threshold_writes == threshold_synced)
-        threshold_floor = model.threshold;
-      threshold_sync = -1;
-    end
-
     if (ready_seen && req_ready != '1)
       ready_low_cycles++;
     stalled = ready_seen && req_ready == '0;
     board.note_cycle(cycle, stalled, model.timing);
+    check_cycle_model();
 
     for (int p = 0; p < PORTS; p++)
       if (ld_valid[p]) begin
@@ -468,11 +463,6 @@ module vmem_tb;
     if (trace && (req_ready != '1 || model.timing.held))
       $display("core %0d: ready %b, row held %b", cycle, req_ready, model.timing.held);
 
-    if (stalled)
-      check(unexplained_fall());
-    for (int p = 0; p < PORTS; p++)
-      if (!req_ready[p] && req_ready != '0 && board.outstanding(p) < OUTSTANDING - 2)
-        fail($sformatf("req%0d_ready low alone with %0d loads outstanding", p, board.outstanding(p)));
   endtask
 
   always @(negedge clk) begin
@@ -528,12 +518,29 @@ module vmem_tb;
     haddr  = ahb_list[index].addr;
     hwrite = ahb_list[index].write;
     hsize  = ahb_list[index].size;
-    if (hwrite && haddr == ADDR_THRESHOLD) begin
-      threshold_writes++;
-      if (clamp_threshold(ahb_list[index].wdata) < threshold_floor)
-        threshold_floor = clamp_threshold(ahb_list[index].wdata);
-    end
+    ahb_list[index].core_epoch = core_epoch;
+    if (threshold_access(ahb_list[index]) && hwrite)
+      pipe.threshold_written(clamp_threshold(ahb_list[index].wdata));
   endtask
+
+  // A legal THRESHOLD transfer, which the cycle model follows
+  function automatic bit threshold_access(ahb_transfer transfer);
+    return transfer.select && transfer.trans[1] && transfer.addr == ADDR_THRESHOLD &&
+           transfer.size == SIZE_WORD;
+  endfunction
+
+  // A completed transfer tells the register's value, unless a core reset
+  // came after its address phase
+  function automatic void threshold_seen(ahb_transfer transfer);
+    if (!threshold_access(transfer) || transfer.response != OKAY || transfer.core_epoch != core_epoch)
+      return;
+    if (!transfer.write)
+      pipe.threshold_known(int'(transfer.rdata));
+    else
+      for (int k = 0; k < pipe.choices; k++)
+        if (pipe.threshold_choice[k] == clamp_threshold(transfer.wdata))
+          pipe.threshold_known(clamp_threshold(transfer.wdata));
+  endfunction
 
   function automatic ahb_transfer ahb_make(bit write, logic [11:0] addr, logic [31:0] wdata,
                                            logic [2:0] size = SIZE_WORD, logic [1:0] trans = NONSEQ);
@@ -605,6 +612,7 @@ module vmem_tb;
             fail($sformatf("one-cycle ERROR for address 0x%03h", ahb_list[data].addr));
           ahb_list[data].response = hresp ? ERROR : OKAY;
           ahb_list[data].rdata    = hrdata;
+          threshold_seen(ahb_list[data]);
           if (!hresp && !ahb_list[data].write && $isunknown(hrdata))
             fail($sformatf("unknown hrdata %h from address 0x%03h", hrdata, ahb_list[data].addr));
           data        = -1;
@@ -695,10 +703,6 @@ module vmem_tb;
                      (reg_kind == REG_WRITE) ? "write to" : "read of", reg_addr, response));
     if (reg_kind == REG_WRITE) begin
       model.write_register(reg_addr, reg_data);
-      if (reg_addr == ADDR_THRESHOLD) begin
-        threshold_sync   = cycle + 2;
-        threshold_synced = threshold_writes;
-      end
     end
     if (reg_kind == REG_EXPECT && rdata !== reg_data)
       fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", reg_addr, rdata, reg_data));
@@ -752,6 +756,10 @@ module vmem_tb;
     core_fall_time = $realtime;
     model.reset_core(cycle);
     board.reset();
+    pipe.reset();
+    foreach (pipe_loads[p])
+      pipe_loads[p].delete();
+    core_epoch++;
     rows.delete();
     current              = null;
     row_left             = 0;
@@ -826,6 +834,7 @@ module vmem_tb;
 
   // Both resets are low from time zero and held for the minimum length
   task automatic power_up();
+    $display("start state: ld0_data %016h, ld7_data %016h", ld_data[0], ld_data[7]);
     assert_resets(1'b1, 1'b1);
     #(reset_length);
     release_resets(1'b1, 1'b1);
@@ -2201,7 +2210,9 @@ module vmem_tb;
   // Run crossing
   // ==========================================================================
 
-  task automatic crossing_trial(bit write, bit core, real offset, logic [31:0] conflict_value);
+  // Resets of one domain or both at the minimum length, offset from the
+  // address phase of a THRESHOLD read or write
+  task automatic crossing_trial(bit write, bit core, bit fabric, real offset, logic [31:0] conflict_value);
     int          response;
     logic [31:0] rdata;
     logic [31:0] threshold;
@@ -2213,13 +2224,24 @@ module vmem_tb;
       ahb_run();
       begin
         #(HCLK_PERIOD + offset);
-        pulse_resets(core, !core, reset_length);
+        pulse_resets(core, fabric, reset_length);
       end
     join
     response = ahb_list[0].response;
     rdata    = ahb_list[0].rdata;
 
-    if (core) begin
+    if (core && fabric) begin
+      if (response != OKAY && response != ABANDONED)
+        fail($sformatf("both resets at %0.3f ns into the crossing: response %0d", offset, response));
+      if (!write && response == OKAY && rdata !== 32'd5)
+        fail($sformatf("both resets at %0.3f ns into a THRESHOLD read: OKAY with 0x%08h", offset, rdata));
+      wait_core_ready();
+      wait_fabric_release();
+      wait_fabric_sees_core();
+      reg_expect(ADDR_THRESHOLD, 32'(QUEUE_DEPTH));
+      reg_expect(ADDR_CONFLICT + 12'(4 * 3), 32'h0);
+      reg_expect(ADDR_TAG_ERROR, 32'h0);
+    end else if (core) begin
       if (response != OKAY && response != ERROR)
         fail($sformatf("rst_n at %0.3f ns into the crossing: response %0d", offset, response));
       if (!write && response == OKAY && rdata !== 32'd5 && rdata !== 32'(QUEUE_DEPTH))
@@ -2266,17 +2288,20 @@ module vmem_tb;
     trials = 0;
     $display("crossing: register read takes %0d wait states", crossing_waits);
 
-    for (int kind = 0; kind < 4; kind++) begin
+    // Reads and writes under hresetn alone, rst_n alone and both together
+    for (int kind = 0; kind < 6; kind++) begin
       bit write;
       bit core;
-      write = kind[0];
-      core  = kind[1];
+      bit fabric;
+      write  = kind[0];
+      core   = kind >= 2;
+      fabric = kind < 2 || kind >= 4;
       reg_write(ADDR_THRESHOLD, 32'd5);
       conflicts_on_bank3(conflict_value);
       for (real offset = -0.45 * HCLK_PERIOD + 0.01 * real'(random.below(20)); offset < stop; offset += step) begin
         if (core && conflict_value == 0)
           conflicts_on_bank3(conflict_value);
-        crossing_trial(write, core, offset, conflict_value);
+        crossing_trial(write, core, fabric, offset, conflict_value);
         if (core)
           conflict_value = 0;
         trials++;
@@ -2519,6 +2544,7 @@ module vmem_tb;
     model        = new;
     stim         = new(random);
     board        = new;
+    pipe         = new;
     hclk_phase   = 0.05 + HCLK_PERIOD * random.fraction();
     reset_length = (16.0 * clk_period > 8.0 * HCLK_PERIOD) ? 16.0 * clk_period : 8.0 * HCLK_PERIOD;
 
@@ -2552,8 +2578,10 @@ module vmem_tb;
     reg_expect(ADDR_TAG_ERROR, model.read_register(ADDR_TAG_ERROR));
     $display("loads: %0d released, %0d at %0d cycles, %0d held by tag order, %0d with a bank conflict in the window",
              board.loads_released, board.exact_checks, LATENCY, board.r3_checks, board.unclean_loads);
-    $display("ready: low on every port in %0d cycles, %0d after a held row and %0d at THRESHOLD, %0d cycles with a row held",
-             board.stall_cycles, falls_held, falls_credit, model.timing.held_cycles);
+    $display("cycle model: ready matched in %0d cycles (%0d while THRESHOLD was open), %0d releases matched, %0d cycles with a row held",
+             ready_checks, pipe.free_cycles, release_checks, pipe.held_cycles);
+    $display("merge: %0d words waited at the head of an output queue, at most %0d cycles there (bound %0d) and %0d in the queue (bound %0d)",
+             pipe.merge_waits, pipe.merge_wait_max, MERGE_WAIT, pipe.queue_wait_max, QUEUE_WAIT);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;

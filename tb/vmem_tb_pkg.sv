@@ -13,6 +13,12 @@ package vmem_tb_pkg;
   localparam int OUTSTANDING   = 64;
   localparam int HISTORY       = 1024;
 
+  // Cycles that a word may wait at the merge: at the head of a half
+  // crossbar's output queue, and in that queue behind another word
+  // (Denbigh-VMEM Interface Specification, section 4.3)
+  localparam int MERGE_WAIT    = 1;
+  localparam int QUEUE_WAIT    = 3;
+
   localparam logic [1:0] IDLE        = 2'b00;
   localparam logic [1:0] BUSY        = 2'b01;
   localparam logic [1:0] NONSEQ      = 2'b10;
@@ -70,6 +76,7 @@ package vmem_tb_pkg;
     int          response;
     logic [31:0] rdata;
     int          waits;
+    int          core_epoch;
 
     function new(bit write, logic [11:0] addr, logic [31:0] wdata,
                  logic [2:0] size = SIZE_WORD, logic [1:0] trans = NONSEQ);
@@ -85,6 +92,7 @@ package vmem_tb_pkg;
       this.response = PENDING;
       this.rdata    = '0;
       this.waits    = 0;
+      this.core_epoch = 0;
     endfunction
 
     function string mismatch(int index, int expected_response, logic [31:0] expected_data, bit check_data);
@@ -588,6 +596,580 @@ package vmem_tb_pkg;
       end else
         r3_checks++;
       return "";
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Cycle model of the core path
+  // ==========================================================================
+
+  // One transferred request on its way through the pipeline. The tag is the
+  // port's load count, which the design carries in place of reqP_tag.
+  class pipe_request;
+    int     port;
+    bit     store;
+    int     bank;
+    int     tag;
+    longint transfer_cycle;
+    longint queue_cycle;
+    longint head_cycle;
+
+    function new(int port, bit store, int bank, longint transfer_cycle);
+      this.port           = port;
+      this.store          = store;
+      this.bank           = bank;
+      this.tag            = -1;
+      this.transfer_cycle = transfer_cycle;
+      this.queue_cycle    = -1;
+      this.head_cycle     = -1;
+    endfunction
+  endclass
+
+  // Every register of the request, launch, bank, return and release path as
+  // the Denbigh-VMEM Specification, sections 2 and 3, describes it, stepped
+  // at each clk edge with the requests that the design transferred. It
+  // gives reqP_ready and ldP_valid for every cycle. The one freedom is the
+  // core edge at which a THRESHOLD write is performed, so the model carries
+  // each value that the register may hold, with the ready that follows from
+  // it, until a completed transfer tells the value.
+  class pipeline_model;
+    localparam int CHOICES = 4;
+    localparam int GROUPS  = SLICES / 2;
+
+    // Request stage
+    bit          head_full;
+    bit          skid_full;
+    pipe_request head_row     [PORTS];
+    pipe_request skid_row     [PORTS];
+    int          outstanding  [PORTS];
+    bit          release_late [PORTS];
+    int          load_count   [PORTS];
+
+    // Skew stage
+    pipe_request skew      [PORTS];
+    bit          waiting   [PORTS];
+    int          rank      [PORTS];
+    bit          same_bank [PORTS][PORTS];
+    int          row_count [BANKS];
+
+    // Credits, threshold and the registers to the slices
+    int          free_credits     [BANKS];
+    bit          dequeue_first    [BANKS];
+    bit          dequeue_second   [BANKS];
+    int          credit           [BANKS];
+    int          choices;
+    int          threshold_choice [CHOICES];
+    bit          hit_choice       [CHOICES];
+    bit          ready_choice     [CHOICES][PORTS];
+    pipe_request launched         [PORTS];
+    pipe_request broadcast        [PORTS];
+    pipe_request arrival          [PORTS];
+
+    // Banks
+    pipe_request queue   [BANKS][$];
+    pipe_request fifo    [BANKS][$];
+    pipe_request reading [BANKS];
+    bit          room    [BANKS];
+    bit          granted [BANKS];
+    bit          dequeue [BANKS];
+
+    // Half crossbars (0 west, 1 east) and merges
+    pipe_request out_queue   [2][PORTS][$];
+    logic [3:0]  inner_mask  [2][PORTS][GROUPS];
+    logic [3:0]  outer_mask  [2][PORTS];
+    bit          prefer_east [PORTS];
+
+    // Return buffers and load-data registers
+    pipe_request buffer_input [PORTS];
+    int          buffer_head  [PORTS];
+    pipe_request stored       [PORTS][TAGS];
+    pipe_request buffer_out   [PORTS];
+    pipe_request port_out     [PORTS];
+
+    int          hold_edges;
+    string       error;
+
+    // Figures
+    longint      merge_waits;
+    int          merge_wait_max;
+    int          queue_wait_max;
+    longint      held_cycles;
+    longint      free_cycles;
+
+    function new();
+      merge_waits      = 0;
+      merge_wait_max   = 0;
+      queue_wait_max   = 0;
+      held_cycles      = 0;
+      free_cycles      = 0;
+      reset();
+    endfunction
+
+    // Reset state of the core domain. The top's logic leaves reset after
+    // edge R+1, where R is the first edge with rst_n high, and the slices
+    // and far regions later, before any request reaches them.
+    function void reset();
+      head_full  = 1'b0;
+      skid_full  = 1'b0;
+      hold_edges = 2;
+      error      = "";
+      for (int p = 0; p < PORTS; p++) begin
+        head_row[p]     = null;
+        skid_row[p]     = null;
+        outstanding[p]  = 0;
+        release_late[p] = 1'b0;
+        load_count[p]   = 0;
+        skew[p]         = null;
+        waiting[p]      = 1'b0;
+        rank[p]         = 0;
+        launched[p]     = null;
+        broadcast[p]    = null;
+        arrival[p]      = null;
+        prefer_east[p]  = 1'b0;
+        buffer_input[p] = null;
+        buffer_head[p]  = 0;
+        buffer_out[p]   = null;
+        port_out[p]     = null;
+        for (int q = 0; q < PORTS; q++)
+          same_bank[p][q] = 1'b0;
+        for (int t = 0; t < TAGS; t++)
+          stored[p][t] = null;
+        for (int h = 0; h < 2; h++) begin
+          out_queue[h][p].delete();
+          outer_mask[h][p] = '0;
+          for (int g = 0; g < GROUPS; g++)
+            inner_mask[h][p][g] = '0;
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        row_count[b]      = 0;
+        free_credits[b]   = QUEUE_DEPTH;
+        dequeue_first[b]  = 1'b0;
+        dequeue_second[b] = 1'b0;
+        credit[b]         = 0;
+        queue[b].delete();
+        fifo[b].delete();
+        reading[b]        = null;
+        room[b]           = 1'b1;
+        granted[b]        = 1'b0;
+        dequeue[b]        = 1'b0;
+      end
+      choices             = 1;
+      threshold_choice[0] = QUEUE_DEPTH;
+      hit_choice[0]       = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        ready_choice[0][p] = 1'b0;
+    endfunction
+
+    function void note(string text);
+      if (error == "")
+        error = text;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // THRESHOLD
+    // ------------------------------------------------------------------------
+
+    // A write on its way may be performed at any core edge until its OKAY
+    function void threshold_written(int value);
+      for (int k = 0; k < choices; k++)
+        if (threshold_choice[k] == value)
+          return;
+      if (choices == CHOICES) begin
+        note("more THRESHOLD values on their way than the model keeps");
+        return;
+      end
+      threshold_choice[choices] = value;
+      hit_choice[choices]       = hit_choice[0];
+      for (int p = 0; p < PORTS; p++)
+        ready_choice[choices][p] = ready_choice[0][p];
+      choices++;
+    endfunction
+
+    // A completed write or read tells the value
+    function void threshold_known(int value);
+      int keep;
+      keep = -1;
+      for (int k = choices - 1; k >= 0; k--)
+        if (threshold_choice[k] == value)
+          keep = k;
+      if (keep < 0) begin
+        note($sformatf("THRESHOLD holds %0d, which no transfer wrote", value));
+        return;
+      end
+      threshold_choice[0] = threshold_choice[keep];
+      hit_choice[0]       = hit_choice[keep];
+      for (int p = 0; p < PORTS; p++)
+        ready_choice[0][p] = ready_choice[keep][p];
+      choices = 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Outputs of the present cycle
+    // ------------------------------------------------------------------------
+
+    function pipe_request release_of(int port);
+      return port_out[port];
+    endfunction
+
+    function logic [PORTS-1:0] ready_of(int k);
+      logic [PORTS-1:0] value;
+      for (int p = 0; p < PORTS; p++)
+        value[p] = ready_choice[k][p];
+      return value;
+    endfunction
+
+    // The THRESHOLD choice that gives the ready seen, else -1
+    function int ready_match(logic [PORTS-1:0] seen);
+      for (int k = 1; k < choices; k++)
+        if (ready_of(k) != ready_of(0)) begin
+          free_cycles++;
+          break;
+        end
+      for (int k = 0; k < choices; k++)
+        if (ready_of(k) === seen)
+          return k;
+      return -1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Crossbar helpers
+    // ------------------------------------------------------------------------
+
+    // Bank 8j + s is local bank j of slice s. Group g of a half is the
+    // half's g-th slice: west 0, 1, 4 and 5, east 2, 3, 6 and 7.
+    function int half_bank(int half, int group, int local_bank);
+      return SLICES * local_bank + ((group < 2) ? group : group + 2) + 2 * half;
+    endfunction
+
+    // Round robin over four, from above the last winner
+    function int round_robin(logic [3:0] bits, logic [3:0] mask);
+      for (int k = 0; k < 4; k++)
+        if (bits[k] && mask[k])
+          return k;
+      for (int k = 0; k < 4; k++)
+        if (bits[k])
+          return k;
+      return -1;
+    endfunction
+
+    function logic [3:0] above(int winner);
+      logic [3:0] mask;
+      for (int k = 0; k < 4; k++)
+        mask[k] = k > winner;
+      return mask;
+    endfunction
+
+    // A bank offers its second word in the cycle after a grant
+    function pipe_request candidate(int bank);
+      if (granted[bank])
+        return (fifo[bank].size() >= 2) ? fifo[bank][1] : null;
+      return (fifo[bank].size() >= 1) ? fifo[bank][0] : null;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // One rising clk edge
+    // ------------------------------------------------------------------------
+
+    // incoming[p] is the request transferred at this edge, or null. Cycle is
+    // the clk cycle that ends at the edge.
+    function void clock_edge(pipe_request incoming [PORTS], longint cycle);
+      bit          load_transfer   [PORTS];
+      bit          fits            [PORTS];
+      bit          launch          [PORTS];
+      bit          over            [CHOICES];
+      bit          grant_now       [BANKS];
+      bit          dequeue_counted [BANKS];
+      bit          released_now    [PORTS];
+      pipe_request picked          [2][PORTS];
+      pipe_request merged          [PORTS];
+      pipe_request arrivals        [$];
+      bit          push;
+      bit          advance;
+      bit          any_waiting;
+      bit          pop;
+      bit          skid_next;
+
+      if (hold_edges > 0) begin
+        hold_edges--;
+        return;
+      end
+
+      for (int b = 0; b < BANKS; b++)
+        dequeue_counted[b] = dequeue_second[b];
+      for (int p = 0; p < PORTS; p++)
+        released_now[p] = port_out[p] != null;
+
+      // Transfers and tags
+      push = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        load_transfer[p] = incoming[p] != null && !incoming[p].store;
+        if (incoming[p] != null)
+          push = 1'b1;
+        if (load_transfer[p]) begin
+          incoming[p].tag = load_count[p];
+          load_count[p]   = (load_count[p] + 1) % TAGS;
+        end
+      end
+
+      // Launch check: the longest prefix of waiting slots that fit
+      advance     = 1'b1;
+      any_waiting = 1'b0;
+      for (int i = 0; i < PORTS; i++) begin
+        int ahead;
+        ahead = 0;
+        fits[i] = 1'b0;
+        if (waiting[i]) begin
+          for (int j = 0; j < i; j++)
+            if (same_bank[i][j] && waiting[j])
+              ahead++;
+          fits[i] = free_credits[skew[i].bank] > rank[i] && ahead < BANK_WRITES;
+        end
+        launch[i] = waiting[i] && advance && fits[i];
+        if (waiting[i] && !fits[i])
+          advance = 1'b0;
+        any_waiting = any_waiting | waiting[i];
+      end
+      if (any_waiting && !advance)
+        held_cycles++;
+      pop = advance && head_full;
+
+      // Threshold compare of the credit counts before the edge
+      for (int k = 0; k < choices; k++) begin
+        over[k] = 1'b0;
+        for (int b = 0; b < BANKS; b++)
+          if (credit[b] >= threshold_choice[k])
+            over[k] = 1'b1;
+      end
+
+      // Half crossbars, from the banks' words and grants before the edge
+      for (int b = 0; b < BANKS; b++)
+        grant_now[b] = 1'b0;
+      for (int h = 0; h < 2; h++)
+        for (int p = 0; p < PORTS; p++) begin
+          logic [3:0] group_request;
+          int         inner [GROUPS];
+          picked[h][p]  = null;
+          group_request = '0;
+          for (int g = 0; g < GROUPS; g++) begin
+            logic [3:0] request;
+            request = '0;
+            for (int j = 0; j < SLICE_BANKS; j++) begin
+              pipe_request word;
+              word       = candidate(half_bank(h, g, j));
+              request[j] = out_queue[h][p].size() < 2 && word != null && word.port == p;
+            end
+            inner[g]         = round_robin(request, inner_mask[h][p][g]);
+            group_request[g] = request != '0;
+          end
+          if (group_request != '0) begin
+            int outer;
+            int bank;
+            outer = round_robin(group_request, outer_mask[h][p]);
+            bank  = half_bank(h, outer, inner[outer]);
+            if (grant_now[bank])
+              note($sformatf("bank %0d picked for two ports", bank));
+            grant_now[bank]         = 1'b1;
+            picked[h][p]            = candidate(bank);
+            inner_mask[h][p][outer] = above(inner[outer]);
+            outer_mask[h][p]        = above(outer);
+          end
+        end
+
+      // Merges, from the heads of the two output queues of each port
+      for (int p = 0; p < PORTS; p++) begin
+        bit west;
+        bit east;
+        west = out_queue[0][p].size() > 0;
+        east = out_queue[1][p].size() > 0;
+        for (int h = 0; h < 2; h++)
+          if (out_queue[h][p].size() > 0 && out_queue[h][p][0].head_cycle < 0)
+            out_queue[h][p][0].head_cycle = cycle;
+        merged[p] = null;
+        if (east && (!west || prefer_east[p]))
+          merged[p] = out_queue[1][p].pop_front();
+        else if (west)
+          merged[p] = out_queue[0][p].pop_front();
+        if (merged[p] != null) begin
+          int at_head;
+          int in_queue;
+          at_head  = int'(cycle - merged[p].head_cycle);
+          in_queue = int'(cycle - merged[p].queue_cycle);
+          if (at_head > 0)
+            merge_waits++;
+          if (at_head > merge_wait_max)
+            merge_wait_max = at_head;
+          if (in_queue > queue_wait_max)
+            queue_wait_max = in_queue;
+          if (at_head > MERGE_WAIT || in_queue > QUEUE_WAIT)
+            note($sformatf("port %0d: the word of tag %0d waited %0d cycles at the head of its output queue and %0d in it, bounds %0d and %0d",
+                           p, merged[p].tag, at_head, in_queue, MERGE_WAIT, QUEUE_WAIT));
+        end
+        if (west && east)
+          prefer_east[p] = !prefer_east[p];
+      end
+      for (int h = 0; h < 2; h++)
+        for (int p = 0; p < PORTS; p++)
+          if (picked[h][p] != null) begin
+            picked[h][p].queue_cycle = cycle + 1;
+            out_queue[h][p].push_back(picked[h][p]);
+          end
+
+      // Return buffers and load-data registers
+      for (int p = 0; p < PORTS; p++) begin
+        pipe_request word;
+        pipe_request released;
+        int          head;
+        word     = buffer_input[p];
+        head     = buffer_head[p];
+        released = null;
+        if (word != null && word.tag == head)
+          released = word;
+        else if (stored[p][head] != null)
+          released = stored[p][head];
+        if (word != null && released != word) begin
+          if (stored[p][word.tag] != null)
+            note($sformatf("port %0d: tag %0d written to the return buffer while in use", p, word.tag));
+          stored[p][word.tag] = word;
+        end
+        if (released != null) begin
+          stored[p][head] = null;
+          buffer_head[p]  = (head + 1) % TAGS;
+        end
+        port_out[p]     = buffer_out[p];
+        buffer_out[p]   = released;
+        buffer_input[p] = merged[p];
+      end
+
+      // Banks: queue head, SRAM access, return FIFO, room and dequeue pulse
+      for (int b = 0; b < BANKS; b++) begin
+        pipe_request head;
+        bit          access;
+        bit          load;
+        arrivals.delete();
+        for (int p = 0; p < PORTS; p++)
+          if (arrival[p] != null && arrival[p].bank == b)
+            arrivals.push_back(arrival[p]);
+        if (arrivals.size() > BANK_WRITES)
+          note($sformatf("%0d arrivals at bank %0d in one cycle", arrivals.size(), b));
+        head = null;
+        if (queue[b].size() > 0)
+          head = queue[b][0];
+        else if (arrivals.size() > 0)
+          head = arrivals[0];
+        access = head != null && (head.store || room[b] || granted[b]);
+        load   = access && !head.store;
+        foreach (arrivals[i])
+          queue[b].push_back(arrivals[i]);
+        if (access)
+          void'(queue[b].pop_front());
+        if (queue[b].size() > QUEUE_DEPTH)
+          note($sformatf("bank %0d queue above %0d entries", b, QUEUE_DEPTH));
+
+        if (granted[b]) begin
+          if (fifo[b].size() == 0)
+            note($sformatf("grant to bank %0d with an empty return FIFO", b));
+          else
+            void'(fifo[b].pop_front());
+        end
+        if (reading[b] != null)
+          fifo[b].push_back(reading[b]);
+        if (fifo[b].size() > 3)
+          note($sformatf("return FIFO of bank %0d above three words", b));
+        room[b]           = fifo[b].size() + int'(load) < 3;
+        reading[b]        = load ? head : null;
+        granted[b]        = grant_now[b];
+        dequeue_second[b] = dequeue_first[b];
+        dequeue_first[b]  = dequeue[b];
+        dequeue[b]        = access;
+      end
+
+      // Credits. The threshold count follows the launch register, and the
+      // free credits are charged with the whole row when it advances.
+      for (int b = 0; b < BANKS; b++) begin
+        int count;
+        int kept;
+        count = 0;
+        for (int p = 0; p < PORTS; p++)
+          if (launched[p] != null && launched[p].bank == b)
+            count++;
+        credit[b]       = credit[b] + count - int'(dequeue_counted[b]);
+        kept            = free_credits[b] + int'(dequeue_counted[b]);
+        free_credits[b] = (advance && any_waiting) ? kept - row_count[b] : kept;
+        if (credit[b] > QUEUE_DEPTH)
+          note($sformatf("bank %0d holds %0d credits", b, credit[b]));
+      end
+
+      // Slice input, broadcast and launch registers
+      for (int p = 0; p < PORTS; p++) begin
+        arrival[p]   = broadcast[p];
+        broadcast[p] = launched[p];
+        launched[p]  = launch[p] ? skew[p] : null;
+      end
+
+      // Skew stage
+      if (advance) begin
+        for (int i = 0; i < PORTS; i++) begin
+          waiting[i] = pop && head_row[i] != null;
+          if (pop)
+            skew[i] = head_row[i];
+        end
+        if (pop) begin
+          for (int b = 0; b < BANKS; b++)
+            row_count[b] = 0;
+          for (int i = 0; i < PORTS; i++) begin
+            rank[i] = 0;
+            for (int j = 0; j < PORTS; j++)
+              same_bank[i][j] = 1'b0;
+            if (skew[i] != null) begin
+              row_count[skew[i].bank]++;
+              for (int j = 0; j < i; j++)
+                if (skew[j] != null && skew[j].bank == skew[i].bank) begin
+                  same_bank[i][j] = 1'b1;
+                  rank[i]++;
+                end
+            end
+          end
+        end
+      end else begin
+        for (int i = 0; i < PORTS; i++)
+          waiting[i] = waiting[i] && !launch[i];
+      end
+
+      // Ready, outstanding loads and request rows
+      skid_next = skid_full ? !pop : (head_full && !pop && push);
+      if (skid_full && push)
+        note("a request was transferred while the skid row was full");
+      for (int k = 0; k < choices; k++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          int remaining;
+          remaining = outstanding[p] - int'(release_late[p]);
+          ready_choice[k][p] = !hit_choice[k] && !skid_next &&
+                               (load_transfer[p] ? remaining < TAGS - 1 : remaining < TAGS);
+        end
+        hit_choice[k] = over[k];
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        outstanding[p]  = outstanding[p] - int'(release_late[p]) + int'(load_transfer[p]);
+        release_late[p] = released_now[p];
+        if (outstanding[p] > TAGS)
+          note($sformatf("port %0d holds %0d outstanding loads", p, outstanding[p]));
+      end
+      if (skid_full) begin
+        if (pop) begin
+          for (int p = 0; p < PORTS; p++)
+            head_row[p] = skid_row[p];
+          skid_full = 1'b0;
+        end
+      end else if (head_full && !pop) begin
+        skid_full = push;
+        for (int p = 0; p < PORTS; p++)
+          skid_row[p] = incoming[p];
+      end else begin
+        head_full = push;
+        for (int p = 0; p < PORTS; p++)
+          head_row[p] = incoming[p];
+      end
     endfunction
   endclass
 

@@ -92,16 +92,17 @@ Open:
   +6.9 ps; the flow gate lists this under a row of its own.
 - The late-change revision has not been started.
 
-Known weaknesses of the checks: the bench's model follows the return path only
-roughly, so a test that runs a bank out of credits while returns back up can
-see an unexplained fall of ready, and top mutant 5 (the merge's priority
-toggling after bank conflicts, which shifts port-0 releases by a cycle) is
-not caught, since the interface leaves that timing free (`runs/mutants.rst`).
+Known weaknesses of the checks: the bench predicts `req<p>_ready` and every
+release cycle from a cycle model of the specification's pipeline, with the
+merge's priority rule that the interface states (interface section 4.3). The
+one freedom it keeps is the core edge of a THRESHOLD write (interface section
+3.5).
 The bench's stimulus depends on the start state through the unreset
-`core_up` synchronizer. Two top mutants and three slice mutants survive
-(`runs/mutants.rst`); four of them change no value that the interface
-defines, and the miters that show it were run outside the repository. The
-four-state reset run is on RTL, where an `if` on an unknown value can hide
+`core_up` synchronizer. Two top mutants and three slice mutants survived the
+design check of commit c614cdc (`runs/mutants.rst`). Four of them change no
+value at the top's ports, as miters run outside the repository show, and top
+mutant 5 is now caught by the cycle model (top 29 of 30 and 20 of 20 in the
+mutants run of `runs/mutants.rst`, section 4). The four-state reset run is on RTL, where an `if` on an unknown value can hide
 it, and a shift test cannot see two flops exchanged within one chain.
 Sign-off's DRC samples windows of the die, not all of it.
 

@@ -13,9 +13,15 @@ Denbigh-VMEM (``vmem``) is the 128 KiB vector local memory of one vector
 core, with eight request ports, eight load-data ports and an AHB-Lite slave
 for its registers. It is a hard block in ASAP7 of 508.36 x 322.65 um (1.58
 to 1), placed between the address generators to the west and the register
-file to the east. Its ports and their behaviour are given in the Denbigh-VMEM
-Interface Specification. The outline is fixed at RTL freeze, and the pin
-positions below are those of the routed block.
+file to the east. It contains eight copies of the hardened slice
+``vmem_slice`` (115.02 x 136.62 um). Its ports and their behaviour are given
+in the Denbigh-VMEM Interface Specification. The outline is fixed at RTL
+freeze, and the pin positions below are those of the routed block.
+
+Unless stated otherwise, the figures in these notes come from the hand-off
+views of the base revision, built by ``make handoff`` from the layout of slice
+run 26 and top run R6, and from ``make signoff`` of commit 603826a on that
+layout.
 
 2 Clocks
 ========
@@ -33,14 +39,59 @@ The block's own budget includes 20 ps of setup and 8 ps of hold uncertainty on
 each clock. Both clocks must run while a reset is held, because all but 9 of
 the block's flip-flops reset synchronously.
 
+2.1 Insertion delay
+-------------------
+
+The clock trees of the top and of the slices are built and balanced inside the
+block. The slices' clock pins are sinks of the top's ``clk`` tree, clocked
+early by the insertion delay of their own trees. The table below gives the
+insertion delay from each clock pin to the earliest and the latest register or
+macro clock pin, as the Liberty models state it (minimum and maximum clock
+tree path, at 20 ps of slew at the pin), and the mean arrival at the top's own
+registers, measured on the routed block with extracted wires.
+
+=========  ======  ===========  ===========  ================  ================
+Clock      Corner  Earliest     Latest       Mean arrival      Mean arrival,
+                                                               sign-off
+=========  ======  ===========  ===========  ================  ================
+``clk``    SS      330.5 ps     438.8 ps     421.1 ps          423.5 ps
+``clk``    FF      216.2 ps     286.9 ps     266.0 ps          268.7 ps
+``hclk``   SS      70.6 ps      78.6 ps      91.7 ps           92.6 ps
+``hclk``   FF      44.5 ps      48.8 ps      52.7 ps           53.3 ps
+=========  ======  ===========  ===========  ================  ================
+
+The earliest ``clk`` path ends in a slice, whose registers the top's tree
+reaches first. The models' tables run from 0 to 315 ps of slew at the pin, so
+the chip's own clock slew selects its figure. The mean arrival is taken with
+the constraints' driving cell on the clock pin (``BUFx4_ASAP7_75t_L``, 11 to
+13 ps at SS and 5 to 6 ps at FF in the final stage's timing reports), which the
+models leave out, so it can exceed the models' latest path on ``hclk``. The
+mean arrival of the hand-off views and sign-off's figure differ by less than
+3 ps. Inside a slice, ``clk`` reaches the registers and macros 132.0 to
+203.6 ps after the slice's pin at SS and 83.5 to 143.0 ps at FF.
+
+2.2 Port timing reference
+-------------------------
+
+Every port budget of section 7 counts from the mean clock arrival at the
+top's own registers, which the constraints represent by the register nearest
+that mean. An input budget of 321 ps therefore means that the data must arrive
+at the pin within 321 ps of a ``clk`` edge taken 421.1 ps after the edge at the
+``clk`` pin (SS). The Liberty models contain this reference in their arcs, so
+that a chip timed with them needs no latency of its own for the block. The
+clock tree of the chip must deliver ``clk`` to the block's pin earlier than to
+the neighbouring logic by about the mean arrival, or that logic must absorb
+the difference.
+
 3 Resets
 ========
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
 active low, may be asserted at any time without reference to a clock, and are
 released inside the block through its own synchronizers. Each must be held low
-for at least 16 ``clk`` cycles and at least 8 ``hclk`` cycles. At the
-functional clock frequencies a low time of 12.5 ns meets both.
+for at least 16 ``clk`` cycles and at least 8 ``hclk`` cycles, as the
+Denbigh-VMEM Specification, section 5.1, derives. At the functional clock
+frequencies these are 11.4 ns and 10 ns, so a low time of 12.5 ns meets both.
 
 The two resets may be asserted alone or together, in traffic or during a
 register transfer, with the outcomes given in the Denbigh-VMEM Interface
@@ -49,6 +100,12 @@ length. After ``rst_n`` rises, ``req<p>_ready`` rises at the earliest in the
 cycle after the third rising ``clk`` edge at which ``rst_n`` is high. Register
 transfers whose address phase is at least 8 ``hclk`` cycles after the rise
 complete with OKAY.
+
+Both reset pins stand on the west edge just north of the AHB-Lite pins
+(section 6). The block bounds its own wires from ``rst_n`` and ``hresetn`` to
+one period of their clock and cuts hold on them, because release is
+asynchronous. The chip's reset needs no timing towards the block beyond the
+minimum length.
 
 4 Request and load-data ports
 =============================
@@ -97,32 +154,70 @@ bus must keep the rules below.
 6 Pins
 ======
 
-The pins are placed on the edges below. Port 0 of the request and load-data
-ports is at the south end of its edge.
+The signal pins of the base revision are listed below by interface, as its
+pin table gives them. Positions are pin centres along the edge, in um from the
+south-west corner of the block. Within a group the pins follow the port list of
+the RTL (for a request port ``valid``, ``ready``, ``store``, ``addr``, ``tag``
+and ``wdata``, for a load-data port ``valid`` and ``data``, for the AHB-Lite
+slave ``hsel`` to ``hrdata``), each bus from bit 0, from south to north or from
+west to east, at a pitch of 0.096 um.
 
-==============================  ======  ===============================================
-Pins                            Edge    Placement
-==============================  ======  ===============================================
-``req<p>_*``                    west    in port order from the south
-AHB-Lite, ``rst_n``,            west    north of the request ports
-``hresetn``
-``ld<p>_*``                     east    in port order from the south, ports 4 to 7
-                                        in the northernmost 80 um
-``clk``                         north   at the middle of the edge
-``hclk``, ``scan_*``            north   west half
-supplies                        face    M9 straps over the whole block
-==============================  ======  ===============================================
+==============================  =====  ======  =====  =====================
+Pins                            Count  Edge    Layer  Position (um)
+==============================  =====  ======  =====  =====================
+``req0_*``                      87     west    M4     y 27.372 to 35.628
+``req1_*``                      87     west    M4     y 63.084 to 71.340
+``req2_*``                      87     west    M4     y 98.796 to 107.052
+``req3_*``                      87     west    M4     y 134.508 to 142.764
+``req4_*``                      87     west    M4     y 156.108 to 164.364
+``req5_*``                      87     west    M4     y 179.532 to 187.788
+``req6_*``                      87     west    M4     y 215.244 to 223.500
+``req7_*``                      87     west    M4     y 250.956 to 259.212
+AHB-Lite                        86     west    M4     y 286.572 to 294.732
+``rst_n``, ``hresetn``          2      west    M4     y 294.828, 294.924
+``ld0_*``                       65     east    M4     y 54.252 to 60.396
+``ld1_*``                       65     east    M4     y 114.636 to 120.780
+``ld2_*``                       65     east    M4     y 134.316 to 140.460
+``ld3_*``                       65     east    M4     y 182.316 to 188.460
+``ld4_*``                       65     east    M4     y 242.700 to 248.844
+``ld5_*``                       65     east    M4     y 262.668 to 268.812
+``ld6_*``                       65     east    M4     y 282.732 to 288.876
+``ld7_*``                       65     east    M4     y 302.700 to 308.844
+``hclk``                        1      north   M7     x 1.808
+``scan_*``                      23     north   M5     x 251.052 to 253.164
+``clk``                         1      north   M7     x 254.160
+==============================  =====  ======  =====  =====================
 
-Signals route to M7 inside the block, and M8 and M9 carry power only. The
-block's static IR drop stays within 2% of the supply from its M9 straps inward,
-1% in the slices and 1% in the top level.
+The west and east pins lie at x 0.042 and 508.314 and the north pins at
+y 322.6. Signals route to M7 inside the block, and M8 and M9 carry power only.
+The LEF abstract blocks every layer from M1 to M9 over the whole block, so the
+chip routes no wire across it. The slice's pins all lie on its spine edge, on
+M3 but for ``clk`` on M5, and matter only for a chip that reads the block's
+netlist flat.
+
+6.1 Late revision
+-----------------
+
+The late revision moves load-data ports 4 to 7, in order, to the eastmost
+80 um of the north edge (section 10). Their positions are to be taken from the
+late revision's pin table once it is built. Every other pin keeps its place.
+
+==============================  =====  ======  =====  =====================
+Pins                            Count  Edge    Layer  Position (um)
+==============================  =====  ======  =====  =====================
+``ld4_*``                       65     north   open   open
+``ld5_*``                       65     north   open   open
+``ld6_*``                       65     north   open   open
+``ld7_*``                       65     north   open   open
+==============================  =====  ======  =====  =====================
 
 7 Timing at the boundary
 ========================
 
 The block meets the external delays below. Each is the part of the clock period
-that the logic outside the block may use. The timing models assume that every
-port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+that the logic outside the block may use, counted from the reference of
+section 2.2. The budgets assume that every input is driven by a
+``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF.
 
 =====================  ======  ============  =============  ======================
 Ports                  Mode    Base          Late revision  Fraction of the period
@@ -136,18 +231,98 @@ scan chain 10          func    500 ps        500 ps         40%
 all ports              shift   4 ns          4 ns           40% of 10 ns
 =====================  ======  ============  =============  ======================
 
-Setup is met at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
+Setup is met at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF. The
+base top misses SS setup at present (section 12).
+
+The Liberty models are written from a copy of the constraints without the
+driving cells, each corner in a run of its own, so that the chip's own drivers
+set the input slews and no corner's model takes another's clock to output.
+They carry the constraints' 5% derates and the macros' 10% derate. The
+models' minimum period on each clock is listed below.
+
+=========  ==========  ==========  ==========  ===========
+Model      Clock       SS          TT          FF
+=========  ==========  ==========  ==========  ===========
+``vmem``   ``clk``     870.9 ps    674.6 ps    568.8 ps
+``vmem``   ``hclk``    686.0 ps    464.1 ps    345.3 ps
+slice      ``clk``     712.4 ps    580.9 ps    555.9 ps
+=========  ==========  ==========  ==========  ===========
+
+The SS model of the top therefore fails a 0.714 ns ``clk`` at the chip until
+the top's SS setup miss is closed. The models leave out the constraints'
+exceptions that name a ``-through`` or ``-to`` point, which are the bounds on
+the crossings between ``clk`` and ``hclk`` inside the block, so they may be
+tighter than the block. The chip may instead time the block flat from its
+netlist and SPEF, with the slice's netlist and SPEF read for each of the eight
+slice instances (``u_slice0`` to ``u_slice7``).
 
 8 Scan
 ======
 
 ``scan_en`` must be 0 in functional operation. In scan shift both clocks run at
 100 MHz with ``scan_en`` at 1. The block has eleven chains from ``scan_in[i]``
-to ``scan_out[i]``. Chains 0 to 7 each pass through one slice, chains 8 and 9
-hold the top level's ``clk`` flip-flops and chain 10 its ``hclk`` flip-flops.
+to ``scan_out[i]``, whose lengths are listed below.
 
-9 Late-change revision
-======================
+==========  ===========================================  ==========  ========
+Chain       Content                                      Flip-flops  Clock
+==========  ===========================================  ==========  ========
+0 to 7      chain s through slice s, its chain 0 then 1  7,009 each  ``clk``
+8           the top's ``clk`` flip-flops, west part      3,882       ``clk``
+9           the top's ``clk`` flip-flops, east part      3,881       ``clk``
+10          the top's ``hclk`` flip-flops                83          ``hclk``
+==========  ===========================================  ==========  ========
+
+The chains are stitched after the first global placement in the order of the
+flip-flops' locations. Each scan flip-flop passes its inverted output to the
+next, so a value shifted through a chain is inverted once per flip-flop. The
+nine flip-flops with an asynchronous reset are on no chain. The flow writes no
+chain order file yet, so the order stands only in the routed netlist, where
+each chain can be traced from ``scan_in[i]`` through the scan inputs.
+
+9 Power
+=======
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the
+top's M9 straps, 1.6 um wide and running from y 0.261 to 322.389 um, as listed
+below.
+
+=======  ================================================================  =====
+Net      Straps                                                            Count
+=======  ================================================================  =====
+``VDD``  full height at x 4.416 and at 12.816 + 21.6k um (k = 0 to 22),    26
+         and two short ones at x 500.596 (y 58.6 to 138.4 and 174.7 to
+         262.7)
+``VSS``  full height at x 10.216 + 21.6k um (k = 0 to 22), and two short   25
+         ones at x 503.236 (y 58.6 to 138.4 and 174.7 to 262.7)
+=======  ================================================================  =====
+
+Positions are the straps' west edges. The block's grid from M9 down to the
+slices' M5 straps and to its own rails is given in the Denbigh-VMEM
+Specification, section 10. The chip's grid must reach every strap from above
+and hold it at the supply along its length, because the block's analysis
+feeds each strap over its whole shape.
+
+The block draws the power below on the sustained workload test at TT
+(0.70 V, 25 C), with each slice, its macros included, at the figure of its own
+run.
+
+==========================  =========  ===================
+Part                        Power      Current at 0.70 V
+==========================  =========  ===================
+eight slices                566.4 mW   809 mA
+top cells                   50.7 mW    72 mA
+block                       617.2 mW   882 mA
+==========================  =========  ===================
+
+The macros' share is only what their Liberty states, so these figures are
+estimates. The static IR drop of the block may be at most 2% of the supply on
+each rail, counted from its M9 straps, of which 1% falls in the slices and 1%
+in the top. The chip's own drop from its supplies to the straps comes on top.
+The slice reads 0.59% on ``VDD`` and 0.56% on ``VSS``. The top's share is open
+(section 12).
+
+10 Late-change revision
+=======================
 
 The block is delivered in two revisions. The base revision closes to the
 budgets of section 7. Once the register file's floorplan is approved, the late
@@ -163,22 +338,79 @@ each level's instances are added, resized or moved. The late revision is
 proven equivalent to the frozen RTL and signs off at the new budgets. The base
 revision already meets them, so the chip's timing can assume either.
 
-10 Hand-off views
+11 Hand-off views
 =================
 
-Each revision is delivered with the views below.
+Each revision is delivered as one folder per level, ``vmem`` and
+``vmem_slice``, with the views below. Both revisions place the same slice.
 
-=====================  =========================================================
-View                   Content
-=====================  =========================================================
-GDS                    full layout, slices and macros merged
-LEF                    abstract with pins, obstructions and supply straps
-Pin placement          pin positions and layers as placed
-Liberty                timing models at SS (0.63 V, 100 C) and at FF
-Netlist                gate-level Verilog of the top and the slice
-SPEF                   extracted parasitics of the top and the slice
-SDC                    constraints for ``func`` and ``scan_shift``
-=====================  =========================================================
+=====================  ======================  ===============================================
+View                   File                    Content
+=====================  ======================  ===============================================
+GDS                    ``LEVEL.gds``           full layout, cells and slices merged, the
+                                               macros empty
+LEF                    ``LEVEL.lef``           abstract with pins, supply straps and a
+                                               blockage of each layer that the level uses
+                                               (M1 to M5 in the slice, M1 to M9 in the top)
+Liberty                ``LEVEL_SS.lib``,       timing models at SS (0.63 V, 100 C), TT
+                       ``LEVEL_TT.lib``,       (0.70 V, 25 C) and FF (0.77 V, 0 C)
+                       ``LEVEL_FF.lib``
+Netlist                ``LEVEL.v``             routed gate-level Verilog
+SPEF                   ``LEVEL_SS.spef``,      extracted parasitics of the routed level
+                       ``LEVEL_TT.spef``,
+                       ``LEVEL_FF.spef``
+SDC                    ``sdc/``                the mode files ``func.sdc`` and
+                                               ``scan_shift.sdc`` with every file that they
+                                               source, in folders named as the project's
+Pin placement          ``LEVEL_pins.tsv``      port, direction, edge, layer and position
+                                               of every signal pin, in port order
+Clock reference        ``LEVEL_clocks.tsv``    mean clock arrival and reference register
+                                               at SS and FF
+=====================  ======================  ===============================================
 
-The macros have typical Liberty only, and the block's timing models derate
-their arcs by 10%. Figures that rest on them are estimates.
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics (339.56 pF of net capacitance in the top and
+55.16 pF in the slice, in each file) and differ only in how a few coupling
+capacitances are split. The corners differ in the cells' views alone. The SDC
+files take their reference register from a procedure file of the sign-off
+installation, which ``common.sdc`` sources, so they can be read only where
+that file is installed. The macros have typical Liberty only, and the block's
+timing models derate their arcs by 10%. Figures that rest on them are
+estimates.
+
+Before delivery the views of each level are held to one another. The LEF's
+pins, the Liberty's pins at each corner and the SPEF's ports must equal the
+netlist's ports with their directions, the GDS must have the level as its one
+top cell with a label on each LEF pin, and every row of the pin table must lie
+on its LEF pin, layer and edge. The check does not compare timing arcs with
+the layout.
+
+12 Open items
+=============
+
+The items below are open in the base revision.
+
+====  ==========================================================================
+Item  State
+====  ==========================================================================
+1     The top misses SS setup by 147 ps, on the broadcast register's paths to
+      the far slices (3 and 7), and flat timing across both levels agrees
+      within 0.5 ps. TT and FF setup and every hold pass. The SS model's
+      minimum ``clk`` period of 870.9 ps shows the same miss.
+2     The top's static IR drop is open. Sign-off puts each slice's whole
+      current on one node at the slice's centre and reads 21.3% on ``VDD``
+      and 36.7% on ``VSS`` there, although a slice draws its current over its
+      M5 straps across its whole area. The sum of both levels takes the same
+      figures. Without the slices' current the top's grid read ``VSS`` 1.14%
+      against its 1%, at the foot of the channel between columns 2 and 3, just
+      north of the spine.
+3     Flat hold across both levels reads -18.3 ps at FF and -2.5 ps at SS on
+      request-port inputs, because flat timing refers the port delays to a
+      slice register. The top's own sign-off passes hold at +4.5 ps. Only the
+      20 worst paths of each flat run were read.
+4     The flow's timer reads the slice's output paths 15 to 25 ps worse than
+      sign-off, which passes the slice at +6.9 ps.
+5     The late revision has not been built, and its pin positions
+      (section 6.1) and views are still to come.
+6     No chain order file is written for test (section 8).
+====  ==========================================================================

@@ -21,8 +21,14 @@ SDC_vmem           ?= constraints/vmem/func.sdc
 NETLIST_vmem_slice ?= $(BUILD)/vmem_slice/synth/vmem_slice.v
 NETLIST_vmem       ?= $(BUILD)/vmem/synth/vmem.v
 
-# Every constraint file of a level counts, as the mode files source others
-sdc_files = $(wildcard $(dir $(SDC_$(1)))*.sdc)
+# Every constraint file of a level counts, as the mode files source others.
+# A level whose files source some from another folder lists them all.
+sdc_files = $(or $(SDC_FILES_$(1)),$(wildcard $(dir $(SDC_$(1)))*.sdc))
+
+# Folder and file name of a level. A second level may take the layout of a
+# first in a folder of its own, under the first one's name.
+level_dir  = $(or $(LEVEL_DIR_$(1)),$(BUILD)/$(1))
+level_stem = $(or $(LEVEL_STEM_$(1)),$(1))
 
 # Stage order
 STAGES          := floorplan macros pdn pins scan place cts route eco
@@ -47,7 +53,7 @@ stage_script = $(or $(wildcard flow/$(2)/$(1).tcl),$(script_$(1)),flow/$(1).tcl)
 stage_hook   = $(wildcard $(TOOL_HOOKS)/$(1).tcl)
 
 # Environment of every step of level $(1)
-flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SETTINGS=$(SETTINGS_$(1)) \
+flow_env = FLOW_LEVEL=$(call level_stem,$(1)) FLOW_BUILD=$(call level_dir,$(1)) FLOW_SETTINGS=$(SETTINGS_$(1)) \
            FLOW_SDC=$(SDC_$(1)) FLOW_NETLIST=$(NETLIST_$(1)) FLOW_HOOKS=$(TOOL_HOOKS) \
            FLOW_RTL="$(RTL_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
@@ -88,16 +94,16 @@ endef
 CORNERS := SS FF
 
 define corner_rules
-$(BUILD)/$(1)/$(2)/$(3).sum: FORCE | $(BUILD)/$(1)/eco/$(1).odb $(if $(filter abstract,$(2)),$(BUILD)/$(1)/abstract/sdc/func.sdc)
-	@scripts/stamp.sh $$@ -s "$(TOOL_VERSIONS)" $(BUILD)/$(1)/eco/$(1).odb flow/$(2).tcl \
+$(call level_dir,$(1))/$(2)/$(3).sum: FORCE | $(call level_dir,$(1))/eco/$(call level_stem,$(1)).odb $(if $(filter abstract,$(2)),$(call level_dir,$(1))/abstract/sdc/func.sdc)
+	@scripts/stamp.sh $$@ -s "$(TOOL_VERSIONS)" $(call level_dir,$(1))/eco/$(call level_stem,$(1)).odb flow/$(2).tcl \
 	  $(extra_$(2)) $(call stage_hook,$(2)) $(FLOW_COMMON) $(SETTINGS_$(1)) $(call sdc_files,$(1))
 
-$(BUILD)/$(1)/$(2)/$(3).done: $(BUILD)/$(1)/$(2)/$(3).sum
+$(call level_dir,$(1))/$(2)/$(3).done: $(call level_dir,$(1))/$(2)/$(3).sum
 	@echo "$(2) of $(1) at $(3)"
 	@$(call flow_env,$(1)) FLOW_CORNER=$(3) \
-	  $(if $(filter abstract,$(2)),FLOW_SDC=$(BUILD)/$(1)/abstract/sdc/$(notdir $(SDC_$(1)))) \
-	  $(call pnr_run,flow/$(2).tcl,$(BUILD)/$(1)/$(2)/$(3).log)
-	@grep -E '^(worst slack|tns)' $(BUILD)/$(1)/$(2)/$(3).log || true
+	  $(if $(filter abstract,$(2)),FLOW_SDC=$(call level_dir,$(1))/abstract/sdc/$(notdir $(SDC_$(1)))) \
+	  $(call pnr_run,flow/$(2).tcl,$(call level_dir,$(1))/$(2)/$(3).log)
+	@grep -E '^(worst slack|tns)' $(call level_dir,$(1))/$(2)/$(3).log || true
 	@touch $$@
 endef
 
@@ -106,7 +112,7 @@ $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/$(firstword $(CORNERS)).done ;
 endef
 
 define abstract_sdc_rules
-$(BUILD)/$(1)/abstract/sdc/func.sdc: $(call sdc_files,$(1))
+$(call level_dir,$(1))/abstract/sdc/func.sdc: $(call sdc_files,$(1))
 	@mkdir -p $$(@D)
 	@for file in $$^; do sed '/set_driving_cell/d' $$$$file > $$(@D)/$$$$(basename $$$$file); done
 endef

@@ -125,7 +125,20 @@ installs the Debian packages the project uses.
 | `make own-checks` | flat timing, skew, clock slew, SLVT, IR sum and bench figures |
 | `make model` | the Murphi models of ordering and flow control (outside CI) |
 | `make signoff` | both levels from scratch, the full sign-off of each, then the own checks |
+| `make handoff` | hand-off views of both levels of a revision, then their check (`make check-handoff`) |
 | `make help` | every target |
+
+`make handoff` builds the views that chip integration takes, for both levels
+of one revision, in `build/handoff/base/` or, with `REVISION=late`, in
+`build/handoff/late/` from the late top's final stage in `build/vmem_late/`.
+Both revisions place the base slice. Each level's folder holds its GDS, LEF
+abstract, Liberty at SS, TT and FF, routed netlist, SPEF at SS, TT and FF, the
+SDC files of both modes, a pin table in port order and a table of the clock
+arrival that the port budgets count from. The target then holds each level's
+LEF, Liberty, SPEF, GDS and pin table to its netlist and fails on any
+mismatch. The folder is built and never committed. The Denbigh-VMEM
+Integration Notes describe the views and the block's pins, clocks, power and
+open items.
 
 `build/` may be a link to a folder outside the checkout; every result is
 rebuilt from committed files, and a stage reruns when the content of its

@@ -8,7 +8,7 @@ load_stage place $timing_corners
 run_hook cts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [concat $kit_dont_use $no_twin]
+set_dont_use [concat $kit_dont_use $no_twin $slow_gates]
 
 # ----------------------------------------------------------------------------
 # Clock tree

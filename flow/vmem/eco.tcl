@@ -13,7 +13,7 @@ load_design route $timing_corners
 run_hook eco
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [concat $kit_dont_use $no_twin]
+set_dont_use [concat $kit_dont_use $no_twin $slow_gates]
 source flow/vmem/skew.tcl
 
 # ----------------------------------------------------------------------------
@@ -103,6 +103,28 @@ set tree [dict create]
 foreach net $scan_nets {
   dict set tree [$net getName] 1
 }
+# Nets whose slew comes within 5% of the cells' 320 ps limit on extracted
+# wires join the tree. A weak scan flop driving its next chain link across
+# a crossbar read 339 ps at sign-off, and after its repair another net 321.
+set_max_transition 304 [current_design]
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set slow_nets 0
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)/(\w+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> cell pin]} {
+    continue
+  }
+  set inst [[block] findInst [string map {[ \\[ ] \\]} $cell]]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $cell of a slew violation"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {![dict exists $tree [$net getName]]} {
+    dict set tree [$net getName] 1
+    incr slow_nets
+  }
+}
+puts "eco: $slow_nets nets over their slew limit join the scan enable tree"
+
 set held {}
 foreach net [[block] getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]
@@ -114,6 +136,7 @@ foreach net [[block] getNets] {
 }
 unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin 10
+set_max_transition 320 [current_design]
 foreach net $held {
   $net setDoNotTouch 0
 }

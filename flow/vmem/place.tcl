@@ -8,7 +8,7 @@ load_stage scan
 run_hook place
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [concat $kit_dont_use $no_twin]
+set_dont_use [concat $kit_dont_use $no_twin $slow_gates]
 
 # ----------------------------------------------------------------------------
 # Port buffers

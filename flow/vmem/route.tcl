@@ -9,7 +9,7 @@ load_stage cts $timing_corners
 run_hook route
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [concat $kit_dont_use $no_twin]
+set_dont_use [concat $kit_dont_use $no_twin $slow_gates]
 source flow/vmem/skew.tcl
 
 # ----------------------------------------------------------------------------

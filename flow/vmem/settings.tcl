@@ -17,6 +17,12 @@ set reset_ports     {rst_n hresetn}
 # reset. They need DFFASRHQN, which has no scan twin, so it stays usable
 # here and the scan stage leaves those flops off the chains.
 set no_twin         {DFFHQx4_* DFFLQ* DHL* DLL* SDF*}
+
+# Clock gates of the DC family take 75 to 110 ps of enable setup at SS,
+# against 35 to 45 ps for ICGx1 to ICGx5. Repair had sized the request
+# slots' gates into ICGx6p67DC, whose enables from the request ports then
+# missed by 6 ps, so the top's stages leave that family out.
+set slow_gates      {ICGx*DC_*}
 set async_flop      DFFASRHQNx1
 
 # ----------------------------------------------------------------------------
@@ -241,6 +247,8 @@ set route_setup_margin 20
 # broadcast wires ran at 0.9 ns per mm, against 0.33 for the best wires.
 set late_net_width     2
 
-# Repair on extracted wires
-set eco_setup_margin   0
+# Repair on extracted wires. Setup repair aims 10 ps past the period,
+# because sign-off read the request inputs' paths to their clock gates'
+# enables up to 4.5 ps worse than the router's timer.
+set eco_setup_margin   10
 set eco_hold_margin    5

@@ -19,10 +19,10 @@ EQCHECK_CLOCKS_vmem       := clk hclk
 # because the slice's own proof holds scan_en low and reads no scan_in.
 EQCHECK_TIES_vmem         := vmem_slice.scan_in=2
 
-# eqcheck_run LEVEL
-eqcheck_run = $(call flow_env,$(1)) EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_$(1))" \
+# eqcheck_run LEVEL[,BUILD]: a revision of the level gives its own build folder
+eqcheck_run = $(call flow_env,$(1)) $(if $(2),FLOW_BUILD=$(2)) EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_$(1))" \
               EQCHECK_TIES="$(EQCHECK_TIES_$(1))" EQCHECK_MODELS="$(EQCHECK_MODELS)" \
               EQCHECK_BUDGET=$(EQCHECK_BUDGET) tools/eqcheck.sh
 
 # Name used outside tools/
-equivalence_run = $(call eqcheck_run,$(1))
+equivalence_run = $(call eqcheck_run,$(1),$(2))

@@ -335,8 +335,11 @@ revision makes two changes as an ECO on the routed base:
 
 The clock tree, the flip-flops and the RTL are unchanged, and at most 3% of
 each level's instances are added, resized or moved. The late revision is
-proven equivalent to the frozen RTL and signs off at the new budgets. The base
-revision already meets them, so the chip's timing can assume either.
+proven equivalent to the frozen RTL and is signed off at the new budgets. The
+base revision does not meet them: timed against the late budgets, its request
+inputs miss by 66 ps at SS (run L1), so the chip's timing must assume the
+budgets of the revision that it receives. The pin order of the moved ports is
+given in the Denbigh-VMEM Interface Specification, section 4.4.
 
 11 Hand-off views
 =================

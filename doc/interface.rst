@@ -206,6 +206,16 @@ of one port reach both halves in one cycle only after a bank conflict, so the
 waits occur only then, and they delay edge A of section 4.2 by the same number
 of cycles.
 
+4.4 Pin order of the late revision
+----------------------------------
+
+In the late revision the pins of load-data ports 4 to 7 stand on the east
+half of the north edge, within its eastmost 80 um. They are in port order
+from the west, with port 4 westmost and port 7 at the east end, and each
+port's pins run from ``ld<p>_valid`` through ``ld<p>_data[0]`` to
+``ld<p>_data[63]`` from west to east. Every other pin keeps its place in the
+base revision (Denbigh-VMEM Integration Notes, section 6).
+
 5 AHB-Lite slave
 ================
 

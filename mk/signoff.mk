@@ -38,7 +38,7 @@ SIGNOFF_VIEWS  := $(foreach level,vmem_slice vmem,\
                     FINAL_NETLIST_$(level)=$(SIGNOFF_OUT)/$(level)/layout/final.v \
                     PARASITICS_$(level)=$(SIGNOFF_OUT)/$(level)/parasitics)
 
-signoff: ## full sign-off of the slice, then the top, then the own checks
+signoff: ## full sign-off of the slice, then the top, then the own checks, then the late top
 	$(MAKE) --no-print-directory final-vmem_slice views-vmem_slice final-vmem
 	status=0; \
 	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vmem_slice || status=1; \
@@ -47,4 +47,5 @@ signoff: ## full sign-off of the slice, then the top, then the own checks
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $(SIGNOFF_VIEWS) $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-late || status=1; \
 	exit $$status

@@ -73,3 +73,18 @@ R5     route    -171.8   -185.8   -13.4     ..       9,162 edges, 0 router viol.
 R6     final    -156.9   ..       +5.4      ..       0 router violations            ..          ``top_closure``
 R6     sign-off -147.0   ..       +4.5      ..       0 router violations            63,124      ``top_closure``
 =====  =======  =======  =======  ========  =======  =============================  ==========  ===========================
+
+3 Late revision
+===============
+
+The late revision's runs are listed below. Both use the routed top of run R6
+and the late constraints, and ECO figures are the flow's at SS and FF
+together.
+
+=====  ==========  ================================================  ==================
+Run    Stage       Result                                            Record
+=====  ==========  ================================================  ==================
+L1     margins     request inputs -66.5 ps on 404 ends (SS)          ``late_margins``
+L2     ECO, final  request inputs -61.1 ps on 48 ends, 0.93% of the  ``late_eco``
+                   top's instances changed
+=====  ==========  ================================================  ==================

@@ -1,0 +1,57 @@
+# ============================================================================
+# func.sdc : functional mode constraints of vmem, late revision
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks and mode
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 714  [get_ports clk]
+create_clock -name hclk -period 1250 [get_ports hclk]
+
+# Scan enable is low in functional operation, so the clock gates follow
+# their enables and every scan flip-flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] .. vmem common.sdc]
+
+set core   [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# ----------------------------------------------------------------------------
+# Request ports
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core -min 0   $request_inputs
+set_input_delay  {*}$core -max 393 $request_inputs
+set_output_delay {*}$core -min 0   $request_outputs
+set_output_delay {*}$core -max 393 $request_outputs
+
+# ----------------------------------------------------------------------------
+# Load-data ports
+# ----------------------------------------------------------------------------
+
+set_output_delay {*}$core -min 0   $load_outputs
+set_output_delay {*}$core -max 357 $load_outputs
+
+# ----------------------------------------------------------------------------
+# AHB-Lite ports
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$fabric -min 0   $ahb_inputs
+set_input_delay  {*}$fabric -max 500 $ahb_inputs
+set_output_delay {*}$fabric -min 0   $ahb_outputs
+set_output_delay {*}$fabric -max 500 $ahb_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core   -min 0   $core_scan_inputs
+set_input_delay  {*}$core   -max 286 $core_scan_inputs
+set_output_delay {*}$core   -min 0   $core_scan_outputs
+set_output_delay {*}$core   -max 286 $core_scan_outputs
+set_input_delay  {*}$fabric -min 0   $fabric_scan_inputs
+set_input_delay  {*}$fabric -max 500 $fabric_scan_inputs
+set_output_delay {*}$fabric -min 0   $fabric_scan_outputs
+set_output_delay {*}$fabric -max 500 $fabric_scan_outputs

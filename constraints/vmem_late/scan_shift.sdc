@@ -1,0 +1,38 @@
+# ============================================================================
+# scan_shift.sdc : scan shift constraints of vmem, late revision
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks and mode
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+
+# Scan enable is high while shifting, which opens every clock gate and
+# selects each flip-flop's scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] .. vmem common.sdc]
+
+set core   [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every port takes 40% of the shift period against its own clock.
+set core_inputs    [concat $request_inputs $core_scan_inputs]
+set core_outputs   [concat $request_outputs $load_outputs $core_scan_outputs]
+set fabric_inputs  [concat $ahb_inputs $fabric_scan_inputs]
+set fabric_outputs [concat $ahb_outputs $fabric_scan_outputs]
+
+set_input_delay  {*}$core   -min 0    $core_inputs
+set_input_delay  {*}$core   -max 4000 $core_inputs
+set_output_delay {*}$core   -min 0    $core_outputs
+set_output_delay {*}$core   -max 4000 $core_outputs
+set_input_delay  {*}$fabric -min 0    $fabric_inputs
+set_input_delay  {*}$fabric -max 4000 $fabric_inputs
+set_output_delay {*}$fabric -min 0    $fabric_outputs
+set_output_delay {*}$fabric -max 4000 $fabric_outputs

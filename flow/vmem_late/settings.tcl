@@ -1,0 +1,29 @@
+# ============================================================================
+# settings.tcl : settings of the late revision of vmem
+# ============================================================================
+
+# The late revision is an ECO on the routed top, so it takes every setting
+# of the base and adds only those of its own stages
+source flow/vmem/settings.tcl
+
+# ----------------------------------------------------------------------------
+# Start
+# ----------------------------------------------------------------------------
+
+# Build folder of the base top, whose routed stage the ECO starts from
+if {[info exists ::env(FLOW_BASE)]} {
+  set base_build $::env(FLOW_BASE)
+} else {
+  set base_build [file join [file dirname $::env(FLOW_BUILD)] vmem]
+}
+set base_stage      eco
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Load-data ports 4 to 7 leave the east edge for the east end of the north
+# edge, port 4 westmost. They take a stretch as long as the north span that
+# they held on the east edge, at the same layers and spacing.
+set moved_ports     {4 5 6 7}
+set moved_span      $load_north_span

@@ -90,7 +90,10 @@ Open:
 - The flow's own timer reads the slice's output paths 15 to 25 ps worse than
   sign-off, so its final report shows -16.0 ps at SS where sign-off passes at
   +6.9 ps; the flow gate lists this under a row of its own.
-- The late-change revision has not been started.
+- The late-change revision (`runs/late_margins.rst`, `runs/late_eco.rst`)
+  is built by ECO on the base's routed top and proves equivalent to the RTL,
+  but its request inputs still miss the 393 ps budget at SS on ends behind
+  the slot clock gates, counters and tag checks (`signoff/pending`).
 
 Known weaknesses of the checks: the bench predicts `req<p>_ready` and every
 release cycle from a cycle model of the specification's pipeline, with the
@@ -124,8 +127,10 @@ installs the Debian packages the project uses.
 | `make scan-shift-vmem`, `make fourstate` | scan shift through every chain, four-state reset run |
 | `make own-checks` | flat timing, skew, clock slew, SLVT, IR sum and bench figures |
 | `make model` | the Murphi models of ordering and flow control (outside CI) |
-| `make signoff` | both levels from scratch, the full sign-off of each, then the own checks |
 | `make handoff` | hand-off views of both levels of a revision, then their check (`make check-handoff`) |
+| `make final-vmem_late`, `make signoff-late` | the late revision by ECO on the routed top, and its sign-off, ECO count, flow gate and equivalence |
+| `make margins-vmem_late` | the base top timed against the late budgets |
+| `make signoff` | both levels from scratch, the full sign-off of each, the own checks, then the late top |
 | `make help` | every target |
 
 `make handoff` builds the views that chip integration takes, for both levels

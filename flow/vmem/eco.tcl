@@ -147,6 +147,45 @@ read_constraints
 # and fixed places that the hook allows, because its buffering added 11,371 cells here and
 # left the router 37,464 nets to route again, which it could not close.
 repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
+
+# Ends that stay within the margin get faster flavours of the cells on
+# their worst paths, where that gains slack there and keeps hold. A cell
+# that changes flavour only keeps its place and wires. Sign-off read one
+# end into a slice 0.5 ps short that this timer had just inside the period.
+proc end_slack {end} {
+  get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack
+}
+
+set faster 0
+foreach path [find_timing_paths -path_delay max -group_path_count $eco_flavour_ends \
+    -slack_max $eco_setup_margin] {
+  set end [get_full_name [get_property $path endpoint]]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set before [end_slack $end]
+    set hold   [sta::worst_slack_cmd min]
+    set tns    [sta::total_negative_slack_cmd max]
+    foreach flavour [faster_flavours $master] {
+      replace_cell [$inst getName] $flavour
+      if {[end_slack $end] > $before && [sta::total_negative_slack_cmd max] >= $tns
+          && [sta::worst_slack_cmd min] >= min($hold, 0)} {
+        incr faster
+        break
+      }
+      replace_cell [$inst getName] $master
+    }
+  }
+}
+puts "eco: $faster cells take a faster flavour"
+
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
 # Only new and resized cells may move while they are legalized

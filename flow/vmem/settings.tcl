@@ -251,4 +251,5 @@ set late_net_width     2
 # because sign-off read the request inputs' paths to their clock gates'
 # enables up to 4.5 ps worse than the router's timer.
 set eco_setup_margin   10
+set eco_flavour_ends   300
 set eco_hold_margin    5

@@ -373,9 +373,44 @@ ORed with the domain's reset, and its test enable is ``scan_en``. Every gated
 register is therefore clocked while reset is held and clears like any other
 (finding R5). A gated data register without a reset is allowed only where a
 reset valid bit guards it. The held fields of the register crossing never use
-the wrapper (section 4.2).
+the wrapper (section 4.3).
 
-4.2 Register crossing
+4.2 Clock tree
+--------------
+
+The top's tree takes each slice's clock pin as a sink with the insertion delay
+of the slice's view, whose clock-tree paths run from 128 to 200 ps at SS, and
+clocks the pins that much ahead of the top's registers. Every clock gate drives
+a subtree of its own, which the tree builder splits into four to six leaf
+buffers for a slot of the broadcast register. Gates of the DC family are kept
+out of the top, because their enable setup at SS (75 to 110 ps) is twice that
+of ``ICGx1`` to ``ICGx5``, and the request slots' gate enables start at the
+request ports. No group is skewed on purpose. The routed arrivals of run R11,
+midway between early and late, are given below by register group.
+
+==================================  =========  ===============  ===============
+Group                               Registers  SS min to max    FF min to max
+==================================  =========  ===============  ===============
+Request stage (port registers)      1,506      370 to 394 ps    228 to 246 ps
+Skew unit                           927        373 to 383 ps    229 to 242 ps
+Launch and credit unit              1,361      370 to 386 ps    228 to 242 ps
+Broadcast register                  720        371 to 396 ps    228 to 239 ps
+West half crossbar and merges       1,328      369 to 416 ps    221 to 263 ps
+East half crossbar and merges       1,328      369 to 423 ps    226 to 265 ps
+Load-data registers                 520        383 to 403 ps    236 to 253 ps
+Register file and crossing          53         372 to 389 ps    229 to 236 ps
+Reset pipeline                      13         374 to 396 ps    231 to 245 ps
+Slice clock pins                    8          179 to 192 ps    110 to 124 ps
+==================================  =========  ===============  ===============
+
+A slice's registers are clocked 128 to 200 ps after its pin at SS, at 307 to
+392 ps, so the top's registers stand within the slices' later half. The paths
+into the slices (``bc_``, ``xb_``) lose what the paths out of them (``rt_``,
+``ld_``, ``deq_``, ``reg_``) gain, and both directions close with the repair of
+section 8.4, so no group takes a planned offset. The own skew check reports
+the earliest and latest register of each group across both levels.
+
+4.3 Register crossing
 ---------------------
 
 Register accesses cross between the domains with a four-phase handshake of
@@ -602,9 +637,10 @@ scan chain 10              func    500 ps          500 ps         40% of 1.25 ns
 all ports                  shift   4 ns            4 ns           40% of 10 ns
 =========================  ======  ==============  =============  ===============
 
-Because the port registers stand at their edges, the base revision is built to
-meet the late revision's budgets from the start. SLVT cells may be at most 32% of
-each level's cells, and LVT cells are unrestricted.
+The base revision closes to its own budgets. Timed against the late budgets,
+its request inputs miss at SS, so the late revision repairs those paths by ECO
+(section 9.4). SLVT cells may be at most 32% of each level's cells, and LVT
+cells are unrestricted.
 
 8.2 Slice ports
 ---------------
@@ -663,8 +699,24 @@ placer's seed alone moves that result by about 80 ps, so the loop's margin is
 not yet established. The stage from the banks to the half crossbars is the
 longest wire stage of the top, and it sets where the half crossbars stand.
 
+8.4 Wires across the die
+------------------------
+
+The buses that cross the die run up to 480 um, from the broadcast register to
+the far slices and from the slices to the east strip. Their budgets hold only
+if repair before routing sees their real wires, so the top estimates signal
+wires from the extraction rules. An estimate from M6's per-length figure read
+the broadcast path 31 ps inside the period on the clock-tree database, where
+the routed wires missed it by 157 ps. Setup is repaired again on global
+routes, where long late nets may take up to twice the least width, and once
+more on extracted wires with a margin of 10 ps. In run R11 the broadcast to
+slice 7 (446 um) takes 238 ps in buffers and 133 ps in wire, which is 0.81 ns
+per mm against 1.14 ns per mm in run R6, and it meets the 500 ps share with
+16 ps to spare (run record "Top runs R7 to R11: wire estimates and the
+buses").
+
 9 Floorplan
-===========
+============
 
 9.1 Outline and regions
 -----------------------

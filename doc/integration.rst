@@ -260,8 +260,12 @@ slice instances (``u_slice0`` to ``u_slice7``).
 ======
 
 ``scan_en`` must be 0 in functional operation. In scan shift both clocks run at
-100 MHz with ``scan_en`` at 1. The block has eleven chains from ``scan_in[i]``
-to ``scan_out[i]``, whose lengths are listed below.
+100 MHz with ``scan_en`` at 1, and ``scan_en`` is timed like the other scan
+ports, within the 4 ns budget of section 7. The block has eleven chains from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 each pass through one slice,
+chains 8 and 9 hold the top level's ``clk`` flip-flops and chain 10 its
+``hclk`` flip-flops. Their lengths are
+listed below.
 
 ==========  ===========================================  ==========  ========
 Chain       Content                                      Flip-flops  Clock

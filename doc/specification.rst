@@ -565,6 +565,12 @@ their functional frequencies. In ``scan_shift``, ``scan_en`` is 1 and both
 clocks run at 100 MHz. Scan is full, and every clock gate passes the clock
 while ``scan_en`` is 1.
 
+The functional constraints hold ``scan_en`` at 0. The shift constraints do
+not hold it at 1 but time it as a scan input with the budget of section 8, so
+that its tree to every scan flip-flop and clock gate is checked at 10 ns, and
+both inputs of each flip-flop are timed in that mode. The slice's timing
+model carries setup and hold checks on ``scan_en`` for the same reason.
+
 The top has eleven chains and each slice has two. The table below gives the
 top chains. No chain mixes ``clk`` and ``hclk`` flip-flops, so the two clocks
 need no phase relation while shifting. The nine flip-flops with an asynchronous

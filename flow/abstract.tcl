@@ -16,7 +16,10 @@ write_spef $build/abstract/$corner.spef
 read_spef  $build/abstract/$corner.spef
 
 # The constraints read here have no driving cells, which the model would
-# otherwise count into every arc from an input.
+# otherwise count into every arc from an input. Scan enable is left free,
+# so that the model checks it and the top times its scan enable tree into
+# the slice in the shift mode.
+unset_case_analysis [get_ports $scan_enable]
 write_timing_model -library_name ${level}_$corner $build/abstract/${level}_$corner.lib
 if {$corner eq [lindex $timing_corners 0]} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef

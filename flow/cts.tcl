@@ -125,10 +125,11 @@ foreach entry $macro_buffers {
     [$inst getName] [$parent getName]]
 }
 
-# Port budgets now count from the tree's mean arrival
+# Port budgets now count from the tree's mean arrival, taken on the tree's
+# estimated wires
 set clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_mode_sdc $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Repair

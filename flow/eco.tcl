@@ -63,9 +63,8 @@ repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
 # itself. Each cell on their worst paths, the launching register included,
 # takes a faster flavour of the same size, and each gate a stronger drive,
 # where that gains slack there and keeps hold. Paths to output ports get
-# flavours only: the router's timer counts the early derate on their
-# reference register, which sign-off does not, so they read 15 to 20 ps
-# short here, and stronger cells were moved on legalization and slowed them.
+# flavours only, because stronger cells on them were moved on legalization
+# and slowed them.
 proc end_slack {end} {
   get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack
 }

@@ -21,32 +21,36 @@ if {$corner eq [lindex $timing_corners 0]} {
 # Extraction
 # ----------------------------------------------------------------------------
 
-# The timer reads the extraction back from its SPEF file. A layout with
-# shorts is refused at first. It is then extracted with its faults kept,
-# else from its DEF by OpenROAD. Where all of these fail it is timed on
+# The timer reads the extraction back from its SPEF file. OpenROAD
+# extracts first, from the DEF, because sign-off extracts with it, and the
+# router's own extraction read 9% more capacitance from the same rules,
+# which put the top's setup slack 10 ps and the slice's 5 ps below
+# sign-off's on the same layout. Where OpenROAD fails the router extracts,
+# and a layout with shorts, which it refuses at first, is extracted once
+# more with its faults kept. Where all of these fail it is timed on
 # placement estimates and gets no SPEF, so that every later check that
 # needs one fails.
 set rules $platform/rcx_patterns.rules
 set spef  $build/final/$corner.spef
+set extract_log $build/final/${corner}_extract.log
 file delete $spef
-if {![catch {extract_parasitics -ext_model_file $rules} refusal]} {
-  puts "final: extracted"
+set ::env(EXTRACT_DEF)  $build/eco/$level.def
+set ::env(EXTRACT_SPEF) $spef
+if {![catch {exec openroad -threads $::env(THREADS) -no_init -no_splash -exit \
+               scripts/extract_spef.tcl > $extract_log 2>@1}]} {
+  puts "final: extracted from the DEF by OpenROAD"
+} elseif {![catch {extract_parasitics -ext_model_file $rules} refusal]} {
+  puts "final: extracted by the router, after OpenROAD failed, see $extract_log"
   write_spef $spef
 } elseif {$extraction_fault_options ne {}
           && ![catch {extract_parasitics -ext_model_file $rules {*}$extraction_fault_options}]} {
-  puts "final: extracted with the layout's faults kept, after a refusal: $refusal"
+  puts "final: extracted with the layout's faults kept, after OpenROAD failed, see\
+    $extract_log, and a refusal: $refusal"
   write_spef $spef
 } else {
-  set ::env(EXTRACT_DEF)  $build/eco/$level.def
-  set ::env(EXTRACT_SPEF) $spef
-  if {[catch {exec openroad -threads $::env(THREADS) -no_init -no_splash -exit \
-                scripts/extract_spef.tcl > $build/final/${corner}_extract.log 2>@1}]} {
-    file delete $spef
-    puts "final: timed on placement estimates, extraction refused: $refusal, and OpenROAD\
-      failed, see $build/final/${corner}_extract.log"
-  } else {
-    puts "final: extracted from the DEF by OpenROAD, after a refusal: $refusal"
-  }
+  file delete $spef
+  puts "final: timed on placement estimates, OpenROAD failed, see $extract_log, and\
+    extraction was refused: $refusal"
 }
 if {[file exists $spef]} {
   read_extracted $spef $corner

@@ -28,6 +28,14 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
+# The port budgets take the reference register's arrival on the global
+# routes, so the constraints are read once more on them, and the wires
+# again for the port loads
+estimate_parasitics -global_routing
+read_mode_sdc $::env(FLOW_SDC)
+foreach port $flow_free_ports {
+  unset_case_analysis [get_ports $port]
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

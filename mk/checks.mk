@@ -19,10 +19,12 @@ equivalence-vmem: ## prove the top's last netlist equal to its RTL, slices as bl
 # Flow results
 # ----------------------------------------------------------------------------
 
+FLOW_PENDING ?= signoff/pending
+
 # check_flow LEVEL: the full session log stays beside the level's stages
 define check_flow
 mkdir -p $(BUILD)/$(1)/checks
-$(call flow_env,$(1)) openroad -no_init -no_splash -exit scripts/check_flow.tcl 2>&1 \
+$(call flow_env,$(1)) FLOW_PENDING=$(FLOW_PENDING) openroad -no_init -no_splash -exit scripts/check_flow.tcl 2>&1 \
   | tee $(BUILD)/$(1)/checks/flow.log | grep -E '^(PASS|FAIL|OPEN|note|check_flow|Error|\[ERROR|[0-9]+ passed)'
 endef
 

@@ -23,7 +23,9 @@ The slice runs are listed below. Runs up to 15 used working copies of the
 RTL that preceded its first commit, and run 16 that of commit a241425. Runs
 17 to 25 used the RTL of commit 62ad6a2, and run 25 is the flow of commit
 3cb3c8b. Run 26 is ``make signoff`` on a clean clone of commit 603826a, with
-the RTL of commit c614cdc. Figures of sign-off runs are those of the sign-off command at SS
+the RTL of commit c614cdc. Run 27 is a rebuild from synthesis with the
+flow of the record ``flow_signoff_agreement``, on the same RTL, and its
+sign-off is the slack and electrical checks alone. Figures of sign-off runs are those of the sign-off command at SS
 (setup) and FF (hold), in both modes.
 
 =====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
@@ -42,6 +44,8 @@ TS     place         -45.5    -76.3    +8.7      58%      207 edges             
 22     sign-off      -0.5     ..       +3.2      ..       ..                    0      ..          ``slice_closure``
 25     sign-off      +0.6     0        +3.2      69.9%    ..                    0      9,454.5     ``slice_closure``
 26     sign-off      +6.9     0        +5.7      69.8%    ..                    0      ..          ``top_closure``
+27     final         +0.4     0        +5.4      ..       ..                    0      ..          ``flow_signoff_agreement``
+27     sign-off      +1.4     ..       +4.8      ..       ..                    0      ..          ``flow_signoff_agreement``
 =====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
 
 2 Top
@@ -55,24 +59,31 @@ the views of the slice as routed before its closure runs. The route figures
 of R4 are those of the sign-off command's own extraction. R5 is read on
 global routes (RTL of commit 62ad6a2, spine of 44.01 um), and R6 is the flow
 of commit ecd14f2 on the RTL of commit c614cdc, whose ``make signoff`` run on
-commit 603826a gave the same layout and the sign-off figures.
+commit 603826a gave the same layout and the sign-off figures. A1 is the top
+rebuilt from synthesis on the views of slice run 27, and A2 is A1 with the
+eco stage's slew repair of that record. Their sign-off is the slack and
+electrical checks alone.
 
-=====  =======  =======  =======  ========  =======  =============================  ==========  ===========================
-Run    Stage    WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
-=====  =======  =======  =======  ========  =======  =============================  ==========  ===========================
-T2     place    -1,012   -772     +21       41%      ..                             53,761      ``top_placement``
-T6     place    -42.9    -30.8    +16.1     35%      25% of the die (scratch)       51,356      ``top_placement``
-T12    place    -73.3    -36.2    0.0       35.5%    27% of the die (scratch)       49,671      ``top_placement``
-T13    place    -36.6    -8.04    -1.8      40.9%    not run                        56,908      ``top_placement``
-T14    place    +0.1     0        +20.5     40.9%    not run                        57,233      ``top_placement``
-P1     place    -83.5    -84.4    +16.4     ..       15,894 edges                   61,999      ``top_route``
-P4     place    +37.4    0        +21.2     ..       0 edges                        58,768      ``top_route``
-R4     cts      +12.1    0        +10.0     ..       ..                             ..          ``top_route``
-R4     route    -238     ..       -18.5     ..       88 router violations           58,679      ``top_route``
-R5     route    -171.8   -185.8   -13.4     ..       9,162 edges, 0 router viol.    ..          ``top_closure``
-R6     final    -156.9   ..       +5.4      ..       0 router violations            ..          ``top_closure``
-R6     sign-off -147.0   ..       +4.5      ..       0 router violations            63,124      ``top_closure``
-=====  =======  =======  =======  ========  =======  =============================  ==========  ===========================
+=====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
+Run    Stage     WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
+=====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
+T2     place     -1,012   -772     +21       41%      ..                             53,761      ``top_placement``
+T6     place     -42.9    -30.8    +16.1     35%      25% of the die (scratch)       51,356      ``top_placement``
+T12    place     -73.3    -36.2    0.0       35.5%    27% of the die (scratch)       49,671      ``top_placement``
+T13    place     -36.6    -8.04    -1.8      40.9%    not run                        56,908      ``top_placement``
+T14    place     +0.1     0        +20.5     40.9%    not run                        57,233      ``top_placement``
+P1     place     -83.5    -84.4    +16.4     ..       15,894 edges                   61,999      ``top_route``
+P4     place     +37.4    0        +21.2     ..       0 edges                        58,768      ``top_route``
+R4     cts       +12.1    0        +10.0     ..       ..                             ..          ``top_route``
+R4     route     -238     ..       -18.5     ..       88 router violations           58,679      ``top_route``
+R5     route     -171.8   -185.8   -13.4     ..       9,162 edges, 0 router viol.    ..          ``top_closure``
+R6     final     -156.9   ..       +5.4      ..       0 router violations            ..          ``top_closure``
+R6     sign-off  -147.0   ..       +4.5      ..       0 router violations            63,124      ``top_closure``
+A1     final     -144.5   -205.8   +5.6      ..       ..                             ..          ``flow_signoff_agreement``
+A1     sign-off  -144.4   ..       +5.6      ..       ..                             ..          ``flow_signoff_agreement``
+A2     final     -143.7   -206.4   +5.5      ..       0 router violations            ..          ``flow_signoff_agreement``
+A2     sign-off  -143.3   ..       +5.5      ..       ..                             ..          ``flow_signoff_agreement``
+=====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 
 3 Late revision
 ===============

@@ -12,13 +12,20 @@ set mode   [file rootname [file tail $::env(FLOW_SDC)]]
 # Open items
 # ----------------------------------------------------------------------------
 
-# Rows of signoff/pending as {key reason}. Keys without a colon belong to
+# Rows of the pending list as {key reason}. Keys without a colon belong to
 # the project's own checks and cover nothing here, except the gate's own
-# flow/ rows. A row without a reason
-# cannot be judged, so it fails the gate like any other unreadable input.
+# rows, flow/LEVEL/CHECK/ITEM, for figures of the flow's timer that
+# sign-off reads otherwise. Each of these names one item and begins its
+# reason with the figure and the tolerance that it holds to, such as
+# "-16.0 ps (within 3 ps)". A row that breaks these rules cannot be judged,
+# so it fails the gate like any other unreadable input.
 set pending {}
 set pending_errors {}
+set flow_rows {}
 set pending_file signoff/pending
+if {[info exists ::env(FLOW_PENDING)]} {
+  set pending_file $::env(FLOW_PENDING)
+}
 if {[file exists $pending_file]} {
   set channel [open $pending_file]
   set number 0
@@ -29,8 +36,22 @@ if {[file exists $pending_file]} {
       continue
     }
     if {![regexp {^(\S+)\s+(\S.*)$} $line -> key reason]} {
-      lappend pending_errors "line $number"
+      lappend pending_errors "line $number has no key and reason"
       continue
+    }
+    if {[string match flow/* $key]} {
+      set parts [split $key /]
+      if {[llength $parts] < 4 || [string first * $key] >= 0} {
+        lappend pending_errors "line $number names no single item"
+        continue
+      }
+      if {![regexp {^(-?[0-9]+(?:\.[0-9]+)?) (ps|violations) \(within ([0-9]+(?:\.[0-9]+)?) \2\) \S} \
+              $reason -> figure unit tolerance]} {
+        lappend pending_errors "line $number has no figure and tolerance"
+        continue
+      }
+      dict set flow_rows $key [dict create level [lindex $parts 1] figure $figure \
+        unit $unit tolerance $tolerance used 0]
     }
     lappend pending [list $key $reason]
   }
@@ -43,8 +64,6 @@ proc pending_row {check item} {
     lassign $row key reason
     set parts [split $key :]
     if {[string match flow/* $key]} {
-      # The gate's own rows, flow/LEVEL/CHECK/ITEM, which sign-off leaves
-      # alone: for figures of the flow's timer that sign-off reads otherwise
       set parts [split $key /]
       set parts [list [lindex $parts 1] [lindex $parts 2] [join [lrange $parts 3 end] /]]
     } elseif {[llength $parts] < 2} {
@@ -69,17 +88,35 @@ proc pending_row {check item} {
 # ----------------------------------------------------------------------------
 
 # One line per check. A failure that a pending row covers is shown as open
-# and does not fail the gate.
-proc verdict {ok title check item detail} {
-  global passed failed
+# and does not fail the gate. Under one of the gate's own rows it stays
+# open only while the check's figure, {value unit}, lies within the row's
+# tolerance of the row's figure.
+proc verdict {ok title check item detail {figure {}}} {
+  global passed failed flow_rows
   set status PASS
   if {!$ok} {
     set row [pending_row $check $item]
-    if {$row ne {}} {
+    if {$row eq {}} {
+      set status FAIL
+    } elseif {[dict exists $flow_rows [lindex $row 0]]} {
+      set key [lindex $row 0]
+      dict set flow_rows $key used 1
+      set held [dict get $flow_rows $key]
+      lassign $figure value unit
+      if {$figure eq {} || $unit ne [dict get $held unit]} {
+        set status FAIL
+        append detail "; pending $key holds a figure in [dict get $held unit], and this check gives none"
+      } elseif {abs($value - [dict get $held figure]) > [dict get $held tolerance] + 1e-9} {
+        set status FAIL
+        append detail "; pending $key holds [dict get $held figure] [dict get $held unit]\
+          within [dict get $held tolerance] [dict get $held unit], and the figure has moved past it"
+      } else {
+        set status OPEN
+        append detail "; pending $key: [lindex $row 1]"
+      }
+    } else {
       set status OPEN
       append detail "; pending [lindex $row 0]: [lindex $row 1]"
-    } else {
-      set status FAIL
     }
   }
   if {$status eq "FAIL"} {
@@ -96,8 +133,15 @@ proc broken {title detail} {
   puts [format "%-4s  %-22s %s" FAIL $title $detail]
 }
 
+# A row of the gate's own for this level under which nothing failed is
+# out of date, and fails the gate until it is removed
 proc finish {} {
-  global passed failed
+  global passed failed flow_rows level pending_file
+  dict for {key row} $flow_rows {
+    if {[dict get $row level] eq $level && ![dict get $row used]} {
+      broken pending "$pending_file: nothing fails under $key, so the row must go"
+    }
+  }
   puts "$passed passed, $failed failed"
   exit [expr {$failed > 0 || $passed == 0}]
 }
@@ -129,7 +173,7 @@ set routed [expr {$stage in {final route}}]
 puts "check_flow $level: stage $stage, $build/$stage/$level.def"
 
 if {$pending_errors ne {}} {
-  broken pending "$pending_file: no key and reason on [join $pending_errors {, }]"
+  broken pending "$pending_file: [join $pending_errors {, }]"
 }
 
 # ----------------------------------------------------------------------------
@@ -285,7 +329,8 @@ proc router_check {} {
   if {$count eq ""} {
     broken "router DRC" "no violation count in $log"
   } else {
-    verdict [expr {$count == 0}] "router DRC" routing rules "$count violations at the end of $log"
+    verdict [expr {$count == 0}] "router DRC" routing rules "$count violations at the end of $log" \
+      [list $count violations]
   }
 }
 
@@ -320,7 +365,7 @@ proc slack_check {kind corner report} {
     broken $title "no slack in $report"
   } else {
     verdict [expr {$worst >= 0}] $title slack $item \
-      "worst $worst ps, $negative reported paths negative ($report)"
+      "worst $worst ps, $negative reported paths negative ($report)" [list $worst ps]
   }
 }
 

@@ -10,10 +10,6 @@ set shift_period 10000
 
 create_clock -name clk -period $shift_period [get_ports clk]
 
-# Scan enable is high while shifting, which opens every clock gate and
-# selects each flip-flop's scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] common.sdc]
 
 set shift [at_mean_arrival clk]
@@ -23,7 +19,10 @@ set shift [at_mean_arrival clk]
 # ----------------------------------------------------------------------------
 
 # Every port takes 40% of the shift period. Inputs from the top's
-# registers arrive no sooner than in functional mode.
+# registers arrive no sooner than in functional mode. Scan enable is timed
+# as a scan input, not held, so that its tree to every scan flip-flop and
+# clock gate meets the shift period, and each flip-flop's functional and
+# scan inputs are both timed.
 set registered_inputs [get_ports {bc_* xb_* reg_sel reg_bank reg_clear rst rt_grant}]
 set scan_inputs       [get_ports {scan_en scan_in}]
 set outputs           [all_outputs]

@@ -31,17 +31,22 @@ set mode_sdc [dict create \
   func       $::env(FLOW_SDC) \
   scan_shift [file join [file dirname $::env(FLOW_SDC)] scan_shift.sdc]]
 
-# Reading a mode's file replaces the other's clocks, case analysis and
-# port delays, since both set the same objects
+# Reading a mode's file replaces the other's clocks and port delays, since
+# both set the same objects. Only the functional file holds scan enable, so
+# its case analysis is taken off ahead of each read. The port budgets take
+# the reference register's arrival on the wires at hand, so the wires are
+# estimated before the read, and again after it for the port loads.
 proc use_mode {mode} {
-  read_sdc [dict get $::mode_sdc $mode]
-  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports $::scan_enable]
+  estimate_parasitics -placement
+  read_mode_sdc [dict get $::mode_sdc $mode]
   estimate_parasitics -placement
 }
 
-# Setup and hold of the functional mode first. The shift paths then get
-# their hold repair with scan_en high, and setup of the functional mode
-# is checked once more, as hold cells may sit on its paths.
+# Setup and hold of the functional mode first. The shift paths and the
+# scan enable tree then get their hold repair in the shift mode, and setup
+# of the functional mode is checked once more, as hold cells may sit on
+# its paths.
 use_mode func
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

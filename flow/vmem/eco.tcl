@@ -79,11 +79,29 @@ lassign [layout_state] routed_cells routed_nets
 
 global_route -start_incremental
 
-# Scan enable tree. Every mode holds scan_en by case analysis, so no
-# earlier repair sees its slew, and trees sized on placement estimates
-# came out with two to four times that slew once routed. It is left free
-# here with every other signal net set dont_touch, so that repair_design
-# buffers this tree alone, and the constraints are then read again.
+# Slew repair of some nets alone: every other signal net is set
+# dont_touch while repair_design runs
+proc repair_slew_of {names margin} {
+  set held {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]
+        || [dict exists $names [$net getName]]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  repair_design -slew_margin $margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# Scan enable tree. The functional mode holds scan_en by case analysis and
+# the shift mode gets hold repair only, so no earlier repair sees its slew,
+# and trees sized on placement estimates came out with two to four times
+# that slew once routed. It is repaired alone, with case analysis off, and
+# the constraints are then read again.
 set scan_nets [list [[[block] findBTerm $scan_enable] getNet]]
 for {set index 0} {$index < [llength $scan_nets]} {incr index} {
   foreach iterm [[lindex $scan_nets $index] getITerms] {
@@ -103,6 +121,7 @@ set tree [dict create]
 foreach net $scan_nets {
   dict set tree [$net getName] 1
 }
+
 # Nets whose slew comes within 5% of the cells' 320 ps limit on extracted
 # wires join the tree. A weak scan flop driving its next chain link across
 # a crossbar read 339 ps at sign-off, and after its repair another net 321.
@@ -125,21 +144,9 @@ foreach line [split $slew_report \n] {
 }
 puts "eco: $slow_nets nets over their slew limit join the scan enable tree"
 
-set held {}
-foreach net [[block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]
-      || [dict exists $tree [$net getName]]} {
-    continue
-  }
-  $net setDoNotTouch 1
-  lappend held $net
-}
 unset_case_analysis [get_ports $scan_enable]
-repair_design -slew_margin 10
+repair_slew_of $tree 10
 set_max_transition 320 [current_design]
-foreach net $held {
-  $net setDoNotTouch 0
-}
 read_constraints
 
 # Timing only, as on global routes: slew and load repair buffers every

@@ -22,6 +22,10 @@ foreach {layer adjustment} $route_adjustments {
 
 global_route -congestion_report_file $build/route/congestion.rpt -verbose
 
+# The port budgets take the reference register's arrival on the wires at
+# hand, so the constraints are read once more on the global routes
+estimate_parasitics -global_routing
+read_mode_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 report_summary global_route
 report_hierarchy_skew global_route

@@ -87,9 +87,6 @@ Open:
   at +4.5 ps. Only the 20 worst paths of each session were read, all of them
   port inputs, so an internal hold miss across the hierarchy below them is
   not excluded.
-- The flow's own timer reads the slice's output paths 15 to 25 ps worse than
-  sign-off, so its final report shows -16.0 ps at SS where sign-off passes at
-  +6.9 ps; the flow gate lists this under a row of its own.
 - The late-change revision (`runs/late_margins.rst`, `runs/late_eco.rst`)
   is built by ECO on the base's routed top and proves equivalent to the RTL,
   but its request inputs still miss the 393 ps budget at SS on ends behind

@@ -277,11 +277,18 @@ Chain       Content                                      Flip-flops  Clock
 ==========  ===========================================  ==========  ========
 
 The chains are stitched after the first global placement in the order of the
-flip-flops' locations. Each scan flip-flop passes its inverted output to the
-next, so a value shifted through a chain is inverted once per flip-flop. The
-nine flip-flops with an asynchronous reset are on no chain. The flow writes no
-chain order file yet, so the order stands only in the routed netlist, where
-each chain can be traced from ``scan_in[i]`` through the scan inputs.
+flip-flops' locations, and the nine flip-flops with an asynchronous reset are
+on no chain. The chain order is delivered as one text file per level, written
+by the layout flow when it stitches the chains. Each line gives the chain, the
+position counted from the scan input (0 is the flip-flop that ``scan_in``
+drives) and the flip-flop's instance name as in the gate-level netlist. In the
+top's file, chains 0 to 7 each take two positions, one per slice chain, given
+as the slice instance and the slice's chain number, and the slice's file lists
+that chain's flip-flops.
+
+The scan flip-flops have an inverted output only (QN), and no other cell in a
+chain inverts. Each flip-flop therefore stores the inverse of the bit that it
+shifts in, and a bit that reaches position p has been inverted p + 1 times.
 
 9 Power
 =======
@@ -373,6 +380,8 @@ Pin placement          ``LEVEL_pins.tsv``      port, direction, edge, layer and 
                                                of every signal pin, in port order
 Clock reference        ``LEVEL_clocks.tsv``    mean clock arrival and reference register
                                                at SS and FF
+Scan chain order       ``LEVEL_scan_chains``   chain, position and flip-flop of every scan
+                       ``.txt``                cell (section 8)
 =====================  ======================  ===============================================
 
 The kit has one set of extraction rules, so the three SPEF files of a level

@@ -19,6 +19,10 @@ set flops [lsort -real -index 1 $flops]
 set count [llength $flops]
 set size  [expr {int(ceil($count / double($scan_chains)))}]
 
+# Chain order handed to test, by position from the scan input
+set order_file [open $build/place/scan_chains.txt w]
+puts $order_file "# chain position instance"
+
 proc band_order {flops band upward} {
   set keyed {}
   foreach flop $flops {
@@ -43,9 +47,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $in_term connect $net
   }
 
+  set position 0
   foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
+    set name [string map {\\[ [ \\] ]} [$inst getName]]
+    puts $order_file [format "%-3d %-6d %s" $chain $position $name]
+    incr position
   }
 
   # The RTL ties the scan output low; the tie goes once nothing else uses it
@@ -62,3 +70,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $out_term connect $net
   puts "scan_stitch: chain $chain [llength $order] flops"
 }
+close $order_file

@@ -109,10 +109,16 @@ $(HANDOFF)/$(1)/$(1)_clocks.tsv: $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/clo
 	@head -1 $$< > $$@
 	@for file in $$^; do tail -n +2 $$$$file; done >> $$@
 
+# Chain order as the scan stitching wrote it; a revision keeps the base's
+# chains, since no ECO stitches anew
+$(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(BUILD)/$(1)/place/$(1).odb
+	@mkdir -p $$(@D)
+	@cp $(BUILD)/$(1)/place/scan_chains.txt $$@
+
 handoff_files_$(1) := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(HANDOFF)/$(1)/sdc/$(notdir $(HANDOFF_SDC_$(1)))/func.sdc $(HANDOFF)/$(1)/$(1)_pins.tsv \
-  $(HANDOFF)/$(1)/$(1)_clocks.tsv
+  $(HANDOFF)/$(1)/$(1)_clocks.tsv $(HANDOFF)/$(1)/$(1)_scan_chains.txt
 endef
 
 # handoff_corner_rules LEVEL,CORNER

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.mk : scan shift simulation of each level's netlist
+# scan.mk : scan shift and capture simulation of each level's netlist
 # ============================================================================
 
 SIM_TOOLS ?= tools/sim.mk
@@ -72,3 +72,50 @@ scan-shift-$(1): $(CELL_MODELS)
 endef
 
 $(foreach level,vmem_slice vmem,$(eval $(call scan_shift_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Load, capture and unload
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-capture-vmem_slice scan-capture-vmem
+scan-capture-vmem_slice:  ## load, capture and unload the slice's netlist by its chain order file
+scan-capture-vmem:        ## load, capture and unload the top's netlist by its chain order files
+
+# Chain order files of the flow's scan stitching; the top's names the
+# slice's chains, which the slice's file expands
+SCAN_ORDER_vmem_slice ?= $(BUILD)/vmem_slice/place/scan_chains.txt
+SCAN_ORDER_vmem       ?= $(BUILD)/vmem/place/scan_chains.txt
+SCAN_BLOCK_ORDERS_vmem_slice :=
+SCAN_BLOCK_ORDERS_vmem       ?= $(SCAN_ORDER_vmem_slice)
+
+# Both clocks of the top come from one source, and the resets stay released
+SCAN_CLOCKS_vmem_slice := clk
+SCAN_CLOCKS_vmem       := clk hclk
+SCAN_HOLDS_vmem_slice  := rst=0
+SCAN_HOLDS_vmem        := rst_n=1 hresetn=1
+
+# The order file is checked against the netlist's flops first. The bench
+# then loads, captures and unloads, and reads the nets on each flop's pins
+# to check that every bit lands where the order file puts it.
+define scan_capture_rules
+scan-capture-$(1): $(CELL_MODELS)
+	@for file in $$(SCAN_NETLIST_$(1)) $$(SCAN_BLOCKS_$(1)) $$(SCAN_ORDER_$(1)) $$(SCAN_BLOCK_ORDERS_$(1)); do \
+	  test -f $$$$file || { echo "no file $$$$file"; echo "FAIL: $(1) not simulated"; exit 1; }; \
+	done
+	@rm -rf $(VERIF_BUILD)/capture/$(1) && mkdir -p $(VERIF_BUILD)/capture/$(1)
+	@python3 scripts/scan/scan_capture.py prepare --netlist $$(SCAN_NETLIST_$(1)) --order $$(SCAN_ORDER_$(1)) \
+	  $$(foreach block,$$(SCAN_BLOCKS_$(1)),--block $$(block)) \
+	  $$(foreach order,$$(SCAN_BLOCK_ORDERS_$(1)),--block-order $$(order)) \
+	  --models $$(SCAN_MODELS) --chains $(SCAN_CHAINS_$(1)) $(foreach clock,$(SCAN_CLOCKS_$(1)),--clock $(clock)) \
+	  $(foreach hold,$(SCAN_HOLDS_$(1)),--hold $(hold)) --out $(VERIF_BUILD)/capture/$(1) \
+	  || { echo "FAIL: $(1) chain order file and netlist disagree"; exit 1; }
+	@printf '%s\n' $$(SCAN_MODELS) $(VERIF_BUILD)/capture/$(1)/physical_cells.v \
+	  $$(SCAN_BLOCKS_$(1)) $$(SCAN_NETLIST_$(1)) tb/scan/scan_capture_tb.sv > $(VERIF_BUILD)/capture/$(1)/files.f
+	@timeout $(SCAN_SECONDS) $$(call sim_run,$(VERIF_BUILD)/capture/$(1)/files.f,scan_capture_tb,$(VERIF_BUILD)/capture/$(1),,,\
+	  $(VERIF_BUILD)/capture/$(1)/simulation.log) \
+	  || { tail -n 20 $(VERIF_BUILD)/capture/$(1)/simulation.log; echo "FAIL: $(1) simulation failed"; exit 1; }
+	@python3 scripts/scan/scan_capture.py check --out $(VERIF_BUILD)/capture/$(1) \
+	  --log $(VERIF_BUILD)/capture/$(1)/simulation.log | tee $(VERIF_BUILD)/capture/$(1)/result.txt
+endef
+
+$(foreach level,vmem_slice vmem,$(eval $(call scan_capture_rules,$(level))))

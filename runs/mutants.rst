@@ -21,10 +21,9 @@ Each survivor was reproduced in a copy of the RTL outside the repository and
 taken through all twelve runs. A monitor bound into that copy recorded the
 ports of the top and of every slice at every ``clk`` edge, and the traces were
 compared with those of the unchanged RTL. Every run passed on every copy, as
-in the check. Where a mutant left every port unchanged, a miter of the
-mutated module against the original was also proved by k-induction
-(SymbiYosys, with the clock gates written as enables). The survivors are
-listed below.
+in the check. Where a mutant changes no value that the interface defines, a
+miter of the mutated module against the original is proved by k-induction
+(section 3). The survivors are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +62,7 @@ listed below.
        word for one port only after a bank conflict. The interface now
        states the merge's priority rule (section 4.3), and the testbench
        predicts every release cycle from it and catches the mutant
-       (section 4 below).
+       (section 5 below).
    * - slice
      - 4
      - ``vmem_slice.sv:361``, bit 5 set in the reset value of ``reg_rdata``
@@ -73,7 +72,8 @@ listed below.
        other top port are unchanged.
      - Not observable at the top's ports. The value lies where the slice's
        read data carries no meaning, and the testbench cannot reach the
-       slice's ports.
+       slice's ports. The miter proves ``reg_rvalid`` equal and
+       ``reg_rdata`` equal whenever ``reg_rvalid`` is set.
    * - slice
      - 94
      - ``vmem_bank_queue.sv:124``, the dropped entry write of ``u_queue2``
@@ -93,7 +93,8 @@ listed below.
        the same term
      - None, for the reason of mutant 94, limited to entry 1 (791 extra
        writes over the runs).
-     - Not observable. Proved as mutant 94.
+     - Not observable. The queue miter of mutant 94 proves it on its own
+       patch.
 
 No testbench change was made then for mutants 4, 94 and 108 of the slice and
 4 of the top, because none of them changes a value at the top's ports.
@@ -126,18 +127,65 @@ log gives the survivors as below.
            note: survivor 94 (control): rtl/vmem_bank_queue.sv:124: ...
            note: survivor 108 (control): rtl/vmem_bank_queue.sv:124: ...
 
-3 Limits
+3 Miters
+========
+
+``make miters`` builds each miter from the RTL and a patch that reproduces the
+mutant (``tests/cases/miters``), proves it and keeps the log in the build folder. The
+RTL is copied without its concurrent assertions, which the formal reader
+cannot take, and the patched copy gets a module name of its own. The proofs
+run k-induction on Z3 (smtbmc) with a depth of four steps. The clock gates
+run as gated clocks, with the kit's gate modelled as in the scan benches, and
+the clock itself is free. The miters and their results are listed below. The
+times are those of one ``make miters`` on the RTL of commit c614cdc, on one
+core.
+
+=========  ===================================  =====================================  ======  ======
+Mutant     Miter                                Claim                                  Result  Time
+=========  ===================================  =====================================  ======  ======
+top 4      broadcast register, inputs free      ``bc_valid`` equal, and each slot's    proven  1 s
+                                                fields equal while one of its
+                                                ``bc_valid`` bits is set
+slice 4    slice, conflict counts free but      ``reg_rvalid`` equal, and              proven  15 s
+           equal in both copies                 ``reg_rdata`` equal while it is set
+slice 94   bank queue, entry 9                  every output equal in every cycle      proven  93 s
+slice 108  bank queue, entry 1                  every output equal in every cycle      proven  107 s
+=========  ===================================  =====================================  ======  ======
+
+The patches of mutants 94 and 108 change the term of entry 9 and of entry 1,
+the entries whose gates the check's mutated netlist changes. The queue miter
+forms ``access`` as the bank controller does, from the head and a free
+``load_ready``. It assumes what the launch rule and the credits guarantee (at
+most two arrivals per cycle and no overfilled queue), and it also proves the
+invariant that makes the claim inductive: equal pointers and fill, and equal
+entries wherever the queue holds a request. The slice miter cuts the conflict
+counters loose, because ``reg_rdata`` has no load inside the slice and the
+mutation therefore cannot reach them.
+
+Each proof was seen to fail once on a weakened miter, as listed below.
+
+=========  ==========================================  ==========================================
+Mutant     Weakened miter                              Result
+=========  ==========================================  ==========================================
+top 4      fields compared without the valid           counterexample at step 3 (depth 20)
+           condition (``MITER_WITHOUT_CONDITION``)
+slice 4    ``reg_rdata`` compared without the valid    counterexample at step 1
+           condition (``MITER_WITHOUT_CONDITION``)
+slice 94   ``access`` left free                        counterexample at step 3 on the pointer
+           (``MITER_ACCESS_FREE``, PDR engine)         invariant
+slice 108  ``access`` left free                        counterexample at step 3 on the pointer
+           (``MITER_ACCESS_FREE``, PDR engine)         invariant
+=========  ==========================================  ==========================================
+
+4 Limits
 ========
 
 The traces cover the twelve runs only. The proofs take each mutated module
-alone, so the queue proof assumes what the launch rule and the credits
-guarantee (at most two arrivals per cycle and no overfilled queue), and the
+alone, so the queue proof rests on the launch rule and the credits, the
 broadcast proof leaves the slice's use of its slot registers to the argument
-above. Each proof was also seen to fail once: the queue miter with
-``access`` left free, and the broadcast miter without the valid condition.
-The miters are kept outside the repository.
+above, and the slice proof leaves the counters to the argument of section 3.
 
-4 Mutant 5 and the cycle model
+5 Mutant 5 and the cycle model
 ==============================
 
 The testbench now steps a cycle model of the request, launch, bank, return

@@ -243,6 +243,12 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Chain order handed to test, by position from the scan input. A slice's
+# chain takes one position, with the chain's number as a fourth field; the
+# slice's own file gives its flops.
+set order_file [open $build/place/scan_chains.txt w]
+puts $order_file "# chain position instance \[slice chain\]"
+
 # Chains 0 to 7 run through their slice's two chains in turn
 foreach inst [instances_of $slice_master] {
   regexp {(\d+)$} [$inst getName] -> chain
@@ -253,6 +259,7 @@ foreach inst [instances_of $slice_master] {
     $input connect $net
     set net [output_net [$inst findITerm "$scan_out_port\[$inner\]"] \
       "[$inst getName]_${scan_out_port}_$inner"]
+    puts $order_file [format "%-3d %-6d %s %d" $chain $inner [$inst getName] $inner]
   }
   end_chain $chain $net
   puts "scan_stitch: chain $chain through [$inst getName]"
@@ -305,9 +312,13 @@ proc stitch {chain flops} {
   }
 
   set net [scan_input_net $chain]
+  set position 0
   foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
+    set name [string map {\\[ [ \\] ]} [$inst getName]]
+    puts $::order_file [format "%-3d %-6d %s" $chain $position $name]
+    incr position
   }
   end_chain $chain $net
   puts "scan_stitch: chain $chain [llength $order] flops"
@@ -322,6 +333,7 @@ foreach chain $core_chains {
   incr start $size
 }
 stitch $fabric_chain $flops(fabric)
+close $order_file
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -100,10 +100,10 @@ one freedom it keeps is the core edge of a THRESHOLD write (interface section
 The bench's stimulus depends on the start state through the unreset
 `core_up` synchronizer. Two top mutants and three slice mutants survived the
 design check of commit c614cdc (`runs/mutants.rst`). Four of them change no
-value at the top's ports, as miters run outside the repository show, and top
-mutant 5 is now caught by the cycle model (top 29 of 30 and 20 of 20 in the
-mutants run of `runs/mutants.rst`, section 4). The four-state reset run is on RTL, where an `if` on an unknown value can hide
-it, and a shift test cannot see two flops exchanged within one chain.
+value at the top's ports, which `make miters` proves for each with a miter of
+the mutated module, and top mutant 5 is now caught by the cycle model. The scan
+and four-state netlist benches run the cells' zero-delay functional models, so
+they check connectivity and reset values, not timing.
 Sign-off's DRC samples windows of the die, not all of it.
 
 `signoff/pending` lists every open sign-off item with its reason.
@@ -122,6 +122,9 @@ installs the Debian packages the project uses.
 | `make final-vmem_slice`, `make final-vmem` | each level through routing, ECO, GDS and timing per corner |
 | `make check-floorplan-vmem` | the placed top against its floorplan and scan targets |
 | `make scan-shift-vmem`, `make fourstate` | scan shift through every chain, four-state reset run |
+| `make scan-capture-vmem` | scan load, capture and unload of the netlist by the chain order files (outside CI) |
+| `make fourstate-netlist-vmem` | four-state reset run on the routed netlist, `-vmem_slice` for the slice (outside CI) |
+| `make miters` | proofs of the surviving mutants' miters, `runs/mutants.rst` (outside CI) |
 | `make own-checks` | flat timing, skew, clock slew, SLVT, IR sum and bench figures |
 | `make model` | the Murphi models of ordering and flow control (outside CI) |
 | `make handoff` | hand-off views of both levels of a revision, then their check (`make check-handoff`) |

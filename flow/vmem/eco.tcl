@@ -156,9 +156,11 @@ read_constraints
 repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
 
 # Ends that stay within the margin get faster flavours of the cells on
-# their worst paths, where that gains slack there and keeps hold. A cell
-# that changes flavour only keeps its place and wires. Sign-off read one
-# end into a slice 0.5 ps short that this timer had just inside the period.
+# their worst paths, and each gate one of the next two drives, where that
+# gains slack there and keeps hold. A cell that changes flavour only keeps
+# its place and wires, and a stronger one is legalized and rerouted below.
+# Sign-off had read one end into a slice 0.5 ps short, and with the flow
+# timed as sign-off times it four ends stayed up to 14 ps short here.
 proc end_slack {end} {
   get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack
 }
@@ -180,7 +182,11 @@ foreach path [find_timing_paths -path_delay max -group_path_count $eco_flavour_e
     set before [end_slack $end]
     set hold   [sta::worst_slack_cmd min]
     set tns    [sta::total_negative_slack_cmd max]
-    foreach flavour [faster_flavours $master] {
+    set candidates [faster_flavours $master]
+    if {![[get_property $path endpoint] is_top_level_port] && [$inst findITerm CLK] eq "NULL"} {
+      lappend candidates {*}[lrange [drive_variants $master] 0 1]
+    }
+    foreach flavour $candidates {
       replace_cell [$inst getName] $flavour
       if {[end_slack $end] > $before && [sta::total_negative_slack_cmd max] >= $tns
           && [sta::worst_slack_cmd min] >= min($hold, 0)} {
@@ -191,7 +197,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count $eco_flavour_e
     }
   }
 }
-puts "eco: $faster cells take a faster flavour"
+puts "eco: $faster cells take a faster flavour or drive"
 
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 

@@ -62,7 +62,9 @@ of commit ecd14f2 on the RTL of commit c614cdc, whose ``make signoff`` run on
 commit 603826a gave the same layout and the sign-off figures. A1 is the top
 rebuilt from synthesis on the views of slice run 27, and A2 is A1 with the
 eco stage's slew repair of that record. Their sign-off is the slack and
-electrical checks alone.
+electrical checks alone. G1 to G3 are the flow of commit 57c3e0a with the
+grid changes of their record, and their IR figures are those of sign-off's
+ir check alone.
 
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 Run    Stage     WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
@@ -83,6 +85,9 @@ A1     final     -144.5   -205.8   +5.6      ..       ..                        
 A1     sign-off  -144.4   ..       +5.6      ..       ..                             ..          ``flow_signoff_agreement``
 A2     final     -143.7   -206.4   +5.5      ..       0 router violations            ..          ``flow_signoff_agreement``
 A2     sign-off  -143.3   ..       +5.5      ..       ..                             ..          ``flow_signoff_agreement``
+G1     final     -221.4   -227.8   +2.1      ..       not read                       ..          ``top_power_grid``
+G2     final     -120.5   -163.0   +3.4      ..       0 router violations            ..          ``top_power_grid``
+G3     final     -114.3   -134.5   +8.2      ..       0 router violations            ..          ``top_power_grid``
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 
 3 Late revision

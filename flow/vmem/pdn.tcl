@@ -43,12 +43,13 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing 
 # M8 pairs stand on one pitch over both slice rows, and a few in the spine
 # serve its own cells. Over the bus bands they are cut back to the strips
 # further down.
-set core_y0     [um [[[block] getCoreArea] yMin]]
-set spine_y0    [um [[[[block] findInst u_slice0] getBBox] yMax]]
-set spine_y1    [um [[[[block] findInst u_slice4] getBBox] yMin]]
-set band_south  [expr {$spine_y0 - $bus_band}]
-set band_north  [expr {$spine_y1 + $bus_band}]
-set pair_height [expr {2 * $upper_width + $upper_spacing}]
+set core_y0      [um [[[block] getCoreArea] yMin]]
+set spine_y0     [um [[[[block] findInst u_slice0] getBBox] yMax]]
+set spine_y1     [um [[[[block] findInst u_slice4] getBBox] yMin]]
+set slice_height [um [[[[block] findInst u_slice0] getBBox] dy]]
+set band_south   [expr {$spine_y0 - $bus_band}]
+set band_north   [expr {$spine_y1 + $bus_band}]
+set pair_height  [expr {2 * $upper_width + $upper_spacing}]
 
 # Pairs on a pitch from die height first to last. The tool counts
 # -number_of_straps in pairs, and the offset from the core's edge.
@@ -59,11 +60,48 @@ proc m8_pairs {first last pitch} {
   return $count
 }
 
+# First centre on a row's pitch that clears a height by one spacing
+proc m8_above {phase height} {
+  set clear [expr {$height + $::upper_spacing + $::upper_width / 2}]
+  return [expr {$phase + ceil(($clear - $phase) / $::m8_pitch - 1e-6) * $::m8_pitch}]
+}
+
+# Sign-off feeds each slice strap's share of the slice's current in at the
+# strap's mid-height, so a cluster of narrow straps in VSS VDD VSS VDD order
+# is centred there in each row. Every rail gets a stack 0.65 um to one
+# side of the mid-height and one 1.95 um to the other.
+proc mid_cluster {middle} {
+  set first [expr {$middle - ($::cluster_pairs - 0.5) * ($::cluster_width + $::cluster_spacing)}]
+  add_pdn_stripe -grid core -layer M8 -width $::cluster_width -spacing $::cluster_spacing \
+    -pitch [expr {2 * ($::cluster_width + $::cluster_spacing)}] \
+    -offset [expr {$first - $::core_y0}] -number_of_straps $::cluster_pairs
+  return [expr {$middle - $first + $::cluster_width / 2}]
+}
+
+set mid_south [expr {$spine_y0 - $slice_height / 2}]
+set mid_north [expr {$spine_y1 + $slice_height / 2}]
+set reach     [mid_cluster $mid_south]
+mid_cluster $mid_north
+
+set phase_south [expr {$m8_pitch / 2}]
+set phase_north [expr {$spine_y1 + $m8_pitch / 2}]
+set south [m8_pairs $phase_south [expr {$mid_south - $reach - $upper_spacing}] $m8_pitch]
+incr south [m8_pairs [m8_above $phase_south [expr {$mid_south + $reach}]] $spine_y0 $m8_pitch]
+set north [m8_pairs $phase_north [expr {$mid_north - $reach - $upper_spacing}] $m8_pitch]
+incr north [m8_pairs [m8_above $phase_north [expr {$mid_north + $reach}]] $die_height $m8_pitch]
+
 set spine_pitch [expr {($spine_y1 - $spine_y0) / $spine_pairs}]
-set south  [m8_pairs [expr {$m8_pitch / 2}] $spine_y0 $m8_pitch]
-set north  [m8_pairs [expr {$spine_y1 + $m8_pitch / 2}] $die_height $m8_pitch]
 set sparse [m8_pairs [expr {$spine_y0 + ($spine_pitch - $pair_height) / 2}] $spine_y1 $spine_pitch]
 puts "pdn: M8 pairs, $south over the south row, $north over the north row, $sparse in the spine"
+puts [format "pdn: M8 clusters at %.3f and %.3f um" $mid_south $mid_north]
+
+# Cells at the north feet of the channels stand 6 um above the spine's top
+# VSS strap, which left them at 1.28% on VSS. A VSS strap at the spine's
+# north edge serves them. Blockages further down cut it back to the
+# channels, so that its stacks keep off the slices' pin edges.
+set foot_y [expr {$spine_y1 - $foot_inset}]
+add_pdn_stripe -grid core -layer M8 -width $cluster_width -pitch $m8_pitch \
+  -offset [expr {$foot_y - $core_y0}] -nets VSS -number_of_straps 1
 
 # The strips carry most of the top's current on 12 um of width each. M7
 # pairs confined to the strips join every rail to M8 there, and over the
@@ -92,13 +130,6 @@ puts "pdn: M7 pairs, $west_pairs in the west strip, $east_pairs in the east stri
 
 add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_spacing \
   -pitch $m9_pitch -offset [expr {$m9_pitch / 2}]
-
-# The first VDD strap on M9 stands over the slice column, out of reach of
-# the west strip's M8 segments in the bands. A strap of its own midway
-# between the core edge and the first VSS strap takes them up. Offsets of
-# straps count to their centres.
-add_pdn_stripe -grid core -layer M9 -width $upper_width -pitch $m9_pitch \
-  -offset [expr {($m9_pitch / 2 - $upper_width / 2) / 2}] -nets VDD -number_of_straps 1
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -135,6 +166,19 @@ foreach {y0 y1} [list $band_south [expr {$spine_y0 - $upper_spacing}] \
   lappend blockages [odb::dbObstruction_create [block] $m8 [dbu $west_x1] [dbu $y0] \
     [dbu $east_x0] [dbu $y1]]
 }
+
+# The foot strap is blocked outside the channels and the reach beside them
+set foot_x0 $core_x0
+foreach left {u_slice0 u_slice1 u_slice2} right {u_slice1 u_slice2 u_slice3} {
+  set foot_x1 [expr {[um [[[[block] findInst $left] getBBox] xMax]] - $foot_reach}]
+  lappend blockages [odb::dbObstruction_create [block] $m8 [dbu $foot_x0] \
+    [dbu [expr {$foot_y - $cluster_width / 2}]] [dbu $foot_x1] \
+    [dbu [expr {$foot_y + $cluster_width / 2}]]]
+  set foot_x0 [expr {[um [[[[block] findInst $right] getBBox] xMin]] + $foot_reach}]
+}
+lappend blockages [odb::dbObstruction_create [block] $m8 [dbu $foot_x0] \
+  [dbu [expr {$foot_y - $cluster_width / 2}]] [dbu $core_x1] \
+  [dbu [expr {$foot_y + $cluster_width / 2}]]]
 
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 for {set x [expr {$core_x0 + $strap_offset - $strap_width / 2}]} {$x < $core_x1} \

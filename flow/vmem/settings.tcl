@@ -133,9 +133,28 @@ set strip_m7_shift   0.900
 set upper_width     1.600
 set upper_spacing   1.000
 set m8_pitch        10.800
-set m9_pitch        21.600
-set bus_band        70.0
 set spine_pairs     5
+
+# Each slice strap's current enters the top at the strap's mid-height
+# (68.31 um into the slice). Two narrow pairs in each row are centred
+# there and run across the die, and the band starts just beyond them.
+# The outer 6 um of the former 70 um bands held under 0.5% of each band's
+# routed M6. At 0.8 um the straps need only 0.5 um of spacing.
+set cluster_width   0.800
+set cluster_spacing 0.500
+set cluster_pairs   2
+set bus_band        64.0
+
+# VSS strap at the spine's north edge, over each channel and 2 um to
+# either side, so that every piece takes in an M9 VSS strap. Over the
+# channels alone the piece at columns 2 and 3 reached none. pdngen dropped
+# the strap at 1.4 um from the top spine pair and keeps it at 1.8 um.
+set foot_inset      0.900
+set foot_reach      2.0
+
+# M9 pairs on the M8 pitch hold the M8 run from any slice strap to its
+# rail's M9 strap to 5.4 um or less, and put both rails over each strip
+set m9_pitch        10.800
 
 # Cut pitches above M6. Without them pdngen's arrays break the V6 and V7
 # spacing rules and the M8 to M9 cut rule.

@@ -1,0 +1,164 @@
+.. ============================================================================
+.. top_power_grid.rst : top grid against the slices' supply current
+.. ============================================================================
+
+=================================================
+Top runs G1 to G3: grid at the slice straps
+=================================================
+
+1 Starting point
+================
+
+Sign-off of run R6 read a static drop of 21.3% on VDD (149 mV at u_slice1)
+and 36.7% on VSS (257 mV at u_slice4) against the top's 1%. The slice alone
+reads 0.59% and 0.56%. The item was listed as a fault of the analysis, on the
+view that it put each slice's whole current on one node.
+
+2 Reading of the current map
+============================
+
+The current and voltage files of that run show that the analysis gives every
+supply pin shape of a slice its own node, at the centre of the shape, and
+ties all of them to the slice's terminal. Each rail of the slice has 21 M5
+straps of 0.12 um at 5.4 um pitch, so its 101 mA (70.8 mW at 0.7 V) splits
+into 21 shares of 4.6 to 5.1 mA, which sum to 101.1 mA in every slice. Each
+share enters at the strap's mid-height, 68.58 um in the south row and
+249.21 um in the north row. Over the bus bands the top had no stack there,
+so every share ran along the strap to the nearest M8 strap of its rail. The
+lines below are the middle strap of u_slice1 and of u_slice5 on each rail.
+
+.. code-block:: text
+
+   VDD.current.csv  M5,193.8780,62.0400,M5,193.8780,68.5800,4.729e-03
+   VDD.current.csv  M5,193.8780,249.2100,M5,193.8780,253.4200,4.690e-03
+   VSS.current.csv  M5,194.0700,59.4400,M5,194.0700,68.5870,4.715e-03
+   VSS.current.csv  M5,194.0700,249.2030,M5,194.0700,261.6200,4.739e-03
+   VDD.voltage.csv  u_slice1,VDD,M1,193.8780,68.5800,0.551172
+
+The strap segment between the share's node and the first stack is listed
+below for each row and rail. All 21 straps of all four slices of a row show
+the same segment.
+
+=====  =====  ===========================  ===========  ==================
+Rail   Row    Stack that takes the share   Strap run    Worst drop (R6)
+=====  =====  ===========================  ===========  ==================
+VDD    south  M8 at 62.0 um                6.54 um      149 mV, u_slice1
+VDD    north  M8 at 253.7 um               4.21 um      105 mV, u_slice5
+VSS    south  M8 at 59.4 um                9.15 um      197 mV, u_slice0
+VSS    north  M8 at 261.9 um               12.42 um     257 mV, u_slice4
+=====  =====  ===========================  ===========  ==================
+
+The strap has 3.86 ohm per um in sign-off's sheet resistance, so the 6.54 um
+at 4.73 mA account for 119 of the 149 mV at u_slice1, and the stack and the
+M8 run to M9 for the rest. The drop is therefore the grid's, and the item is
+no fault of the analysis.
+
+3 Changes to the grid
+=====================
+
+The changes below are in the grid script and the power-grid settings of the
+top. The cut pitches, the eight-row stacks (M6 patch of 614 nm against
+640 nm) and the five spine pairs are kept.
+
+* Two pairs of 0.8 um M8 straps at 0.5 um spacing, in the order VSS, VDD,
+  VSS, VDD, are centred on each row's strap mid-height (66.63 to 70.53 um
+  and 247.26 to 251.16 um) and run across the die. Every slice strap gets
+  two stacks of its rail, 0.65 um from its mid-height on one side and
+  1.95 um on the other.
+* The bus bands are 64 um instead of 70 um, so that they start beyond the
+  clusters. The outer 6 um of the former bands held 0.16% (south) and 0.44%
+  (north) of the bands' routed M6 in run R6. The regular pairs keep their
+  10.8 um phase, and the two pairs that overlapped the clusters are gone.
+* M9 pairs stand on the M8 pitch of 10.8 um instead of 21.6 um (47 pin
+  shapes a rail instead of 26 and 25). No slice strap is then more than
+  5.4 um of M8 from an M9 strap of its rail, and both rails cross each
+  strip, so the extra VDD strap over the west strip is removed.
+* A VSS M8 strap of 0.8 um runs at 180.0 um, 0.9 um inside the spine's
+  north edge, over each channel and 2 um to either side, where the cells at
+  the channels' north feet read 1.28% on VSS in run G2. Blockages on M8
+  while the grid is built cut it back to these three pieces, so that its
+  stacks keep off the slices' pin edges, and each piece takes in an M9 VSS
+  strap. The grid tool dropped the strap at 1.1 and 1.4 um from the spine's
+  top VDD strap and kept it at 1.8 um. This strap is in run G3 only.
+
+Run G1 also moved the spine's outer pairs to 0.3 um from its edges, next to
+the channel feet. Its flow read SS setup 65 ps worse than run R6, with new
+misses from u_slice4 to the load-data registers. Those wires leave the
+slice's pin edge beside the moved stacks, whose M6 patches block about ten
+M6 tracks there, but the cause was not proved. Run G2 keeps the spine pairs
+of run R6.
+
+4 Results
+=========
+
+Runs G1 to G3 are the flow of commit 57c3e0a with the changes above, built
+from synthesis at 3 threads. The slice, rebuilt once with run G1, gave the
+LEF and Liberty of run 26 byte for byte. The drop figures are sign-off's ir
+check alone. In G1 the check ran without the levels check, which gives the
+analysis the slices' power, so G1 figures hold the top's own cells only. A
+second build of G3 from synthesis gave the same grid, placement and final
+DEF byte for byte. The figures of the runs are listed below.
+
+==============================  ==============  ==============  ==============  ==============
+Figure                          R6              G1              G2              G3
+==============================  ==============  ==============  ==============  ==============
+Drop VDD                        21.26%          no slice        3.244%          3.244%
+                                                current
+Drop VSS                        36.74%          no slice        3.046%          3.046%
+                                                current
+Top cells, worst VDD            0.863%          0.712%          0.713%          0.694%
+Top cells, worst VSS            1.151%          0.602%          1.280%          0.819%
+Channel feet, worst VSS         1.151%          0.428%          1.254%          0.537%
+Flow SS setup, WNS              -156.9 ps       -221.4 ps       -120.5 ps       -114.3 ps
+Flow FF setup, WNS              +145.2 ps       +67.8 ps        +151.4 ps       +148.9 ps
+Flow hold, SS / FF              +33.4 / +5.4    +29.5 / +2.1    +28.3 / +3.4    +30.1 / +8.2
+Router violations, route, eco   0 / 0           not read        0 / 0           0 / 0
+==============================  ==============  ==============  ==============  ==============
+
+The worst slice nodes are u_slice5 on VDD (22.7 mV at 193.878, 249.21) and
+u_slice3 on VSS (21.3 mV at 440.166, 68.585). Runs G2 and G3 read the same
+figures to the microvolt, because the slices' part of their grids is the
+same. The worst top cell of run G3 on VSS is in the spine's top row at x 302, y 180.1
+um. In runs G2 and G3 each slice's current enters through the two stacks
+next to the mid-height, 63 mA of the 101 mA through the nearer one on VDD in
+the south row. The lines below are the middle strap of u_slice5.
+
+.. code-block:: text
+
+   VDD.current.csv  M5,193.8780,248.6000,M5,193.8780,249.2100,2.884e-03
+   VDD.current.csv  M5,193.8780,249.2100,M5,193.8780,250.8800,1.996e-03
+
+5 What stays open
+=================
+
+The top stays above its 1% on both rails in run G3, and the summed drop of
+both levels is 3.84% on VDD and 3.61% on VSS against 2%, added by hand
+because a run of the ir check alone has no power check for the own sum.
+Each strap's share of 4.8 mA passes one stack of eight cuts per level,
+which is 3.5 ohm with sign-off's via resistances (V5 11.8 ohm, V6 and V7
+8.2 ohm a cut). Even one such stack exactly at every strap's mid-height
+would leave 17 mV (2.4%) per slice, and the VDD and VSS mid-heights of a
+slice lie within 7 nm of each other, so only one rail could have it. The top
+grid alone can't bring the figure under 1% while each slice supply pin is a
+single strap of 0.12 um with its node at mid-height. Supply pins given as
+shorter shapes, or more or wider straps in the slice, are changes to the
+slice and were not tried. The top's own cells are within 1% on both rails.
+
+None of the runs was checked for DRC, LVS or slack in sign-off. Sign-off's
+routing check (LEF rules, opens and shorts) and its electrical check were
+run alone on runs G2 and G3, with the results below.
+
+=====  ==================  ==============================================
+Run    Routing             Electrical
+=====  ==================  ==============================================
+G2     pass, 6 of 6        pass, 13 of 13
+G3     pass, 6 of 6        fail, 7 of 13: slew 0.337 ns against 0.32 ns
+                           at remap41875/A, 3 pins over at SS, 1 at TT
+                           and FF, in both modes
+=====  ==================  ==============================================
+
+The three pins of run G3 lie in the spine at (87.6, 173.3), (391.2, 137.4)
+and (332.4, 139.6) um, away from the foot strap, the only shape that G3
+adds to G2. The repair of the eco stage left them on a placement that the
+new grid moved, and they are listed in ``signoff/pending`` until a layout
+without them is built.

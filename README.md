@@ -19,9 +19,9 @@ order. It is built in ASAP7 at 1.40 GHz in two levels: the slice
 off** (SIGNOFF PASS). **The top is not** (SIGNOFF OPEN): it routes and
 extracts clean and passes 26 checks, and two items stay open in
 `signoff/pending` with their causes. SS setup misses by 147 ps on the
-broadcast register's paths to the far slices. The IR drop check puts each
-slice's whole current on one node and reads 21% and 37% there (a `tool:`
-row); without the slices' current the top's grid read VSS 1.14% against 1%.
+broadcast register's paths to the far slices. The top's static IR drop
+reads 3.2% on VDD and 3.0% on VSS against 1% with the grid of run G3 (21%
+and 37% in run R6), where each slice strap's current enters the top.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ typical-only Liberty are estimates.
 | Slice utilization at start | 62% | 62.1% (69.8% routed) | 26 | met |
 | Outline aspect | about 1.6 to 1 | 1.58 to 1 (508.36 x 322.65 um) | R6 | met |
 | Clock skew | 60 ps slice, 120 ps hierarchy | slice 35.4 ps SS, 30.1 ps FF; hierarchy 87.9 ps SS, 62.8 ps FF (own script, sign-off's parasitics) | 26, R6 | met |
-| Static IR drop | 1% each level, 2% together | slice 0.59%; top open: sign-off reads 21.3% VDD and 36.7% VSS with each slice's current on one node (`tool:` row), and the grid alone read VSS 1.14% | 26, R6 | slice met, top open |
+| Static IR drop | 1% each level, 2% together | slice 0.59%; top open: 3.24% VDD and 3.05% VSS with the grid of G3 (sign-off's ir check alone), 21.3% and 36.7% in R6 | 26, R6, G3 | slice met, top open |
 | Router and sign-off DRC | 0 | 0 at both levels (sign-off's deck on a drawn sample of windows) | 26, R6 | met |
 | Cells after layout | about 295,000 | about 294,350 (28,903 per slice, 63,124 top) | 26, R6 | met |
 
@@ -73,14 +73,17 @@ Open:
   the middle of the spine failed global routing on the former spine and has
   not been tried on the present one; a useful-skew or earlier clock for the
   broadcast register's gates is the other candidate.
-- The top's IR drop. Sign-off puts each slice's whole current on one node
-  at the slice's centre and reads 21.3% on VDD and 36.7% on VSS there, and
-  the own IR sum takes those figures. The slice draws its current over its
-  M5 straps across its whole area, so this is listed as a `tool:` row, and no
-  own check with the slices' current spread over their supply pins stands in
-  yet. Without the slices' current the top's grid read VSS 1.14% (limit 1%)
-  at the foot of the channel between columns 2 and 3, just north of the
-  spine, which is a miss of the grid.
+- The top's IR drop. Sign-off feeds each slice strap's share of the
+  slice's current (4.8 mA on each of 21 straps of 0.12 um per rail) in at
+  the strap's mid-height. The grid of run G3 puts two narrow M8 pairs there
+  in each row and reads 3.24% on VDD and 3.05% on VSS, where R6 read 21.3%
+  and 36.7%. One eight-cut stack per strap is 3.5 ohm, so no top grid gets
+  under 2.4% while each slice supply pin is a single strap, and the slice's
+  pins would have to change (record of top runs G1 to G3). The top's own
+  cells read at most 0.69% on VDD and 0.82% on VSS.
+- The layout of run G3 has three pins in the spine over the 0.32 ns slew
+  limit at SS (0.337 ns at worst), which the eco stage's repair left on the
+  placement that the grid change moved. Run G2 passed the electrical check.
 - Flat hold reads -18.3 ps at FF and -2.5 ps at SS on request-port inputs.
   The flat session refers the port delays to a slice register's arrival,
   where the top's own sign-off refers them to its own registers and passes

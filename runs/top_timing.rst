@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==================================================
-Top runs R7 to R11: wire estimates and the buses
+Top runs R7 to R14: wire estimates and the buses
 ==================================================
 
 1 Starting point
@@ -54,9 +54,16 @@ R10    R9, no clock gate of the DC family, and repair of the nets within
        5% of the slew limit
 R11    R10, and faster threshold flavours on the worst paths of the ends
        within the eco stage's setup margin
+R12    R11 on the flow that reads port budgets and parasitics as sign-off
+       does and times ``scan_en`` in the shift mode (run record "Slice run
+       27, top runs A1 and A2"), with the slice rebuilt as its run 27
+R13    R12, and the next two drives of each gate in the eco stage's pass
+R14    R13, with ``scan_in`` into the slices' chains false in the
+       functional mode, and the chain order files written by the stitching
 =====  ==================================================================
 
-The slice is unchanged in all five (run 26, the flow of commit 603826a).
+The slice is that of run 26 (the flow of commit 603826a) in R7 to R11 and that
+of run 27 from R12 on.
 
 3 Results
 =========
@@ -86,3 +93,54 @@ its slew limit in both modes: a crossbar flop's ``QN`` driving its scan
 chain link and a gate, 339 ps against 320 ps. Run R9 aims setup repair 10 ps
 past the period on extracted wires and repairs such nets with the
 ``scan_en`` tree.
+
+Runs R9 to R11 are given below, on the same terms. The flow's timer of these
+runs read port paths and extraction a few ps apart from sign-off.
+
+==============================  ============  ============  ============
+Figure                          R9            R10           R11
+==============================  ============  ============  ============
+Global route WNS                -52.8         -86.6         -86.6
+After repair on global routes   -11.0         -13.2         -13.2
+Final SS setup WNS / TNS        -6.0 / -0.02  -1.6 / 0.00   +4.5 / 0
+Final FF hold                   +10.4         +9.7          +9.6
+Sign-off SS setup               ..            -0.5, 1 end   +6.8
+Sign-off FF hold                ..            +7.8          +7.9
+Sign-off electrical             1 pin at 321  pass          pass
+==============================  ============  ============  ============
+
+In R10 the request slots' gate enables, which R9 had read 6 ps short at
+sign-off, gain about 40 ps from the gates' smaller setup. R11 signed off
+slack and electrical (SS setup +6.8 ps, FF hold +7.9 ps in both modes).
+
+4 On the flow that times as sign-off does
+=========================================
+
+From R12 on, the flow reads the port budgets and the extraction as sign-off
+does, so its final slack and sign-off's agree within 1 ps, and the repair
+stages see the slack that sign-off will read. The same layout steps then read
+SS setup -13.6 ps (R12), with the broadcast to slice 7 and two functional
+paths from ``scan_in`` into slices 1 and 2 short. R13 lets the eco stage's
+pass also take stronger drives, which left only the two ``scan_in`` paths
+(-7.3 ps). The slices' timing model of run 27 is written with ``scan_en``
+free for the shift mode, so it checks their chain inputs in the functional
+mode too, where no slice flip-flop takes its scan input. R14 declares those
+paths false in the functional mode, with each level's equivalence proof
+(``scan_en`` low) as the reason.
+
+==============================  ============  ============  ============
+Figure                          R12           R13           R14
+==============================  ============  ============  ============
+Global route WNS                -121.7        -121.7        -64.8
+After repair on global routes   -36.5         -36.5         -18.7
+Final SS setup WNS / TNS        -13.6 / -0.03 -7.3 / -0.01  +4.8 / 0
+Final FF hold                   +9.5          +11.2         +10.4
+Router violations               0             0             0
+Sign-off SS setup               ..            ..            +4.6
+Sign-off FF hold                ..            ..            +10.5
+Sign-off electrical             ..            ..            pass
+==============================  ============  ============  ============
+
+Sign-off's slack and electrical groups pass on R14 (42 and 13 items). No other
+sign-off check was run on R7 to R14, and the flat timing and skew of both
+levels were not read on these layouts.

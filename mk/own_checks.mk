@@ -107,7 +107,14 @@ flat_files   = $(foreach level,$(flat_levels),$(FINAL_NETLIST_$(level)) \
                  $(filter-out none,$(call flat_spef,$(level),$(2)))) \
                $(wildcard $(FLAT_SDC_DIR)/*.sdc) $(SETTINGS_vmem_slice) flow/asap7.tcl \
                scripts/flat_timing.tcl scripts/clock_skew.tcl scripts/clock_slew.tcl
-flat_measures = $(if $(filter func,$(1)),scripts/clock_skew.tcl) scripts/clock_slew.tcl
+flat_measures = scripts/clock_skew.tcl scripts/clock_slew.tcl
+
+# TT is timed where every level has typical parasitics, as sign-off's own
+# extraction gives. Without them a row says that TT was left out.
+flat_typical = $(if $(strip $(foreach level,$(flat_levels),\
+                 $(if $(wildcard $(call flat_spef,$(level),TT)),,$(level)))),,TT)
+FLAT_CORNERS = $(firstword $(CORNERS)) $(flat_typical) $(wordlist 2,$(words $(CORNERS)),$(CORNERS))
+FLAT_TYPICAL_ROW = $(FLAT_DIR)/typical.tsv
 
 # flat_session_rules MODE,CORNER
 define flat_session_rules
@@ -130,31 +137,35 @@ $(FLAT_DIR)/$(1)/$(2)/session.done: $(FLAT_DIR)/$(1)/$(2)/inputs.sum
 	@touch $$@
 endef
 
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CORNERS),\
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
   $(eval $(call flat_session_rules,$(mode),$(corner)))))
 
-flat_sessions = $(foreach mode,$(1),$(foreach corner,$(CORNERS),$(FLAT_DIR)/$(mode)/$(corner)))
+flat_sessions = $(foreach mode,$(1),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)/$(corner)))
 
 # Sessions run one at a time, each on THREADS threads. A failed session
 # leaves no rows, which its table reports.
-run_flat = $(MAKE) --no-print-directory -k $(addsuffix /session.done,$(call flat_sessions,$(1))) || true
+run_flat = $(MAKE) --no-print-directory -k $(addsuffix /session.done,$(call flat_sessions,$(1))) || true; \
+  mkdir -p $(FLAT_DIR); rm -f $(FLAT_TYPICAL_ROW); \
+  $(if $(flat_typical),,printf 'flat/$(FLAT_LEVEL)/TT\tflat timing\t$(FLAT_LEVEL)\tTT\tall\t%s\t-\tINFO\n' \
+    "not timed, no TT parasitics for every level" > $(FLAT_TYPICAL_ROW))
+flat_tables = $(addsuffix /$(2),$(call flat_sessions,$(1))) $(if $(flat_typical),,$(FLAT_TYPICAL_ROW))
 
 # Session details, from the files that the sessions left
 show_files = for file in $(1); do if [ -f $$file ]; then cat $$file; fi; done
 
-flat-timing: ## flat setup and hold across both levels, both modes, SS and FF
+flat-timing: ## flat setup and hold across both levels, both modes, SS, TT and FF
 	@$(call run_flat,$(FLAT_MODES))
 	@$(call show_files,$(addsuffix /paths.txt,$(call flat_sessions,$(FLAT_MODES))))
-	@$(call own_table,flat timing,$(addsuffix /timing.tsv,$(call flat_sessions,$(FLAT_MODES))))
+	@$(call own_table,flat timing,$(call flat_tables,$(FLAT_MODES),timing.tsv))
 
-clock-skew: ## clock arrival spread in each slice and across the hierarchy, SS and FF
-	@$(call run_flat,func)
-	@$(call show_files,$(addsuffix /skew.txt,$(call flat_sessions,func)))
-	@$(call own_table,clock skew,$(addsuffix /skew.tsv,$(call flat_sessions,func)))
-
-clock-slew: ## clock-path slew against the SDC's limits, both modes, SS and FF
+clock-skew: ## clock arrival of every register group, each slice and the hierarchy, both modes
 	@$(call run_flat,$(FLAT_MODES))
-	@$(call own_table,clock slew,$(addsuffix /slew.tsv,$(call flat_sessions,$(FLAT_MODES))))
+	@$(call show_files,$(addsuffix /skew.txt,$(call flat_sessions,$(FLAT_MODES))))
+	@$(call own_table,clock skew,$(call flat_tables,$(FLAT_MODES),skew.tsv))
+
+clock-slew: ## clock-path slew against the SDC's limits, both modes, SS, TT and FF
+	@$(call run_flat,$(FLAT_MODES))
+	@$(call own_table,clock slew,$(call flat_tables,$(FLAT_MODES),slew.tsv))
 
 # ----------------------------------------------------------------------------
 # Reports of both levels

@@ -156,7 +156,65 @@ read_parasitics
 # The constraints place port delays at the registers' mean clock arrival,
 # which they measure on the propagated tree.
 set clock_tree_built 1
+
+# Port reference
+# The level's own sign-off reads each block as a macro, so its port delays
+# count from the mean and the reference register of the level's own
+# registers. Read flat, the constraints' helper would take every block
+# register too, so its register list is cut to the level's own each time
+# the constraints source it.
+set block_names [dict keys $copies]
+
+proc own_name {object} {
+  expr {[lindex [split [get_full_name $object] /] 0] ni $::block_names}
+}
+
+proc keep_own_registers {command code result operation} {
+  if {[info procs ::clock_arrival::latencies] eq ""
+      || [info body ::clock_arrival::latencies] eq $::own_latencies} {
+    return
+  }
+  if {[info procs ::clock_arrival::all_latencies] ne ""} {
+    rename ::clock_arrival::all_latencies {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} $::own_latencies
+  incr ::reference_cuts
+}
+
+set own_latencies {
+  set found {}
+  dict for {clock pins} [all_latencies $skip] {
+    dict set found $clock [dict filter $pins script {pin corners} { ::own_name $pin }]
+  }
+  return $found
+}
+set reference_cuts 0
+if {[llength $block_names]} {
+  trace add execution source leave keep_own_registers
+}
 read_sdc $sdc
+trace remove execution source leave keep_own_registers
+
+# Every reference register that the constraints chose must be the level's own
+set references {}
+set foreign {}
+foreach {label pin} [array get ::clock_arrival::chosen] {
+  lappend references [get_full_name $pin]
+  if {![own_name $pin]} {
+    lappend foreign [get_full_name $pin]
+  }
+}
+set references [lsort -unique $references]
+if {![llength $references]} {
+  row [key reference] "flat timing" "no port reference register chosen" "level's own" FAIL
+} elseif {[llength $block_names] && !$reference_cuts} {
+  row [key reference] "flat timing" "register list of the constraints' helper not cut" "level's own" FAIL
+} elseif {[llength $foreign]} {
+  row [key reference] "flat timing" "block register [lindex $foreign 0]" "level's own" FAIL
+} else {
+  row [key reference] "flat timing" [join $references ", "] "level's own" PASS
+}
 
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} {
@@ -246,6 +304,12 @@ if {$spef eq "none"} {
 # Slack
 # ----------------------------------------------------------------------------
 
+proc path_line {check end} {
+  format "%-5s %-3s %-10s %-5s %8s ps  %s -> %s" $check $::corner $::mode $::level \
+    [ps [get_property $end slack]] [get_full_name [get_property $end startpoint]] \
+    [get_full_name [get_property $end endpoint]]
+}
+
 set paths [open $out/paths.txt w]
 foreach {side check total_name} {max setup TNS min hold THS} {
   report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded \
@@ -262,9 +326,155 @@ foreach {side check total_name} {max setup TNS min hold THS} {
 
   set ends [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack]
   foreach end [lrange $ends 0 4] {
-    puts $paths [format "%-5s %-3s %-10s %-5s %8s ps  %s -> %s" $check $corner $mode $level \
-      [ps [get_property $end slack]] [get_full_name [get_property $end startpoint]] \
-      [get_full_name [get_property $end endpoint]]]
+    puts $paths [path_line $check $end]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Every endpoint
+# ----------------------------------------------------------------------------
+
+# Each endpoint's own slack, over every path and check that ends there
+set near_margin 10.0
+set endpoints [sta::endpoints]
+foreach {side check} {max setup min hold} {
+  set near 0
+  set failing 0
+  set unconstrained {}
+  foreach pin $endpoints {
+    set slack [get_property $pin slack_$side]
+    if {$slack > 1e20} {
+      lappend unconstrained [get_full_name $pin]
+      continue
+    }
+    if {$slack < $near_margin} {
+      incr near
+    }
+    if {$slack < 0} {
+      incr failing
+    }
+  }
+  if {![llength $endpoints]} {
+    row [key $check ends] "flat $check, every end" "no endpoint" "none below 0 ps" FAIL
+    continue
+  }
+  foreach name [lsort $unconstrained] {
+    puts $paths [format "%-5s %-3s %-10s %-5s unconstrained  %s" $check $corner $mode $level $name]
+  }
+  set timed [expr {[llength $endpoints] - [llength $unconstrained]}]
+  set figure "$near of $timed ends below +[ps $near_margin] ps, $failing below 0, [llength $unconstrained] unconstrained"
+  row [key $check ends] "flat $check, every end" $figure "none below 0 ps" [expr {$failing ? "FAIL" : "PASS"}]
+}
+
+# ----------------------------------------------------------------------------
+# Paths across a block's edge
+# ----------------------------------------------------------------------------
+
+proc clock_pin {pin} {
+  foreach other [get_pins -of_objects [$pin instance]] {
+    if {[get_property $other direction] eq "input" && [sta::is_clock $other]} {
+      return $other
+    }
+  }
+  error "no clock pin on [get_full_name [$pin instance]]"
+}
+
+if {[llength $block_names]} {
+  # Registers and macros launch, and clock gates capture too
+  set own_cells {}
+  set block_cells {}
+  foreach cell [all_registers -cells] {
+    if {[own_name $cell]} {
+      lappend own_cells $cell
+    } else {
+      lappend block_cells $cell
+    }
+  }
+  set own_ends $own_cells
+  set block_ends $block_cells
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    if {[own_name $cell]} {
+      lappend own_ends $cell
+    } else {
+      lappend block_ends $cell
+    }
+  }
+  set block_inputs {}
+  set block_outputs {}
+  foreach inst $block_names {
+    foreach pin [get_pins $inst/*] {
+      switch [get_property $pin direction] {
+        input  { lappend block_inputs $pin }
+        output { lappend block_outputs $pin }
+      }
+    }
+  }
+
+  # A path from one block to another, or back into the same block, must
+  # leave through a block output and enter through a block input, since a
+  # net that also drives an output would otherwise count its inner loads.
+  set crossings [list \
+    top_to_slice   [list -from $own_cells -to $block_ends] \
+    slice_to_top   [list -from $block_cells -to $own_ends] \
+    slice_to_slice [list -from $block_cells -through $block_outputs -through $block_inputs -to $block_ends]]
+
+  foreach {side check} {max setup min hold} {
+    foreach {crossing filter} $crossings {
+      # Hold reads every end, for the clock offset below
+      set count [expr {$side eq "min" ? 10000000 : 1}]
+      set ends [find_timing_paths -path_delay $side {*}$filter -group_path_count $count \
+                  -endpoint_path_count 1 -sort_by_slack]
+      set label [string map {_ " "} $crossing]
+      if {![llength $ends]} {
+        row [key $check $crossing] "flat $check, $label" "no constrained path" ">= 0 ps" FAIL
+        continue
+      }
+      set worst [lindex $ends 0]
+      set slack [get_property $worst slack]
+      set figure "[ps $slack] ps, [get_full_name [get_property $worst startpoint]] -> [get_full_name [get_property $worst endpoint]]"
+      if {$side eq "min"} {
+        append figure ", [llength $ends] ends"
+      }
+      row [key $check $crossing] "flat $check, $label" $figure ">= 0 ps" [expr {$slack < 0 ? "FAIL" : "PASS"}]
+      puts $paths [path_line "$check $crossing" $worst]
+
+      # Launch and capture pins are taken from the ends first, because a
+      # later arrival query searches again and frees them.
+      if {$side eq "min" && $crossing ne "slice_to_top"} {
+        set pairs {}
+        foreach end $ends {
+          lappend pairs [list [get_property $end startpoint] [get_property $end endpoint]]
+        }
+        set offsets($crossing) $pairs
+      }
+    }
+  }
+
+  # Clock offset of the paths into a slice
+  # The slice's own constraints count an input's hold from its own clock.
+  # Into a slice, each hold end's launch register clock is read early and
+  # its capture register clock late, and the least difference is the
+  # offset that the slice's input minimum has to allow for.
+  foreach crossing {top_to_slice slice_to_slice} {
+    if {![info exists offsets($crossing)]} {
+      continue
+    }
+    set least 1e30
+    foreach pair $offsets($crossing) {
+      lassign $pair start end
+      set launch  [get_property [clock_pin $start] arrival_min_rise]
+      set capture [get_property [clock_pin $end] arrival_max_rise]
+      if {abs($launch) > 1e20 || abs($capture) > 1e20} {
+        error "no clock arrival at [get_full_name $start] or [get_full_name $end]"
+      }
+      if {$launch - $capture < $least} {
+        set least [expr {$launch - $capture}]
+        set least_names "[get_full_name [clock_pin $start]] [ps $launch] ps -> [get_full_name [clock_pin $end]] [ps $capture] ps"
+      }
+    }
+    set label [string map {_ " "} $crossing]
+    row [key hold $crossing offset] "flat hold, $label clock offset" \
+      "launch early less capture late at least [ps $least] ps, $least_names" "-" INFO
   }
 }
 close $paths

@@ -37,7 +37,7 @@ endef
 
 $(eval $(call late_stage_rules,pins,$(LATE_START),flow/vmem_late/pins.tcl,$(call stage_hook,pins)))
 $(eval $(call late_stage_rules,eco,$(LATE_BUILD)/pins/vmem.odb,flow/vmem_late/eco.tcl,\
-  $(call stage_hook,eco) scripts/extract_spef.tcl))
+  $(call stage_hook,eco) $(call stage_hook,late_eco) scripts/extract_spef.tcl))
 
 # Final extraction and timing per corner, by the base's own final stage
 define late_corner_rules

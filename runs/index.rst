@@ -93,9 +93,10 @@ G3     final     -114.3   -134.5   +8.2      ..       0 router violations       
 3 Late revision
 ===============
 
-The late revision's runs are listed below. Both use the routed top of run R6
-and the late constraints, and ECO figures are the flow's at SS and FF
-together.
+The late revision's runs are listed below, with the late constraints. Runs
+L1 and L2 use the routed top of run R6, and runs L3 to L5 that of commit
+340b8d6. ECO figures are the flow's at SS and FF together, and sign-off
+figures those of its slack check at SS.
 
 =====  ==========  ================================================  ==================
 Run    Stage       Result                                            Record
@@ -103,4 +104,10 @@ Run    Stage       Result                                            Record
 L1     margins     request inputs -66.5 ps on 404 ends (SS)          ``late_margins``
 L2     ECO, final  request inputs -61.1 ps on 48 ends, 0.93% of the  ``late_eco``
                    top's instances changed
+L3     sign-off    -44.1 ps on 44 ends, 1.61% of the top's           ``late_eco``
+                   instances changed
+L4     ECO         both optimizer trials taken back, layout equal    ``late_eco``
+                   to L3
+L5     sign-off    -35.9 ps on 41 ends, 1.70% of the top's           ``late_eco``
+                   instances changed
 =====  ==========  ================================================  ==================

@@ -2,12 +2,206 @@
 .. late_eco.rst : late revision of the top by ECO on the routed base
 .. ============================================================================
 
-=======================================================
-Run L2: late revision, ECO on the routed top of run R6
-=======================================================
+=====================================================
+Runs L2 to L5: late revision by ECO on the routed top
+=====================================================
 
-1 What changed
+1 Start
+=======
+
+Runs L3 to L5 are ``make final-vmem_late THREADS=4`` on the routed top of
+commit 340b8d6 (``build/vmem/eco/vmem.odb``), whose own sign-off reads SS
+setup +6.8 ps and FF hold +7.9 ps, with the late constraints. The slice is
+placed as the base built it. The pins stage moved the 260 pins of load-data
+ports 4 to 7 to the north edge as in run L2, and only their nets were
+routed again.
+
+The first run of the stage on this base, made before L3 and not kept,
+took every repair step as it came. Its sizing
+took the request inputs from -64.0 ps to -47.3 ps, and its removal of five
+hold buffers then left them at -93.0 ps (-92.1 ps at SS in the final
+stage), because nothing judged that step.
+
+2 What was read
+===============
+
+The router's timer listed the failing ends of the pins stage, from which
+every run starts, by register, and the worst twelve request-input paths
+were read in full. The table below sums up the four kinds of end that miss,
+with the figures of their worst end at SS. Skew is the capture clock's
+arrival less that of the register to which the constraints refer the port
+delays (``u_west_crossbar.g_port[7].g_entry[1].stored[56]``, at 410 ps).
+
+=============================  ========  =======  ======  =====  =======  ======
+End                            Slack ps  Skew ps  Setup   Gates  Buffers  Logic
+=============================  ========  =======  ======  =====  =======  ======
+Tag counters ``g_tag[p]``      -64.0     -64.8    33.9    10     1        214
+Slot clock-gate enables        -61.1     -133.3   33.6    5      3        79
+Tag-error flags                -47.2     -59.2    19.2    4      2        196
+Write-data slots (hold pads)   -33.3     -57.8    21.1    0      7        0
+=============================  ========  =======  ======  =====  =======  ======
+
+Each port path pays the early capture clock out of a 301 ps window (714 ps
+less 393 ps of input delay and 20 ps of uncertainty). A slot gate thus
+leaves 134 ps from the port to its enable, and a request-stage register
+about 200 ps. The counters' paths run through a chain of six AND2 gates
+that ``req<p>_valid`` enters at its start, and the port buffers were RVT
+cells of 35 to 41 ps.
+
+The tag-error flags were not sized at all in the first run, nor in L3 and
+L4. Their ends are also reached from the control slave's registers on the
+fabric clock, and the stage took the first path that the timer gave for an
+end, which was that group's path at +297 ps. After L3 the flags' cells were
+still RVT, with 32 to 45 ps of hold slack, so hold did not limit them.
+
+3 What changed
 ==============
+
+Every step of the repair stage (``flow/vmem_late/eco.tcl``) is now a trial
+that the router takes back, wiring and parasitics included, where the
+design's worst or total setup slack gets worse, hold falls under its 5 ps
+margin, or the clock network or the register set changes. Each hold-buffer
+removal is a trial of its own and stays only where its end gains 1 ps. The
+trial commands and the optimizer's options are set in the layout tool's
+hook for this stage (see the tool notes).
+
+The steps of run L5 are, in order:
+
+#. The optimizer's setup repair, fenced to the cells and nets of the port
+   paths that miss, with the clock network held and registers never
+   copied.
+#. Cell-by-cell sizing of the ends that still miss (faster flavour or
+   stronger drive, up to ten changes an end), each change kept only where
+   its end gains 1 ps and neither the design's worst and total slack nor
+   its hold margin get worse. An end's slack is the worst over all path
+   groups.
+#. Removal of hold buffers on ends that still miss.
+#. A return of SLVT cells to LVT. The base's netlist is 32.6% SLVT by
+   the project's count (limit 32%), so the SLVT cells with 100 ps or more
+   of setup slack go back to LVT, same footprint and place, until the
+   share is 31.9%.
+#. Hold repair of the ends under the margin, taken back if it costs
+   setup. No end was under the margin in any run.
+
+Run L3 read each end's slack from the timer's first path, and ran the
+optimizer after the buffers in two trials, the second with changes of a
+few cells at a time. Run L4 added a sizing pass after the optimizer, and
+its second trial opened the five worst paths of each end. All four trials
+were taken back, so the layout of L4 equals that of L3 byte for byte
+(netlist and SPEF), and the sign-off figures of L3 stand for it. The files
+as left rebuild the eco database of L5 unchanged.
+
+4 Before and after
+==================
+
+The table below gives the flow's figures for the request inputs at SS and
+FF together after each step.
+
+=========  =============================  =============================  ===========
+Step       L3                             L5                             Judged
+=========  =============================  =============================  ===========
+Pin move   -64.0 ps, 146 ends, -3,819 ps  -64.0 ps, 146 ends, -3,819 ps  ..
+Optimizer  (after sizing, taken back)     -33.8 ps, 115 ends, -1,626 ps  kept
+Sizes      -47.3 ps, 39 ends, -574 ps     -33.8 ps, 37 ends, -569 ps     kept
+Buffers    1 removed, 10 taken back       2 removed, 10 taken back       kept
+Flavours   588 cells to LVT, no loss      603 cells to LVT, no loss      kept
+=========  =============================  =============================  ===========
+
+In L3 the optimizer took the worst end from -47.3 ps to -35.4 ps and the
+design's total from -574.0 ps to -633.0 ps, so both trials were taken
+back. In L4 the
+sizing pass after it ended at -39.7 ps and -600.9 ps, and was taken back
+too. The moved load-data ports reach +10.2 ps in both runs (from -42.9 ps
+on 28 ends), the other load-data ports +16.1 ps and the ready outputs
++13.5 ps.
+
+The table below gives the final stage's figures and those of sign-off's
+slack check (``--only slack,electrical``) of each layout.
+
+===========================  =================  =================
+Figure                       L3 (and L4)        L5
+===========================  =================  =================
+Final, SS setup              -47.9 ps           -37.1 ps
+Final, SS total              -692.4 ps          -656.8 ps
+Final, FF setup, FF hold     +97.5, +9.6 ps     +96.0, +9.6 ps
+Sign-off, SS setup           -44.1 ps, 44 ends  -35.9 ps, 41 ends
+Sign-off, sum of misses      -641.9 ps          -554.5 ps
+Sign-off, hold               +7.9 ps            +8.0 ps
+Sign-off, electrical         13 of 13           13 of 13
+===========================  =================  =================
+
+5 Count
+=======
+
+The count of ``make count-vmem_late`` is below, against each level's routed
+stage of the base.
+
+=====  =====  =======  ===================  =====  =========  ======
+Run    Added  Removed  Resized              Moved  Instances  Share
+=====  =====  =======  ===================  =====  =========  ======
+L3     0      1        930 (782 flavour)    0      57,981     1.61%
+L5     0      2        981 (814 flavour)    2      57,981     1.70%
+=====  =====  =======  ===================  =====  =========  ======
+
+The slice is unchanged (0 of 28,912). The late final netlist of L5 is 31.9%
+SLVT by the project's count (57,971 cells). No clock buffer or gate and no
+register changed, which the stage checks after every trial and at its end
+(813 clock cells, 815 clock nets, 7,855 registers).
+
+6 What limits the request inputs
+================================
+
+The worst ends of L5 at SS in the router's timer are listed below.
+
+====================================  ========  =======  =====  =======  =====
+End                                   Slack ps  Skew ps  Gates  Buffers  Logic
+====================================  ========  =======  =====  =======  =====
+Slot 7 head gate enable               -35.4     -133.3   5      3        75
+Slot 0 head gate enable               -34.3     -136.5   3      3        65
+``g_tag[0].count``                    -33.3     -60.1    10     1        194
+``ready_q``                           -26.5     -64.4    6      3        139
+``g_tag[7].count``                    -21.4     -58.7    10     1        187
+====================================  ========  =======  =====  =======  =====
+
+The slot gates' paths are SLVT throughout and take 169 ps from the port to
+the enable against the 134 ps that the early gate clock leaves. The
+counters' paths take 10 to 12 gates of SLVT logic after the port buffer.
+The early clocks at the slot gates and the request stage's registers
+cost 59 to 141 ps of each path's window, and the clock tree is frozen for
+the ECO. The counters' valid input enters their AND chain at its start,
+and the optimizer's rebuilding of logic inside the fence did not move it
+to the end. Sizing, the optimizer's buffering and moves, and hold-buffer
+removal found no further gain within the fence, and the count (1.70%) did
+not limit them.
+
+7 Failed or unchecked
+=====================
+
+* SS setup of the late revision misses by 35.9 ps in sign-off on 41 of
+  21,739 ends (554.5 ps in all), at worst from ``req7_valid`` to the slot 7
+  head gate's enable. It is listed in ``signoff/pending``. The slack
+  check's other 41 items and the electrical check's 13 passed.
+* The judge was seen to act on real steps (the optimizer in L3 and L4, 10
+  buffer removals in each run) and on steps made by hand on the pins
+  stage. A resized clock buffer was taken back for the change of the clock
+  network, and RVT cells on the worst counter path (-64.0 to -90.4 ps) for
+  the loss of setup, while a faster port buffer (-64.0 to -62.3 ps) was
+  kept. The stage stopped with an error when its hook folder lacked the
+  trial commands.
+* The same first-path reading of an end's slack is in the base's
+  faster-flavour pass, which was not changed here. The base is also 32.6%
+  SLVT by the project's count, over its 32% limit.
+* No whole sign-off run of the late top was made, so DRC, LVS, IR, the
+  equivalence proof and the frozen checks were not run on L3 to L5.
+
+8 Run L2 on the routed top of run R6
+====================================
+
+Run L2 was made before the base's changes of commit 340b8d6 and is kept
+as it was recorded.
+
+8.1 What changed
+----------------
 
 Run L2 is ``make final-vmem_late`` on the routed top of run R6
 (``build/vmem/eco/vmem.odb``), with the late constraints. The base's slice
@@ -48,8 +242,8 @@ No cell was moved other than by legalization, and no hold repair was
 needed. The clock network (810 cells, 812 nets) and the 7,855 registers were
 checked unchanged by the stage.
 
-2 Count
-=======
+8.2 Count
+---------
 
 The count of ``make count-vmem_late`` is below, against each level's routed
 stage of the base. A cell that also moved counts once, as resized.
@@ -65,8 +259,8 @@ Of the 583 resized cells, 426 changed only their flavour. The limit is 3%.
 The check fails on a final DEF with 2,000 cells moved by one site (3.17%)
 and on one cut inside its component list.
 
-3 Slack before and after
-========================
+8.3 Slack before and after
+--------------------------
 
 The table below gives the flow's figures at SS and FF together, after the
 pins stage and after each repair step.
@@ -99,8 +293,8 @@ and hold +3.5 ps (the base read +4.5 ps). The moved ports close with 43.5 ps in
 hand in sign-off where the flow read 0.4 ps, because the router's timer
 takes the early arrival of the output delay's reference register.
 
-4 Router and checks
-===================
+8.4 Router and checks
+---------------------
 
 Both routes ended with 0 violations. The flow gate (``make
 check-flow-vmem_late``) passed 13 checks. Its SS setup check is open under the
@@ -114,8 +308,8 @@ and the 260 moved pins listed as the exception. The project's own proof
 ``build/vmem_late/final/vmem.v`` equal to the RTL in 104 s, with exit status
 0.
 
-5 Failed or unchecked
-=====================
+8.5 Failed or unchecked
+-----------------------
 
 * The request inputs miss the 393 ps budget at SS by up to 59.1 ps on 91
   ends in sign-off (48 in the flow), listed in ``signoff/pending``. They are

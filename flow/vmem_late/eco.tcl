@@ -11,9 +11,18 @@ set hold_repair_options      {}
 set route_options            {}
 load_design pins $timing_corners
 run_hook eco
+run_hook late_eco
+foreach command {trial_open trial_keep trial_undo} {
+  if {[info commands $command] eq ""} {
+    error "eco: no $command, so a repair step could not be taken back"
+  }
+}
+if {![info exists late_setup_options]} {
+  error "eco: no options for the setup repair"
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use [concat $kit_dont_use $no_twin]
+set_dont_use [concat $kit_dont_use $no_twin $slow_gates]
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -204,14 +213,26 @@ lassign [layout_state] routed_cells routed_nets
 
 global_route -start_incremental
 
-# The optimizer weighs each step against the whole design's worst slack,
-# which the base's own misses hold at about -157 ps. It changed nothing on
-# the port paths, and told to close the ends within reach it made them
-# worse. The port paths are therefore repaired cell by cell, each change
-# timed at its end and kept only where the design's total negative slack
-# does not grow and hold keeps its margin.
+# Every step is a trial, taken back where the design's worst or total
+# setup slack got worse. The first run on this base kept each step, and its
+# hold-buffer removal left the request inputs 46 ps worse than its sizing.
+
+# The timer gives one path to an end for each path group, and the group
+# of the fabric clock can come first. The worst of them is taken, because
+# the first alone read the tag-error flags' ends at the fabric paths'
+# +297 ps, so they were never sized.
+proc worst_path {end} {
+  set worst {}
+  foreach path [find_timing_paths -to $end -path_delay max] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 proc end_slack {end} {
-  get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack
+  get_property [worst_path $end] slack
 }
 
 # The timer's totals are in seconds
@@ -223,17 +244,71 @@ proc design_hold {} {
   expr {[sta::worst_slack_cmd min] * 1e12}
 }
 
-proc change_holds {tns hold} {
-  expr {[design_tns] >= $tns - 0.05 && [design_hold] >= $hold}
+proc design_wns {} {
+  expr {[sta::worst_slack_cmd max] * 1e12}
+}
+
+proc change_holds {wns tns hold} {
+  expr {[design_wns] >= $wns - 0.05 && [design_tns] >= $tns - 0.05 && [design_hold] >= $hold}
+}
+
+# Setup and hold figures before a step, to judge it by
+proc step_figures {} {
+  list [design_wns] [design_tns] [expr {min([design_hold], $::eco_hold_margin)}]
+}
+
+proc step_gains {before} {
+  lassign $before wns tns hold
+  expr {[design_wns] >= $wns - 0.05 && [design_tns] >= $tns - 0.05 && [design_hold] >= $hold}
+}
+
+# Keeps a step's trial where setup got no worse, hold kept its margin, and
+# the clock network and registers are as they were
+proc judge_step {title before} {
+  lassign $before wns tns
+  set line [format "eco: %s step, worst %.1f to %.1f ps, tns %.1f to %.1f ps" \
+    $title $wns [design_wns] $tns [design_tns]]
+  if {[cell_states $::clock_cells] ne $::clock_before || [registers] ne $::registers_before} {
+    trial_undo
+    puts "$line, taken back for a change of the clock network or registers"
+    return 0
+  }
+  if {[step_gains $before]} {
+    trial_keep
+    puts "$line, kept"
+    return 1
+  }
+  trial_undo
+  puts "$line, taken back"
+  return 0
+}
+
+# SLVT share of the standard cells without fill, decaps and taps
+proc slvt_share {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  expr {double($slvt) / $cells}
 }
 
 # Change that gains the most at the end, of every candidate of every cell
-# of its worst path, made only where it gains a picosecond or more. Returns
-# the name of the changed cell, or nothing.
+# of its worst path, made only where it gains a picosecond or more and the
+# design's worst and total slack and its hold margin keep. Returns the name
+# of the changed cell, or nothing.
 proc best_change {end candidates_of} {
-  set path   [lindex [find_timing_paths -to $end -path_delay max] 0]
+  set path   [worst_path $end]
   set before [get_property $path slack]
   set gain   [expr {$before + 1.0}]
+  set wns    [design_wns]
   set tns    [design_tns]
   set hold   [expr {min([design_hold], $::eco_hold_margin)}]
   set best   {}
@@ -243,7 +318,7 @@ proc best_change {end candidates_of} {
     foreach candidate [$candidates_of $inst] {
       replace_cell $name $candidate
       set slack [end_slack $end]
-      if {$slack > $gain && [change_holds $tns $hold]} {
+      if {$slack > $gain && [change_holds $wns $tns $hold]} {
         set best [list $name $candidate]
         set gain $slack
       }
@@ -281,12 +356,29 @@ foreach inst $clock_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Optimizer
+# ----------------------------------------------------------------------------
+
+# The base meets setup, so the optimizer's worst ends are now the late
+# ports' own. It works first, inside the fence of the port paths that
+# miss, with the clock network held. Run after the cell-by-cell sizing it
+# gained 12 ps at the worst end and lost 59 ps of total slack elsewhere.
+set paths [fence_paths $eco_setup_margin]
+set before [step_figures]
+trial_open
+set held [fence $paths]
+repair_timing -setup -setup_margin $eco_setup_margin {*}$late_setup_options
+release $held
+judge_step optimizer $before
+report_port_groups optimizer SS+FF
+
+# ----------------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------------
 
 # Each cell may take a faster flavour of its size, or a gate a stronger
-# drive. Ends are taken worst first, and each gets its best change until it
-# meets the margin or no change gains.
+# drive. Ends are taken worst first, and each gets its best change, up to
+# ten, until it meets the margin or no change gains.
 proc size_candidates {inst} {
   set master     [[$inst getMaster] getName]
   set candidates [faster_flavours $master]
@@ -296,20 +388,30 @@ proc size_candidates {inst} {
   return $candidates
 }
 
-set ends [lmap path [fence_paths $eco_setup_margin] {
-  get_full_name [get_property $path endpoint]
-}]
-set resized {}
-foreach end $ends {
-  for {set change 0} {$change < 6 && [end_slack $end] < $eco_setup_margin} {incr change} {
-    set name [best_change $end size_candidates]
-    if {$name eq ""} {
-      break
+# Names of the cells that changed
+proc size_ends {} {
+  set ends [lmap path [fence_paths $::eco_setup_margin] {
+    get_full_name [get_property $path endpoint]
+  }]
+  set resized {}
+  foreach end $ends {
+    for {set change 0} {$change < 10 && [end_slack $end] < $::eco_setup_margin} {incr change} {
+      set name [best_change $end size_candidates]
+      if {$name eq ""} {
+        break
+      }
+      dict set resized $name 1
     }
-    dict set resized $name 1
   }
+  return [dict keys $resized]
 }
-puts "eco: [dict size $resized] cells resized"
+
+puts [format "eco: SLVT share %.2f%%, limit %.0f%%" [expr {100 * [slvt_share]}] \
+  [expr {100 * $slvt_share_max}]]
+set before [step_figures]
+trial_open
+puts "eco: [llength [size_ends]] cells resized"
+judge_step size $before
 report_port_groups size SS+FF
 
 # ----------------------------------------------------------------------------
@@ -342,39 +444,153 @@ proc removable {inst} {
   expr {[get_property $output slack_min] - $delay >= $::eco_hold_margin}
 }
 
+# Each removal is a trial of its own and stays only where its end gains
+# a picosecond and the design's setup and hold get no worse. A first run
+# that kept every removal left the request inputs 46 ps worse, because the
+# buffers that it took out had shielded long wires and other loads.
+set before [step_figures]
+trial_open
 set removed {}
+set refused 0
 foreach end [lmap path [fence_paths $eco_setup_margin] {get_full_name [get_property $path endpoint]}] {
   if {[end_slack $end] >= $eco_setup_margin} {
     continue
   }
-  set path  [lindex [find_timing_paths -to $end -path_delay max] 0]
+  set path  [worst_path $end]
   set names [lmap inst [path_cells $path] {$inst getName}]
   foreach name $names {
     set inst [[block] findInst $name]
     if {$inst eq "NULL" || ![removable $inst]} {
       continue
     }
+    set slack   [end_slack $end]
+    set figures [step_figures]
+    trial_open
     # remove_buffers with no name strips every buffer of the design
     remove_buffers [list $name]
-    dict set removed $name 1
+    if {[end_slack $end] >= $slack + 1.0 && [step_gains $figures]} {
+      trial_keep
+      dict set removed $name 1
+    } else {
+      trial_undo
+      incr refused
+    }
     if {[end_slack $end] >= $eco_setup_margin} {
       break
     }
   }
 }
-puts "eco: [dict size $removed] buffers removed"
+puts "eco: [dict size $removed] buffers removed, $refused removals taken back"
+judge_step buffer $before
 report_port_groups buffer SS+FF
 
+# ----------------------------------------------------------------------------
+# Flavours
+# ----------------------------------------------------------------------------
+
+# Cells that func mode leaves untimed are not taken, because scan shift
+# times them
+proc output_slack {inst} {
+  set slack {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] -filter "direction == output"] {
+    set value [get_property $pin slack_max]
+    if {$value > 1e6} {
+      continue
+    }
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+proc slower_flavour {master} {
+  if {![regsub {_SL$} $master {_L} slower] || [[ord::get_db] findMaster $slower] eq "NULL"} {
+    return {}
+  }
+  return $slower
+}
+
+proc recover_flavours {least_slack} {
+  set cells 0
+  set slvt  {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {![string match *_SL [$master getName]] || [$inst isDoNotTouch]
+        || [dict exists $::clock_cell_names [$inst getName]]
+        || [slower_flavour [$master getName]] eq ""} {
+      continue
+    }
+    set slack [output_slack $inst]
+    if {$slack ne "" && $slack >= $least_slack} {
+      lappend slvt [list $slack $inst]
+    }
+  }
+  set excess [expr {int(ceil([slvt_share] * $cells - ($::slvt_share_max - 0.001) * $cells))}]
+  set changed 0
+  foreach entry [lsort -real -decreasing -index 0 $slvt] {
+    if {$changed >= $excess} {
+      break
+    }
+    set inst [lindex $entry 1]
+    replace_cell [$inst getName] [slower_flavour [[$inst getMaster] getName]]
+    incr changed
+  }
+  return $changed
+}
+
+# The base's faster-flavour pass left 32.6% of its cells SLVT, over the
+# 32% limit, and the steps above add more. SLVT cells with the most setup
+# slack go back to LVT, same footprint and place, until the share is a
+# tenth of a point under the limit. A step that loses setup is taken back
+# and tried once more on cells with twice the slack.
+foreach least_slack {100 200} {
+  if {[slvt_share] < $slvt_share_max - 0.0005} {
+    break
+  }
+  set before [step_figures]
+  trial_open
+  set changed [recover_flavours $least_slack]
+  puts [format "eco: %d SLVT cells with %d ps or more go to LVT, share %.2f%%" \
+    $changed $least_slack [expr {100 * [slvt_share]}]]
+  judge_step "flavour $least_slack ps" $before
+}
+puts [format "eco: SLVT share %.2f%%, limit %.0f%%" [expr {100 * [slvt_share]}] \
+  [expr {100 * $slvt_share_max}]]
+report_port_groups flavour SS+FF
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
 # Hold last, on every end under its margin, since a faster cell on a port
-# path can also shorten paths to other ends
+# path can also shorten paths to other ends. A hold repair that costs
+# setup is taken back, and its ends then show in the final hold figures.
 set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $eco_hold_margin]
 puts "eco: hold repair of [llength $paths] paths under the margin"
 if {$paths ne {}} {
+  set before [step_figures]
+  trial_open
   set held [fence $paths]
   repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
   release $held
+  lassign $before wns tns
+  set line [format "eco: hold step, worst %.1f to %.1f ps, tns %.1f to %.1f ps, hold %.1f ps" \
+    $wns [design_wns] $tns [design_tns] [design_hold]]
+  if {[design_wns] >= $wns - 0.05 && [design_tns] >= $tns - 0.05} {
+    trial_keep
+    puts "$line, kept"
+  } else {
+    trial_undo
+    puts "$line, taken back"
+  }
 }
+puts [format "eco: SLVT share %.2f%% after hold repair" [expr {100 * [slvt_share]}]]
 
 # The clock network and the register count stay as they were
 if {[cell_states $clock_cells] ne $clock_before} {

@@ -155,6 +155,86 @@ read_constraints
 # left the router 37,464 nets to route again, which it could not close.
 repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
 
+# SLVT share of the cells without fill, decaps and taps
+proc slvt_count {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  list $cells $slvt
+}
+
+# Worst setup slack at a cell's outputs, or nothing where they are untimed
+proc output_slack {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return {}
+    }
+  }
+  set slack {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] \
+      -filter "direction == output"] {
+    set value [get_property $pin slack_max]
+    if {$value < 1e6 && ($slack eq "" || $value < $slack)} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+# Repair on every stage takes SLVT cells freely, and the routed top came
+# out with 33.9% of its cells SLVT against the 32% limit. The SLVT cells
+# with the most setup slack go back to LVT, same footprint and place, until
+# the share is a point under the limit. A round that loses setup is taken
+# back and the next asks for more slack. The pass below then mends the ends
+# that this leaves within the margin.
+foreach least_slack {40 80 160} {
+  lassign [slvt_count] cells slvt
+  set excess [expr {$slvt - int(($slvt_share_max - 0.01) * $cells)}]
+  if {$excess <= 0} {
+    break
+  }
+  set candidates {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_SL $master] || [$inst isDoNotTouch]
+        || [[ord::get_db] findMaster [regsub {_SL$} $master {_L}]] eq "NULL"} {
+      continue
+    }
+    set slack [output_slack $inst]
+    if {$slack ne "" && $slack >= $least_slack} {
+      lappend candidates [list $slack $inst]
+    }
+  }
+  set wns     [sta::worst_slack_cmd max]
+  set changed {}
+  foreach entry [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$excess - 1}]] {
+    set inst   [lindex $entry 1]
+    set master [[$inst getMaster] getName]
+    replace_cell [$inst getName] [regsub {_SL$} $master {_L}]
+    lappend changed [list $inst $master]
+  }
+  if {[sta::worst_slack_cmd max] < min($wns, $eco_setup_margin)} {
+    foreach entry $changed {
+      replace_cell [[lindex $entry 0] getName] [lindex $entry 1]
+    }
+    puts "eco: [llength $changed] SLVT cells with $least_slack ps or more taken back"
+    continue
+  }
+  lassign [slvt_count] cells slvt
+  puts [format "eco: %d SLVT cells with %d ps or more go to LVT, SLVT %.1f%%" \
+    [llength $changed] $least_slack [expr {100.0 * $slvt / $cells}]]
+}
+
 # Ends that stay within the margin get faster flavours of the cells on
 # their worst paths, and each gate one of the next two drives, where that
 # gains slack there and keeps hold. A cell that changes flavour only keeps

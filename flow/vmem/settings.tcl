@@ -266,9 +266,9 @@ set route_setup_margin 20
 # broadcast wires ran at 0.9 ns per mm, against 0.33 for the best wires.
 set late_net_width     2
 
-# Repair on extracted wires. Setup repair aims 10 ps past the period,
-# because sign-off read the request inputs' paths to their clock gates'
-# enables up to 4.5 ps worse than the router's timer.
-set eco_setup_margin   10
+# Repair on extracted wires. Setup repair aims 20 ps past the period,
+# because the nets that the repair touches are routed again after it, and
+# one path from a slice to the launch unit lost 23 ps on its new wires.
+set eco_setup_margin   20
 set eco_flavour_ends   300
 set eco_hold_margin    5

@@ -183,23 +183,23 @@ does. Every register must fall into a group, and a row fails otherwise. The
 groups of ``clk`` in ``func`` are given below (spread, mean, earliest and
 latest in ps).
 
-===============  =====  =========================  =========================
-Group            Sinks  SS spread, mean, range     FF spread, mean, range
-===============  =====  =========================  =========================
-Request stage    1,506  40.6, 423.8, 402.4-443.0   24.2, 269.7, 257.7-281.9
-Skew unit          927  14.2, 426.5, 420.0-434.2   13.5, 272.1, 266.1-279.6
-Launch unit      1,361  36.8, 427.6, 407.4-444.2   25.6, 271.8, 257.8-283.3
-Broadcast          720  36.2, 430.1, 410.3-446.5   27.0, 273.0, 259.9-286.9
-West crossbar    1,328  51.6, 422.9, 394.5-446.1   35.9, 266.2, 243.8-279.7
-East crossbar    1,328  47.3, 418.2, 394.5-441.8   39.3, 263.5, 243.8-283.1
-Merges               8  40.5, 413.9, 394.4-434.9   34.4, 260.2, 243.7-278.1
-Load-data          520  31.8, 413.6, 390.6-422.4   19.9, 266.4, 252.8-272.7
-Register file       53  29.1, 419.3, 403.3-432.4   15.9, 266.7, 258.5-274.4
-Reset               19  38.2, 411.4, 394.2-432.4   26.6, 263.0, 247.7-274.3
-Top, all         7,770  55.9, 423.5, 390.6-446.5   43.1, 268.7, 243.7-286.9
-Each slice       7,009  35.4, 364.7-375.9 (means)  30.1, 237.7-244.9 (means)
-Hierarchy       63,914  87.9, 376.3, 358.6-446.5   62.8, 244.3, 229.8-292.6
-===============  =====  =========================  =========================
+===============  ======  =========================  =========================
+Group            Sinks   SS spread, mean, range     FF spread, mean, range
+===============  ======  =========================  =========================
+Request stage    1,506   40.6, 423.8, 402.4-443.0   24.2, 269.7, 257.7-281.9
+Skew unit        927     14.2, 426.5, 420.0-434.2   13.5, 272.1, 266.1-279.6
+Launch unit      1,361   36.8, 427.6, 407.4-444.2   25.6, 271.8, 257.8-283.3
+Broadcast        720     36.2, 430.1, 410.3-446.5   27.0, 273.0, 259.9-286.9
+West crossbar    1,328   51.6, 422.9, 394.5-446.1   35.9, 266.2, 243.8-279.7
+East crossbar    1,328   47.3, 418.2, 394.5-441.8   39.3, 263.5, 243.8-283.1
+Merges           8       40.5, 413.9, 394.4-434.9   34.4, 260.2, 243.7-278.1
+Load-data        520     31.8, 413.6, 390.6-422.4   19.9, 266.4, 252.8-272.7
+Register file    53      29.1, 419.3, 403.3-432.4   15.9, 266.7, 258.5-274.4
+Reset            19      38.2, 411.4, 394.2-432.4   26.6, 263.0, 247.7-274.3
+Top, all         7,770   55.9, 423.5, 390.6-446.5   43.1, 268.7, 243.7-286.9
+Each slice       7,009   35.4, 364.7-375.9 (means)  30.1, 237.7-244.9 (means)
+Hierarchy        63,914  87.9, 376.3, 358.6-446.5   62.8, 244.3, 229.8-292.6
+===============  ======  =========================  =========================
 
 The earliest and latest sink of every group are named in each session's
 ``skew.txt``. The register crossing's ``hclk`` side spreads 4.0 ps at SS

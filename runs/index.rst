@@ -64,7 +64,10 @@ rebuilt from synthesis on the views of slice run 27, and A2 is A1 with the
 eco stage's slew repair of that record. Their sign-off is the slack and
 electrical checks alone. G1 to G3 are the flow of commit 57c3e0a with the
 grid changes of their record, and their IR figures are those of sign-off's
-ir check alone.
+ir check alone. R7 to R14 are the runs of the record of wire estimates and
+buses on the RTL of commit c614cdc, R12 to R14 on the flow of A1 and A2 with
+slice run 27; the sign-off figures of R10, R11 and R14 are those of its
+slack and electrical checks alone.
 
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 Run    Stage     WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
@@ -88,6 +91,13 @@ A2     sign-off  -143.3   ..       +5.5      ..       ..                        
 G1     final     -221.4   -227.8   +2.1      ..       not read                       ..          ``top_power_grid``
 G2     final     -120.5   -163.0   +3.4      ..       0 router violations            ..          ``top_power_grid``
 G3     final     -114.3   -134.5   +8.2      ..       0 router violations            ..          ``top_power_grid``
+R7     final     -27.1    -2.22    +10.8     ..       5,791 edges, 0 router viol.    ..          ``top_timing``
+R8     final     -1.8     -0.01    +10.4     ..       5,791 edges, 0 router viol.    ..          ``top_timing``
+R10    sign-off  -0.5     ..       +7.8      ..       0 router violations            ..          ``top_timing``
+R11    sign-off  +6.8     0        +7.9      ..       0 router violations            ..          ``top_timing``
+R12    final     -13.6    -0.03    +9.5      ..       0 router violations            ..          ``top_timing``
+R13    final     -7.3     -0.01    +11.2     ..       0 router violations            ..          ``top_timing``
+R14    sign-off  +4.6     0        +10.5     ..       0 router violations            ..          ``top_timing``
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 
 3 Late revision

@@ -71,19 +71,19 @@ of run 27 from R12 on.
 The flow's figures at SS, on the flow of each run at 8 threads, are given
 below. TNS is in ns.
 
-==============================  ============  ============  ============
-Figure                          R6            R7            R8
-==============================  ============  ============  ============
-Place WNS (estimate)            +36.8         +15.9         +15.9
-Place cells                     57,704        50,124        50,124
-Global route WNS / TNS          -215.8 / -290 -52.8 / -7.4  -52.8 / -7.4
-Global route overflow (edges)   7,107         5,791         5,791
-After repair on global routes   ..            ..            -11.0 / -0.07
-Routed, extracted WNS / TNS     -162.4 / -218 -39.1 / -8.1  -6.9 / -0.01
-Final SS setup WNS / TNS        -156.9 / -194 -27.1 / -2.2  -1.8 / -0.01
-Final FF hold                   +5.4          +10.8         +10.4
-Router violations               0             0             0
-==============================  ============  ============  ============
+==============================  =============  ============  =============
+Figure                          R6             R7            R8
+==============================  =============  ============  =============
+Place WNS (estimate)            +36.8          +15.9         +15.9
+Place cells                     57,704         50,124        50,124
+Global route WNS / TNS          -215.8 / -290  -52.8 / -7.4  -52.8 / -7.4
+Global route overflow (edges)   7,107          5,791         5,791
+After repair on global routes   ..             ..            -11.0 / -0.07
+Routed, extracted WNS / TNS     -162.4 / -218  -39.1 / -8.1  -6.9 / -0.01
+Final SS setup WNS / TNS        -156.9 / -194  -27.1 / -2.2  -1.8 / -0.01
+Final FF hold                   +5.4           +10.8         +10.4
+Router violations               0              0             0
+==============================  =============  ============  =============
 
 Sign-off's timing group on the layout of R8 read SS setup -6.3 ps on 15 of
 21,739 endpoints (-37.8 ps in all), all from request-port inputs to their
@@ -128,18 +128,18 @@ mode too, where no slice flip-flop takes its scan input. R14 declares those
 paths false in the functional mode, with each level's equivalence proof
 (``scan_en`` low) as the reason.
 
-==============================  ============  ============  ============
-Figure                          R12           R13           R14
-==============================  ============  ============  ============
-Global route WNS                -121.7        -121.7        -64.8
-After repair on global routes   -36.5         -36.5         -18.7
-Final SS setup WNS / TNS        -13.6 / -0.03 -7.3 / -0.01  +4.8 / 0
-Final FF hold                   +9.5          +11.2         +10.4
-Router violations               0             0             0
-Sign-off SS setup               ..            ..            +4.6
-Sign-off FF hold                ..            ..            +10.5
-Sign-off electrical             ..            ..            pass
-==============================  ============  ============  ============
+==============================  =============  ============  ============
+Figure                          R12            R13           R14
+==============================  =============  ============  ============
+Global route WNS                -121.7         -121.7        -64.8
+After repair on global routes   -36.5          -36.5         -18.7
+Final SS setup WNS / TNS        -13.6 / -0.03  -7.3 / -0.01  +4.8 / 0
+Final FF hold                   +9.5           +11.2         +10.4
+Router violations               0              0             0
+Sign-off SS setup               ..             ..            +4.6
+Sign-off FF hold                ..             ..            +10.5
+Sign-off electrical             ..             ..            pass
+==============================  =============  ============  ============
 
 Sign-off's slack and electrical groups pass on R14 (42 and 13 items). No other
 sign-off check was run on R7 to R14, and the flat timing and skew of both

@@ -40,18 +40,19 @@ SIGNOFF_VIEWS  := $(foreach level,vmem_slice vmem,\
 
 # The late top's layout is built beside the slice's sign-off, and its
 # sign-off runs beside the own checks, each with a share of the threads
-LATE_THREADS ?= 4
+LATE_THREADS    ?= 4
+SIGNOFF_THREADS ?= $(THREADS)
 
 signoff: ## full sign-off of the slice, then the top, then the own checks, with the late top beside them
 	$(MAKE) --no-print-directory final-vmem_slice views-vmem_slice final-vmem
 	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory THREADS=$(LATE_THREADS) final-vmem_late > $(SIGNOFF_OUT)/late_layout.log 2>&1 & late=$$!; \
-	$(SIGNOFF) run signoff/vmem_slice.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vmem_slice || status=1; \
+	$(SIGNOFF) run signoff/vmem_slice.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/vmem_slice || status=1; \
 	wait $$late || { status=1; tail -n 20 $(SIGNOFF_OUT)/late_layout.log; }; \
-	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vmem || status=1; \
+	$(SIGNOFF) run signoff/vmem.toml -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT)/vmem || status=1; \
 	$(MAKE) --no-print-directory THREADS=$(LATE_THREADS) signoff-late > $(SIGNOFF_OUT)/late.log 2>&1 & late=$$!; \
-	$(SIGNOFF) run signoff/vmem.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/vmem.design || status=1; \
+	$(SIGNOFF) run signoff/vmem.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/vmem.design || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $(SIGNOFF_VIEWS) $$check || status=1; \
 	done; \

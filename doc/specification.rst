@@ -715,10 +715,10 @@ wires from the extraction rules. An estimate from M6's per-length figure read
 the broadcast path 31 ps inside the period on the clock-tree database, where
 the routed wires missed it by 157 ps. Setup is repaired again on global
 routes, where long late nets may take up to twice the least width, and once
-more on extracted wires with a margin of 10 ps. In run R11 the broadcast to
+more on extracted wires with a margin of 20 ps. In run R11 the broadcast to
 slice 7 (446 um) takes 238 ps in buffers and 133 ps in wire, which is 0.81 ns
 per mm against 1.14 ns per mm in run R6, and it meets the 500 ps share with
-16 ps to spare (run record "Top runs R7 to R11: wire estimates and the
+16 ps to spare (run record "Top runs R7 to R15: wire estimates and the
 buses").
 
 9 Floorplan

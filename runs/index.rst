@@ -98,6 +98,7 @@ R11    sign-off  +6.8     0        +7.9      ..       0 router violations       
 R12    final     -13.6    -0.03    +9.5      ..       0 router violations            ..          ``top_timing``
 R13    final     -7.3     -0.01    +11.2     ..       0 router violations            ..          ``top_timing``
 R14    sign-off  +4.6     0        +10.5     ..       0 router violations            ..          ``top_timing``
+R15    final     -6.0     -0.01    +9.2      ..       0 router violations            57,091      ``top_timing``
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 
 3 Late revision

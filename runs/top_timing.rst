@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==================================================
-Top runs R7 to R14: wire estimates and the buses
+Top runs R7 to R15: wire estimates and the buses
 ==================================================
 
 1 Starting point
@@ -144,3 +144,30 @@ Sign-off electrical             ..             ..            pass
 Sign-off's slack and electrical groups pass on R14 (42 and 13 items). No other
 sign-off check was run on R7 to R14, and the flat timing and skew of both
 levels were not read on these layouts.
+
+5 SLVT share and run R15
+========================
+
+The project's SLVT count on the layout of R14 (``make slvt-share``) read
+33.9% of the top's 57,091 cells, over the 32% limit, because every repair
+stage takes SLVT cells freely. R15 puts the SLVT cells with the most setup
+slack (40 ps or more) back to LVT in the eco stage, same footprint and
+place, until the share is a point under the limit, ahead of the eco stage's
+faster-flavour pass, and aims setup repair there 20 ps past the period.
+
+==============================  ============  ============
+Figure                          R14           R15
+==============================  ============  ============
+SLVT share of the top           33.9%         30.1%
+Final SS setup WNS / TNS        +4.8 / 0      -6.0 / -0.01
+Final FF hold                   +10.4         +9.2
+Router violations               0             0
+==============================  ============  ============
+
+The two ends that R15 leaves short are the dequeue pulses of slice 3 into
+the launch unit (``u_slice3/deq_pulse`` to ``u_launch_unit.dequeue_sample``),
+335 um across the die. The eco stage reads them inside its margin before it
+routes the nets that its hold repair touched, and the final extraction reads
+them 6.0 ps short after that route. A second repair round on the routed eco
+result was not tried. ``signoff/pending`` lists the miss, and R15 is the
+layout of the closing ``make signoff`` run.

@@ -300,11 +300,8 @@ below.
 =======  ================================================================  =====
 Net      Straps                                                            Count
 =======  ================================================================  =====
-``VDD``  full height at x 4.416 and at 12.816 + 21.6k um (k = 0 to 22),    26
-         and two short ones at x 500.596 (y 58.6 to 138.4 and 174.7 to
-         262.7)
-``VSS``  full height at x 10.216 + 21.6k um (k = 0 to 22), and two short   25
-         ones at x 503.236 (y 58.6 to 138.4 and 174.7 to 262.7)
+``VDD``  full height at x 7.416 + 10.8k um (k = 0 to 46)                   47
+``VSS``  full height at x 4.816 + 10.8k um (k = 0 to 46)                   47
 =======  ================================================================  =====
 
 Positions are the straps' west edges. The block's grid from M9 down to the

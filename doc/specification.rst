@@ -824,16 +824,29 @@ R8). The ECO has not yet been tried.
 10 Power
 ========
 
-Slices carry M1 and M2 rails and M5 straps, with their supply pins on M5. The
-top's grid is M8 and M9 over the whole die, with via stacks to the slices' M5
-straps and to the top's own rails. Over the macro blocks at the far edge of
-each slice, where most of the current is drawn, M8 pairs stand every 10.8 um
-and their stacks reach the slices' M5. In the routing bands of section 11.7
-the M8 pairs stop at the slice columns, since every stack to M5 closes M6
-across its strap, and join only the M7 pairs of the west and east strips. The
-spine takes five M8 pairs, through which the channels' M5 straps reach M8.
-Each stack from M5 to M8 keeps eight rows of cuts, which holds its M6 patch to
-614 nm against the 640 nm limit on that layer's width.
+Slices carry M1 and M2 rails and M5 straps, with their supply pins on M5 (21
+straps per rail, 0.12 um wide, on a 5.4 um pitch). The top's grid is M8 and M9
+over the whole die, with via stacks to the slices' M5 straps and to the top's
+own rails. M9 pairs stand on the 10.8 um pitch of the M8 pairs, so that no M8
+run from a slice strap to its rail's M9 strap is longer than 5.4 um. Over the
+macro blocks at the far edge of each slice, where most of the current is
+drawn, M8 pairs stand every 10.8 um and their stacks reach the slices' M5. In
+the routing bands of section 11.7 (64 um beside the spine) the M8 pairs stop at
+the slice columns, since every stack to M5 closes M6 across its strap, and join
+only the M7 pairs of the west and east strips. The spine takes five M8 pairs,
+through which the channels' M5 straps reach M8, and a VSS foot strap crosses
+each channel just north of the spine.
+
+The drop analysis feeds each slice supply strap its share of the slice's
+current at the strap's mid-height (68.58 um in the south row and 249.21 um in
+the north row). Two pairs of 0.8 um M8 straps in each row therefore stand on
+that height across the die, and each slice strap has stacks of its rail 0.65
+and 1.95 um from its mid-height. Each stack from M5 to M8 keeps eight rows of
+cuts, which holds its M6 patch to 614 nm against the 640 nm limit on that
+layer's width. One such stack is about 3.5 ohm with sign-off's via values, so
+a strap's 4.8 mA share drops about 17 mV (2.4%) in it alone, and the top's 1%
+share cannot be met while each slice supply pin is one full-height strap (run
+record "Top runs G1 to G3: grid at the slice straps").
 
 Static IR drop may be at most 2% per rail. It is split as 1% in the slice, from
 its M5 supply pins to every cell and macro, and 1% in the top, from its M9

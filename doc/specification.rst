@@ -1028,7 +1028,10 @@ total                                                                    1,765
 The plan held the return words of each bank and the grants between a slice
 and the half crossbar that it faces, so that they cross no column. M6 gives
 15.6 tracks per um over the slices, so two bands of 70 um give 2,184 tracks,
-and the spine adds its own tracks on M4 and M6.
+and the spine adds its own tracks on M4 and M6. The bands are now 64 um
+(1,997 tracks), because the grid's M8 straps at the slices' strap mid-height
+stand just beyond them, and the outer 6 um of the 70 um bands held under 0.5%
+of their routed M6.
 
 The count did not hold with a spine of 16.2 um. A global route of the placed
 top (run T14) found 28% of the die over capacity, worst at the spine's edge

@@ -55,3 +55,10 @@ set_input_delay  {*}$fabric -min 0   $fabric_scan_inputs
 set_input_delay  {*}$fabric -max 500 $fabric_scan_inputs
 set_output_delay {*}$fabric -min 0   $fabric_scan_outputs
 set_output_delay {*}$fabric -max 500 $fabric_scan_outputs
+
+# The slices' timing model is written with scan_en free, so that the shift
+# mode times scan_en into them, and it checks their chain inputs whatever
+# scan_en holds. With scan_en low no slice flip-flop takes its scan input:
+# each level's equivalence proof holds scan_en low and finds the layout
+# equal to the RTL, which reads no scan input. These paths are false here.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_pins u_slice*/scan_in*]

@@ -9,10 +9,6 @@
 create_clock -name clk  -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
 
-# Scan enable is high while shifting, which opens every clock gate and
-# selects each flip-flop's scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] .. vmem common.sdc]
 
 set core   [at_mean_arrival clk]
@@ -22,7 +18,10 @@ set fabric [at_mean_arrival hclk]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Every port takes 40% of the shift period against its own clock.
+# Every port takes 40% of the shift period against its own clock. Scan
+# enable is timed as a core scan input, not held, so that its tree to every
+# scan flip-flop and clock gate meets the shift period, and each
+# flip-flop's functional and scan inputs are both timed.
 set core_inputs    [concat $request_inputs $core_scan_inputs]
 set core_outputs   [concat $request_outputs $load_outputs $core_scan_outputs]
 set fabric_inputs  [concat $ahb_inputs $fabric_scan_inputs]

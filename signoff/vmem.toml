@@ -69,6 +69,17 @@ reason = "the slave has no burst logic, so htrans[1] alone tells a transfer from
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
+# The functional mode holds scan_en low, so no slice flip-flop takes its
+# scan input, and the constraints make scan_in into the slices false there
+# (each level's equivalence proof holds scan_en low). The slices' timing
+# model checks their chain inputs without that condition.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in*"]
+to     = ["u_slice*.scan_in*"]
+modes  = ["func"]
+reason = "scan_in is not read in the functional mode, where scan_en is held low"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_control_slave.cross_request*"]

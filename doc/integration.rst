@@ -54,11 +54,14 @@ registers, measured on the routed block with extracted wires.
 Clock      Corner  Earliest     Latest       Mean arrival      Mean arrival,
                                                                sign-off
 =========  ======  ===========  ===========  ================  ================
-``clk``    SS      330.5 ps     438.8 ps     421.1 ps          423.5 ps
-``clk``    FF      216.2 ps     286.9 ps     266.0 ps          268.7 ps
-``hclk``   SS      70.6 ps      78.6 ps      91.7 ps           92.6 ps
-``hclk``   FF      44.5 ps      48.8 ps      52.7 ps           53.3 ps
+``clk``    SS      290.5 ps     395.1 ps     372.8 ps          372.7 ps
+``clk``    FF      185.8 ps     254.4 ps     233.2 ps          ..
+``hclk``   SS      179.9 ps     193.1 ps     204.8 ps          ..
+``hclk``   FF      118.4 ps     127.5 ps     132.0 ps          ..
 =========  ======  ===========  ===========  ================  ================
+
+These are the figures of run R15 (the hand-off views and the make signoff run
+of commit 4b7a363); sign-off reports only the mean at SS of ``clk``.
 
 The earliest ``clk`` path ends in a slice, whose registers the top's tree
 reaches first. The models' tables run from 0 to 315 ps of slew at the pin, so
@@ -67,8 +70,9 @@ the constraints' driving cell on the clock pin (``BUFx4_ASAP7_75t_L``, 11 to
 13 ps at SS and 5 to 6 ps at FF in the final stage's timing reports), which the
 models leave out, so it can exceed the models' latest path on ``hclk``. The
 mean arrival of the hand-off views and sign-off's figure differ by less than
-3 ps. Inside a slice, ``clk`` reaches the registers and macros 132.0 to
-203.6 ps after the slice's pin at SS and 83.5 to 143.0 ps at FF.
+1 ps. Inside a slice, ``clk`` reaches the registers and macros 129.1 to
+202.8 ps after the slice's pin at SS and 83.2 to 137.6 ps at FF (slice run
+28, 20 ps of slew at the pin).
 
 2.2 Port timing reference
 -------------------------
@@ -76,7 +80,7 @@ mean arrival of the hand-off views and sign-off's figure differ by less than
 Every port budget of section 7 counts from the mean clock arrival at the
 top's own registers, which the constraints represent by the register nearest
 that mean. An input budget of 321 ps therefore means that the data must arrive
-at the pin within 321 ps of a ``clk`` edge taken 421.1 ps after the edge at the
+at the pin within 321 ps of a ``clk`` edge taken 372.8 ps after the edge at the
 ``clk`` pin (SS). The Liberty models contain this reference in their arcs, so
 that a chip timed with them needs no latency of its own for the block. The
 clock tree of the chip must deliver ``clk`` to the block's pin earlier than to
@@ -317,16 +321,17 @@ run.
 ==========================  =========  ===================
 Part                        Power      Current at 0.70 V
 ==========================  =========  ===================
-eight slices                566.4 mW   809 mA
-top cells                   50.7 mW    72 mA
-block                       617.2 mW   882 mA
+eight slices                566.2 mW   809 mA
+top cells                   51.5 mW    74 mA
+block                       617.7 mW   882 mA
 ==========================  =========  ===================
 
 The macros' share is only what their Liberty states, so these figures are
 estimates. The static IR drop of the block may be at most 2% of the supply on
 each rail, counted from its M9 straps, of which 1% falls in the slices and 1%
 in the top. The chip's own drop from its supplies to the straps comes on top.
-The slice reads 0.59% on ``VDD`` and 0.56% on ``VSS``. The top's share is open
+The slice reads 0.59% on ``VDD`` and 0.56% on ``VSS``. The top reads 3.24% on
+``VDD`` and 3.04% on ``VSS`` with the slices' current, which is open
 (section 12).
 
 10 Late-change revision
@@ -401,29 +406,22 @@ the layout.
 12 Open items
 =============
 
-The items below are open in the base revision.
+The items below are open, as the make signoff run of commit 4b7a363 (slice
+run 28, top run R15) reads them.
 
 ====  ==========================================================================
 Item  State
 ====  ==========================================================================
-1     The top misses SS setup by 147 ps, on the broadcast register's paths to
-      the far slices (3 and 7), and flat timing across both levels agrees
-      within 0.5 ps. TT and FF setup and every hold pass. The SS model's
-      minimum ``clk`` period of 870.9 ps shows the same miss.
-2     The top's static IR drop is open. Sign-off puts each slice's whole
-      current on one node at the slice's centre and reads 21.3% on ``VDD``
-      and 36.7% on ``VSS`` there, although a slice draws its current over its
-      M5 straps across its whole area. The sum of both levels takes the same
-      figures. Without the slices' current the top's grid read ``VSS`` 1.14%
-      against its 1%, at the foot of the channel between columns 2 and 3, just
-      north of the spine.
-3     Flat hold across both levels reads -18.3 ps at FF and -2.5 ps at SS on
-      request-port inputs, because flat timing refers the port delays to a
-      slice register. The top's own sign-off passes hold at +4.5 ps. Only the
-      20 worst paths of each flat run were read.
-4     The flow's timer reads the slice's output paths 15 to 25 ps worse than
-      sign-off, which passes the slice at +6.9 ps.
-5     The late revision has not been built, and its pin positions
-      (section 6.1) and views are still to come.
-6     No chain order file is written for test (section 8).
+1     The top misses SS setup by 6.1 ps on two ends, the dequeue pulses of
+      slice 3 into the launch unit. TT and FF setup and every hold pass.
+2     The load-data registers of port 7 stand 36.8 ps from the mean clock
+      arrival at the top's registers, against 35.7 ps (5% of the period), so
+      the reference of section 2.2 is 1.1 ps off for those 16 registers.
+3     The top's static IR drop reads 3.24% on ``VDD`` and 3.04% on ``VSS``
+      against its 1% share, where the analysis feeds each slice supply strap
+      at its mid-height (section 9). The top's own cells read under 1%.
+4     The late revision misses its request-input budget of 393 ps at SS
+      (section 10), and its pins of ports 4 to 7 follow the base's pin plan
+      on the north edge as section 6.1 gives them.
+5     No revision has been through sign-off's release run.
 ====  ==========================================================================

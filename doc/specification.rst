@@ -1088,14 +1088,14 @@ fails on an error, a time-out of five minutes or a log without a verdict. Both
 use the checker's deadlock detection and a progress invariant in place of its
 liveness check, which was too slow. Their sizes and results are listed below.
 
-=================  =====================================================  ==========  =====
-Model              Size                                                   States      Time
-=================  =====================================================  ==========  =====
+=================  ======================================================  ==========  =====
+Model              Size                                                    States      Time
+=================  ======================================================  ==========  =====
 Message model      2 ports, 2 banks (one per half), queue depth 2, return  1,244,208   193 s
                    FIFO of 3, 4 tags with a load limit of 4, 2-bit data
 Launch model       2 ports, rows of 2 slots, 2 request rows, 2 banks,      1,310,574   171 s
                    queue depth 2, THRESHOLD 1 and 2, load limit 1
-=================  =====================================================  ==========  =====
+=================  ======================================================  ==========  =====
 
 The message model takes one rule as one clock edge. It follows every load
 from its credit through the bank queue, the return FIFO with its two-word

@@ -46,6 +46,7 @@ TS     place         -45.5    -76.3    +8.7      58%      207 edges             
 26     sign-off      +6.9     0        +5.7      69.8%    ..                    0      ..          ``top_closure``
 27     final         +0.4     0        +5.4      ..       ..                    0      ..          ``flow_signoff_agreement``
 27     sign-off      +1.4     ..       +4.8      ..       ..                    0      ..          ``flow_signoff_agreement``
+28     sign-off      +1.4     0        +4.8      69.9%    ..                    0      ..          ``top_timing``
 =====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
 
 2 Top
@@ -99,6 +100,7 @@ R12    final     -13.6    -0.03    +9.5      ..       0 router violations       
 R13    final     -7.3     -0.01    +11.2     ..       0 router violations            ..          ``top_timing``
 R14    sign-off  +4.6     0        +10.5     ..       0 router violations            ..          ``top_timing``
 R15    final     -6.0     -0.01    +9.2      ..       0 router violations            57,091      ``top_timing``
+R15    sign-off  -6.1     ..       +9.2      ..       0 router violations            57,091      ``top_timing``
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 
 3 Late revision

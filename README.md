@@ -16,100 +16,98 @@ order. It is built in ASAP7 at 1.40 GHz in two levels: the slice
 
 **RTL freeze is declared** (specification, section 13), with the slice at
 115.02 x 136.62 um and the top at 508.356 x 322.65 um. **The slice is signed
-off** (SIGNOFF PASS). **The top is not** (SIGNOFF OPEN): it routes and
-extracts clean and passes 26 checks, and two items stay open in
-`signoff/pending` with their causes. SS setup misses by 147 ps on the
-broadcast register's paths to the far slices. The top's static IR drop
-reads 3.2% on VDD and 3.0% on VSS against 1% with the grid of run G3 (21%
-and 37% in run R6), where each slice strap's current enters the top.
+off** (SIGNOFF PASS, run 28). **The top is not**: its routing, DRC, LVS,
+electrical, equivalence, bench, coverage and mutants checks pass, and four
+items stay open with their causes in `signoff/pending`. SS setup misses by
+6.1 ps on two dequeue-pulse ends of slice 3 (from -147 ps in run R6); the
+load-data registers of port 7 stand 36.8 ps from the mean clock arrival
+against 35.7 ps; the static IR drop reads 3.24% on VDD and 3.04% on VSS
+against 1%; and the late revision misses its tighter request budgets. The
+make signoff run read sign-off's crossing check failed on the functional
+`scan_in` paths into the slices, which a later commit lists (see below).
 
 ## Targets and results
 
 The figures below come from `make signoff` run once on a clean clone of
-commit 603826a with an empty build folder, after `make ci` in the same clone
-(slice run 26 and top run R6 in `runs/`, figures in `runs/signoff.csv`); the
-later commits change documents, pending rows and comments only. `make ci`
-passed from a clean clone with an empty HOME (`.ci/run`, 8 and 4 threads) on
-that commit in 20 minutes and on commit 346b2ef, the last before this
-README's own changes, in 21 minutes. Bench, coverage and mutant figures come from the same sign-off
-runs, on the RTL of commit c614cdc. Figures that rest on the macros'
-typical-only Liberty are estimates.
+commit 4b7a363 with an empty build folder and an empty HOME (slice run 28 and
+top run R15 in `runs/`, figures in `runs/signoff.csv`). Before the run's
+late-revision step the clone was moved to commit 5ba34c1, which changes only
+the late revision's constraints, the sign-off configurations' crossing lists
+and documents, so every file that the base's steps read is the same in both.
+Later commits change pending rows and documents only. `.ci/run` passed from
+a clean clone with an empty HOME on commit 4b7a363 in 23 minutes. Figures
+that rest on the macros' typical-only Liberty are estimates.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 714 ps | slice +6.9 ps; top -147.0 ps (flat across both levels -147.5 ps) | 26, R6 | slice met, top open |
-| Hold at FF, both modes | 0 ps | slice +5.7 ps; top +4.5 ps (flat: -18.3 ps at FF and -2.5 ps at SS on request-port inputs, from the flat session's port reference, see `signoff/pending`) | 26, R6 | met at each level |
+| Core clock, setup at SS with 5% OCV | 714 ps | slice +1.4 ps; top -6.1 ps on 2 of 21,731 ends (TT +109.8, FF +158.4 ps) | 28, R15 | slice met, top open |
+| Hold at FF, both modes | 0 ps | slice +4.8 ps; top +9.2 ps | 28, R15 | met |
+| Port-register skew | 5% of the period (35.7 ps) | slice 30.4 ps; top 36.8 ps (load-data registers of port 7) | 28, R15 | slice met, top open |
 | Throughput | 8 elements per cycle | 8.000 | bench `test=workload` | met |
 | Load latency without conflicts | 12 cycles | 11 | bench `test=workload` | met |
-| Coverage, lines and branches | 90% | top 99.3% and 98.9%, slice 99.1% and 98.3% | sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 control | top 28 and 20, slice 29 and 18 | sign-off | met |
-| SLVT share | at most 32% of cells | slice 19.3%, top 18.5% | 26, R6 | met |
-| Slice utilization at start | 62% | 62.1% (69.8% routed) | 26 | met |
-| Outline aspect | about 1.6 to 1 | 1.58 to 1 (508.36 x 322.65 um) | R6 | met |
-| Clock skew | 60 ps slice, 120 ps hierarchy | slice 35.4 ps SS, 30.1 ps FF; hierarchy 87.9 ps SS, 62.8 ps FF (own script, sign-off's parasitics) | 26, R6 | met |
-| Static IR drop | 1% each level, 2% together | slice 0.59%; top open: 3.24% VDD and 3.05% VSS with the grid of G3 (sign-off's ir check alone), 21.3% and 36.7% in R6 | 26, R6, G3 | slice met, top open |
-| Router and sign-off DRC | 0 | 0 at both levels (sign-off's deck on a drawn sample of windows) | 26, R6 | met |
-| Cells after layout | about 295,000 | about 294,350 (28,903 per slice, 63,124 top) | 26, R6 | met |
+| Coverage, lines and branches | 90% | top 99.3% and 98.9%, slice 99.1% and 98.3% | 28, R15 | met |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 and 20, slice 29 and 18 | 28, R15 | met |
+| SLVT share | at most 32% of cells | slice 17.8%, top 30.1% | 28, R15 | met |
+| Slice utilization at start | 62% | 62.1% (69.9% routed) | 28 | met |
+| Outline | 508.356 x 322.65 um, slice 115.02 x 136.62 um | as locked (164,021 and 15,714 um2) | 28, R15 | met |
+| Clock skew | 60 ps slice, 120 ps hierarchy | sign-off: slice 38.0 ps, top registers 55.7 ps; own check: see below | 28, R15 | met |
+| Static IR drop | 1% each level, 2% together | slice 0.59%; top 3.24% VDD and 3.04% VSS | 28, R15 | slice met, top open |
+| Router and sign-off DRC | 0 | 0 at both levels (sign-off's deck on a drawn sample of windows: 36 of 168 in the slice, 337 of 1,683 in the top) | 28, R15 | met |
+| Cells after layout | about 295,000 | 291,035 (29,243 per slice, 57,091 top) | 28, R15 | met |
+| Power at TT, workload | .. | 617.7 mW (slices 70.8 mW each) | 28, R15 | estimate |
+
+OWN_CHECKS_PLACEHOLDER
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration notes
 (`doc/`), the RTL of both levels at full size and its freeze, the reference
-model and the twelve-run testbench with the protocol models' cases T1 to T6,
-coverage and mutants at both levels in CI, the protocol models
-(`make model`), constraints by mode, both levels' flows through routing, an
-ECO stage on extracted wires and GDS, the slice's sign-off, the top's clean
-route, LVS, electrical and clock checks, the scan shift simulation of both
-levels, the four-state reset simulation, and the project's own checks for
-flat timing, skew, clock slew, SLVT share, summed IR drop and bench figures,
-run by `make signoff` from a clean checkout (99 minutes at 8 threads after
-`make ci` had built both levels in the same clone).
+model and the twelve-run testbench, which predicts every ready and release
+cycle from a cycle model of the pipeline, coverage and mutants at both levels
+in CI, the protocol models (`make model`), constraints by mode with `scan_en`
+timed in the shift mode, both levels' flows through routing, ECO on extracted
+wires and GDS, with final slack within 1 ps of sign-off's, the slice's
+sign-off, the top's SS setup from -147 ps to -6.1 ps (wire estimates from the
+extraction rules, repair on global routes, `runs/top_timing.rst`), the top's
+routing, DRC, LVS, electrical and equivalence, the scan shift and scan
+capture tests against the chain order files, the four-state reset runs on
+RTL and routed netlists, the surviving mutants' miters (`make miters`), the
+hand-off views (`make handoff`), and the project's own checks run by
+`make signoff` from a clean checkout.
 
-Open:
-- The top's SS setup: the broadcast register stands in the west strip, its
-  gated clock comes out about 260 ps after the slices' clock pins once
-  routed, and its wires to slices 3 and 7 take about 550 ps against a
-  500 ps share. TT and FF setup and every hold pass. A broadcast register at
-  the middle of the spine failed global routing on the former spine and has
-  not been tried on the present one; a useful-skew or earlier clock for the
-  broadcast register's gates is the other candidate.
-- The top's IR drop. Sign-off feeds each slice strap's share of the
-  slice's current (4.8 mA on each of 21 straps of 0.12 um per rail) in at
-  the strap's mid-height. The grid of run G3 puts two narrow M8 pairs there
-  in each row and reads 3.24% on VDD and 3.05% on VSS, where R6 read 21.3%
-  and 36.7%. One eight-cut stack per strap is 3.5 ohm, so no top grid gets
-  under 2.4% while each slice supply pin is a single strap, and the slice's
-  pins would have to change (record of top runs G1 to G3). The top's own
-  cells read at most 0.69% on VDD and 0.82% on VSS.
-- The layout of run G3 has three pins in the spine over the 0.32 ns slew
-  limit at SS (0.337 ns at worst), which the eco stage's repair left on the
-  placement that the grid change moved. Run G2 passed the electrical check.
-- Flat hold reads -18.3 ps at FF and -2.5 ps at SS on request-port inputs.
-  The flat session refers the port delays to a slice register's arrival,
-  where the top's own sign-off refers them to its own registers and passes
-  at +4.5 ps. Only the 20 worst paths of each session were read, all of them
-  port inputs, so an internal hold miss across the hierarchy below them is
-  not excluded.
-- The late-change revision (`runs/late_margins.rst`, `runs/late_eco.rst`)
-  is built by ECO on the base's routed top and proves equivalent to the RTL,
-  but its request inputs still miss the 393 ps budget at SS on ends behind
-  the slot clock gates, counters and tag checks (`signoff/pending`).
+Open (`signoff/pending`):
+- Top SS setup, -6.1 ps on the two dequeue-pulse ends of slice 3 into the
+  launch unit (335 um across the die). The eco stage reads them inside its
+  margin, and they lose it when the nets that its hold repair touches are
+  routed again; a second repair round was not tried.
+- Top port-register skew, 36.8 ps against 35.7 ps, on 16 load-data
+  registers of port 7 in the east strip, which the tree placed +21.7 ps from
+  the mean on estimates and +33 ps once routed.
+- Top static IR drop, 3.24% on VDD and 3.04% on VSS. The sign-off analysis
+  feeds each slice supply strap (21 per rail, 0.12 um of M5) its 4.8 mA share
+  at the strap's mid-height. The grid of run G3 puts M8 straps with stacks
+  there and brought the drop down from 21% and 37%, but one eight-cut stack
+  is 3.5 ohm, so no top grid gets under 2.4% while each slice supply pin is
+  one full-height strap (`runs/top_power_grid.rst`). The top's own cells read
+  at most 0.69% and 0.82%.
+- The late revision: LATE_PLACEHOLDER
+- Sign-off's crossing check of the make signoff run failed on the functional
+  `scan_in` paths into the slices, which the constraints make false because
+  no slice flip-flop takes its scan input while `scan_en` is low. Commit
+  5ba34c1 lists them as a static crossing; `--only crossings` on the same
+  layout then passes. The top's full verdict with that entry was not rerun.
+- Release 1.0 is not declared: `signoff run --release` was not run on any
+  configuration.
 
-Known weaknesses of the checks: the bench predicts `req<p>_ready` and every
-release cycle from a cycle model of the specification's pipeline, with the
-merge's priority rule that the interface states (interface section 4.3). The
-one freedom it keeps is the core edge of a THRESHOLD write (interface section
-3.5).
-The bench's stimulus depends on the start state through the unreset
-`core_up` synchronizer. Two top mutants and three slice mutants survived the
-design check of commit c614cdc (`runs/mutants.rst`). Four of them change no
-value at the top's ports, which `make miters` proves for each with a miter of
-the mutated module, and top mutant 5 is now caught by the cycle model. The scan
-and four-state netlist benches run the cells' zero-delay functional models, so
-they check connectivity and reset values, not timing.
-Sign-off's DRC samples windows of the die, not all of it.
-
-`signoff/pending` lists every open sign-off item with its reason.
+Known weaknesses of the checks: the bench keeps one freedom, the core edge
+of a THRESHOLD write (interface section 3.5), and its stimulus depends on the
+start state through the unreset `core_up` synchronizer. Four mutants survive
+(top 4, slice 4, 94 and 108); `make miters` proves that none changes a value
+the interface defines, with the slice 4 proof leaving the counters to an
+argument (`runs/mutants.rst`). The scan and four-state netlist benches run
+the cells' zero-delay models. Sign-off's DRC samples windows of the die, not
+all of it. The late revision's constraint files are copies of the base's
+with two budgets changed, and nothing checks that they stay so.
 
 ## Use
 
@@ -121,7 +119,7 @@ installs the Debian packages the project uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check of a landing, from a clean checkout (20 minutes from a clean clone at 8 and 4 threads) |
+| `make ci` | the test command: every check of a landing, from a clean checkout (23 minutes from a clean clone at 8 and 4 threads) |
 | `make final-vmem_slice`, `make final-vmem` | each level through routing, ECO, GDS and timing per corner |
 | `make check-floorplan-vmem` | the placed top against its floorplan and scan targets |
 | `make scan-shift-vmem`, `make fourstate` | scan shift through every chain, four-state reset run |
@@ -133,7 +131,7 @@ installs the Debian packages the project uses.
 | `make handoff` | hand-off views of both levels of a revision, then their check (`make check-handoff`) |
 | `make final-vmem_late`, `make signoff-late` | the late revision by ECO on the routed top, and its sign-off, ECO count, flow gate and equivalence |
 | `make margins-vmem_late` | the base top timed against the late budgets |
-| `make signoff` | both levels from scratch, the full sign-off of each, the own checks, then the late top |
+| `make signoff` | both levels from scratch, the full sign-off of each and the own checks, with the late top built and signed off beside them (`THREADS`, `SIGNOFF_THREADS`, `LATE_THREADS`) |
 | `make help` | every target |
 
 `make handoff` builds the views that chip integration takes, for both levels

@@ -1145,22 +1145,22 @@ limit of one, because a limit of two took about nine minutes.
 Faults planted in copies of the models gave the counterexamples below, and
 each one defines a directed case for the testbench.
 
-====  ====================================================  ===================================
-Case  Fault and stimulus                                    Check
-====  ====================================================  ===================================
-T1    crossbar takes the oldest word again after a grant;   exactly one release of port 1, with
-      port 1 loads one word alone, then the R1 sequence     its word, then the R1 releases
-T2    merge drops the losing word; port 1's words meet at   port 1 releases tags 0 and 1 with
-      the merge from both halves in one cycle               their data, port 0 its word
-T3    a port refills its empty skew slot after a partial    the load returns the held store's
-      launch; the R2 pattern with one free credit           data
-T4    room check ignores the read in flight; three west     return FIFO never above 3 entries,
-      banks and the east half return words for port 0      all loads correct
-T5    rank counted again over waiting slots; two loads of   no queue overflow, correct data
+====  ======================================================  ===================================
+Case  Fault and stimulus                                      Check
+====  ======================================================  ===================================
+T1    crossbar takes the oldest word again after a grant;     exactly one release of port 1, with
+      port 1 loads one word alone, then the R1 sequence       its word, then the R1 releases
+T2    merge drops the losing word; port 1's words meet at     port 1 releases tags 0 and 1 with
+      the merge from both halves in one cycle                 their data, port 0 its word
+T3    a port refills its empty skew slot after a partial      the load returns the held store's
+      launch; the R2 pattern with one free credit             data
+T4    room check ignores the read in flight; three west       return FIFO never above 3 entries,
+      banks and the east half return words for port 0        all loads correct
+T5    rank counted again over waiting slots; two loads of     no queue overflow, correct data
       one bank after a partial launch with one free credit
-T6    dequeue pulse not subtracted; more than QUEUE_DEPTH   every load returns and ready stays
-      single loads to one bank, each after the last         high
-====  ====================================================  ===================================
+T6    dequeue pulse not subtracted; more than QUEUE_DEPTH     every load returns and ready stays
+      single loads to one bank, each after the last           high
+====  ======================================================  ===================================
 
 With a queue depth of 16, a bank that accesses in every cycle returns a credit
 in every cycle once 15 credits are in use, and T5 therefore sends its rows

@@ -1155,7 +1155,7 @@ T2    merge drops the losing word; port 1's words meet at     port 1 releases ta
 T3    a port refills its empty skew slot after a partial      the load returns the held store's
       launch; the R2 pattern with one free credit             data
 T4    room check ignores the read in flight; three west       return FIFO never above 3 entries,
-      banks and the east half return words for port 0        all loads correct
+      banks and the east half return words for port 0         all loads correct
 T5    rank counted again over waiting slots; two loads of     no queue overflow, correct data
       one bank after a partial launch with one free credit
 T6    dequeue pulse not subtracted; more than QUEUE_DEPTH     every load returns and ready stays

@@ -56,7 +56,23 @@ that rest on the macros' typical-only Liberty are estimates.
 | Cells after layout | about 295,000 | 291,035 (29,243 per slice, 57,091 top) | 28, R15 | met |
 | Power at TT, workload | .. | 617.7 mW (slices 70.8 mW each) | 28, R15 | estimate |
 
-OWN_CHECKS_PLACEHOLDER
+The project's own checks of the same run, on sign-off's exported netlists
+and parasitics, are listed below. The run's flat-timing step was stopped
+part way by a stray kill of its session process from a parallel helper
+command started to speed the sessions up. Its six sessions (both modes at
+SS, TT and FF) were completed by the run's clock-skew step and by that
+helper command on the same inputs, and the figures below are read from their
+rows.
+
+| Own check | Limit | Result | State |
+|---|---|---|---|
+| Flat setup across both levels, func SS | 0 | -118.4 ps on scan_in into the slices' first scan flops, which the constraints make false at the slices' pins, a point that the flat netlist does not end at; true paths -2.8 ps (the dequeue pulses of slice 3) | open |
+| Flat setup, func TT, and scan_shift SS, TT, FF | 0 | func TT +42.7 ps; scan_shift +469 ps at TT and +537 ps at FF | met |
+| Flat hold, both modes | 0 | +27.2 ps SS, +15.7 ps TT, +8.9 ps FF (scan_shift); no end under 0 | met |
+| Crossing paths, func SS | 0 | top to slice +10.0 ps, slice to slice +22.1 ps, slice to top -2.8 ps | open (slice to top) |
+| SLVT share | 32% | slice 17.8%, top 30.1% | met |
+| IR drop, both levels added | 2% | 3.84% VDD, 3.61% VSS | open |
+| Bench figures | 8 elements per cycle, 12 cycles | 8, 11 | met |
 
 ## What is closed and what is open
 
@@ -90,7 +106,14 @@ Open (`signoff/pending`):
   is 3.5 ohm, so no top grid gets under 2.4% while each slice supply pin is
   one full-height strap (`runs/top_power_grid.rst`). The top's own cells read
   at most 0.69% and 0.82%.
-- The late revision: LATE_PLACEHOLDER
+- The late revision: built by `make final-vmem_late` as an ECO on the base's
+  routed top of R15: ports 4 to 7 move to the north edge, equivalence and
+  sign-off's frozen check pass, and about 1.7% of the top's instances change.
+  Its request inputs miss the 393 ps budget by 54.8 ps at SS on 52 ends (the
+  slots' clock-gate enables and the counters behind `req<p>_valid`), which
+  the frozen clock tree and logic put out of the ECO's reach after three
+  attempts (`runs/late_eco.rst`); its IR and port-register skew are the
+  base's.
 - Sign-off's crossing check of the make signoff run failed on the functional
   `scan_in` paths into the slices, which the constraints make false because
   no slice flip-flop takes its scan input while `scan_en` is low. Commit

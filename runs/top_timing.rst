@@ -171,3 +171,32 @@ routes the nets that its hold repair touched, and the final extraction reads
 them 6.0 ps short after that route. A second repair round on the routed eco
 result was not tried. ``signoff/pending`` lists the miss, and R15 is the
 layout of the closing ``make signoff`` run.
+
+6 Sign-off of run R15
+=====================
+
+``make signoff`` on a clean clone of commit 4b7a363 rebuilt both levels with
+the same figures as the working build (slice run 28, top run R15) and gave
+the results below.
+
+==============================  ==========================================
+Check                           Result
+==============================  ==========================================
+Slice                           SIGNOFF PASS (27 checks), SS setup +1.4 ps,
+                                FF hold +4.8 ps, IR 0.59%
+Top slack                       SS setup -6.1 ps on 2 ends (open), TT
+                                +109.8 ps, FF +158.4 ps, hold +9.2 ps
+Top clocks                      skew 55.7 ps; port registers 36.8 ps
+                                against 35.7 ps on 16 of 1,927 (load-data
+                                registers of port 7)
+Top IR drop                     3.24% VDD, 3.04% VSS (open)
+Top crossings                   failed on the functional scan_in paths
+                                into the slices, listed in commit 5ba34c1
+Top DRC, LVS, routing,          pass
+electrical, equivalence
+==============================  ==========================================
+
+The top's verdict was SIGNOFF FAIL on crossings and clocks, with slack and IR
+open. The crossing entry of commit 5ba34c1 passes ``--only crossings`` on the
+same layout, and the port-register skew is listed in ``signoff/pending``. The
+full verdict was not run again.

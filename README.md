@@ -50,25 +50,29 @@ that rest on the macros' typical-only Liberty are estimates.
 | SLVT share | at most 32% of cells | slice 17.8%, top 30.1% | 28, R15 | met |
 | Slice utilization at start | 62% | 62.1% (69.9% routed) | 28 | met |
 | Outline | 508.356 x 322.65 um, slice 115.02 x 136.62 um | as locked (164,021 and 15,714 um2) | 28, R15 | met |
-| Clock skew | 60 ps slice, 120 ps hierarchy | sign-off: slice 38.0 ps, top registers 55.7 ps; own check: see below | 28, R15 | met |
+| Clock skew | 60 ps slice, 120 ps hierarchy | sign-off: slice 38.0 ps, top registers 55.7 ps; own check across both levels 90.3 ps at SS (below) | 28, R15 | met |
 | Static IR drop | 1% each level, 2% together | slice 0.59%; top 3.24% VDD and 3.04% VSS | 28, R15 | slice met, top open |
 | Router and sign-off DRC | 0 | 0 at both levels (sign-off's deck on a drawn sample of windows: 36 of 168 in the slice, 337 of 1,683 in the top) | 28, R15 | met |
 | Cells after layout | about 295,000 | 291,035 (29,243 per slice, 57,091 top) | 28, R15 | met |
 | Power at TT, workload | .. | 617.7 mW (slices 70.8 mW each) | 28, R15 | estimate |
 
 The project's own checks of the same run, on sign-off's exported netlists
-and parasitics, are listed below. The run's flat-timing step was stopped
-part way by a stray kill of its session process from a parallel helper
-command started to speed the sessions up. Its six sessions (both modes at
-SS, TT and FF) were completed by the run's clock-skew step and by that
-helper command on the same inputs, and the figures below are read from their
-rows.
+and parasitics, are listed below. The run's flat-timing step was stopped part
+way, when parallel session commands, started to speed the six flat sessions
+up, were ended by a pattern that also matched the run's own session
+process. The func SS and TT and scan_shift TT and FF sessions completed; the
+func FF session then failed on a duplicate of itself, and the scan_shift SS
+session was still being rerun by the run's clock-skew step when this README
+was written. Flat timing at func FF and scan_shift SS is therefore not read
+in this run (the skew rows of func FF were written), and the run's own-check
+tables and its late-revision sign-off had not ended at that time.
 
 | Own check | Limit | Result | State |
 |---|---|---|---|
 | Flat setup across both levels, func SS | 0 | -118.4 ps on scan_in into the slices' first scan flops, which the constraints make false at the slices' pins, a point that the flat netlist does not end at; true paths -2.8 ps (the dequeue pulses of slice 3) | open |
-| Flat setup, func TT, and scan_shift SS, TT, FF | 0 | func TT +42.7 ps; scan_shift +469 ps at TT and +537 ps at FF | met |
-| Flat hold, both modes | 0 | +27.2 ps SS, +15.7 ps TT, +8.9 ps FF (scan_shift); no end under 0 | met |
+| Flat setup, func TT and scan_shift TT, FF | 0 | func TT +42.7 ps; scan_shift +469 ps at TT and +537 ps at FF; func FF and scan_shift SS not read | met where read |
+| Flat hold, both modes | 0 | +27.2 ps SS, +15.7 ps TT (func), +8.9 ps FF (scan_shift); no end under 0 in the sessions read | met where read |
+| Clock skew, own check, every register of both levels | 60 ps slice, 120 ps hierarchy | slice 38.0 ps SS, 26.1 ps TT and FF; hierarchy 90.3 ps SS, 71.1 ps TT, 62.9 ps FF | met |
 | Crossing paths, func SS | 0 | top to slice +10.0 ps, slice to slice +22.1 ps, slice to top -2.8 ps | open (slice to top) |
 | SLVT share | 32% | slice 17.8%, top 30.1% | met |
 | IR drop, both levels added | 2% | 3.84% VDD, 3.61% VSS | open |
@@ -88,8 +92,9 @@ extraction rules, repair on global routes, `runs/top_timing.rst`), the top's
 routing, DRC, LVS, electrical and equivalence, the scan shift and scan
 capture tests against the chain order files, the four-state reset runs on
 RTL and routed netlists, the surviving mutants' miters (`make miters`), the
-hand-off views (`make handoff`), and the project's own checks run by
-`make signoff` from a clean checkout.
+hand-off views of the base revision (`make handoff`, its check passes 20
+rows), and the project's own checks, which `make signoff` runs (this run's
+are partly read, see above).
 
 Open (`signoff/pending`):
 - Top SS setup, -6.1 ps on the two dequeue-pulse ends of slice 3 into the
@@ -113,7 +118,10 @@ Open (`signoff/pending`):
   slots' clock-gate enables and the counters behind `req<p>_valid`), which
   the frozen clock tree and logic put out of the ECO's reach after three
   attempts (`runs/late_eco.rst`); its IR and port-register skew are the
-  base's.
+  base's. Its full sign-off in the make signoff run had passed frozen,
+  equivalence, rtl, LVS, routing, electrical, power and mutants and read its
+  slack and IR open when this README was written; its DRC and verdict had not
+  ended. Its hand-off views were not built.
 - Sign-off's crossing check of the make signoff run failed on the functional
   `scan_in` paths into the slices, which the constraints make false because
   no slice flip-flop takes its scan input while `scan_en` is low. Commit

@@ -118,10 +118,11 @@ Open (`signoff/pending`):
   slots' clock-gate enables and the counters behind `req<p>_valid`), which
   the frozen clock tree and logic put out of the ECO's reach after three
   attempts (`runs/late_eco.rst`); its IR and port-register skew are the
-  base's. Its full sign-off in the make signoff run had passed frozen,
-  equivalence, rtl, LVS, routing, electrical, power and mutants and read its
-  slack and IR open when this README was written; its DRC and verdict had not
-  ended. Its hand-off views were not built.
+  base's. Its full sign-off in the make signoff run passed frozen,
+  crossings, equivalence, rtl, LVS, routing, electrical, power, bench,
+  coverage and mutants, and read slack, clocks and IR open, when this README
+  was written; its DRC and verdict had not ended. Its hand-off views were not
+  built.
 - Sign-off's crossing check of the make signoff run failed on the functional
   `scan_in` paths into the slices, which the constraints make false because
   no slice flip-flop takes its scan input while `scan_en` is low. Commit

@@ -60,18 +60,17 @@ The project's own checks of the same run, on sign-off's exported netlists
 and parasitics, are listed below. The run's flat-timing step was stopped part
 way, when parallel session commands, started to speed the six flat sessions
 up, were ended by a pattern that also matched the run's own session
-process. The func SS and TT and scan_shift TT and FF sessions completed; the
-func FF session then failed on a duplicate of itself, and the scan_shift SS
-session was still being rerun by the run's clock-skew step when this README
-was written. Flat timing at func FF and scan_shift SS is therefore not read
-in this run (the skew rows of func FF were written), and the run's own-check
-tables and its late-revision sign-off had not ended at that time.
+process. Five sessions completed, and the run's clock-skew step passed all
+126 rows. The func FF session failed on a duplicate of itself and was being
+rerun by the clock-slew step when this README was written, so flat timing at
+func FF is not read in this run, and the run's remaining own-check tables and
+its late-revision sign-off had not ended at that time.
 
 | Own check | Limit | Result | State |
 |---|---|---|---|
 | Flat setup across both levels, func SS | 0 | -118.4 ps on scan_in into the slices' first scan flops, which the constraints make false at the slices' pins, a point that the flat netlist does not end at; true paths -2.8 ps (the dequeue pulses of slice 3) | open |
-| Flat setup, func TT and scan_shift TT, FF | 0 | func TT +42.7 ps; scan_shift +469 ps at TT and +537 ps at FF; func FF and scan_shift SS not read | met where read |
-| Flat hold, both modes | 0 | +27.2 ps SS, +15.7 ps TT (func), +8.9 ps FF (scan_shift); no end under 0 in the sessions read | met where read |
+| Flat setup, func TT and scan_shift SS, TT, FF | 0 | func TT +42.7 ps; scan_shift +280 ps at SS, +469 ps at TT, +537 ps at FF; func FF not read | met where read |
+| Flat hold, both modes | 0 | +27.2 ps SS, +15.7 ps TT, +8.9 ps FF (scan_shift); no end under 0 in the sessions read | met where read |
 | Clock skew, own check, every register of both levels | 60 ps slice, 120 ps hierarchy | slice 38.0 ps SS, 26.1 ps TT and FF; hierarchy 90.3 ps SS, 71.1 ps TT, 62.9 ps FF | met |
 | Crossing paths, func SS | 0 | top to slice +10.0 ps, slice to slice +22.1 ps, slice to top -2.8 ps | open (slice to top) |
 | SLVT share | 32% | slice 17.8%, top 30.1% | met |

@@ -61,4 +61,7 @@ set_output_delay {*}$fabric -max 500 $fabric_scan_outputs
 # scan_en holds. With scan_en low no slice flip-flop takes its scan input:
 # each level's equivalence proof holds scan_en low and finds the layout
 # equal to the RTL, which reads no scan input. These paths are false here.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_pins u_slice*/scan_in*]
+# They are named through the slices' pins, so that a flat session, which
+# reads the slices' netlists and ends these paths at their flip-flops,
+# takes them as false too.
+set_false_path -from [get_ports {scan_in[*]}] -through [get_pins u_slice*/scan_in*]

@@ -272,3 +272,18 @@ set late_net_width     2
 set eco_setup_margin   20
 set eco_flavour_ends   300
 set eco_hold_margin    5
+
+# After the eco's detailed route, the layout is extracted again and cells
+# change threshold flavour only, which keeps every place and wire. Ends
+# below the trim margin get faster cells on their worst paths; the two
+# dequeue-pulse ends of slice 3 had met with 20 ps before the eco's nets
+# were routed again and missed by 6 ps at sign-off (run R15).
+set eco_trim_margin    5
+
+# Registers on port paths must stay within 5% of the period of the
+# registers' mean clock arrival at sign-off (35.7 ps). The tree has no
+# bound of its own on that offset: the load-data registers of port 7 came
+# out at +36.8 ps (run R15), +21.7 ps on placement estimates. Port
+# registers later than this bound get faster flavours on their clock path,
+# from the leaf up, while every port register stays within it.
+set port_offset_max    28

@@ -45,7 +45,7 @@ script_scan      = flow/scan_swap.tcl
 script_place     = flow/place.tcl flow/scan_stitch.tcl
 
 # Scripts that a stage runs besides its own, at every level
-extra_eco        = scripts/extract_spef.tcl
+extra_eco        = scripts/extract_spef.tcl flow/trim.tcl
 extra_final      = scripts/extract_spef.tcl
 
 # A level may replace a stage's script with flow/LEVEL/STAGE.tcl

@@ -161,3 +161,7 @@ set eco_hold_margin  2
 
 # Ends still short after the repair whose cells are made faster
 set eco_upsize_ends  300
+
+# After the eco's detailed route, ends below this margin (ps) get faster
+# flavours on their worst paths, on the routed layout extracted again
+set eco_trim_margin  3

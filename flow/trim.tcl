@@ -1,0 +1,211 @@
+# ============================================================================
+# trim.tcl : last setup and port-register trim on a routed, extracted layout
+# ============================================================================
+
+# Sourced by the eco stages once their detailed route is done. The nets
+# routed again there are extracted afresh, and from here on cells only
+# change threshold flavour, so every place and wire stays as routed. The
+# flavours' layouts differ only in implant layers. Settings: eco_trim_margin
+# (ps) at every level, port_offset_max (ps) where port registers are held
+# to the mean clock arrival.
+
+proc trim_end_slack {end} {
+  get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack
+}
+
+# SLVT share of the cells without fill, decaps and taps
+proc trim_slvt_count {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  list $cells $slvt
+}
+
+proc trim_swap {inst flavour} {
+  replace_cell [$inst getName] $flavour
+}
+
+# Registers of a clock whose data reach a port or come from one, as clock
+# pins, and the registers' late clock arrivals (worst over the loaded
+# corners). Macros and clock gates count among neither, as at sign-off.
+proc clocked_registers {clock} {
+  set found {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [$pin instance]
+    if {[[[[block] findInst [get_full_name $cell]] getMaster] isBlock]
+        || 1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+      continue
+    }
+    lappend found $pin
+  }
+  return $found
+}
+
+proc port_registers {registers} {
+  set clocked [dict create]
+  foreach pin $registers {
+    dict set clocked [get_full_name $pin] $pin
+  }
+  set found [dict create]
+  foreach port [all_inputs -no_clocks] {
+    foreach end [get_fanout -from $port -endpoints_only -flat] {
+      foreach pin [get_pins -quiet -of_objects [$end instance] -filter "is_clock"] {
+        if {[dict exists $clocked [get_full_name $pin]]} {
+          dict set found [get_full_name $pin] $pin
+        }
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach start [get_fanin -to $port -startpoints_only -flat] {
+      if {![$start is_top_level_port] && [dict exists $clocked [get_full_name $start]]} {
+        dict set found [get_full_name $start] $start
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Largest offset of the port registers from the mean, and the latest one
+proc port_offset {registers ports} {
+  set sum 0.0
+  foreach pin $registers {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set mean  [expr {$sum / [llength $registers]}]
+  set worst 0.0
+  set late  {}
+  foreach pin $ports {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+    if {$late eq "" || $offset > [lindex $late 0]} {
+      set late [list $offset $pin]
+    }
+  }
+  return [list $worst {*}$late]
+}
+
+# Clock cells from a register's clock pin up to the clock port, leaf first
+proc clock_path_cells {pin} {
+  set cells {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      return $cells
+    }
+    set cell [$driver instance]
+    lappend cells [sta::sta_to_db_inst $cell]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set clock_input [lsearch -inline [lmap input $inputs { list [get_name $input] $input }] {CLK *}]
+    set pin [expr {$clock_input ne "" ? [lindex $clock_input 1] : [lindex $inputs 0]}]
+  }
+}
+
+# Extracts the routed layout with the rules, then holds the port registers
+# within the bound and gives faster flavours to the cells on the worst
+# paths of the ends below the margin, looking at up to a number of ends
+proc trim_routed {rules ends} {
+  set trim_spef $::build/eco/trimmed.spef
+  file delete $trim_spef
+  if {[catch {extract_parasitics -ext_model_file $rules} refusal]} {
+    puts "eco: no trim, extraction of the routed layout refused: $refusal"
+    return
+  }
+  write_spef $trim_spef
+  read_extracted $trim_spef $::timing_corners
+  report_summary rerouted
+
+  if {[info exists ::port_offset_max]} {
+    # Port registers later than the bound: faster clock cells from the leaf
+    # up, one at a time, each kept only where the largest offset shrinks
+    # and neither setup nor hold gets worse below zero. Arrivals are late
+    # ones at the slow corner, which read offsets some 5% larger than the
+    # midway arrivals that sign-off takes.
+    set registers [clocked_registers $::clock_port]
+    set ports     [port_registers $registers]
+    set tried     [dict create]
+    set clock_cells 0
+    while {1} {
+      lassign [port_offset $registers $ports] worst late pin
+      if {$late <= $::port_offset_max} {
+        break
+      }
+      set cell {}
+      foreach inst [clock_path_cells $pin] {
+        if {![dict exists $tried [$inst getName]] && ![$inst isDoNotTouch]
+            && [faster_flavours [[$inst getMaster] getName]] ne ""} {
+          set cell $inst
+          break
+        }
+      }
+      if {$cell eq ""} {
+        puts [format "eco: port register %s stays %.1f ps late, no faster clock cell is left on its path" \
+          [get_full_name $pin] $late]
+        break
+      }
+      dict set tried [$cell getName] 1
+      set master [[$cell getMaster] getName]
+      set setup  [sta::worst_slack_cmd max]
+      set hold   [sta::worst_slack_cmd min]
+      set kept   0
+      foreach flavour [faster_flavours $master] {
+        trim_swap $cell $flavour
+        if {abs([lindex [port_offset $registers $ports] 0]) < abs($worst)
+            && [sta::worst_slack_cmd max] >= min($setup, 0)
+            && [sta::worst_slack_cmd min] >= min($hold, 0)} {
+          set kept 1
+          break
+        }
+        trim_swap $cell $master
+      }
+      incr clock_cells $kept
+    }
+    puts [format "eco: %d clock cells take a faster flavour, port registers within %.1f ps of the mean (%d registers)" \
+      $clock_cells [expr {abs([lindex [port_offset $registers $ports] 0])}] [llength $ports]]
+  }
+
+  # Ends below the trim margin: faster flavours on their worst paths
+  set trimmed 0
+  foreach path [find_timing_paths -path_delay max -group_path_count $ends \
+      -slack_max $::eco_trim_margin] {
+    set end [get_full_name [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set before [trim_end_slack $end]
+      set hold   [sta::worst_slack_cmd min]
+      set tns    [sta::total_negative_slack_cmd max]
+      foreach flavour [faster_flavours $master] {
+        trim_swap $inst $flavour
+        if {[trim_end_slack $end] > $before && [sta::total_negative_slack_cmd max] >= $tns
+            && [sta::worst_slack_cmd min] >= min($hold, 0)} {
+          incr trimmed
+          break
+        }
+        trim_swap $inst $master
+      }
+    }
+  }
+  lassign [trim_slvt_count] cells slvt
+  puts [format "eco: %d cells on ends within %d ps take a faster flavour, SLVT %.1f%%" \
+    $trimmed $::eco_trim_margin [expr {100.0 * $slvt / $cells}]]
+  report_summary trimmed
+}

@@ -824,29 +824,35 @@ R8). The ECO has not yet been tried.
 10 Power
 ========
 
-Slices carry M1 and M2 rails and M5 straps, with their supply pins on M5 (21
-straps per rail, 0.12 um wide, on a 5.4 um pitch). The top's grid is M8 and M9
-over the whole die, with via stacks to the slices' M5 straps and to the top's
-own rails. M9 pairs stand on the 10.8 um pitch of the M8 pairs, so that no M8
-run from a slice strap to its rail's M9 strap is longer than 5.4 um. Over the
-macro blocks at the far edge of each slice, where most of the current is
-drawn, M8 pairs stand every 10.8 um and their stacks reach the slices' M5. In
-the routing bands of section 11.7 (64 um beside the spine) the M8 pairs stop at
-the slice columns, since every stack to M5 closes M6 across its strap, and join
-only the M7 pairs of the west and east strips. The spine takes five M8 pairs,
-through which the channels' M5 straps reach M8, and a VSS foot strap crosses
-each channel just north of the spine.
+Slices carry M1 and M2 rails and M5 straps (21 per rail, 0.12 um wide, on a
+5.4 um pitch). An M5 strap of that width has 3.86 ohm per um, so each strap
+must be fed along its whole length. Fed only over the half away from the
+pin edge, as the top's grid fed it up to run R15, the 64 um of strap next to
+the pin edge carry about 2.3 mA to their cells over 247 ohm, which leaves
+the cells at the pin edge some 280 mV (40%) short by hand count (run record
+"Top run G4: feeds along the whole slice"). Neither level's analysis showed
+it: the slice's took each whole strap as its supply, and the top's fed each
+strap's current in at the strap's mid-height.
 
-The drop analysis feeds each slice supply strap its share of the slice's
-current at the strap's mid-height (68.58 um in the south row and 249.21 um in
-the north row). Two pairs of 0.8 um M8 straps in each row therefore stand on
-that height across the die, and each slice strap has stacks of its rail 0.65
-and 1.95 um from its mid-height. Each stack from M5 to M8 keeps eight rows of
-cuts, which holds its M6 patch to 614 nm against the 640 nm limit on that
-layer's width. One such stack is about 3.5 ohm with sign-off's via values, so
-a strap's 4.8 mA share drops about 17 mV (2.4%) in it alone, and the top's 1%
-share cannot be met while each slice supply pin is one full-height strap (run
-record "Top runs G1 to G3: grid at the slice straps").
+The slice's supply pins are therefore feed pads, not whole straps: pieces of
+each strap 1.6 um long, centred every 10.8 um along it (VDD from 5.4 um and
+VSS from 2.8 um above the pin edge), and every 5.4 um over the return buffer,
+whose current enters a single pair of straps. The top lands one stack of
+the pad's rail on each pad, from an M8 strap of 1.6 um that runs across the
+die over each pair of pads, bus bands included; both rows face the spine
+with their pin edge, so one list of pads serves both. Each stack from M5 to
+M8 keeps eight rows of cuts, which holds its M6 patch to 614 nm against the
+640 nm limit on that layer's width. The top's M9 pairs stand on the 10.8 um
+pitch, so that no M8 run from a pad to its rail's M9 strap is longer than
+5.4 um, and the M9 straps are the block's supply pins. The spine takes five
+M8 pairs, through which the channels' M5 straps reach M8, and a VSS foot
+strap crosses each channel just north of the spine. The top's own M5 pairs
+in the strips and channels reach M8 only outside the bus bands, whose M6
+they would otherwise close.
+
+Both levels' drop analyses then agree with the metal: the slice's takes its
+supply at the pads alone, and the top's takes each pad's share of the
+slice's current in where its stack lands.
 
 Static IR drop may be at most 2% per rail. It is split as 1% in the slice, from
 its M5 supply pins to every cell and macro, and 1% in the top, from its M9
@@ -866,9 +872,8 @@ all macros of the block         169.6 mW   269 mA      72 macros
 ==============================  =========  ==========  ==============
 
 Currents are at 0.63 V. Each slice's macro block draws 31.7 mA over about
-91 x 84 um. The top's dense via stacks stand over it, and the slice's M5
-straps, which run across the slice from the spine edge to the far edge, carry
-the logic's current toward the spine.
+91 x 84 um, and the logic near the pin edge draws the rest; the pads feed
+both where they draw.
 
 11 Sizes and margins
 ====================
@@ -1028,10 +1033,11 @@ total                                                                    1,765
 The plan held the return words of each bank and the grants between a slice
 and the half crossbar that it faces, so that they cross no column. M6 gives
 15.6 tracks per um over the slices, so two bands of 70 um give 2,184 tracks,
-and the spine adds its own tracks on M4 and M6. The bands are now 64 um
-(1,997 tracks), because the grid's M8 straps at the slices' strap mid-height
-stand just beyond them, and the outer 6 um of the 70 um bands held under 0.5%
-of their routed M6.
+and the spine adds its own tracks on M4 and M6. The routed top of run R15
+used 50 to 72% of M6's tracks within 15 um of the spine and under 10% beyond
+30 um. The grid's stacks onto the slices' feed pads (section 10) now stand in
+the bands too, two rows of them in every 10.8 um, each closing about 0.7 um
+of M6; run G4 routed without a violation with them.
 
 The count did not hold with a spine of 16.2 um. A global route of the placed
 top (run T14) found 28% of the die over capacity, worst at the spine's edge
@@ -1048,8 +1054,8 @@ the plan's 1,765, for three reasons listed below.
 * M7 is the only vertical layer over the slices, so every wire pushed out of
   the spine needs it near the pin edge.
 
-The spine was therefore made 35.37 um tall, the bus bands carry no M8, and a
-soft blockage keeps the east half crossbar out of the east strip. Placement P4
+The spine was therefore made 35.37 um tall, the bus bands were given no M8
+(until run G4, section 10), and a soft blockage keeps the east half crossbar out of the east strip. Placement P4
 of the top runs then globally routes without an overfull gcell edge, and the
 cut over column 3 falls to about 2,070 nets.
 

@@ -52,6 +52,78 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # ----------------------------------------------------------------------------
+# Supply pins at the feeds
+# ----------------------------------------------------------------------------
+
+# Where the level above feeds the straps at a pitch, the supply pins are
+# pads of each strap centred on the feeds, in place of whole straps
+proc feed_pins {net first} {
+  set bterm [[block] findBTerm $net]
+  if {$bterm eq "NULL"} {
+    error "pdn: no supply pin $net"
+  }
+  set layer  [[ord::get_db_tech] findLayer M5]
+  set die    [[block] getDieArea]
+  set straps {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  if {![llength $straps]} {
+    error "pdn: supply pin $net has no M5 strap"
+  }
+  # Macros whose straps take feeds at half the pitch, as y ranges by strap
+  set dense {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in $::feed_dense_masters} {
+      lappend dense [$inst getBBox]
+    }
+  }
+  set pads 0
+  set half [dbu [expr {$::feed_length / 2}]]
+  set step [dbu [expr {$::feed_pitch / 2}]]
+  foreach strap $straps {
+    lassign $strap x0 x1 y0 y1
+    set lowest  [expr {max($y0, [$die yMin] + [dbu $::feed_margin])}]
+    set highest [expr {min($y1, [$die yMax] - [dbu $::feed_margin])}]
+    set index   0
+    for {set centre [expr {[$die yMin] + [dbu $first]}]} {$centre + $half <= $highest} \
+        {incr centre $step; incr index} {
+      if {$centre - $half < $lowest} {
+        continue
+      }
+      if {$index % 2} {
+        set over 0
+        foreach box $dense {
+          if {$x1 > [$box xMin] && $x0 < [$box xMax]
+              && $centre > [$box yMin] - $step && $centre < [$box yMax] + $step} {
+            set over 1
+          }
+        }
+        if {!$over} {
+          continue
+        }
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}]
+      $bpin setPlacementStatus FIRM
+      incr pads
+    }
+  }
+  puts "pdn: $net pins, $pads pads on [llength $straps] straps"
+}
+
+if {[info exists feed_pitch]} {
+  dict for {net first} $feed_first {
+    feed_pins $net $first
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Checkpoint
 # ----------------------------------------------------------------------------
 

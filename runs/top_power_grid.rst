@@ -162,3 +162,90 @@ and (332.4, 139.6) um, away from the foot strap, the only shape that G3
 adds to G2. The repair of the eco stage left them on a placement that the
 new grid moved, and they are listed in ``signoff/pending`` until a layout
 without them is built.
+
+
+=============================================
+Top run G4: feeds along the whole slice
+=============================================
+
+1 What was read
+===============
+
+Both levels' drop analyses passed over a fault of the metal. The slice's
+analysis takes every supply pin shape as a source, and its pins were whole
+M5 straps, so it held each strap at the supply over its whole length. The
+top's analysis feeds each pin shape's share of the slice's current in at the
+shape's centre, the strap's mid-height. The top's grid up to run R15 landed
+stacks on the slice straps only beyond the bus bands, 64 um from the pin
+edge, since every stack closes M6 across its strap. A strap of 0.12 um has
+3.86 ohm per um in sign-off's resistances (M5 0.463 ohm a square), and each
+carries about 4.8 mA, some 2.3 mA of it to the cells within 64 um of the
+pin edge. Fed from beyond the band alone, the cells at the pin edge are
+about 280 mV (40%) short by hand count. A trial of the slice's drop analysis
+(OpenROAD's ``analyze_power_grid`` on the final layout of slice run 28, with
+the power file of its sign-off run and the sources cut back to the straps
+above 64 um) read 57%.
+
+The routed top of run R15 uses M6 over the slice rows as below (share of the
+tracks at 64 nm pitch, from the final DEF, both rows and all columns).
+
+=====================  =======  =======
+From the spine         M6       M7
+=====================  =======  =======
+0 to 5 um              72%      54%
+5 to 10 um             62%      45%
+10 to 15 um            51%      33%
+15 to 30 um            19-37%   10-23%
+30 to 136 um           under 9% under 7%
+=====================  =======  =======
+
+2 What changed
+==============
+
+* The slice's supply pins are feed pads: pieces of each strap 1.6 um long,
+  centred every 10.8 um (VDD from 5.4 um and VSS from 2.8 um above the pin
+  edge), and every 5.4 um over the return buffer (``flow/pdn.tcl``, slice
+  settings). The slice's layout is otherwise the same; only its pin shapes
+  change.
+* The top reads the pads from the slice's LEF and runs a pair of M8 straps of
+  the pad length over each pair of pads, across the die and through the bus
+  bands, in place of the regular pairs and the mid-height clusters. pdngen
+  drops a strap that comes within its spacing rules of another call's, so
+  pairs on one step go into one call. The top's own M5 pairs in the strips
+  and channels keep to M7 inside the bands.
+
+The pad pattern was chosen from trials of the slice's drop analysis on the
+final layout of run 28 with the sources moved to the candidate pads (same
+method as above). The trials are no sign-off figures.
+
+=============================================  ============  ============
+Pads                                           VDD           VSS
+=============================================  ============  ============
+whole straps (the slice's own sign-off, 28)    0.59%         0.56%
+every 10.8 um                                  1.49%         1.38%
+every 5.4 um                                   0.84%         0.81%
+every 10.8 um, 5.4 um over the return buffer   0.84%         0.81%
+=============================================  ============  ============
+
+3 Results
+=========
+
+G4 is the flow of this change, slice at 8 threads and top at 8 threads from
+the slice's new views (``make final-vmem``, build folder of its own). The
+router ended with 0 violations in the route and eco stages. The top's flow
+read SS setup +18.0 ps after the eco route and +15.4 ps in the final stage,
+and the port registers within 20.8 ps of the mean.
+
+The top's static drop is read by sign-off in the closing make signoff run
+(section 5).
+
+4 Unchecked
+===========
+
+The 57% and the pad trials of sections 1 and 2 reran the analysis script
+that sign-off had generated for slice run 28, with its sources changed; they
+are trials for the choice of pads, not sign-off figures, and no such script
+is kept. The slice of G4, built at 8 threads, missed one output by 0.8 ps in
+sign-off's slack check (run 28, built at 12 threads, met by 1.4 ps); the layouts of the
+closing make signoff run are built at 12 threads.
+

@@ -40,9 +40,14 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
 
-# M8 pairs stand on one pitch over both slice rows, and a few in the spine
-# serve its own cells. Over the bus bands they are cut back to the strips
-# further down.
+# M8 straps over the slice rows stand on the slices' supply pins. Each
+# slice strap's pins are pads where the top feeds it, every 10.8 um along
+# its whole length, bus bands included, and the M8 strap of the pad's rail
+# over each pad takes its stack. Fed over the outer half alone, as in run
+# R15, the strap's 3.86 ohm per um left the slices' cells at the pin edge
+# some 280 mV short of their supply. A pad's centre gives the strap's place and its
+# length the strap's width. Both rows face the spine with the slices' pin
+# edge, so one list of pads serves both.
 set core_y0      [um [[[block] getCoreArea] yMin]]
 set spine_y0     [um [[[[block] findInst u_slice0] getBBox] yMax]]
 set spine_y1     [um [[[[block] findInst u_slice4] getBBox] yMin]]
@@ -51,56 +56,107 @@ set band_south   [expr {$spine_y0 - $bus_band}]
 set band_north   [expr {$spine_y1 + $bus_band}]
 set pair_height  [expr {2 * $upper_width + $upper_spacing}]
 
-# Pairs on a pitch from die height first to last. The tool counts
-# -number_of_straps in pairs, and the offset from the core's edge.
-proc m8_pairs {first last pitch} {
-  set count [expr {int(floor(($last - $first - $::pair_height) / $pitch + 1e-6)) + 1}]
-  add_pdn_stripe -grid core -layer M8 -width $::upper_width -spacing $::upper_spacing \
-    -pitch $pitch -offset [expr {$first - $::core_y0}] -number_of_straps $count
-  return $count
+# Pads of a supply pin of the slice, as centre and length along the strap,
+# counted from the pin edge
+proc slice_pads {net} {
+  set master [[ord::get_db] findMaster $::slice_master]
+  set mterm  [$master findMTerm $net]
+  if {$mterm eq "NULL"} {
+    error "pdn: the slice has no supply pin $net"
+  }
+  set pads [dict create]
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set centre [format %.3f [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      dict set pads $centre [um [expr {[$box yMax] - [$box yMin]}]]
+    }
+  }
+  if {![dict size $pads]} {
+    error "pdn: the slice's $net pin has no M5 pad"
+  }
+  return $pads
 }
 
-# First centre on a row's pitch that clears a height by one spacing
-proc m8_above {phase height} {
-  set clear [expr {$height + $::upper_spacing + $::upper_width / 2}]
-  return [expr {$phase + ceil(($clear - $phase) / $::m8_pitch - 1e-6) * $::m8_pitch}]
+# The pin edge is the slice's lower edge, which the south row turns to its
+# top. The pads of the two rails stand in pairs, one strap width and one
+# spacing apart, and each pair gets a pair of straps over the row. pdngen
+# drops a strap that comes within its spacing rules of another call's, so
+# pairs on one step go into one call.
+set rows [list $spine_y0 -1 $spine_y1 1]
+set pads {}
+foreach net {VDD VSS} {
+  dict for {centre length} [slice_pads $net] {
+    lappend pads [list $centre $net $length]
+  }
 }
-
-# Sign-off feeds each slice strap's share of the slice's current in at the
-# strap's mid-height, so a cluster of narrow straps in VSS VDD VSS VDD order
-# is centred there in each row. Every rail gets a stack 0.65 um to one
-# side of the mid-height and one 1.95 um to the other.
-proc mid_cluster {middle} {
-  set first [expr {$middle - ($::cluster_pairs - 0.5) * ($::cluster_width + $::cluster_spacing)}]
-  add_pdn_stripe -grid core -layer M8 -width $::cluster_width -spacing $::cluster_spacing \
-    -pitch [expr {2 * ($::cluster_width + $::cluster_spacing)}] \
-    -offset [expr {$first - $::core_y0}] -number_of_straps $::cluster_pairs
-  return [expr {$middle - $first + $::cluster_width / 2}]
+proc m8_group {group step} {
+  lassign [lindex $group 0] y nets width
+  add_pdn_stripe -grid core -layer M8 -width $width -spacing $::upper_spacing \
+    -pitch [expr {$step > 0 ? $step : $::m8_pitch}] -nets $nets \
+    -offset [expr {$y - $::core_y0}] -number_of_straps [llength $group]
 }
-
-set mid_south [expr {$spine_y0 - $slice_height / 2}]
-set mid_north [expr {$spine_y1 + $slice_height / 2}]
-set reach     [mid_cluster $mid_south]
-mid_cluster $mid_north
-
-set phase_south [expr {$m8_pitch / 2}]
-set phase_north [expr {$spine_y1 + $m8_pitch / 2}]
-set south [m8_pairs $phase_south [expr {$mid_south - $reach - $upper_spacing}] $m8_pitch]
-incr south [m8_pairs [m8_above $phase_south [expr {$mid_south + $reach}]] $spine_y0 $m8_pitch]
-set north [m8_pairs $phase_north [expr {$mid_north - $reach - $upper_spacing}] $m8_pitch]
-incr north [m8_pairs [m8_above $phase_north [expr {$mid_north + $reach}]] $die_height $m8_pitch]
+set m8_straps 0
+foreach {edge sense} $rows {
+  set straps [lsort -real -index 0 [lmap pad $pads {
+    list [expr {$edge + $sense * [lindex $pad 0]}] [lindex $pad 1] [lindex $pad 2]
+  }]]
+  if {[llength $straps] % 2} {
+    error "pdn: the slice's VDD and VSS pads do not pair"
+  }
+  set pairs {}
+  foreach {lower upper} $straps {
+    lassign $lower y0 net0 width
+    lassign $upper y1 net1 width1
+    if {$net0 eq $net1 || $width != $width1 || abs($y1 - $y0 - $width - $upper_spacing) > 1e-3} {
+      error "pdn: pads at [format %.3f $y0] and [format %.3f $y1] um do not pair"
+    }
+    lappend pairs [list $y0 [list $net0 $net1] $width]
+  }
+  # Chains of pairs on the shortest step go into one call each
+  set shortest {}
+  foreach lower [lrange $pairs 0 end-1] upper [lrange $pairs 1 end] {
+    set gap [expr {[lindex $upper 0] - [lindex $lower 0]}]
+    if {$shortest eq "" || $gap < $shortest} {
+      set shortest $gap
+    }
+  }
+  set group {}
+  set step  0
+  foreach pair $pairs {
+    if {[llength $group]} {
+      set last [lindex $group end]
+      if {[lindex $pair 1] ne [lindex $last 1] || [lindex $pair 2] != [lindex $last 2]
+          || abs([lindex $pair 0] - [lindex $last 0] - $shortest) > 1e-3} {
+        m8_group $group $step
+        incr m8_straps [expr {2 * [llength $group]}]
+        set group {}
+        set step  0
+      } else {
+        set step $shortest
+      }
+    }
+    lappend group $pair
+  }
+  m8_group $group $step
+  incr m8_straps [expr {2 * [llength $group]}]
+}
 
 set spine_pitch [expr {($spine_y1 - $spine_y0) / $spine_pairs}]
-set sparse [m8_pairs [expr {$spine_y0 + ($spine_pitch - $pair_height) / 2}] $spine_y1 $spine_pitch]
-puts "pdn: M8 pairs, $south over the south row, $north over the north row, $sparse in the spine"
-puts [format "pdn: M8 clusters at %.3f and %.3f um" $mid_south $mid_north]
+set count [expr {int(floor(($spine_y1 - $spine_y0 - $pair_height) / $spine_pitch + 1e-6)) + 1}]
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing \
+  -pitch $spine_pitch -offset [expr {$spine_y0 + ($spine_pitch - $pair_height) / 2 - $core_y0}] \
+  -number_of_straps $count
+puts "pdn: $m8_straps M8 straps over the slice rows, $count pairs in the spine"
 
 # Cells at the north feet of the channels stand 6 um above the spine's top
 # VSS strap, which left them at 1.28% on VSS. A VSS strap at the spine's
 # north edge serves them. Blockages further down cut it back to the
 # channels, so that its stacks keep off the slices' pin edges.
 set foot_y [expr {$spine_y1 - $foot_inset}]
-add_pdn_stripe -grid core -layer M8 -width $cluster_width -pitch $m8_pitch \
+add_pdn_stripe -grid core -layer M8 -width $foot_width -pitch $m8_pitch \
   -offset [expr {$foot_y - $core_y0}] -nets VSS -number_of_straps 1
 
 # The strips carry most of the top's current on 12 um of width each. M7
@@ -151,39 +207,45 @@ add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $cut_pitch_m6_m7 -max_ro
 # Bus bands
 # ----------------------------------------------------------------------------
 
-# Blockages held while pdngen runs keep the buses' M6 free. On M8 over the
-# slice columns they cut the band pairs back to the strips, and they stop
-# one M8 spacing short of the spine, or pdngen cuts the spine's edge straps
-# too. On M6 along the strips' M5 pairs they keep those pairs from stacking
-# up to the segments, so that the segments reach M7 only. The strips'
-# rails keep their stacks to M5 and M7.
+# Blockages held while pdngen runs keep the buses' M6 free. On M6 along
+# the top's own M5 pairs in the strips and the channels they keep those
+# pairs from stacking up to M8 in the bands, so that they reach M7 only.
+# The strips' rails keep their stacks to M5 and M7. Over the slices the
+# stacks stand only on the slices' pads.
 set m6 [[ord::get_db_tech] findLayer M6]
 set m8 [[ord::get_db_tech] findLayer M8]
 set bands [list $band_south $spine_y0 $spine_y1 $band_north]
 set blockages {}
-foreach {y0 y1} [list $band_south [expr {$spine_y0 - $upper_spacing}] \
-  [expr {$spine_y1 + $upper_spacing}] $band_north] {
-  lappend blockages [odb::dbObstruction_create [block] $m8 [dbu $west_x1] [dbu $y0] \
-    [dbu $east_x0] [dbu $y1]]
-}
 
 # The foot strap is blocked outside the channels and the reach beside them
 set foot_x0 $core_x0
 foreach left {u_slice0 u_slice1 u_slice2} right {u_slice1 u_slice2 u_slice3} {
   set foot_x1 [expr {[um [[[[block] findInst $left] getBBox] xMax]] - $foot_reach}]
   lappend blockages [odb::dbObstruction_create [block] $m8 [dbu $foot_x0] \
-    [dbu [expr {$foot_y - $cluster_width / 2}]] [dbu $foot_x1] \
-    [dbu [expr {$foot_y + $cluster_width / 2}]]]
+    [dbu [expr {$foot_y - $foot_width / 2}]] [dbu $foot_x1] \
+    [dbu [expr {$foot_y + $foot_width / 2}]]]
   set foot_x0 [expr {[um [[[[block] findInst $right] getBBox] xMin]] + $foot_reach}]
 }
 lappend blockages [odb::dbObstruction_create [block] $m8 [dbu $foot_x0] \
-  [dbu [expr {$foot_y - $cluster_width / 2}]] [dbu $core_x1] \
-  [dbu [expr {$foot_y + $cluster_width / 2}]]]
+  [dbu [expr {$foot_y - $foot_width / 2}]] [dbu $core_x1] \
+  [dbu [expr {$foot_y + $foot_width / 2}]]]
 
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set slice_spans {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend slice_spans [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]]
+  }
+}
 for {set x [expr {$core_x0 + $strap_offset - $strap_width / 2}]} {$x < $core_x1} \
   {set x [expr {$x + $strap_pitch}]} {
-  if {$x > $west_x1 && $x + $pair_width < $east_x0} {
+  set over_slice 0
+  foreach span $slice_spans {
+    if {$x + $pair_width > [lindex $span 0] && $x < [lindex $span 1]} {
+      set over_slice 1
+    }
+  }
+  if {$over_slice} {
     continue
   }
   foreach {y0 y1} $bands {

@@ -124,25 +124,21 @@ set strip_m7_width   0.544
 set strip_m7_spacing 0.544
 set strip_m7_shift   0.900
 
-# M8 and M9 cover the die. M8 runs along x over the slices' M5 straps, so
-# its pitch sets how densely the stacks reach the slices. The bands next
-# to the spine carry the top's buses on M6, so their M8 pairs stop at the
-# slice columns and join the strips' M7 only. The slices' own M5 straps
-# carry the current of the bands' cells. The channels' M5 straps in the
-# bands reach M8 only in the spine, which therefore takes five pairs.
+# M8 and M9 cover the die. M8 runs along x over the slices' M5 straps,
+# one pair of straps over each pair of the slices' supply pads, so the
+# slices' pads set where and how densely the stacks reach them (every
+# 10.8 um along each strap, bus bands included). The spine takes five
+# pairs, and M9 pairs stand on the pads' pitch.
 set upper_width     1.600
 set upper_spacing   1.000
 set m8_pitch        10.800
 set spine_pairs     5
 
-# Each slice strap's current enters the top at the strap's mid-height
-# (68.31 um into the slice). Two narrow pairs in each row are centred
-# there and run across the die, and the band starts just beyond them.
-# The outer 6 um of the former 70 um bands held under 0.5% of each band's
-# routed M6. At 0.8 um the straps need only 0.5 um of spacing.
-set cluster_width   0.800
-set cluster_spacing 0.500
-set cluster_pairs   2
+# The bands beside the spine carry the top's buses on M6: in run R15 they
+# used 50 to 72% of M6's tracks within 15 um of the spine and under 10%
+# beyond 30 um. The top's own M5 pairs in the strips and channels reach
+# M8 only outside them. The foot strap below is narrow.
+set foot_width      0.800
 set bus_band        64.0
 
 # VSS strap at the spine's north edge, over each channel and 2 um to

@@ -79,6 +79,26 @@ set strap_spacing   0.072
 set strap_pitch     5.400
 set strap_offset    1.500
 
+# The top feeds each M5 strap from its M8 straps, one stack of each rail
+# every feed pitch along the strap's whole length. A strap of 0.12 um has
+# 3.86 ohm per um in sign-off's figures: fed only over the half away from
+# the pin edge, as the top's grid of run R15 fed it, the cells at the pin
+# edge would be some 280 mV short. The supply pins are the feed pads alone,
+# short pieces of every strap centred where the top lands its stacks, so
+# that the slice's drop analysis takes its supply only there, and the
+# top's takes the slice's current in there. Centres count from the pin
+# edge, in um; the pads are as long as the top's M8 straps are wide.
+set feed_pitch      10.800
+set feed_first      {VDD 5.400 VSS 2.800}
+set feed_length     1.600
+set feed_margin     0.500
+
+# Straps over the return buffer take its current in a few places. With
+# feeds on the pitch alone its supply node read 1.49% on VDD in a trial of
+# the slice's drop analysis with the supply on the pads; with feeds at half
+# the pitch over these macros, 0.84% (0.66% elsewhere in the slice).
+set feed_dense_masters {fakeregfile_64x64}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -132,7 +132,7 @@ $(FLAT_DIR)/$(1)/$(2)/session.done: $(FLAT_DIR)/$(1)/$(2)/inputs.sum
 	  FLAT_SPEF=$(call flat_spef,$(FLAT_LEVEL),$(2)) \
 	  FLAT_BLOCKS="$(foreach block,$(flat_blocks),$(block) $(call flat_spef,$(block),$(2)))" \
 	  FLAT_MEASURES="$(call flat_measures,$(1))" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	  $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
 	  > $$(@D)/session.log 2>&1 || { echo "flat session failed, see $$(@D)/session.log"; exit 1; }
 	@touch $$@
 endef
@@ -142,9 +142,13 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 
 flat_sessions = $(foreach mode,$(1),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)/$(corner)))
 
-# Sessions run one at a time, each on THREADS threads. A failed session
-# leaves no rows, which its table reports.
-run_flat = $(MAKE) --no-print-directory -k $(addsuffix /session.done,$(call flat_sessions,$(1))) || true; \
+# FLAT_JOBS sessions run side by side, each on FLAT_THREADS threads: the
+# timer gains little from more threads, and six sessions one at a time on
+# eight threads took two hours. A failed session leaves no rows, which its
+# table reports.
+FLAT_JOBS    ?= 3
+FLAT_THREADS ?= 4
+run_flat = $(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(addsuffix /session.done,$(call flat_sessions,$(1))) || true; \
   mkdir -p $(FLAT_DIR); rm -f $(FLAT_TYPICAL_ROW); \
   $(if $(flat_typical),,printf 'flat/$(FLAT_LEVEL)/TT\tflat timing\t$(FLAT_LEVEL)\tTT\tall\t%s\t-\tINFO\n' \
     "not timed, no TT parasitics for every level" > $(FLAT_TYPICAL_ROW))

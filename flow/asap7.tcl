@@ -103,6 +103,21 @@ proc faster_flavours {master} {
   return $found
 }
 
+# Slower flavours of a cell, same size and footprint, fastest first
+proc slower_flavours {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> stem tag]} {
+    return {}
+  }
+  set order {SL L R}
+  set found {}
+  foreach slower [lrange $order [expr {[lsearch $order $tag] + 1}] end] {
+    if {[[ord::get_db] findMaster $stem$slower] ne "NULL"} {
+      lappend found $stem$slower
+    }
+  }
+  return $found
+}
+
 # Cells that the platform keeps out for routability
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 

@@ -204,6 +204,53 @@ proc trim_routed {rules ends} {
       }
     }
   }
+  # Ends still below the margin whose data paths have no faster cell left:
+  # slower flavours on their capture clock path, leaf first, which clock
+  # the capturing register, clock gate or slice later. A change is kept
+  # only where the end gains, the worst setup slack and the total negative
+  # slack get no worse, hold stays at 5 ps or above where it was, and the
+  # port registers stay within their bound.
+  set hold_floor [expr {min([sta::worst_slack_cmd min], 5e-12)}]
+  set later 0
+  set tried [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count $ends \
+      -slack_max $::eco_trim_margin] {
+    set end_pin [get_property $path endpoint]
+    if {[$end_pin is_top_level_port]} {
+      continue
+    }
+    set end   [get_full_name $end_pin]
+    set clock [get_pins -quiet -of_objects [$end_pin instance] -filter "is_clock"]
+    if {[llength $clock] != 1} {
+      continue
+    }
+    foreach inst [lrange [clock_path_cells $clock] 0 3] {
+      if {[dict exists $tried [$inst getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      dict set tried [$inst getName] 1
+      set master [[$inst getMaster] getName]
+      set before [trim_end_slack $end]
+      set wns    [sta::worst_slack_cmd max]
+      set tns    [sta::total_negative_slack_cmd max]
+      foreach flavour [slower_flavours $master] {
+        trim_swap $inst $flavour
+        set kept [expr {[trim_end_slack $end] > $before && [sta::worst_slack_cmd max] >= $wns
+          && [sta::total_negative_slack_cmd max] >= $tns
+          && [sta::worst_slack_cmd min] >= $hold_floor}]
+        if {$kept && [info exists ports]} {
+          set kept [expr {abs([lindex [port_offset $registers $ports] 0]) <= $::port_offset_max}]
+        }
+        if {$kept} {
+          incr later
+          break
+        }
+        trim_swap $inst $master
+      }
+    }
+  }
+  puts "eco: $later clock cells take a slower flavour for the ends below the margin"
+
   lassign [trim_slvt_count] cells slvt
   puts [format "eco: %d cells on ends within %d ps take a faster flavour, SLVT %.1f%%" \
     $trimmed $::eco_trim_margin [expr {100.0 * $slvt / $cells}]]

@@ -281,59 +281,85 @@ puts "eco: $faster cells take a faster flavour or drive"
 
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
-# Only new and resized cells may move while they are legalized
-set locked {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $routed_cells $name] 0] eq [footprint [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only new and resized cells may move while they are legalized. Nets whose
+# pins changed, or whose cells moved or changed size, then lose their
+# wires and are routed again, globally and in detail.
+proc reroute_touched {routed_cells routed_nets round} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $routed_cells $name] 0] eq [footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-# Nets whose pins changed, or whose cells moved or changed size, lose
-# their wires and are routed again
-lassign [layout_state] eco_cells eco_nets
-set touched {}
-dict for {name state} $eco_cells {
-  if {![dict exists $routed_cells $name] || [dict get $routed_cells $name] ne $state} {
-    foreach iterm [[[block] findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [dict exists $eco_nets [$net getName]]} {
-        dict set touched [$net getName] 1
+  lassign [layout_state] eco_cells eco_nets
+  set touched {}
+  dict for {name state} $eco_cells {
+    if {![dict exists $routed_cells $name] || [dict get $routed_cells $name] ne $state} {
+      foreach iterm [[[block] findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $eco_nets [$net getName]]} {
+          dict set touched [$net getName] 1
+        }
       }
     }
   }
-}
-dict for {name pins} $eco_nets {
-  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $pins} {
-    dict set touched $name 1
+  dict for {name pins} $eco_nets {
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $pins} {
+      dict set touched $name 1
+    }
   }
-}
-foreach name [dict keys $touched] {
-  set wire [[[block] findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach name [dict keys $touched] {
+    set wire [[[block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-puts [format "eco: %d cells added, %d nets rerouted" \
-  [expr {[dict size $eco_cells] - [dict size $routed_cells]}] [dict size $touched]]
+  puts [format "eco: round %d, %d cells added, %d nets rerouted" $round \
+    [expr {[dict size $eco_cells] - [dict size $routed_cells]}] [dict size $touched]]
 
-global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+  global_route -end_incremental -congestion_report_file $::build/eco/congestion.rpt
+  detailed_route -output_drc $::build/eco/drc.rpt \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer [lindex [split $::signal_layers -] 1] \
+    -droute_end_iter $::route_iterations -verbose 1 {*}$::route_options
+}
+
+reroute_touched $routed_cells $routed_nets 1
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Second round
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $build/eco/drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -droute_end_iter $route_iterations -verbose 1 {*}$route_options
+# The nets routed again can lose what the repair gained on the old wires:
+# built at 12 threads, the top read -24.2 ps after the first round, where
+# the repair had aimed 20 ps past the period, on the broadcast wires, the
+# slot clock-gate enables and a return path. The routed result is
+# extracted, and where setup misses, the same repair runs once more on it,
+# with hold after it, and only what it touches is routed again.
+set round_spef $build/eco/round.spef
+file delete $round_spef
+if {[catch {extract_parasitics -ext_model_file $rules} refusal]} {
+  puts "eco: no second round, extraction of the routed layout refused: $refusal"
+} else {
+  write_spef $round_spef
+  read_extracted $round_spef $timing_corners
+  report_summary round_1
+  if {[sta::worst_slack_cmd max] < 0} {
+    lassign [layout_state] routed_cells routed_nets
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+    reroute_touched $routed_cells $routed_nets 2
+  }
+}
 
 filler_placement [kit_fillers $cell_vts]
 global_connect

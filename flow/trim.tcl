@@ -6,8 +6,8 @@
 # routed again there are extracted afresh, and from here on cells only
 # change threshold flavour, so every place and wire stays as routed. The
 # flavours' layouts differ only in implant layers. Settings: eco_trim_margin
-# (ps) at every level, port_offset_max (ps) where port registers are held
-# to the mean clock arrival.
+# (ps), trim_sweeps and trim_extraction at every level, port_offset_max
+# (ps) where port registers are held to the mean clock arrival.
 
 proc trim_end_slack {end} {
   get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack
@@ -112,144 +112,226 @@ proc clock_path_cells {pin} {
   }
 }
 
-# Extracts the routed layout with the rules, then holds the port registers
-# within the bound and gives faster flavours to the cells on the worst
-# paths of the ends below the margin, looking at up to a number of ends
+# Extraction of the routed layout into build/eco/NAME.spef, read back for
+# the session's corners. OpenROAD extracts from the DEF, as sign-off and the
+# final stage do: the router's own extraction read 9% more capacitance, and
+# a top that it read 24 ps short read 10 ps short in the final stage. Where
+# OpenROAD fails, the router extracts. A level whose trim_extraction is
+# "router" takes the router's extraction alone. Returns the SPEF, or
+# nothing where neither could.
+proc extract_routed {name rules} {
+  set def  $::build/eco/$name.def
+  set spef $::build/eco/$name.spef
+  set log  $::build/eco/${name}_extract.log
+  file delete $spef
+  write_def $def
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_SPEF) $spef
+  if {$::trim_extraction eq "router"} {
+    set failed 1
+    set fh [open $log w]
+    puts $fh "not run: the level's trim_extraction is router"
+    close $fh
+  } else {
+    set failed [catch {exec openroad -threads $::env(THREADS) -no_init -no_splash -exit \
+                         scripts/extract_spef.tcl > $log 2>@1}]
+  }
+  if {!$failed} {
+    puts "eco: $name, extracted by OpenROAD"
+  } elseif {![catch {extract_parasitics -ext_model_file $rules} refusal]} {
+    puts "eco: $name, extracted by the router (see $log)"
+    write_spef $spef
+  } else {
+    puts "eco: $name, not extracted: OpenROAD failed (see $log) and the router refused: $refusal"
+    file delete $def
+    return {}
+  }
+  file delete $def
+  read_extracted $spef $::timing_corners
+  return $spef
+}
+
+# Worst hold slack in the shift mode, whose scan paths the functional mode
+# holds off. The functional constraints are read again after it.
+proc shift_hold {} {
+  unset_case_analysis [get_ports $::scan_enable]
+  read_mode_sdc [file join [file dirname $::env(FLOW_SDC)] scan_shift.sdc]
+  set hold [sta::worst_slack_cmd min]
+  read_constraints
+  return $hold
+}
+
+# Extracts the routed layout, then holds the port registers within the
+# bound and gives faster flavours to the cells on the worst paths of the
+# ends below the margin, looking at up to a number of ends
 proc trim_routed {rules ends} {
-  set trim_spef $::build/eco/trimmed.spef
-  file delete $trim_spef
-  if {[catch {extract_parasitics -ext_model_file $rules} refusal]} {
-    puts "eco: no trim, extraction of the routed layout refused: $refusal"
+  if {[extract_routed trimmed $rules] eq ""} {
+    puts "eco: no trim"
     return
   }
-  write_spef $trim_spef
-  read_extracted $trim_spef $::timing_corners
   report_summary rerouted
 
-  if {[info exists ::port_offset_max]} {
-    # Port registers later than the bound: faster clock cells from the leaf
-    # up, one at a time, each kept only where the largest offset shrinks
-    # and neither setup nor hold gets worse below zero. Arrivals are late
-    # ones at the slow corner, which read offsets some 5% larger than the
-    # midway arrivals that sign-off takes.
-    set registers [clocked_registers $::clock_port]
-    set ports     [port_registers $registers]
-    set tried     [dict create]
-    set clock_cells 0
-    while {1} {
-      lassign [port_offset $registers $ports] worst late pin
-      if {$late <= $::port_offset_max} {
-        break
-      }
-      set cell {}
-      foreach inst [clock_path_cells $pin] {
-        if {![dict exists $tried [$inst getName]] && ![$inst isDoNotTouch]
-            && [faster_flavours [[$inst getMaster] getName]] ne ""} {
-          set cell $inst
+  # Hold may not fall below 5 ps, or below where it was if that is less,
+  # in either mode
+  set hold_floor [expr {min([sta::worst_slack_cmd min], 5e-12)}]
+  set shift_floor [expr {min([shift_hold], 5e-12)}]
+  set ::trim_clock_moves {}
+  set trimmed 0
+  for {set sweep 1} {$sweep <= $::trim_sweeps} {incr sweep} {
+    puts "eco: trim sweep $sweep"
+    if {[info exists ::port_offset_max]} {
+      # Port registers later than the bound: faster clock cells from the leaf
+      # up, one at a time, each kept only where the largest offset shrinks
+      # and neither setup nor hold gets worse below zero. Arrivals are late
+      # ones at the slow corner, which read offsets some 5% larger than the
+      # midway arrivals that sign-off takes.
+      set registers [clocked_registers $::clock_port]
+      set ports     [port_registers $registers]
+      set tried     [dict create]
+      set clock_cells 0
+      while {1} {
+        lassign [port_offset $registers $ports] worst late pin
+        if {$late <= $::port_offset_max} {
           break
         }
-      }
-      if {$cell eq ""} {
-        puts [format "eco: port register %s stays %.1f ps late, no faster clock cell is left on its path" \
-          [get_full_name $pin] $late]
-        break
-      }
-      dict set tried [$cell getName] 1
-      set master [[$cell getMaster] getName]
-      set setup  [sta::worst_slack_cmd max]
-      set hold   [sta::worst_slack_cmd min]
-      set kept   0
-      foreach flavour [faster_flavours $master] {
-        trim_swap $cell $flavour
-        if {abs([lindex [port_offset $registers $ports] 0]) < abs($worst)
-            && [sta::worst_slack_cmd max] >= min($setup, 0)
-            && [sta::worst_slack_cmd min] >= min($hold, 0)} {
-          set kept 1
+        set cell {}
+        foreach inst [clock_path_cells $pin] {
+          if {![dict exists $tried [$inst getName]] && ![$inst isDoNotTouch]
+              && [faster_flavours [[$inst getMaster] getName]] ne ""} {
+            set cell $inst
+            break
+          }
+        }
+        if {$cell eq ""} {
+          puts [format "eco: port register %s stays %.1f ps late, no faster clock cell is left on its path" \
+            [get_full_name $pin] $late]
           break
         }
-        trim_swap $cell $master
+        dict set tried [$cell getName] 1
+        set master [[$cell getMaster] getName]
+        set setup  [sta::worst_slack_cmd max]
+        set hold   [sta::worst_slack_cmd min]
+        set kept   0
+        foreach flavour [faster_flavours $master] {
+          trim_swap $cell $flavour
+          if {abs([lindex [port_offset $registers $ports] 0]) < abs($worst)
+              && [sta::worst_slack_cmd max] >= min($setup, 0)
+              && [sta::worst_slack_cmd min] >= $hold_floor} {
+            set kept 1
+            lappend ::trim_clock_moves [list $cell $master]
+            break
+          }
+          trim_swap $cell $master
+        }
+        incr clock_cells $kept
       }
-      incr clock_cells $kept
+      puts [format "eco: %d clock cells take a faster flavour, port registers within %.1f ps of the mean (%d registers)" \
+        $clock_cells [expr {abs([lindex [port_offset $registers $ports] 0])}] [llength $ports]]
     }
-    puts [format "eco: %d clock cells take a faster flavour, port registers within %.1f ps of the mean (%d registers)" \
-      $clock_cells [expr {abs([lindex [port_offset $registers $ports] 0])}] [llength $ports]]
+
+    # Ends below the trim margin: faster flavours on their worst paths
+    foreach path [find_timing_paths -path_delay max -group_path_count $ends \
+        -slack_max $::eco_trim_margin] {
+      set end [get_full_name [get_property $path endpoint]]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set before [trim_end_slack $end]
+        set hold   [sta::worst_slack_cmd min]
+        set tns    [sta::total_negative_slack_cmd max]
+        foreach flavour [faster_flavours $master] {
+          trim_swap $inst $flavour
+          if {[trim_end_slack $end] > $before && [sta::total_negative_slack_cmd max] >= $tns
+              && [sta::worst_slack_cmd min] >= $hold_floor} {
+            incr trimmed
+            break
+          }
+          trim_swap $inst $master
+        }
+      }
+    }
+    # Ends still below the margin whose data paths have no faster cell left:
+    # slower flavours on their capture clock path, which clock the capturing
+    # register, clock gate or slice later, and faster ones on their launch
+    # clock path, which clock the launching one earlier, leaf first. A change
+    # is kept only where the end gains, the worst setup slack and the total
+    # negative slack get no worse, hold stays at the floor,
+    # and the port registers stay within their bound.
+    set later   0
+    set earlier 0
+    set tried   [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count $ends \
+        -slack_max $::eco_trim_margin] {
+      set end_pin [get_property $path endpoint]
+      if {[$end_pin is_top_level_port]} {
+        continue
+      }
+      set end [get_full_name $end_pin]
+      set moves {}
+      set clock [get_pins -quiet -of_objects [$end_pin instance] -filter "is_clock"]
+      if {[llength $clock] == 1} {
+        foreach inst [lrange [clock_path_cells $clock] 0 3] {
+          lappend moves [list $inst slower_flavours later]
+        }
+      }
+      set start_pin [get_property $path startpoint]
+      if {![$start_pin is_top_level_port]} {
+        set clock [get_pins -quiet -of_objects [$start_pin instance] -filter "is_clock"]
+        if {[llength $clock] == 1} {
+          foreach inst [lrange [clock_path_cells $clock] 0 3] {
+            lappend moves [list $inst faster_flavours earlier]
+          }
+        }
+      }
+      foreach move $moves {
+        lassign $move inst flavours count
+        if {[dict exists $tried [$inst getName]] || [$inst isDoNotTouch]} {
+          continue
+        }
+        dict set tried [$inst getName] 1
+        set master [[$inst getMaster] getName]
+        set before [trim_end_slack $end]
+        set wns    [sta::worst_slack_cmd max]
+        set tns    [sta::total_negative_slack_cmd max]
+        foreach flavour [$flavours $master] {
+          trim_swap $inst $flavour
+          set kept [expr {[trim_end_slack $end] > $before && [sta::worst_slack_cmd max] >= $wns
+            && [sta::total_negative_slack_cmd max] >= $tns
+            && [sta::worst_slack_cmd min] >= $hold_floor}]
+          if {$kept && [info exists ports]} {
+            set kept [expr {abs([lindex [port_offset $registers $ports] 0]) <= $::port_offset_max}]
+          }
+          if {$kept} {
+            incr $count
+            lappend ::trim_clock_moves [list $inst $master]
+            break
+          }
+          trim_swap $inst $master
+        }
+      }
+    }
+    puts "eco: for the ends below the margin, $later clock cells take a slower flavour and $earlier a faster one"
   }
 
-  # Ends below the trim margin: faster flavours on their worst paths
-  set trimmed 0
-  foreach path [find_timing_paths -path_delay max -group_path_count $ends \
-      -slack_max $::eco_trim_margin] {
-    set end [get_full_name [get_property $path endpoint]]
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      set before [trim_end_slack $end]
-      set hold   [sta::worst_slack_cmd min]
-      set tns    [sta::total_negative_slack_cmd max]
-      foreach flavour [faster_flavours $master] {
-        trim_swap $inst $flavour
-        if {[trim_end_slack $end] > $before && [sta::total_negative_slack_cmd max] >= $tns
-            && [sta::worst_slack_cmd min] >= min($hold, 0)} {
-          incr trimmed
-          break
-        }
-        trim_swap $inst $master
-      }
-    }
+  # Clock cells that changed flavour move the scan paths as well, which
+  # the functional mode does not time: they are taken back, last first,
+  # while the shift mode's hold is below its floor
+  set undone 0
+  while {[llength $::trim_clock_moves] && [shift_hold] < $shift_floor} {
+    lassign [lindex $::trim_clock_moves end] inst master
+    trim_swap $inst $master
+    set ::trim_clock_moves [lrange $::trim_clock_moves 0 end-1]
+    incr undone
   }
-  # Ends still below the margin whose data paths have no faster cell left:
-  # slower flavours on their capture clock path, leaf first, which clock
-  # the capturing register, clock gate or slice later. A change is kept
-  # only where the end gains, the worst setup slack and the total negative
-  # slack get no worse, hold stays at 5 ps or above where it was, and the
-  # port registers stay within their bound.
-  set hold_floor [expr {min([sta::worst_slack_cmd min], 5e-12)}]
-  set later 0
-  set tried [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count $ends \
-      -slack_max $::eco_trim_margin] {
-    set end_pin [get_property $path endpoint]
-    if {[$end_pin is_top_level_port]} {
-      continue
-    }
-    set end   [get_full_name $end_pin]
-    set clock [get_pins -quiet -of_objects [$end_pin instance] -filter "is_clock"]
-    if {[llength $clock] != 1} {
-      continue
-    }
-    foreach inst [lrange [clock_path_cells $clock] 0 3] {
-      if {[dict exists $tried [$inst getName]] || [$inst isDoNotTouch]} {
-        continue
-      }
-      dict set tried [$inst getName] 1
-      set master [[$inst getMaster] getName]
-      set before [trim_end_slack $end]
-      set wns    [sta::worst_slack_cmd max]
-      set tns    [sta::total_negative_slack_cmd max]
-      foreach flavour [slower_flavours $master] {
-        trim_swap $inst $flavour
-        set kept [expr {[trim_end_slack $end] > $before && [sta::worst_slack_cmd max] >= $wns
-          && [sta::total_negative_slack_cmd max] >= $tns
-          && [sta::worst_slack_cmd min] >= $hold_floor}]
-        if {$kept && [info exists ports]} {
-          set kept [expr {abs([lindex [port_offset $registers $ports] 0]) <= $::port_offset_max}]
-        }
-        if {$kept} {
-          incr later
-          break
-        }
-        trim_swap $inst $master
-      }
-    }
-  }
-  puts "eco: $later clock cells take a slower flavour for the ends below the margin"
+  puts [format "eco: shift-mode hold %.1f ps, %d clock cells taken back for it" \
+    [expr {[shift_hold] * 1e12}] $undone]
 
   lassign [trim_slvt_count] cells slvt
   puts [format "eco: %d cells on ends within %d ps take a faster flavour, SLVT %.1f%%" \

@@ -7,6 +7,7 @@ source flow/common.tcl
 set clock_tree_built 1
 set extraction_fault_options {}
 set setup_repair_options     {}
+set round_repair_options     {}
 set hold_repair_options      {}
 set route_options            {}
 load_design route $timing_corners
@@ -281,6 +282,18 @@ puts "eco: $faster cells take a faster flavour or drive"
 
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 
+# Hold in the shift mode, whose scan enable paths the functional mode holds
+# constant: built from the slice's views of commit 8ce0c04, scan_en reached
+# a crossbar flip-flop's scan enable 3.0 ps short of hold at SS. The
+# functional constraints are read again after it.
+proc repair_shift_hold {} {
+  unset_case_analysis [get_ports $::scan_enable]
+  read_mode_sdc [file join [file dirname $::env(FLOW_SDC)] scan_shift.sdc]
+  repair_timing -hold -hold_margin $::eco_hold_margin {*}$::hold_repair_options
+  read_constraints
+}
+repair_shift_hold
+
 # Only new and resized cells may move while they are legalized. Nets whose
 # pins changed, or whose cells moved or changed size, then lose their
 # wires and are routed again, globally and in detail.
@@ -339,24 +352,26 @@ reroute_touched $routed_cells $routed_nets 1
 # ----------------------------------------------------------------------------
 
 # The nets routed again can lose what the repair gained on the old wires:
-# built at 12 threads, the top read -24.2 ps after the first round, where
-# the repair had aimed 20 ps past the period, on the broadcast wires, the
-# slot clock-gate enables and a return path. The routed result is
-# extracted, and where setup misses, the same repair runs once more on it,
-# with hold after it, and only what it touches is routed again.
-set round_spef $build/eco/round.spef
-file delete $round_spef
-if {[catch {extract_parasitics -ext_model_file $rules} refusal]} {
-  puts "eco: no second round, extraction of the routed layout refused: $refusal"
+# built from the slice's views of commit 8ce0c04, the top read -24.2 ps
+# after the first round on the router's extraction and -10.3 ps in the
+# final stage, where the repair had aimed 20 ps past the period, on the
+# broadcast wires to slices 3 and 7, two slot clock-gate enables and a
+# return path of slice 2. The routed result is extracted as sign-off
+# extracts it, and where setup comes within the trim margin, the repair
+# runs once more on it, free to buffer those few paths, with hold in both
+# modes after it, and only what it touches is routed again. That round
+# took the same top from -13.6 to -8.7 ps, and the trim below to +2.8 ps.
+source flow/trim.tcl
+if {[extract_routed round $rules] eq ""} {
+  puts "eco: no second round"
 } else {
-  write_spef $round_spef
-  read_extracted $round_spef $timing_corners
   report_summary round_1
-  if {[sta::worst_slack_cmd max] < 0} {
+  if {[sta::worst_slack_cmd max] < $eco_trim_margin * 1e-12} {
     lassign [layout_state] routed_cells routed_nets
     global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
+    repair_timing -setup -setup_margin $eco_trim_margin {*}$round_repair_options
     repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+    repair_shift_hold
     reroute_touched $routed_cells $routed_nets 2
   }
 }
@@ -369,7 +384,6 @@ check_placement -verbose
 # Trim on the routed wires
 # ----------------------------------------------------------------------------
 
-source flow/trim.tcl
 trim_routed $rules $eco_flavour_ends
 
 # ----------------------------------------------------------------------------

@@ -269,12 +269,17 @@ set eco_setup_margin   20
 set eco_flavour_ends   300
 set eco_hold_margin    5
 
-# After the eco's detailed route, the layout is extracted again and cells
-# change threshold flavour only, which keeps every place and wire. Ends
-# below the trim margin get faster cells on their worst paths; the two
-# dequeue-pulse ends of slice 3 had met with 20 ps before the eco's nets
-# were routed again and missed by 6 ps at sign-off (run R15).
-set eco_trim_margin    5
+# After the eco's detailed route, the layout is extracted again as
+# sign-off extracts it, and cells change threshold flavour only, which
+# keeps every place and wire. Ends below the trim margin get faster cells
+# on their worst paths, then clock cells of other flavours on their clock
+# paths, in two sweeps; the two dequeue-pulse ends of slice 3 had met with
+# 20 ps before the eco's nets were routed again and missed by 6 ps at
+# sign-off (run R15). The margin leaves room for the final stage and
+# sign-off, which time one corner a session.
+set eco_trim_margin    10
+set trim_extraction    openroad
+set trim_sweeps        2
 
 # Registers on port paths must stay within 5% of the period of the
 # registers' mean clock arrival at sign-off (35.7 ps). The tree has no

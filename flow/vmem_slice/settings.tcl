@@ -183,5 +183,9 @@ set eco_hold_margin  2
 set eco_upsize_ends  300
 
 # After the eco's detailed route, ends below this margin (ps) get faster
-# flavours on their worst paths, on the routed layout extracted again
+# flavours on their worst paths, on the routed layout extracted again.
+# The slice closes on the router's own extraction, which reads 9% more
+# capacitance than OpenROAD's, the one sign-off takes.
 set eco_trim_margin  3
+set trim_extraction  router
+set trim_sweeps      1

@@ -16,6 +16,9 @@ set ::extraction_fault_options {-allow_connection_faults}
 if {$::level eq "vmem"} {
   set ::setup_repair_options {-few_cells -skip_placing_again -skip_cell_moves}
   set ::hold_repair_options  {-skip_placing_again -skip_cell_moves}
+  # The second round on the routed top meets only the few ends that still
+  # miss, and may buffer them
+  set ::round_repair_options {-skip_placing_again -skip_cell_moves}
 } else {
   set ::setup_repair_options {-skip_placing_again}
   set ::hold_repair_options  {-hold_missed_only -skip_placing_again -skip_cell_moves}

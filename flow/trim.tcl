@@ -7,7 +7,9 @@
 # change threshold flavour, so every place and wire stays as routed. The
 # flavours' layouts differ only in implant layers. Settings: eco_trim_margin
 # (ps), trim_sweeps and trim_extraction at every level, port_offset_max
-# (ps) where port registers are held to the mean clock arrival.
+# (ps) where port registers are held to the mean clock arrival, and
+# slvt_recover_slack (ps) where the SLVT share is brought back under its
+# limit.
 
 proc trim_end_slack {end} {
   get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack
@@ -149,6 +151,70 @@ proc extract_routed {name rules} {
   file delete $def
   read_extracted $spef $::timing_corners
   return $spef
+}
+
+# Worst setup slack at a cell's outputs in ps, or nothing where they are
+# untimed or drive a clock
+proc trim_output_slack {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return {}
+    }
+  }
+  set slack {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet [$inst getName]] \
+      -filter "direction == output"] {
+    set value [get_property $pin slack_max]
+    if {$value < 1e6 && ($slack eq "" || $value < $slack)} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+# SLVT cells back to LVT, those with the most setup slack first, until the
+# share is a point under the level's limit. Each is measured again before
+# its change, as the changes before it take slack from the paths that they
+# share, and keeps its LVT flavour only where its outputs keep the given
+# slack (ps) after it.
+proc trim_slvt_recover {least} {
+  lassign [trim_slvt_count] cells slvt
+  set excess [expr {$slvt - int(($::slvt_share_max - 0.01) * $cells)}]
+  if {$excess <= 0} {
+    return 0
+  }
+  set candidates {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_SL $master] || [$inst isDoNotTouch]
+        || [[ord::get_db] findMaster [regsub {_SL$} $master {_L}]] eq "NULL"} {
+      continue
+    }
+    set slack [trim_output_slack $inst]
+    if {$slack ne "" && $slack >= 2 * $least} {
+      lappend candidates [list $slack $inst]
+    }
+  }
+  set changed 0
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    if {$changed >= $excess} {
+      break
+    }
+    set inst [lindex $entry 1]
+    set slack [trim_output_slack $inst]
+    if {$slack eq "" || $slack < 2 * $least} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    trim_swap $inst [regsub {_SL$} $master {_L}]
+    if {[trim_output_slack $inst] >= $least} {
+      incr changed
+    } else {
+      trim_swap $inst $master
+    }
+  }
+  return $changed
 }
 
 # Worst hold slack in the shift mode, whose scan paths the functional mode
@@ -318,6 +384,15 @@ proc trim_routed {rules ends} {
       }
     }
     puts "eco: for the ends below the margin, $later clock cells take a slower flavour and $earlier a faster one"
+  }
+
+  # The faster flavours may take the SLVT share over the level's limit:
+  # built from commit ee578ea, the top came out at 33.4% against 32%
+  if {[info exists ::slvt_share_max] && [info exists ::slvt_recover_slack]} {
+    set recovered [trim_slvt_recover $::slvt_recover_slack]
+    lassign [trim_slvt_count] cells slvt
+    puts [format "eco: %d SLVT cells with %d ps or more go back to LVT, SLVT %.1f%%" \
+      $recovered $::slvt_recover_slack [expr {100.0 * $slvt / $cells}]]
   }
 
   # Clock cells that changed flavour move the scan paths as well, which

@@ -281,6 +281,10 @@ set eco_trim_margin    10
 set trim_extraction    openroad
 set trim_sweeps        2
 
+# At the trim's end SLVT cells whose outputs keep this slack (ps) as LVT go
+# back to LVT while the share is over a point under its limit
+set slvt_recover_slack 20
+
 # Registers on port paths must stay within 5% of the period of the
 # registers' mean clock arrival at sign-off (35.7 ps). The tree has no
 # bound of its own on that offset: the load-data registers of port 7 came

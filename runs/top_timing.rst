@@ -242,3 +242,53 @@ failed because the pending row of the two ends had nothing left under it,
 and the row is gone. The trim pass moves nothing and routes nothing, so the
 router's violations stay as the eco route left them (0).
 
+8 Run R17 and the eco's second round
+====================================
+
+R17 is the top of ``make signoff THREADS=12`` on a clean clone of commit
+8ce0c04, the first with the slices' feed pads and the new grid (run record
+"Top run G4" in ``runs/top_power_grid.rst``). Its slice signed off (SIGNOFF
+PASS, setup +4.5 ps, hold +4.5 ps, IR 0.84%). The top passed 27 sign-off
+checks, DRC, LVS, IR (0.66% VDD, 0.81% VSS) and clocks (port registers
+25.6 ps) among them, and failed slack: SS setup -9.9 ps on six ends, the
+head and skid clock-gate enables of port 0's slots from ``req0_valid``, and
+SS hold -3.0 ps in the shift mode, ``scan_en`` into a west-crossbar flip-flop's
+scan enable. Its final stage read -10.3 ps. The run was stopped after the
+top's sign-off, so its own checks and late revision were not read.
+
+What was read: R17's eco read -24.2 ps after its route on the router's
+extraction, on the broadcast wires to slices 3 and 7, the slot clock-gate
+enables and a return path of slice 2, all on SLVT cells already; the trim
+then found nothing that gains. The slot gates are clocked 135 ps before the
+register that the port delays count from, and their enables come from the
+request ports through nine gates. The router's extraction read these ends
+about 14 ps worse than OpenROAD's, which sign-off and the final stage take.
+
+What changed, tried one at a time on R17's route stage (12 threads):
+
+=========================================================  ==================
+Eco of R17's route stage                                   SS setup
+=========================================================  ==================
+as in R17 (router's extraction)                            -24.2 ps
+a second repair round where setup misses, router's         -24.1 ps
+  extraction (129 cells, 304 nets routed again)
+trim: slower capture clocks and faster launch clocks        -12.7 ps
+  on the ends that stay short (30 and 5 clock cells)
+the same, on OpenROAD's extraction                         -6.5 ps
+second round on OpenROAD's extraction, free to buffer,     -8.7 ps after the
+  shift-mode hold repair in both rounds (376 cells,        round, +2.8 ps after
+  955 nets routed again)                                   the trim
+final stage of that eco, SS setup / FF hold                +1.7 / +6.8 ps
+=========================================================  ==================
+
+The eco of commit ae382ae holds all of these: the shift mode's hold is
+repaired after the functional one in both rounds; the second round runs
+where setup comes within the 10 ps trim margin on OpenROAD's extraction; the
+trim extracts as sign-off does, makes two sweeps of its passes (port
+registers, faster data cells, then slower capture or faster launch clock
+cells), keeps hold at 5 ps or above where it was in both modes, and takes
+clock changes back while the shift mode's hold is under that floor. The
+ends that stay within a few ps are the slot clock-gate enables: slowing the
+clock above them by one more flavour gains 11 ps there and costs 2 ps on
+the head slots' paths into the skew unit.
+

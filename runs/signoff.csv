@@ -4,33 +4,33 @@ vmem,bench_elements_per_cycle,8
 vmem,bench_load_latency_max,11
 vmem,bench_window_end_ns,2304.1
 vmem,bench_window_start_ns,171.4
-vmem,cell_area_um2,8478.9
+vmem,cell_area_um2,8738.57
 vmem,core_area_um2,163607
 vmem,die_area_um2,164021
 vmem,excepted_endpoints,416
 vmem,exceptions,14
-vmem,hold_slack_ns,0.009224
+vmem,hold_slack_ns,0.005861
 vmem,max_delays_ns,3.035
 vmem,period_ns,0.714
-vmem,power_mw,617.737
-vmem,setup_slack_ns,-0.006118
-vmem,synth_cells,35053
+vmem,power_mw,619.084
+vmem,setup_slack_ns,0.003416
+vmem,synth_cells,35146
 vmem,timed_endpoints,52562
-vmem,wire_length_um,1.58534e+06
+vmem,wire_length_um,1.66639e+06
 vmem_slice,bench_cycles,3337
 vmem_slice,bench_elements_per_cycle,8
 vmem_slice,bench_load_latency_max,11
 vmem_slice,bench_window_end_ns,2304.1
 vmem_slice,bench_window_start_ns,171.4
-vmem_slice,cell_area_um2,4909.7
+vmem_slice,cell_area_um2,4882.46
 vmem_slice,core_area_um2,15443.4
 vmem_slice,die_area_um2,15714
 vmem_slice,excepted_endpoints,0
 vmem_slice,exceptions,1
-vmem_slice,hold_slack_ns,0.004796
+vmem_slice,hold_slack_ns,0.00558
 vmem_slice,period_ns,0.714
-vmem_slice,power_mw,70.7723
-vmem_slice,setup_slack_ns,0.001406
+vmem_slice,power_mw,70.7508
+vmem_slice,setup_slack_ns,0.003712
 vmem_slice,synth_cells,22150
 vmem_slice,timed_endpoints,37447
-vmem_slice,wire_length_um,278156
+vmem_slice,wire_length_um,276627

@@ -410,6 +410,16 @@ into the slices (``bc_``, ``xb_``) lose what the paths out of them (``rt_``,
 section 8.4, so no group takes a planned offset. The own skew check reports
 the earliest and latest register of each group across both levels.
 
+The eco stage's last step on the routed top may change the threshold flavour
+of clock buffers and gates, never their size, place or wires: port registers
+later than 28 ps past the mean get faster cells on their clock path, so that
+they stay within the 35.7 ps that sign-off allows, and an end that stays
+within 10 ps of setup after its data cells are at their fastest may get a
+slower flavour on its capture clock path or a faster one on its launch clock
+path, where no other end loses and hold stays at 5 ps or above in both modes.
+These are small, local offsets (a flavour step of one buffer is 5 to 12 ps),
+not a planned skew of a group.
+
 4.3 Register crossing
 ---------------------
 

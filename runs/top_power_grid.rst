@@ -236,8 +236,8 @@ router ended with 0 violations in the route and eco stages. The top's flow
 read SS setup +18.0 ps after the eco route and +15.4 ps in the final stage,
 and the port registers within 20.8 ps of the mean.
 
-The top's static drop is read by sign-off in the closing make signoff run
-(section 5).
+The top's static drop is read by sign-off in the make signoff runs of
+section 5.
 
 4 Unchecked
 ===========
@@ -248,4 +248,34 @@ are trials for the choice of pads, not sign-off figures, and no such script
 is kept. The slice of G4, built at 8 threads, missed one output by 0.8 ps in
 sign-off's slack check (run 28, built at 12 threads, met by 1.4 ps); the layouts of the
 closing make signoff run are built at 12 threads.
+
+5 Sign-off
+==========
+
+Sign-off read the grid in two ``make signoff`` runs on clean clones, both
+with these pads and straps: commit 8ce0c04 (top run R17, slice of that
+build) and commit 1328478 (top run R18, slice run 29). Its IR check takes
+each level's supply pins as its sources: the slice's 277 pads per rail on
+M5 and the top's 47 M9 straps per rail.
+
+==============================  ==========  ==========  ==========  ==========
+Run                             Slice VDD   Slice VSS   Top VDD     Top VSS
+==============================  ==========  ==========  ==========  ==========
+R15, whole straps, mid-height   0.59%       0.56%       3.24%       3.04%
+R17                             0.84%       0.81%       0.66%       0.81%
+R18 and run 29                  0.84%       0.81%       0.63%       0.94%
+==============================  ==========  ==========  ==========  ==========
+
+The slice's worst node on both rails is the return buffer's supply
+(``u_return.u_ram.u_ram`` at 110.26, 24.43 um), fed by one strap pair with
+pads at half the pitch. The top's worst VSS node in R18 is a cell of the
+spine's north row over column 2 (307.1, 180.09 um): the row hangs about
+6 um of M5 from the spine's topmost VSS strap, and the foot strap above it
+serves only the channels. A top pair of spine straps in mirrored order
+(VSS nearest the north edge, in place of the foot strap) was built in a
+trial from the slice views of G4 and not signed off. Sign-off's DRC, LVS,
+routing and grid checks passed on R17 and R18, and the router ended both
+with 0 violations. The summed drop of the two levels is 1.47% on VDD and
+1.75% on VSS against 2% (R18 and run 29, the project's own sum in the
+README).
 

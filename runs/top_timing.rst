@@ -292,3 +292,36 @@ ends that stay within a few ps are the slot clock-gate enables: slowing the
 clock above them by one more flavour gains 11 ps there and costs 2 ps on
 the head slots' paths into the skew unit.
 
+9 Run R18: sign-off of the base
+===============================
+
+R18 is the top of ``make signoff THREADS=12 LATE_THREADS=4`` on a clean
+clone of commit 1328478, with the eco of section 8 and the SLVT recovery at
+the trim's end (SLVT cells whose outputs keep 20 ps as LVT go back while
+the share is over 31%). Its slice is run 29. Both printed SIGNOFF PASS.
+
+==============================  ======================  ======================
+Figure                          Slice, run 29           Top, R18
+==============================  ======================  ======================
+Final stage SS setup / FF hold  +2.7 / +5.7 ps          +3.3 / +5.9 ps
+Sign-off setup SS, TT, FF       +3.7, +31.6, +45.4 ps   +3.4, +112.5, +163.7 ps
+Sign-off hold SS, TT, FF        +13.7, +8.6, +5.6 ps    +10.3, +9.2, +5.9 ps
+Port registers from the mean    30.2 ps                 24.0 ps (SS)
+Eco second round                -                       1,007 cells, 2,334
+                                                        nets routed again
+Trim                            1 cell                  17 clock cells, 19
+                                                        data cells, 1,407
+                                                        cells back to LVT
+SLVT share (trim's count)       17.9%                   31.0%
+Cells placed                    28,891                  59,559
+Router violations, DRC          0, 0                    0, 0
+==============================  ======================  ======================
+
+Hold figures are the same in both modes at each corner. Of the trim's 17
+clock cells, 3 took the load-data registers of port 7 back within 28 ps of
+the mean, 13 clock capturing registers and gates later and 1 a launching
+register earlier. The top's tightest setup end in sign-off is the return
+handover from ``u_slice6/rt_port[11]`` through the half crossbar to
+``u_slice2/rt_grant[2]`` (+3.4 ps); the broadcast into slice 7 follows at
++10.8 ps.
+

@@ -25,7 +25,9 @@ RTL that preceded its first commit, and run 16 that of commit a241425. Runs
 3cb3c8b. Run 26 is ``make signoff`` on a clean clone of commit 603826a, with
 the RTL of commit c614cdc. Run 27 is a rebuild from synthesis with the
 flow of the record ``flow_signoff_agreement``, on the same RTL, and its
-sign-off is the slack and electrical checks alone. Figures of sign-off runs are those of the sign-off command at SS
+sign-off is the slack and electrical checks alone. Run 29 is the slice of
+the make signoff run of commit 1328478, the first with feed pads as supply
+pins (``top_power_grid``). Figures of sign-off runs are those of the sign-off command at SS
 (setup) and FF (hold), in both modes.
 
 =====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
@@ -47,6 +49,7 @@ TS     place         -45.5    -76.3    +8.7      58%      207 edges             
 27     final         +0.4     0        +5.4      ..       ..                    0      ..          ``flow_signoff_agreement``
 27     sign-off      +1.4     ..       +4.8      ..       ..                    0      ..          ``flow_signoff_agreement``
 28     sign-off      +1.4     0        +4.8      69.9%    ..                    0      ..          ``top_timing``
+29     sign-off      +3.7     0        +5.6      69.8%    ..                    0      ..          ``top_timing``
 =====  ============  =======  =======  ========  =======  ====================  =====  ==========  ===============================
 
 2 Top
@@ -68,7 +71,13 @@ grid changes of their record, and their IR figures are those of sign-off's
 ir check alone. R7 to R14 are the runs of the record of wire estimates and
 buses on the RTL of commit c614cdc, R12 to R14 on the flow of A1 and A2 with
 slice run 27; the sign-off figures of R10, R11 and R14 are those of its
-slack and electrical checks alone.
+slack and electrical checks alone. R16 is R15's flow with the trim on the
+routed wires, built at 8 threads, and its sign-off figure is that of the
+slack check alone. G4 is the grid of feed pads, built at 8 threads in a
+folder of its own. R17 and R18 are the tops of the make signoff runs of
+commits 8ce0c04 and 1328478 (12 threads); R17's hold figure in sign-off is
+that of the shift mode at SS, and its run was stopped after the top's
+sign-off.
 
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 Run    Stage     WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
@@ -101,6 +110,12 @@ R13    final     -7.3     -0.01    +11.2     ..       0 router violations       
 R14    sign-off  +4.6     0        +10.5     ..       0 router violations            ..          ``top_timing``
 R15    final     -6.0     -0.01    +9.2      ..       0 router violations            57,091      ``top_timing``
 R15    sign-off  -6.1     ..       +9.2      ..       0 router violations            57,091      ``top_timing``
+R16    final     +9.3     0        +9.2      ..       0 router violations            ..          ``top_timing``
+G4     final     +15.4    0        ..        ..       0 router violations            ..          ``top_power_grid``
+R17    final     -10.3    -0.04    +25.7     ..       0 router violations            ..          ``top_timing``
+R17    sign-off  -9.9     ..       -3.0      ..       0 router violations            59,261      ``top_timing``
+R18    final     +3.3     0        +5.9      82.4%    0 router violations            59,559      ``top_timing``
+R18    sign-off  +3.4     0        +5.9      82.4%    0 router violations            59,559      ``top_timing``
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 
 3 Late revision

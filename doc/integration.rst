@@ -54,25 +54,26 @@ registers, measured on the routed block with extracted wires.
 Clock      Corner  Earliest     Latest       Mean arrival      Mean arrival,
                                                                sign-off
 =========  ======  ===========  ===========  ================  ================
-``clk``    SS      290.5 ps     395.1 ps     372.8 ps          372.7 ps
-``clk``    FF      185.8 ps     254.4 ps     233.2 ps          ..
-``hclk``   SS      179.9 ps     193.1 ps     204.8 ps          ..
-``hclk``   FF      118.4 ps     127.5 ps     132.0 ps          ..
+``clk``    SS      294.6 ps     415.0 ps     381.9 ps          381.8 ps
+``clk``    FF      187.9 ps     261.9 ps     235.1 ps          ..
+``hclk``   SS      101.3 ps     121.9 ps     135.6 ps          ..
+``hclk``   FF      64.1 ps      80.2 ps      79.9 ps           ..
 =========  ======  ===========  ===========  ================  ================
 
-These are the figures of run R15 (the hand-off views and the make signoff run
-of commit 4b7a363); sign-off reports only the mean at SS of ``clk``.
+These are the figures of run R18 (the hand-off views of the base revision,
+built from the make signoff run of commit 1328478); sign-off reports only the
+mean at SS of ``clk``.
 
 The earliest ``clk`` path ends in a slice, whose registers the top's tree
-reaches first. The models' tables run from 0 to 315 ps of slew at the pin, so
+reaches first. The models' tables run from 0 to 303 ps of slew at the pin, so
 the chip's own clock slew selects its figure. The mean arrival is taken with
 the constraints' driving cell on the clock pin (``BUFx4_ASAP7_75t_L``, 11 to
 13 ps at SS and 5 to 6 ps at FF in the final stage's timing reports), which the
 models leave out, so it can exceed the models' latest path on ``hclk``. The
 mean arrival of the hand-off views and sign-off's figure differ by less than
-1 ps. Inside a slice, ``clk`` reaches the registers and macros 129.1 to
-202.8 ps after the slice's pin at SS and 83.2 to 137.6 ps at FF (slice run
-28, 20 ps of slew at the pin).
+1 ps. Inside a slice, ``clk`` reaches the registers and macros 129.7 to
+202.9 ps after the slice's pin at SS and 83.0 to 138.4 ps at FF (slice run
+29, 20 ps of slew at the pin).
 
 2.2 Port timing reference
 -------------------------
@@ -80,7 +81,7 @@ mean arrival of the hand-off views and sign-off's figure differ by less than
 Every port budget of section 7 counts from the mean clock arrival at the
 top's own registers, which the constraints represent by the register nearest
 that mean. An input budget of 321 ps therefore means that the data must arrive
-at the pin within 321 ps of a ``clk`` edge taken 372.8 ps after the edge at the
+at the pin within 321 ps of a ``clk`` edge taken 381.9 ps after the edge at the
 ``clk`` pin (SS). The Liberty models contain this reference in their arcs, so
 that a chip timed with them needs no latency of its own for the block. The
 clock tree of the chip must deliver ``clk`` to the block's pin earlier than to
@@ -309,7 +310,7 @@ Net      Straps                                                            Count
 =======  ================================================================  =====
 
 Positions are the straps' west edges. The block's grid from M9 down to the
-slices' M5 straps and to its own rails is given in the Denbigh-VMEM
+slices' feed pads and to its own rails is given in the Denbigh-VMEM
 Specification, section 10. The chip's grid must reach every strap from above
 and hold it at the supply along its length, because the block's analysis
 feeds each strap over its whole shape.
@@ -321,18 +322,18 @@ run.
 ==========================  =========  ===================
 Part                        Power      Current at 0.70 V
 ==========================  =========  ===================
-eight slices                566.2 mW   809 mA
-top cells                   51.5 mW    74 mA
-block                       617.7 mW   882 mA
+eight slices                566.0 mW   809 mA
+top cells                   53.1 mW    76 mA
+block                       619.1 mW   884 mA
 ==========================  =========  ===================
 
 The macros' share is only what their Liberty states, so these figures are
 estimates. The static IR drop of the block may be at most 2% of the supply on
 each rail, counted from its M9 straps, of which 1% falls in the slices and 1%
 in the top. The chip's own drop from its supplies to the straps comes on top.
-The slice reads 0.59% on ``VDD`` and 0.56% on ``VSS``. The top reads 3.24% on
-``VDD`` and 3.04% on ``VSS`` with the slices' current, which is open
-(section 12).
+The slice reads 0.84% on ``VDD`` and 0.81% on ``VSS``, the top 0.63% and
+0.94% with the slices' current, 1.47% and 1.75% together (make signoff run
+of commit 1328478, slice run 29, top run R18).
 
 10 Late-change revision
 =======================
@@ -387,9 +388,8 @@ Scan chain order       ``LEVEL_scan_chains``   chain, position and flip-flop of 
 =====================  ======================  ===============================================
 
 The kit has one set of extraction rules, so the three SPEF files of a level
-hold the same parasitics (339.56 pF of net capacitance in the top and
-55.16 pF in the slice, in each file) and differ only in how a few coupling
-capacitances are split. The corners differ in the cells' views alone. The SDC
+hold the same parasitics and differ only in how a few coupling capacitances
+are split. The corners differ in the cells' views alone. The SDC
 files take their reference register from a procedure file of the sign-off
 installation, which ``common.sdc`` sources, so they can be read only where
 that file is installed. The macros have typical Liberty only, and the block's

@@ -348,12 +348,13 @@ revision makes two changes as an ECO on the routed base:
   output delay to 50% (357 ps).
 
 The clock tree, the flip-flops and the RTL are unchanged, and at most 3% of
-each level's instances are added, resized or moved. The late revision is
-proven equivalent to the frozen RTL and is signed off at the new budgets. The
-base revision does not meet them: timed against the late budgets, its request
-inputs miss by 66 ps at SS (run L1), so the chip's timing must assume the
-budgets of the revision that it receives. The pin order of the moved ports is
-given in the Denbigh-VMEM Interface Specification, section 4.4.
+each level's instances are added, resized or moved. The late revision is proven
+equivalent to the frozen RTL and is judged against the new budgets, which it
+misses on the request inputs (section 12). The base revision does not meet
+them: timed against the late budgets, its request inputs miss by 58 ps at SS
+(run L6, before its repair), so the chip's timing must assume the budgets of
+the revision that it receives. The pin order of the moved ports is given in the
+Denbigh-VMEM Interface Specification, section 4.4.
 
 11 Hand-off views
 =================
@@ -406,22 +407,20 @@ the layout.
 12 Open items
 =============
 
-The items below are open, as the make signoff run of commit 4b7a363 (slice
-run 28, top run R15) reads them.
+The items below are open, as the make signoff run of commit 1328478 (slice
+run 29, top run R18, late revision L6) reads them. The base revision signs
+off at both levels.
 
 ====  ==========================================================================
 Item  State
 ====  ==========================================================================
-1     The top misses SS setup by 6.1 ps on two ends, the dequeue pulses of
-      slice 3 into the launch unit. TT and FF setup and every hold pass.
-2     The load-data registers of port 7 stand 36.8 ps from the mean clock
-      arrival at the top's registers, against 35.7 ps (5% of the period), so
-      the reference of section 2.2 is 1.1 ps off for those 16 registers.
-3     The top's static IR drop reads 3.24% on ``VDD`` and 3.04% on ``VSS``
-      against its 1% share, where the analysis feeds each slice supply strap
-      at its mid-height (section 9). The top's own cells read under 1%.
-4     The late revision misses its request-input budget of 393 ps at SS
-      (section 10), and its pins of ports 4 to 7 follow the base's pin plan
-      on the north edge as section 6.1 gives them.
-5     No revision has been through sign-off's release run.
+1     The late revision misses its request-input budget of 393 ps at SS by
+      25.2 ps on 33 ends (section 10). Its other sign-off checks pass, and
+      its pins of ports 4 to 7 follow the pin plan of section 6.1.
+2     The late revision's SLVT share is 33.8% by its ECO's own count, over
+      the 32% of the requirements.
+3     Release 1.0 is not declared (the Denbigh-VMEM Release Notes).
 ====  ==========================================================================
+
+The base revision's margins are small: SS setup +3.4 ps, hold +5.9 ps at FF,
+and the top's static drop on ``VSS`` 0.94% against its 1% share.

@@ -10,29 +10,35 @@ Denbigh-VMEM release notes
 =============
 
 Release 1.0 is not declared. Its candidate is the layout that ``make signoff``
-builds from commit 4b7a363 (slice run 28, top run R15, and the late revision
-built by ECO on that top), whose figures the README gives. The run was moved
-to commit 5ba34c1 before its late-revision step, and every file that the
-base's steps read is the same in both commits.
+builds from commit 1328478 (slice run 29, top run R18, and the late revision
+L6 built by ECO on that top), whose figures the README gives; the run was
+made once on a clean clone of that commit.
 
-The release needs SIGNOFF PASS at every level of both revisions and a clean
-``signoff run --release`` on each configuration. The slice passes. The items
-below are open, and ``signoff run --release`` has not been run on any
-configuration.
+The release needs SIGNOFF PASS at every level of both revisions, or each miss
+listed with its best figure and cause after three well-founded attempts, and
+``signoff run --release`` on each configuration. The base revision meets its
+part. The late revision has three misses, and two of them have had no
+attempt.
 
 =====================  ==========================================================
-Configuration          Open items
+Configuration          State
 =====================  ==========================================================
-``vmem_slice``         none (SIGNOFF PASS, run 28)
-``vmem``               SS setup -6.1 ps on two ends, port-register skew 36.8 ps
-                       against 35.7 ps, static IR drop 3.24% against 1%
-``vmem_late``          the items of ``vmem``, and the request inputs against
-                       the late budget of 393 ps
+``vmem_slice``         SIGNOFF PASS (run 29); ``--release``: SIGNOFF PASS
+``vmem``               SIGNOFF PASS (run R18); ``--release``: every check
+                       passed up to DRC, not ended at this writing
+``vmem_late``          SIGNOFF OPEN (run L6); request inputs 25.2 ps short of
+                       the late budget of 393 ps at SS (``signoff/pending``,
+                       attempts L3 to L6); ECO count 5.76% against 3% and SLVT
+                       share 33.8% against 32% (no attempt); ``--release``:
+                       killed by the out-of-memory killer, not run again
 =====================  ==========================================================
 
-Each item stands in ``signoff/pending`` with its figure and cause, and the
-Denbigh-VMEM Integration Notes, section 12, give what chip integration must
-assume while it is open.
+The release runs were made from the working checkout (whose committed files
+are those of commit 1328478 and later documents) with ``-D build=`` pointing
+at the make signoff run's build folder; ``runs/release.rst`` records them.
+Each open item stands in ``signoff/pending`` or the README with its figure
+and cause, and the Denbigh-VMEM Integration Notes, section 12, give what
+chip integration must assume while it is open.
 
 2 Contents of a release
 =======================

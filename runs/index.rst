@@ -138,4 +138,6 @@ L4     ECO         both optimizer trials taken back, layout equal    ``late_eco`
                    to L3
 L5     sign-off    -35.9 ps on 41 ends, 1.70% of the top's           ``late_eco``
                    instances changed
+L6     sign-off    -25.2 ps on 33 ends on the top of R18, 5.76% of     ``late_eco``
+                   the top's instances changed (over 3%)
 =====  ==========  ================================================  ==================

@@ -331,3 +331,78 @@ and the 260 moved pins listed as the exception. The project's own proof
   this record was written. No whole sign-off run
   of the late top was made, so DRC, LVS, IR, power, placement, routing and
   the function group were not run on it.
+
+
+9 Run L6 on the routed top of run R18
+=====================================
+
+L6 is the late revision that ``make signoff THREADS=12 LATE_THREADS=4``
+built and signed off on a clean clone of commit 1328478, from the routed
+top of run R18 (the base that signs off), with the stages and settings of
+runs L3 to L5.
+
+9.1 Steps
+---------
+
+The pins stage moved the 260 pins of load-data ports 4 to 7 and held the
+other 1,071 ports in place. The eco stage held the 714 clock cells, 716
+clock nets and 7,855 registers, opened 5,735 cells and 5,361 nets to
+repair, and read the steps below at SS and FF together.
+
+=====================  ===========  ===========  =========================
+Step                   Worst        TNS          Kept
+=====================  ===========  ===========  =========================
+after the pin move     -58.2 ps     -7,508.6 ps  -
+optimizer              -25.2 ps     -486.9 ps    yes
+sizes (49 cells)       -25.2 ps     -411.2 ps    yes
+buffers (2 removed)    -25.2 ps     -405.2 ps    yes
+=====================  ===========  ===========  =========================
+
+It then put 862 SLVT cells with 100 ps or more back to LVT; the share stayed
+at 33.82%, over the 32% that the base keeps, and none had 200 ps. No hold
+path was under the margin. 226 cells were added and 3,162 nets routed
+again. Its final stage read -25.2 ps at SS and +99.5 ps at FF.
+
+9.2 Sign-off
+------------
+
+Sign-off's verdict on L6 is SIGNOFF OPEN: 28 checks passed, frozen
+(logic, clock tree, outline, pins and pin order, 0 changes each),
+equivalence, rtl, DRC (337 windows, 0 violations), LVS, routing, IR (0.63%
+and 0.94%), clocks (port registers 24.3 ps) and power among them, and slack
+is open under the row of ``signoff/pending``: SS setup -25.2 ps on 33
+request-input ends, TT +57.2 ps, FF +100.2 ps, hold +5.9 ps. The project's
+own proof passed (54 s). The ECO count failed (below), and so did the flow
+gate's setup row (-25.2 ps at SS), which has no pending row of its own
+because the late top keeps the base's name and a row there would cover the
+base's gate too.
+
+==========  =====  =======  =======  =====  ===============  ======
+Level       Added  Removed  Resized  Moved  Instances        Share
+==========  =====  =======  =======  =====  ===============  ======
+vmem_slice  0      0        0        0      28,900           0.00%
+vmem        228    2        2,972    229    59,567           5.76%
+==========  =====  =======  =======  =====  ===============  ======
+
+Of the 2,972 resized cells, 1,617 changed only their flavour.
+
+9.3 Failed or unchecked
+-----------------------
+
+* The request inputs miss the 393 ps budget at SS by 25.2 ps on 33 ends
+  (0.36 ns in all), from -54.8 ps on the base of run R15: the ready
+  registers, outstanding and tag counters and the slots' clock-gate enables
+  behind ``req<p>_valid`` and ``req<p>_store``. What made the miss smaller
+  than on R15's base was not read. The late ECO may not touch the clock
+  tree or the logic. Listed in ``signoff/pending``.
+* The ECO changed 5.76% of the top's instances against 3%, and the count
+  check fails. Its optimizer step took the request inputs from -58.2 to
+  -25.2 ps with 2,972 resized cells; the steps take no budget of changes.
+  No attempt was made to bound them. Listed in ``signoff/pending``.
+* The late revision's SLVT share is 33.82% by the ECO's own count, over the
+  32% that the specification sets. The ECO's flavour steps take back only
+  cells with 100 ps or more of slack, and the base's recovery at the trim
+  (cells that keep 20 ps) is not run in the ECO, whose count limit of 3%
+  every flavour change draws on. No check of the late revision judges the
+  share, so it fails nothing; it is listed here and in the README.
+

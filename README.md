@@ -15,67 +15,61 @@ order. It is built in ASAP7 at 1.40 GHz in two levels: the slice
 | ![slice](doc/images/vmem_slice_final.png) | ![top](doc/images/vmem_final.png) |
 
 **RTL freeze is declared** (specification, section 13), with the slice at
-115.02 x 136.62 um and the top at 508.356 x 322.65 um. **The slice is signed
-off** (SIGNOFF PASS, run 28). **The top is not**: its routing, DRC, LVS,
-electrical, equivalence, bench, coverage and mutants checks pass, and four
-items stay open with their causes in `signoff/pending`. SS setup misses by
-6.1 ps on two dequeue-pulse ends of slice 3 (from -147 ps in run R6); the
-load-data registers of port 7 stand 36.8 ps from the mean clock arrival
-against 35.7 ps; the static IR drop reads 3.24% on VDD and 3.04% on VSS
-against 1%; and the late revision misses its tighter request budgets. The
-make signoff run read sign-off's crossing check failed on the functional
-`scan_in` paths into the slices, which a later commit lists (see below).
+115.02 x 136.62 um and the top at 508.356 x 322.65 um. **Both levels of the
+base revision are signed off**: `signoff run` printed SIGNOFF PASS for the
+slice `vmem_slice` (run 29, 27 checks) and for the top `vmem` (run R18, 28
+checks) in one `make signoff` run from a clean clone. **The late revision
+is not**: its request inputs miss the tightened 393 ps budget by 25.2 ps and
+its ECO changes 5.76% of the top's instances against 3% (both open in
+`signoff/pending`), and its SLVT share is 33.8%. Release 1.0 is not declared
+(see below).
 
 ## Targets and results
 
-The figures below come from `make signoff` run once on a clean clone of
-commit 4b7a363 with an empty build folder and an empty HOME (slice run 28 and
-top run R15 in `runs/`, figures in `runs/signoff.csv`). Before the run's
-late-revision step the clone was moved to commit 5ba34c1, which changes only
-the late revision's constraints, the sign-off configurations' crossing lists
-and documents, so every file that the base's steps read is the same in both.
-Later commits change pending rows and documents only. `.ci/run` passed from
-a clean clone with an empty HOME on commit 4b7a363 in 23 minutes. Figures
-that rest on the macros' typical-only Liberty are estimates.
+The figures below come from `make signoff THREADS=12 LATE_THREADS=4` run
+once on a clean clone of commit 1328478 with an empty build folder and an
+empty HOME (slice run 29 and top run R18 in `runs/`, figures in
+`runs/signoff.csv`). Later commits change documents, pictures, pending rows and the
+recorded figures only. In that clone sign-off's `lock` check had no locked
+files to compare and read N/A; `signoff lock` in the working checkout
+passes. Figures that rest on the macros' typical-only Liberty are
+estimates.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 714 ps | slice +1.4 ps; top -6.1 ps on 2 of 21,731 ends (TT +109.8, FF +158.4 ps) | 28, R15 | slice met, top open |
-| Hold at FF, both modes | 0 ps | slice +4.8 ps; top +9.2 ps | 28, R15 | met |
-| Port-register skew | 5% of the period (35.7 ps) | slice 30.4 ps; top 36.8 ps (load-data registers of port 7) | 28, R15 | slice met, top open |
+| Core clock, setup at SS with 5% OCV | 714 ps | slice +3.7 ps; top +3.4 ps (TT +112.5, FF +163.7 ps) | 29, R18 | met |
+| Hold, both modes, every corner | 0 ps | slice +5.6 ps; top +5.9 ps (both at FF) | 29, R18 | met |
+| Port-register skew | 5% of the period (35.7 ps) | slice 30.2 ps; top 24.0 ps | 29, R18 | met |
 | Throughput | 8 elements per cycle | 8.000 | bench `test=workload` | met |
 | Load latency without conflicts | 12 cycles | 11 | bench `test=workload` | met |
-| Coverage, lines and branches | 90% | top 99.3% and 98.9%, slice 99.1% and 98.3% | 28, R15 | met |
-| Mutants caught | 26 of 30, 14 of 20 control | top 29 and 20, slice 29 and 18 | 28, R15 | met |
-| SLVT share | at most 32% of cells | slice 17.8%, top 30.1% | 28, R15 | met |
-| Slice utilization at start | 62% | 62.1% (69.9% routed) | 28 | met |
-| Outline | 508.356 x 322.65 um, slice 115.02 x 136.62 um | as locked (164,021 and 15,714 um2) | 28, R15 | met |
-| Clock skew | 60 ps slice, 120 ps hierarchy | sign-off: slice 38.0 ps, top registers 55.7 ps; own check across both levels 90.3 ps at SS (below) | 28, R15 | met |
-| Static IR drop | 1% each level, 2% together | slice 0.59%; top 3.24% VDD and 3.04% VSS | 28, R15 | slice met, top open |
-| Router and sign-off DRC | 0 | 0 at both levels (sign-off's deck on a drawn sample of windows: 36 of 168 in the slice, 337 of 1,683 in the top) | 28, R15 | met |
-| Cells after layout | about 295,000 | 291,035 (29,243 per slice, 57,091 top) | 28, R15 | met |
-| Power at TT, workload | .. | 617.7 mW (slices 70.8 mW each) | 28, R15 | estimate |
+| Coverage, lines and branches | 90% | top 99.3% and 98.9%, slice 99.1% and 98.3% | 29, R18 | met |
+| Mutants caught | 26 of 30, 14 of 20 control | top 29 and 20, slice 29 and 18 | 29, R18 | met |
+| Static IR drop | 1% each level, 2% together | slice 0.84%; top 0.63% VDD and 0.94% VSS | 29, R18 | met |
+| SLVT share | at most 32% of cells | slice 17.9%, top 31.0% | 29, R18 | met |
+| Slice utilization at start | 62% | 62.1% (69.8% routed) | 29 | met |
+| Outline | 508.356 x 322.65 um, slice 115.02 x 136.62 um | as locked (164,021 and 15,714 um2) | 29, R18 | met |
+| Clock skew | 60 ps slice, 120 ps hierarchy | sign-off: slice 37.7 ps, top registers 70.2 ps; own check across both levels 102.8 ps at SS (below) | 29, R18 | met |
+| Router and sign-off DRC | 0 | 0 at both levels (sign-off's deck on a drawn sample of windows: 36 of 168 in the slice, 337 of 1,683 in the top) | 29, R18 | met |
+| Cells after layout | about 295,000 | 290,687 (28,891 per slice, 59,559 top) | 29, R18 | met |
+| Power at TT, workload | .. | 619.1 mW (slices 70.8 mW each) | 29, R18 | estimate |
 
 The project's own checks of the same run, on sign-off's exported netlists
-and parasitics, are listed below. The run's flat-timing step was stopped part
-way, when parallel session commands, started to speed the six flat sessions
-up, were ended by a pattern that also matched the run's own session
-process. Five sessions completed, and the run's clock-skew step passed all
-126 rows. The func FF session failed on a duplicate of itself and was being
-rerun by the clock-slew step when this README was written, so flat timing at
-func FF is not read in this run, and the run's remaining own-check tables and
-its late-revision sign-off had not ended at that time.
+and parasitics, are listed below.
 
 | Own check | Limit | Result | State |
 |---|---|---|---|
-| Flat setup across both levels, func SS | 0 | -118.4 ps on scan_in into the slices' first scan flops, which the constraints make false at the slices' pins, a point that the flat netlist does not end at; true paths -2.8 ps (the dequeue pulses of slice 3) | open |
-| Flat setup, func TT and scan_shift SS, TT, FF | 0 | func TT +42.7 ps; scan_shift +280 ps at SS, +469 ps at TT, +537 ps at FF; func FF not read | met where read |
-| Flat hold, both modes | 0 | +27.2 ps SS, +15.7 ps TT, +8.9 ps FF (scan_shift); no end under 0 in the sessions read | met where read |
-| Clock skew, own check, every register of both levels | 60 ps slice, 120 ps hierarchy | slice 38.0 ps SS, 26.1 ps TT and FF; hierarchy 90.3 ps SS, 71.1 ps TT, 62.9 ps FF | met |
-| Crossing paths, func SS | 0 | top to slice +10.0 ps, slice to slice +22.1 ps, slice to top -2.8 ps | open (slice to top) |
-| SLVT share | 32% | slice 17.8%, top 30.1% | met |
-| IR drop, both levels added | 2% | 3.84% VDD, 3.61% VSS | open |
+| Flat setup across both levels, func | 0 | +5.6 ps at SS (slice 6 into slice 2's grant through the top), +112.5 ps at TT, +163.7 ps at FF; 1 of 134,441 ends under +10 ps at SS | met |
+| Flat setup, scan_shift | 0 | +317.9 ps at SS, +444.2 ps at TT, +513.4 ps at FF | met |
+| Flat hold, both modes | 0 | +10.3 ps at SS, +9.2 ps at TT, +5.9 ps at FF | met |
+| Crossing paths, func SS | 0 | top to slice +10.6 ps, slice to top +22.1 ps, slice to slice +5.6 ps | met |
+| Clock skew, every register of both levels | 60 ps slice, 120 ps hierarchy | slice 37.7 ps SS, 25.6 ps TT, 26.2 ps FF; hierarchy 102.8 ps SS, 68.9 ps TT, 66.3 ps FF | met |
+| Clock slew | none in the SDC | 6 rows of information only: the constraints set no clock-path slew limit, so the own check judges nothing; sign-off's clocks check holds clock-pin slew at TT to 60 ps (top 30.4 ps) | not judged |
+| SLVT share | 32% | slice 17.9%, top 31.0% | met |
+| IR drop, both levels added | 2% | 1.47% VDD, 1.75% VSS | met |
 | Bench figures | 8 elements per cycle, 12 cycles | 8, 11 | met |
+
+The six own-check tables ended with no failed row (flat timing 90 rows,
+clock skew 126, clock slew 6, SLVT 2, IR 6, bench 6).
 
 ## What is closed and what is open
 
@@ -85,60 +79,82 @@ model and the twelve-run testbench, which predicts every ready and release
 cycle from a cycle model of the pipeline, coverage and mutants at both levels
 in CI, the protocol models (`make model`), constraints by mode with `scan_en`
 timed in the shift mode, both levels' flows through routing, ECO on extracted
-wires and GDS, with final slack within 1 ps of sign-off's, the slice's
-sign-off, the top's SS setup from -147 ps to -6.1 ps (wire estimates from the
-extraction rules, repair on global routes, `runs/top_timing.rst`), the top's
-routing, DRC, LVS, electrical and equivalence, the scan shift and scan
-capture tests against the chain order files, the four-state reset runs on
-RTL and routed netlists, the surviving mutants' miters (`make miters`), the
-hand-off views of the base revision (`make handoff`, its check passes 20
-rows), and the project's own checks, which `make signoff` runs (this run's
-are partly read, see above).
+wires and GDS, with final slack within 1 ps of sign-off's, sign-off of the
+base revision at both levels (SS setup from -147 ps in run R6 to +3.4 ps:
+wire estimates from the extraction rules, repair on global routes, a second
+eco round and a trim of threshold flavours on the routed top,
+`runs/top_timing.rst`), the power grid that feeds every slice strap along
+its whole length (the slices' supply pins are feed pads, `runs/top_power_grid.rst`),
+the scan shift and scan capture tests against the chain order files, the
+four-state reset runs on RTL and routed netlists, the surviving mutants'
+miters (`make miters`), the hand-off views of both revisions (`make handoff`
+and `make handoff REVISION=late` on the make signoff run's build, each check
+20 rows, none failed), and the
+project's own checks, which `make signoff` runs.
 
 Open (`signoff/pending`):
-- Top SS setup, -6.1 ps on the two dequeue-pulse ends of slice 3 into the
-  launch unit (335 um across the die). The eco stage reads them inside its
-  margin, and they lose it when the nets that its hold repair touches are
-  routed again; a second repair round was not tried.
-- Top port-register skew, 36.8 ps against 35.7 ps, on 16 load-data
-  registers of port 7 in the east strip, which the tree placed +21.7 ps from
-  the mean on estimates and +33 ps once routed.
-- Top static IR drop, 3.24% on VDD and 3.04% on VSS. The sign-off analysis
-  feeds each slice supply strap (21 per rail, 0.12 um of M5) its 4.8 mA share
-  at the strap's mid-height. The grid of run G3 puts M8 straps with stacks
-  there and brought the drop down from 21% and 37%, but one eight-cut stack
-  is 3.5 ohm, so no top grid gets under 2.4% while each slice supply pin is
-  one full-height strap (`runs/top_power_grid.rst`). The top's own cells read
-  at most 0.69% and 0.82%.
-- The late revision: built by `make final-vmem_late` as an ECO on the base's
-  routed top of R15: ports 4 to 7 move to the north edge, equivalence and
-  sign-off's frozen check pass, and about 1.7% of the top's instances change.
-  Its request inputs miss the 393 ps budget by 54.8 ps at SS on 52 ends (the
-  slots' clock-gate enables and the counters behind `req<p>_valid`), which
-  the frozen clock tree and logic put out of the ECO's reach after three
-  attempts (`runs/late_eco.rst`); its IR and port-register skew are the
-  base's. Its full sign-off in the make signoff run passed frozen,
-  crossings, equivalence, rtl, LVS, routing, electrical, power, bench,
-  coverage and mutants, and read slack, clocks and IR open, when this README
-  was written; its DRC and verdict had not ended. Its hand-off views were not
-  built.
-- Sign-off's crossing check of the make signoff run failed on the functional
-  `scan_in` paths into the slices, which the constraints make false because
-  no slice flip-flop takes its scan input while `scan_en` is low. Commit
-  5ba34c1 lists them as a static crossing; `--only crossings` on the same
-  layout then passes. The top's full verdict with that entry was not rerun.
-- Release 1.0 is not declared: `signoff run --release` was not run on any
-  configuration.
+- The late revision (run L6, table below): built by `make final-vmem_late` as
+  an ECO on the routed top of R18. Its request inputs miss the 393 ps budget
+  by 25.2 ps at SS on 33 ends (the ready registers, outstanding and tag
+  counters and the slots' clock-gate enables behind `req<p>_valid` and
+  `req<p>_store`, clocked 60 to 135 ps before the register that the port
+  delays count from), which the frozen clock tree and logic leave out of the
+  ECO's reach after the attempts of runs L3 to L6 (`runs/late_eco.rst`).
+  Its ECO changed 5.76% of the top's instances against 3% (its optimizer
+  step resized 2,972 cells, 1,617 of them in flavour only, to take the
+  request inputs from -58.2 to -25.2 ps), which the ECO's count fails; its
+  steps take no budget of changes. Its SLVT share is 33.8% by the ECO's own
+  count, over the 32% of the requirements; no check of the late revision
+  judges it. Neither the count nor the share has had an attempt.
+- Release 1.0 is not declared, as the late revision has these misses.
+  `signoff run --release` (`runs/release.rst`): `vmem_slice` SIGNOFF PASS;
+  `vmem` passed every check up to DRC, whose 337 windows had not all run at
+  this landing; `vmem_late` was killed by the out-of-memory killer while CI
+  and two other sign-off runs shared the machine, and was not run again.
 
-Known weaknesses of the checks: the bench keeps one freedom, the core edge
-of a THRESHOLD write (interface section 3.5), and its stimulus depends on the
-start state through the unreset `core_up` synchronizer. Four mutants survive
-(top 4, slice 4, 94 and 108); `make miters` proves that none changes a value
-the interface defines, with the slice 4 proof leaving the counters to an
-argument (`runs/mutants.rst`). The scan and four-state netlist benches run
-the cells' zero-delay models. Sign-off's DRC samples windows of the die, not
-all of it. The late revision's constraint files are copies of the base's
-with two budgets changed, and nothing checks that they stay so.
+### Late revision
+
+The late revision L6 was built and judged in the same make signoff run,
+on the routed top of R18, against `signoff/vmem_late.toml`. Its sign-off
+verdict is SIGNOFF OPEN (28 checks pass; slack is open under its pending
+row), and the run's own late steps failed as listed.
+
+| Target | Limit | Result | State |
+|---|---|---|---|
+| Request inputs and ready, load-data outputs | 393 ps, 357 ps (func, SS) | setup -25.2 ps on 33 request-input ends (TT +57.2, FF +100.2 ps); hold +5.9 ps | open |
+| Frozen logic, clock tree, outline, pins and pin order but ports 4 to 7 | sign-off's frozen check | 0 changes in each | met |
+| Instances added, resized or moved | 3% of each level | slice 0%; top 5.76% (228 added, 2,972 resized of which 1,617 flavour only, 229 moved, 2 removed, of 59,567) | failed |
+| Equivalence to the frozen RTL | proof | sign-off's equiv and rtl pass; the own proof passes | met |
+| Port-register skew, IR, DRC, LVS, routing, power | the base's limits | 24.3 ps; 0.63% and 0.94%; 0; pass; pass; 619.4 mW | met |
+| SLVT share | 32% of cells | 33.8% by the ECO's own count | not judged by any check |
+| Flow gate, final stage | 0 ps | SS setup -25.2 ps | failed |
+
+`make signoff` therefore ended with a failed status, from the late
+revision's steps alone; every step of the base passed.
+
+
+Known weaknesses: the top's VSS drop (0.94%) sits 0.06 points under its limit,
+at the spine's north row of cells over column 2, which hangs about 6 um of M5
+from the spine's last VSS strap (a mirrored top pair of spine straps was built
+in a trial, not signed off); the top's setup margin is 3.4 ps and its hold
+margin 5.9 ps. The top's tightest ends are the return handover from slice 6's
+`rt_port` through the half crossbar to slice 2's `rt_grant` (+3.4 ps) and the
+broadcast into slice 7 (+10.8 ps); in run R17 they were the slot clock-gate
+enables from the request ports, whose gates are clocked about 135 ps before
+the register that the port delays count from. The flow's result moves by
+several ps with small changes of its inputs: a slice view that differs by one
+cell's flavour rebuilds the top from its placement, and the eco's second round
+and trim then carry the last ps (run R17 read -10.3 ps in its final stage,
+`runs/top_timing.rst`). Sign-off's deck judges a drawn sample of windows and
+leaves 300,162 markers of 16 rules that stock blocks break too unjudged at the
+top. The bench keeps one freedom, the core edge of a THRESHOLD write
+(interface section 3.5), and its stimulus depends on the start state through
+the unreset `core_up` synchronizer. Four mutants survive (top 4, slice 4, 94
+and 108); `make miters` proves that none changes a value the interface
+defines, with the slice 4 proof leaving the counters to an argument
+(`runs/mutants.rst`). The scan and four-state netlist benches run the cells'
+zero-delay models. The late revision's constraint files are copies of the
+base's with two budgets changed, and nothing checks that they stay so.
 
 ## Use
 
@@ -150,14 +166,14 @@ installs the Debian packages the project uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check of a landing, from a clean checkout (23 minutes from a clean clone at 8 and 4 threads) |
+| `make ci` | the test command: every check of a landing, from a clean checkout (`.ci/run` passed in 34 minutes from a clean clone of commit f16908d with an empty HOME, at 8 and 4 threads beside two sign-off runs) |
 | `make final-vmem_slice`, `make final-vmem` | each level through routing, ECO, GDS and timing per corner |
 | `make check-floorplan-vmem` | the placed top against its floorplan and scan targets |
 | `make scan-shift-vmem`, `make fourstate` | scan shift through every chain, four-state reset run |
 | `make scan-capture-vmem` | scan load, capture and unload of the netlist by the chain order files (outside CI) |
 | `make fourstate-netlist-vmem` | four-state reset run on the routed netlist, `-vmem_slice` for the slice (outside CI) |
 | `make miters` | proofs of the surviving mutants' miters, `runs/mutants.rst` (outside CI) |
-| `make own-checks` | flat timing, skew, clock slew, SLVT, IR sum and bench figures |
+| `make own-checks` | flat timing, skew, clock slew, SLVT, IR sum and bench figures (flat sessions `FLAT_JOBS` at a time on `FLAT_THREADS` each) |
 | `make model` | the Murphi models of ordering and flow control (outside CI) |
 | `make handoff` | hand-off views of both levels of a revision, then their check (`make check-handoff`) |
 | `make final-vmem_late`, `make signoff-late` | the late revision by ECO on the routed top, and its sign-off, ECO count, flow gate and equivalence |

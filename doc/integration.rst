@@ -417,9 +417,11 @@ Item  State
 1     The late revision misses its request-input budget of 393 ps at SS by
       25.2 ps on 33 ends (section 10). Its other sign-off checks pass, and
       its pins of ports 4 to 7 follow the pin plan of section 6.1.
-2     The late revision's SLVT share is 33.8% by its ECO's own count, over
+2     The late revision's ECO changed 5.76% of the top's instances, against
+      the 3% that the late change allows.
+3     The late revision's SLVT share is 33.8% by its ECO's own count, over
       the 32% of the requirements.
-3     Release 1.0 is not declared (the Denbigh-VMEM Release Notes).
+4     Release 1.0 is not declared (the Denbigh-VMEM Release Notes).
 ====  ==========================================================================
 
 The base revision's margins are small: SS setup +3.4 ps, hold +5.9 ps at FF,

@@ -123,8 +123,9 @@ runs pass with the launch rule of R11.
        its pin in the east strip, so their clock leaves stand there from the
        start, and the base meets the tighter budgets. The ECO moves pins and
        adds buffers only.
-     - top placement runs T5 to T13 (registers held beside their pins). Open:
-       the top's clock tree and a trial of the ECO have not been run.
+     - top placement runs T5 to T13 (registers held beside their pins);
+       late runs L2 to L6 (``runs/late_eco.rst``): the moved ports meet their
+       357 ps in sign-off, and in run L6 every failing end is a request input.
    * - R9
      - H
      - At a cut over column 1 about 2,550 wires ran along a 10 um spine with

@@ -392,7 +392,7 @@ Of the 2,972 resized cells, 1,617 changed only their flavour.
 * The request inputs miss the 393 ps budget at SS by 25.2 ps on 33 ends
   (0.36 ns in all), from -54.8 ps on the base of run R15: the ready
   registers, outstanding and tag counters and the slots' clock-gate enables
-  behind ``req<p>_valid`` and ``req<p>_store``. What made the miss smaller
+  behind ``req<p>_valid`` of six ports (16 ends from port 0). What made the miss smaller
   than on R15's base was not read. The late ECO may not touch the clock
   tree or the logic. Listed in ``signoff/pending``.
 * The ECO changed 5.76% of the top's instances against 3%, and the count

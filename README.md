@@ -96,8 +96,8 @@ Open (`signoff/pending`):
 - The late revision (run L6, table below): built by `make final-vmem_late` as
   an ECO on the routed top of R18. Its request inputs miss the 393 ps budget
   by 25.2 ps at SS on 33 ends (the ready registers, outstanding and tag
-  counters and the slots' clock-gate enables behind `req<p>_valid` and
-  `req<p>_store`, clocked 60 to 135 ps before the register that the port
+  counters and the slots' clock-gate enables behind `req<p>_valid` of six
+  ports, clocked 60 to 135 ps before the register that the port
   delays count from), which the frozen clock tree and logic leave out of the
   ECO's reach after the attempts of runs L3 to L6 (`runs/late_eco.rst`).
   Its ECO changed 5.76% of the top's instances against 3% (its optimizer

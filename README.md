@@ -44,7 +44,7 @@ estimates.
 | Load latency without conflicts | 12 cycles | 11 | bench `test=workload` | met |
 | Coverage, lines and branches | 90% | top 99.3% and 98.9%, slice 99.1% and 98.3% | 29, R18 | met |
 | Mutants caught | 26 of 30, 14 of 20 control | top 29 and 20, slice 29 and 18 | 29, R18 | met |
-| Static IR drop | 1% each level, 2% together | slice 0.84%; top 0.63% VDD and 0.94% VSS | 29, R18 | met |
+| Static IR drop | 1% each level, 2% together | slice 0.84% VDD and 0.81% VSS; top 0.63% VDD and 0.94% VSS | 29, R18 | met |
 | SLVT share | at most 32% of cells | slice 17.9%, top 31.0% | 29, R18 | met |
 | Slice utilization at start | 62% | 62.1% (69.8% routed) | 29 | met |
 | Outline | 508.356 x 322.65 um, slice 115.02 x 136.62 um | as locked (164,021 and 15,714 um2) | 29, R18 | met |

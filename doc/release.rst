@@ -24,8 +24,9 @@ attempt.
 Configuration          State
 =====================  ==========================================================
 ``vmem_slice``         SIGNOFF PASS (run 29); ``--release``: SIGNOFF PASS
-``vmem``               SIGNOFF PASS (run R18); ``--release``: every check
-                       passed up to DRC, not ended at this writing
+``vmem``               SIGNOFF PASS (run R18); ``--release``: SIGNOFF FAIL on
+                       levels and record, from the run's set-up (no slice run
+                       under the checkout's build folder), not run again
 ``vmem_late``          SIGNOFF OPEN (run L6); request inputs 25.2 ps short of
                        the late budget of 393 ps at SS (``signoff/pending``,
                        attempts L3 to L6); ECO count 5.76% against 3% and SLVT

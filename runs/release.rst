@@ -17,17 +17,21 @@ Configuration          Started     Result
 ``vmem_slice``         15:14       SIGNOFF PASS: 29 checks passed, lock and record
                                    among them; frozen, antenna, rebuilt, levels and
                                    faults not applicable
-``vmem``               15:08       lock and every check up to DRC passed (slack,
-                                   clocks, IR, LVS, routing, equivalence, bench,
-                                   coverage, gatesim among them); its DRC, at four
-                                   jobs, had run 107 of its 337 windows at 16:03, and
-                                   the run had not ended when this record was
-                                   written, so it gave no verdict
+``vmem``               15:08       SIGNOFF FAIL on levels and record; 28 checks
+                                   passed, DRC on its 337 windows among them. The
+                                   levels check looks for the slice's own run under
+                                   the checkout's build folder, not the one given by
+                                   ``-D build``, found none for this GDS, and the
+                                   power of the top was then counted without the
+                                   slices' (53.1 mW), which failed the record check
+                                   against the recorded 619.1 mW. The failure comes
+                                   from how the run was set up, not from the layout;
+                                   it was not run again
 ``vmem_late``          15:13       killed by the out-of-memory killer at about
                                    15:20, after its structure check, while CI and two
                                    other sign-off runs shared the machine; not run
                                    again. Its open slack item bars a release
 =====================  ==========  ==================================================
 
-The make signoff run's own sign-off of the top (without ``--release``) ran
-the deck on the same 337 windows and passed it with 0 violations.
+A release run of the top from the make signoff run's own clone, where the
+slice's run lies under its build folder, was not made.

@@ -108,9 +108,12 @@ Open (`signoff/pending`):
   judges it. Neither the count nor the share has had an attempt.
 - Release 1.0 is not declared, as the late revision has these misses.
   `signoff run --release` (`runs/release.rst`): `vmem_slice` SIGNOFF PASS;
-  `vmem` passed every check up to DRC, whose 337 windows had not all run at
-  this landing; `vmem_late` was killed by the out-of-memory killer while CI
-  and two other sign-off runs shared the machine, and was not run again.
+  `vmem` SIGNOFF FAIL on levels and record, because the run, made from the
+  working checkout with `-D build`, found no slice run for the slice's GDS
+  under the checkout's own build folder and then counted the top's power
+  without the slices' (28 checks passed, DRC among them); `vmem_late` was
+  killed by the out-of-memory killer while CI and two other sign-off runs
+  shared the machine. Neither was run again.
 
 ### Late revision
 

@@ -109,6 +109,14 @@ proc registers {} {
   }]
 }
 
+# Master, place and orientation of every cell as the base routed it, to
+# count and take back the repair's changes
+set base_cells {}
+foreach inst [[block] getInsts] {
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+    [$inst getOrient]]
+}
+
 lassign [clock_network] clock_cells clock_nets
 set clock_before    [cell_states $clock_cells]
 set registers_before [registers]
@@ -485,6 +493,185 @@ judge_step buffer $before
 report_port_groups buffer SS+FF
 
 # ----------------------------------------------------------------------------
+# Count
+# ----------------------------------------------------------------------------
+
+# Instances of the layout without fill, decaps and taps, as the project's
+# count takes them
+proc logic_cell {inst} {
+  expr {![regexp {^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_} [[$inst getMaster] getName]]}
+}
+
+# Cells added, removed, resized or moved against the base, as the
+# project's count takes them from the two layouts
+proc eco_changes {} {
+  set added   {}
+  set resized {}
+  set moved   {}
+  set present {}
+  foreach inst [[block] getInsts] {
+    if {![logic_cell $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $::base_cells $name]} {
+      lappend added $name
+      continue
+    }
+    lassign [dict get $::base_cells $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend resized $name
+    } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      lappend moved $name
+    }
+  }
+  set removed 0
+  dict for {name state} $::base_cells {
+    if {![dict exists $present $name] && ![regexp {^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_} [lindex $state 0]]} {
+      incr removed
+    }
+  }
+  return [list $added $removed $resized $moved]
+}
+
+proc report_changes {title} {
+  lassign [eco_changes] added removed resized moved
+  set cells 0
+  dict for {name state} $::base_cells {
+    if {![regexp {^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_} [lindex $state 0]]} {
+      incr cells
+    }
+  }
+  set changes [expr {[llength $added] + $removed + [llength $resized] + [llength $moved]}]
+  puts [format "eco: %s count, %d added, %d removed, %d resized, %d moved, %.2f%% of %d cells, budget %.1f%%" \
+    $title [llength $added] $removed [llength $resized] [llength $moved] \
+    [expr {100.0 * $changes / $cells}] $cells [expr {100 * $::eco_change_max}]]
+  return [list $changes $cells]
+}
+
+# ----------------------------------------------------------------------------
+# Give-back
+# ----------------------------------------------------------------------------
+
+# Run L6's optimizer resized 2,371 cells and added 224 buffers to take the
+# request inputs from -58.2 to -25.2 ps, and its count of 5.76% failed the
+# 3% of the ECO. It repairs every port path under its 20 ps margin, and
+# rows of its logs show the changes of many paths that end with room to
+# spare. Each change of the steps above is taken back, one at a time, where
+# the design's worst and total setup slack get no worse, hold keeps its
+# margin, and the paths through the cell and through the drivers of its
+# inputs keep the give-back floor, or what they had if that was less.
+# Cells whose paths have the most slack go first.
+
+# Setup slack of the paths through a cell and the drivers of its inputs, in
+# ps; nothing for a cell that func mode leaves untimed
+proc local_slack {name} {
+  set slack {}
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} {
+    return {}
+  }
+  set pins [get_pins -quiet -of_objects $cell]
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+  }
+  foreach pin $pins {
+    set value [get_property $pin slack_max]
+    if {$value > 1e6} {
+      continue
+    }
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+# Whether a change taken back keeps the design's figures and the local
+# floor
+proc give_back_holds {figures local} {
+  if {![step_gains $figures]} {
+    return 0
+  }
+  if {$local eq ""} {
+    return 1
+  }
+  set after [local_slack [lindex $local 0]]
+  expr {$after eq "" || $after >= min([lindex $local 1], $::eco_giveback_floor) - 0.05}
+}
+
+proc give_back {} {
+  lassign [eco_changes] added removed resized moved
+  # Moved cells only slid by a few sites beside resized or new ones, and go
+  # back to their places; the legalizer then moves only changed cells
+  foreach name $moved {
+    set inst [[block] findInst $name]
+    lassign [dict get $::base_cells $name] master x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  }
+  set order {}
+  foreach name $resized {
+    set slack [local_slack $name]
+    lappend order [list [expr {$slack eq "" ? 1e9 : $slack}] $name]
+  }
+  set resets 0
+  set refused 0
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    set name    [lindex $entry 1]
+    set inst    [[block] findInst $name]
+    set current [[$inst getMaster] getName]
+    set local   [list $name [lindex $entry 0]]
+    set place   [list {*}[$inst getLocation] [$inst getOrient]]
+    set figures [step_figures]
+    lassign [dict get $::base_cells $name] master x y orient
+    replace_cell $name $master
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    if {[give_back_holds $figures $local]} {
+      incr resets
+    } else {
+      replace_cell $name $current
+      $inst setOrient [lindex $place 2]
+      $inst setLocation {*}[lrange $place 0 1]
+      incr refused
+    }
+  }
+  set removals 0
+  foreach name $added {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL" || ![get_property [get_lib_cells -of_objects [get_cells $name]] is_buffer]} {
+      continue
+    }
+    set figures [step_figures]
+    trial_open
+    # remove_buffers with no name strips every buffer of the design
+    remove_buffers [list $name]
+    if {[step_gains $figures]} {
+      trial_keep
+      incr removals
+    } else {
+      trial_undo
+      incr refused
+    }
+  }
+  puts "eco: [llength $moved] cells back in place, $resets sizes and $removals buffers taken\
+    back, $refused kept"
+}
+
+report_changes repair
+set before [step_figures]
+trial_open
+give_back
+judge_step give-back $before
+report_changes give-back
+report_port_groups give-back SS+FF
+
+# ----------------------------------------------------------------------------
 # Flavours
 # ----------------------------------------------------------------------------
 
@@ -531,6 +718,13 @@ proc recover_flavours {least_slack} {
     }
   }
   set excess [expr {int(ceil([slvt_share] * $cells - ($::slvt_share_max - 0.001) * $cells))}]
+  # Each change draws on the ECO's budget of changed cells
+  lassign [report_changes flavour] changes counted
+  set budget [expr {int(floor($::eco_change_max * $counted)) - $changes}]
+  if {$excess > $budget} {
+    puts "eco: [expr {max($budget, 0)}] of $excess flavour changes within the budget of changes"
+    set excess $budget
+  }
   set changed 0
   foreach entry [lsort -real -decreasing -index 0 $slvt] {
     if {$changed >= $excess} {
@@ -615,6 +809,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+report_changes placed
 
 # Nets whose pins changed, or whose cells moved or changed size, lose
 # their wires and are routed again

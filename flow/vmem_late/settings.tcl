@@ -27,3 +27,14 @@ set base_stage      eco
 # they held on the east edge, at the same layers and spacing.
 set moved_ports     {4 5 6 7}
 set moved_span      $load_north_span
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The ECO may add, resize or move 3% of the top's instances. Its steps keep
+# to 2.5%, which leaves room for cells that the legalizer moves after them.
+# A change is taken back where the paths through the cell and its drivers
+# keep this floor in ps, or what they had if that was less.
+set eco_change_max      0.025
+set eco_giveback_floor  5

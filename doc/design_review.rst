@@ -124,8 +124,9 @@ runs pass with the launch rule of R11.
        start, and the base meets the tighter budgets. The ECO moves pins and
        adds buffers only.
      - top placement runs T5 to T13 (registers held beside their pins);
-       late runs L2 to L6 (``runs/late_eco.rst``): the moved ports meet their
-       357 ps in sign-off, and in run L6 every failing end is a request input.
+       late runs L2 to L7 (``runs/late_eco.rst``): the moved ports meet their
+       357 ps in sign-off (+4.4 ps in run L7, the release's), and in runs L6
+       and L7 every failing end is a request input.
    * - R9
      - H
      - At a cut over column 1 about 2,550 wires ran along a 10 um spine with

@@ -204,16 +204,20 @@ netlist flat.
 -----------------
 
 The late revision moves load-data ports 4 to 7, in order, to the eastmost
-80 um of the north edge (section 10). Their positions are to be taken from the
-late revision's pin table once it is built. Every other pin keeps its place.
+80 um of the north edge (section 10), port 4 westmost. Every other pin keeps
+its place. The positions below are those of the late revision's pin table
+(``make handoff REVISION=late`` on the make signoff run of commit 802a5fe);
+each port runs from its ``valid`` pin at the west end through ``data[0]`` to
+``data[63]`` at the east end, two tracks apart, on the north edge at
+y = 322.608 um (M5) or 322.615 um (M7).
 
 ==============================  =====  ======  =====  =====================
-Pins                            Count  Edge    Layer  Position (um)
+Pins                            Count  Edge    Layer  Position x (um)
 ==============================  =====  ======  =====  =====================
-``ld4_*``                       65     north   open   open
-``ld5_*``                       65     north   open   open
-``ld6_*``                       65     north   open   open
-``ld7_*``                       65     north   open   open
+``ld4_*``                       65     north   M5     440.460 to 446.604
+``ld5_*``                       65     north   M5     460.620 to 466.764
+``ld6_*``                       65     north   M7     478.864 to 487.056
+``ld7_*``                       65     north   M5     488.172 to 494.316
 ==============================  =====  ======  =====  =====================
 
 7 Timing at the boundary
@@ -350,10 +354,12 @@ revision makes two changes as an ECO on the routed base:
 The clock tree, the flip-flops and the RTL are unchanged, and at most 3% of
 each level's instances are added, resized or moved. The late revision is proven
 equivalent to the frozen RTL and is judged against the new budgets, which it
-misses on the request inputs (section 12). The base revision does not meet
-them: timed against the late budgets, its request inputs miss by 58 ps at SS
-(run L6, before its repair), so the chip's timing must assume the budgets of
-the revision that it receives. The pin order of the moved ports is given in the
+misses on the request inputs (section 12). Its ECO (run L7) changed 1.31% of
+the top's instances (78 added, 2 removed, 703 resized, 412 of them in
+threshold flavour only) and none of the slice's. The base revision does not
+meet the late budgets: timed against them, its request inputs miss by 58 ps
+at SS (before the ECO's repair), so the chip's timing must assume the
+budgets of the revision that it receives. The pin order of the moved ports is given in the
 Denbigh-VMEM Interface Specification, section 4.4.
 
 11 Hand-off views
@@ -407,21 +413,21 @@ the layout.
 12 Open items
 =============
 
-The items below are open, as the make signoff run of commit 1328478 (slice
-run 29, top run R18, late revision L6) reads them. The base revision signs
-off at both levels.
+The items below are open, as the make signoff run of commit 802a5fe, from
+which release 1.0 is built (slice run 29, top run R18, late revision L7),
+reads them. The base revision signs off at both levels.
 
 ====  ==========================================================================
 Item  State
 ====  ==========================================================================
 1     The late revision misses its request-input budget of 393 ps at SS by
-      25.2 ps on 33 ends (section 10). Its other sign-off checks pass, and
-      its pins of ports 4 to 7 follow the pin plan of section 6.1.
-2     The late revision's ECO changed 5.76% of the top's instances, against
-      the 3% that the late change allows.
-3     The late revision's SLVT share is 33.8% by its ECO's own count, over
-      the 32% of the requirements.
-4     Release 1.0 is not declared (the Denbigh-VMEM Release Notes).
+      26.4 ps on 37 ends (section 10). Its other sign-off checks pass, and
+      its pins of ports 4 to 7 follow the pin plan of section 6.1. A chip
+      that takes the late revision must allow the request inputs 26.4 ps
+      more than the late budget at SS, that is an input delay of at most
+      366 ps, or take the base revision's budgets.
+2     The late revision's moved load-data outputs meet their 357 ps budget
+      with 4.4 ps in hand at SS.
 ====  ==========================================================================
 
 The base revision's margins are small: SS setup +3.4 ps, hold +5.9 ps at FF,

@@ -829,7 +829,10 @@ built for it. Ports 4 to 7 sit in the northernmost 80 um of the east edge, and
 their 260 output registers and clock leaves stand at the north-east corner from
 the start, held beside their pins by the placement flow. The ECO then only
 moves pins and adds buffers, for which the north strip keeps room (finding
-R8). The ECO has not yet been tried.
+R8). The ECO was run in runs L2 to L7 (``runs/late_eco.rst``): the
+moved ports meet their 357 ps, and the request inputs, whose registers and
+clock gates are clocked 60 to 135 ps before the port timing reference, miss
+their 393 ps by 26.4 ps at SS in release 1.0 (run L7).
 
 10 Power
 ========
@@ -1092,8 +1095,12 @@ on M3 and M5.
 11.9 Late change
 ----------------
 
-The ECO adds at most one buffer for each of the 260 moved pins, which is 0.5%
-of the top's about 57,000 placed cells against the allowed 3%.
+The ECO was planned to add at most one buffer for each of the 260 moved pins,
+0.5% of the top's instances against the allowed 3%. The repair of the request
+inputs took more: in run L7 it changed 1.31% of the top's 59,567 instances
+(78 added, 2 removed, 703 resized, 412 of them in threshold flavour only),
+after its give-back step took back the changes that its ends did not need;
+run L6, without that step, had changed 5.76%.
 
 12 Protocol models
 ==================

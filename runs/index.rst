@@ -140,4 +140,6 @@ L5     sign-off    -35.9 ps on 41 ends, 1.70% of the top's           ``late_eco`
                    instances changed
 L6     sign-off    -25.2 ps on 33 ends on the top of R18, 5.76% of     ``late_eco``
                    the top's instances changed (over 3%)
+L7     sign-off    -26.4 ps on 37 ends on the top of R18, 1.31% of   ``late_eco``
+                   the top's instances changed (release 1.0)
 =====  ==========  ================================================  ==================

@@ -406,3 +406,101 @@ Of the 2,972 resized cells, 1,617 changed only their flavour.
   every flavour change draws on. No check of the late revision judges the
   share, so it fails nothing; it is listed here and in the README.
 
+
+
+10 Run L7: a budget of changes
+==============================
+
+L7 is the late revision that ``make signoff THREADS=12 LATE_THREADS=4``
+built on a clean clone of commit 802a5fe, from the routed top of run R18,
+which that run rebuilt with the same figures. A build of the same stage in
+the working tree, made first, gave the same log line for line.
+
+10.1 What changed
+-----------------
+
+Run L6's ECO changed 5.76% of the top's instances against the 3% that the
+late change allows. Its log shows where they came from: the optimizer
+repairs every port path under its 20 ps margin and resized 2,371 cells
+(974 in flavour only) and added 224 buffers; it also slid 229 cells by
+one to three sites. Its return of 862 SLVT cells to LVT then counted as
+862 more resized cells.
+
+The stage (``flow/vmem_late/eco.tcl``) now has a give-back step after the
+buffer step. The moved cells go back to their places first. Then each
+resized cell, those whose paths have the most slack first, takes back its
+master and place, and each added buffer is taken out, one trial at a time.
+A change stays taken back where the design's worst and total setup slack
+get no worse, hold keeps its margin, and the paths through the cell and
+through the drivers of its inputs keep 5 ps, or what they had if that was
+less. The flavour step's return of SLVT cells to LVT draws on a budget of
+2.5% of the top's instances, and the stage prints its own count after each
+step. The other steps are those of L6.
+
+10.2 Steps
+----------
+
+The flow's figures for the request inputs at SS and FF together are below.
+
+==============  ===========  ===========  ===========================================
+Step            Worst        TNS          Count after the step
+==============  ===========  ===========  ===========================================
+pin move        -58.2 ps     -7,508.6 ps  ..
+optimizer       -25.2 ps     -486.9 ps    ..
+sizes (49)      -25.2 ps     -411.2 ps    ..
+buffers (2)     -25.2 ps     -405.2 ps    228 added, 2,550 resized, 229 moved: 5.05%
+give-back       -24.8 ps     -388.9 ps    78 added, 639 resized, 0 moved: 1.21%
+flavours (67)   -24.8 ps     -388.9 ps    SLVT share 31.90%
+legalized       ..           ..           78 added, 703 resized, 0 moved: 1.31%
+==============  ===========  ===========  ===========================================
+
+The give-back step put 229 cells back in place, took back 1,911 sizes and
+150 buffers, and kept 717 changes. The ready outputs went from +38.7 ps to
++12.1 ps and the moved load-data outputs from +20.6 ps to +4.2 ps in the
+flow, each above the 5 ps floor or where it was. 786 nets were routed again
+(0 violations). The final stage read -26.5 ps at SS (TNS -391.0 ps) and
++102.1 ps at FF, hold +10.3 ps at SS and +5.9 ps at FF.
+
+10.3 Sign-off and count
+-----------------------
+
+``make count-vmem_late`` passed: the slice 0 of 28,900 instances, the top
+78 added, 2 removed, 703 resized (412 in flavour only), 0 moved, 783 of
+59,567 instances (1.31%).
+
+The make signoff run's sign-off of the late revision was killed by the
+out-of-memory killer during its run, while the top's sign-off, the flat
+timing sessions and a release run of the slice shared the machine. It was
+run again alone with the same command (``signoff run
+signoff/vmem_late.toml --record --out build/signoff/vmem_late``, 8 jobs
+instead of 4) in the same clone once make signoff had ended.
+
+Its verdict is SIGNOFF OPEN: 29 checks passed, frozen (logic, clock tree,
+outline, pins and pin order, 0 changes each), equivalence, rtl, DRC (337
+windows, 0 violations), LVS, routing, IR (0.63% and 0.94%), clocks (port
+registers 24.2 ps at SS) and power (619.2 mW) among them, and slack is open
+under its row of ``signoff/pending``: SS setup -26.4 ps on 37 of 21,731
+ends (0.372 ns in all), at worst from ``req0_valid`` to
+``u_request_stage.ready_q[0]``; TT +57.6 ps, FF +102.9 ps; hold +10.4 ps at
+SS and +5.9 ps at FF. The moved load-data outputs read +4.4 ps at SS
+(``ld6_data[7]``). The project's own proof passed (52 s), and so did the
+ECO count; the flow gate's setup row failed at -26.5 ps, as in L6. The
+project's SLVT script, run by hand on the late final netlist, read 31.9% of
+59,635 cells.
+
+10.4 Failed or unchecked
+------------------------
+
+* The request inputs miss the 393 ps budget at SS by 26.4 ps on 37 ends,
+  1.2 ps and 4 ends more than in L6, whose ECO changed 5.76% of the top.
+  The give-back step keeps each failing end's slack in the stage's own
+  timer (worst and total slack may not get worse), and the ends lost their
+  1.2 ps in the detailed route of the 786 touched nets (-24.8 ps in the
+  stage, -26.5 ps in the final stage). Listed in ``signoff/pending``.
+* The floor of 5 ps lets a passing path keep less than the optimizer had
+  given it: the moved load-data outputs went from +20.6 ps to +4.4 ps in
+  sign-off and the ready outputs from +38.7 ps to +12.1 ps in the flow.
+* The give-back step judges sizes and buffers one at a time, worst slack
+  last; no other order was tried, and no change was made with the 1.69% of
+  the instances that the budget leaves.
+* The late revision's SLVT share is not judged by ``make signoff``.

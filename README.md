@@ -10,30 +10,32 @@ order. It is built in ASAP7 at 1.40 GHz in two levels: the slice
 `vmem_slice`, hardened once and placed eight times, and the top `vmem`.
 72 SRAM macros in all.
 
-| Slice, routed (115.02 x 136.62 um) | Top, routed (508.36 x 322.65 um) |
-|---|---|
-| ![slice](doc/images/vmem_slice_final.png) | ![top](doc/images/vmem_final.png) |
+<img src="doc/images/vmem_final.png" alt="routed top" width="480">
+
+The routed top (508.36 x 322.65 um) with its eight slices; the slice alone is
+pictured under Layouts below.
 
 **RTL freeze is declared** (specification, section 13), with the slice at
-115.02 x 136.62 um and the top at 508.356 x 322.65 um. **Both levels of the
-base revision are signed off**: `signoff run` printed SIGNOFF PASS for the
-slice `vmem_slice` (run 29, 27 checks) and for the top `vmem` (run R18, 28
-checks) in one `make signoff` run from a clean clone. **The late revision
-is not**: its request inputs miss the tightened 393 ps budget by 25.2 ps and
-its ECO changes 5.76% of the top's instances against 3% (both open in
-`signoff/pending`), and its SLVT share is 33.8%. Release 1.0 is not declared
-(see below).
+115.02 x 136.62 um and the top at 508.356 x 322.65 um. **Release 1.0 is
+built from commit 802a5fe** (`doc/release.rst`). **Both levels of the base
+revision are signed off**: `signoff run` printed SIGNOFF PASS for the slice
+`vmem_slice` (run 29) and the top `vmem` (run R18) in one `make signoff` run
+from a clean clone of that commit, and again under `--release`. **The late
+revision is not signed off**: built by ECO within 1.31% of the top's
+instances, it misses the tightened 393 ps request-input budget by 26.4 ps at
+SS on 37 ends (run L7, open in `signoff/pending` after attempts L3 to L7);
+its other sign-off checks pass.
 
 ## Targets and results
 
 The figures below come from `make signoff THREADS=12 LATE_THREADS=4` run
-once on a clean clone of commit 1328478 with an empty build folder and an
-empty HOME (slice run 29 and top run R18 in `runs/`, figures in
-`runs/signoff.csv`). Later commits change documents, pictures, pending rows and the
-recorded figures only. In that clone sign-off's `lock` check had no locked
-files to compare and read N/A; `signoff lock` in the working checkout
-passes. Figures that rest on the macros' typical-only Liberty are
-estimates.
+once on a clean clone of commit 802a5fe with an empty build folder and an
+empty HOME (runs/signoff.csv, `runs/release.rst`). That run rebuilt slice
+run 29 and top run R18 with the figures that the make signoff run of
+commit 1328478 had recorded, every one equal, and built the late revision
+L7. Later commits change documents only. Sign-off's `lock` check compared
+the locked limits in that clone and passed. Figures that rest on the
+macros' typical-only Liberty are estimates.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
@@ -87,54 +89,52 @@ eco round and a trim of threshold flavours on the routed top,
 its whole length (the slices' supply pins are feed pads, `runs/top_power_grid.rst`),
 the scan shift and scan capture tests against the chain order files, the
 four-state reset runs on RTL and routed netlists, the surviving mutants'
-miters (`make miters`), the hand-off views of both revisions (`make handoff`
-and `make handoff REVISION=late` on the make signoff run's build, each check
-20 rows, none failed), and the
+miters (`make miters`), the late revision's ECO within 1.31% of the top's
+instances with its clock tree, registers and RTL unchanged (run L7), the
+hand-off views of both revisions (`make handoff` and `make handoff
+REVISION=late` on the build of the make signoff run of commit 802a5fe, each
+check 20 rows, none failed), release 1.0 (`doc/release.rst`) and the
 project's own checks, which `make signoff` runs.
 
 Open (`signoff/pending`):
-- The late revision (run L6, table below): built by `make final-vmem_late` as
-  an ECO on the routed top of R18. Its request inputs miss the 393 ps budget
-  by 25.2 ps at SS on 33 ends (the ready registers, outstanding and tag
-  counters and the slots' clock-gate enables behind `req<p>_valid` of six
-  ports, clocked 60 to 135 ps before the register that the port
-  delays count from), which the frozen clock tree and logic leave out of the
-  ECO's reach after the attempts of runs L3 to L6 (`runs/late_eco.rst`).
-  Its ECO changed 5.76% of the top's instances against 3% (its optimizer
-  step resized 2,972 cells, 1,617 of them in flavour only, to take the
-  request inputs from -58.2 to -25.2 ps), which the ECO's count fails; its
-  steps take no budget of changes. Its SLVT share is 33.8% by the ECO's own
-  count, over the 32% of the requirements; no check of the late revision
-  judges it. Neither the count nor the share has had an attempt.
-- Release 1.0 is not declared, as the late revision has these misses.
-  `signoff run --release` (`runs/release.rst`): `vmem_slice` SIGNOFF PASS;
-  `vmem` SIGNOFF FAIL on levels and record, because the run, made from the
-  working checkout with `-D build`, found no slice run for the slice's GDS
-  under the checkout's own build folder and then counted the top's power
-  without the slices' (28 checks passed, DRC among them); `vmem_late` was
-  killed by the out-of-memory killer while CI and two other sign-off runs
-  shared the machine. Neither was run again.
+- The late revision (run L7, table below): built by `make final-vmem_late`
+  as an ECO on the routed top of R18 within 1.31% of the top's instances.
+  Its request inputs miss the 393 ps budget by 26.4 ps at SS on 37 ends
+  (the ready registers, outstanding and tag counters and the slots'
+  clock-gate enables behind `req<p>_valid`, clocked 60 to 135 ps before
+  the register that the port delays count from), which the frozen clock
+  tree and logic leave out of the ECO's reach after the attempts of runs L3
+  to L7 (`runs/late_eco.rst`). Run L6 had read -25.2 ps with 5.76% of the
+  instances changed, over the 3% that the ECO may change; L7's give-back
+  step keeps the changes that hold their ends and takes back the rest.
+- `make signoff` ends with a failed status from the late revision's flow
+  gate, whose setup row reads the same miss (-26.5 ps) and can have no
+  pending row of its own (the late top keeps the design's name, and a row
+  would cover the base's gate too). In the make signoff run the late
+  revision's sign-off was killed by the out-of-memory killer while a release
+  run shared the machine, and it was run again alone with the same command
+  (`runs/release.rst`).
+- `signoff run --release` (`runs/release.rst`): `vmem_slice` SIGNOFF PASS,
+  `vmem` SIGNOFF PASS, `vmem_late` SIGNOFF FAIL on its open slack row alone
+  (30 checks pass), as a release run allows nothing open.
 
 ### Late revision
 
-The late revision L6 was built and judged in the same make signoff run,
-on the routed top of R18, against `signoff/vmem_late.toml`. Its sign-off
-verdict is SIGNOFF OPEN (28 checks pass; slack is open under its pending
-row), and the run's own late steps failed as listed.
+The late revision L7 was built in the make signoff run of commit 802a5fe,
+on the routed top of R18, and judged against `signoff/vmem_late.toml`. Its
+sign-off verdict is SIGNOFF OPEN (29 checks pass; slack is open under its
+pending row).
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Request inputs and ready, load-data outputs | 393 ps, 357 ps (func, SS) | setup -25.2 ps on 33 request-input ends (TT +57.2, FF +100.2 ps); hold +5.9 ps | open |
+| Request inputs and ready, load-data outputs | 393 ps, 357 ps (func, SS) | setup -26.4 ps on 37 request-input ends (TT +57.6, FF +102.9 ps); moved load-data outputs +4.4 ps; hold +5.9 ps (FF) | open |
 | Frozen logic, clock tree, outline, pins and pin order but ports 4 to 7 | sign-off's frozen check | 0 changes in each | met |
-| Instances added, resized or moved | 3% of each level | slice 0%; top 5.76% (228 added, 2,972 resized of which 1,617 flavour only, 229 moved, 2 removed, of 59,567) | failed |
+| Instances added, resized or moved | 3% of each level | slice 0%; top 1.31% (78 added, 2 removed, 703 resized of which 412 flavour only, 0 moved, of 59,567) | met |
 | Equivalence to the frozen RTL | proof | sign-off's equiv and rtl pass; the own proof passes | met |
-| Port-register skew, IR, DRC, LVS, routing, power | the base's limits | 24.3 ps; 0.63% and 0.94%; 0; pass; pass; 619.4 mW | met |
-| SLVT share | 32% of cells | 33.8% by the ECO's own count | not judged by any check |
-| Flow gate, final stage | 0 ps | SS setup -25.2 ps | failed |
-
-`make signoff` therefore ended with a failed status, from the late
-revision's steps alone; every step of the base passed.
-
+| Port-register skew, IR, DRC, LVS, routing, power | the base's limits | 24.2 ps; 0.63% and 0.94%; 0 (337 windows); pass; pass; 619.2 mW | met |
+| SLVT share | 32% of cells | 31.9% of 59,635 cells (the own script run by hand on the late netlist; `make signoff` judges the base's netlists only) | met |
+| Hand-off views | views held to one another | `make handoff REVISION=late`: 20 rows, none failed | met |
+| Flow gate, final stage | 0 ps | SS setup -26.5 ps | failed |
 
 Known weaknesses: the top's VSS drop (0.94%) sits 0.06 points under its limit,
 at the spine's north row of cells over column 2, which hangs about 6 um of M5
@@ -157,7 +157,21 @@ and 108); `make miters` proves that none changes a value the interface
 defines, with the slice 4 proof leaving the counters to an argument
 (`runs/mutants.rst`). The scan and four-state netlist benches run the cells'
 zero-delay models. The late revision's constraint files are copies of the
-base's with two budgets changed, and nothing checks that they stay so.
+base's with two budgets changed, and nothing checks that they stay so. The
+late revision's moved load-data outputs keep +4.4 ps at SS, since its
+give-back step holds each path only to 5 ps or what it had; its SLVT share
+is read by hand, not by `make signoff`. Two sign-off runs of the late
+revision were killed by the out-of-memory killer on this 47 GB machine while
+other sign-off runs shared it: the make signoff run's own in this release,
+and the release run after the make signoff run of commit 1328478. The late
+revision's sign-off wants about 14 GiB on its own, and `make signoff` runs
+it beside the own checks' flat sessions.
+
+## Layouts
+
+| Slice, routed (115.02 x 136.62 um) | Top, routed (508.36 x 322.65 um) |
+|---|---|
+| ![slice](doc/images/vmem_slice_final.png) | ![top](doc/images/vmem_final.png) |
 
 ## Use
 
@@ -181,7 +195,7 @@ installs the Debian packages the project uses.
 | `make handoff` | hand-off views of both levels of a revision, then their check (`make check-handoff`) |
 | `make final-vmem_late`, `make signoff-late` | the late revision by ECO on the routed top, and its sign-off, ECO count, flow gate and equivalence |
 | `make margins-vmem_late` | the base top timed against the late budgets |
-| `make signoff` | both levels from scratch, the full sign-off of each and the own checks, with the late top built and signed off beside them (`THREADS`, `SIGNOFF_THREADS`, `LATE_THREADS`) |
+| `make signoff` | both levels from scratch, the full sign-off of each and the own checks, with the late top built and signed off beside them (`THREADS`, `SIGNOFF_THREADS`, `LATE_THREADS`); at its peak the late sign-off and three flat sessions hold about 35 GB, so nothing else of size should share a 47 GB machine |
 | `make help` | every target |
 
 `make handoff` builds the views that chip integration takes, for both levels

@@ -61,8 +61,10 @@ Clock      Corner  Earliest     Latest       Mean arrival      Mean arrival,
 =========  ======  ===========  ===========  ================  ================
 
 These are the figures of run R18 (the hand-off views of the base revision,
-built from the make signoff run of commit 1328478); sign-off reports only the
-mean at SS of ``clk``.
+built from the make signoff runs of commits 1328478 and 802a5fe, whose clock
+tables agree); sign-off reports only the mean at SS of ``clk``. The late
+revision's clock table gives the same means (``clk`` 381.9 ps at SS and
+235.1 ps at FF), as its clock tree is the base's.
 
 The earliest ``clk`` path ends in a slice, whose registers the top's tree
 reaches first. The models' tables run from 0 to 303 ps of slew at the pin, so
@@ -336,8 +338,9 @@ estimates. The static IR drop of the block may be at most 2% of the supply on
 each rail, counted from its M9 straps, of which 1% falls in the slices and 1%
 in the top. The chip's own drop from its supplies to the straps comes on top.
 The slice reads 0.84% on ``VDD`` and 0.81% on ``VSS``, the top 0.63% and
-0.94% with the slices' current, 1.47% and 1.75% together (make signoff run
-of commit 1328478, slice run 29, top run R18).
+0.94% with the slices' current, 1.47% and 1.75% together (make signoff runs
+of commits 1328478 and 802a5fe, slice run 29, top run R18). The late
+revision reads 0.63% and 0.94% (run L7).
 
 10 Late-change revision
 =======================

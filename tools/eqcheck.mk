@@ -26,3 +26,18 @@ eqcheck_run = $(call flow_env,$(1)) $(if $(2),FLOW_BUILD=$(2)) EQCHECK_CLOCKS="$
 
 # Name used outside tools/
 equivalence_run = $(call eqcheck_run,$(1),$(2))
+
+# ----------------------------------------------------------------------------
+# Changed modules against the release
+# ----------------------------------------------------------------------------
+
+EQCHECK_CLOCKS_vmem_request_stage := clk
+
+# eqcheck_rtl_run MODULE,LEVEL,COMMIT: the level gives libraries, scan
+# enable and the clock's period
+eqcheck_rtl_run = $(call flow_env,$(2)) FLOW_BUILD=$(BUILD)/rtl_equivalence/$(1) RTL_MODULE=$(1) \
+                  RTL_RELEASE=$(3) EQCHECK_CLOCKS="$(EQCHECK_CLOCKS_$(1))" EQCHECK_BUDGET=$(EQCHECK_BUDGET) \
+                  tools/eqcheck_rtl.sh
+
+# Name used outside tools/
+equivalence_rtl_run = $(call eqcheck_rtl_run,$(1),$(2),$(3))

@@ -12,7 +12,8 @@ CI_RTL_THREADS ?= 4
 
 CI_RTL_STEPS := lock \
                 check-design check-design-vmem_slice \
-                fourstate
+                fourstate \
+                equivalence-rtl
 
 CI_LAYOUT_STEPS := final-vmem_slice final-vmem \
                    early-vmem_slice early-vmem \

@@ -63,6 +63,20 @@ $(LATE_BUILD)/final/vmem.gds: $(LATE_BUILD)/final/vmem.def $(SLICE_DONE) $(SLICE
 	  -rd top=vmem -rd out=$@ > $(basename $@).gds.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Design description
+# ----------------------------------------------------------------------------
+
+# Sign-off of the late top reads design.json with the late flow's settings
+# and constraints in place of the base's. The copy is made in the build
+# folder, and made again whenever design.json changes, so that the two
+# differ in nothing else.
+LATE_DESIGN := $(LATE_BUILD)/design.json
+
+$(LATE_DESIGN): design.json scripts/late_design.py mk/late.mk
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/late_design.py --design $< --config $(LATE_SETTINGS) --sdc $(LATE_SDC) --out $@
+
+# ----------------------------------------------------------------------------
 # Margins
 # ----------------------------------------------------------------------------
 
@@ -103,10 +117,23 @@ count-vmem_late: ## instances that the late ECO added, resized or moved at each 
 	done
 	@$(call own_table,ECO count,$(OWN_BUILD)/eco/vmem_slice.tsv $(OWN_BUILD)/eco/vmem.tsv)
 
+# The gate takes the pending rows of vmem_late, not those of the level vmem
 check-flow-vmem_late: ## macros, supplies, wiring, router DRC and slack of the late top's last stage
 	@mkdir -p $(LATE_BUILD)/checks
-	@$(late_env) openroad -no_init -no_splash -exit scripts/check_flow.tcl 2>&1 \
+	@$(late_env) FLOW_NAME=vmem_late FLOW_PENDING=$(FLOW_PENDING) \
+	  openroad -no_init -no_splash -exit scripts/check_flow.tcl 2>&1 \
 	  | tee $(LATE_BUILD)/checks/flow.log | grep -E '^(PASS|FAIL|OPEN|note|check_flow|Error|\[ERROR|[0-9]+ passed)'
+
+# The base's script and limit, on the late top's final netlist
+FINAL_NETLIST_vmem_late ?= $(LATE_BUILD)/final/vmem.v
+
+slvt-share-vmem_late: ## SLVT share of the late top's final netlist
+	@mkdir -p $(OWN_BUILD)/late
+	@rm -f $(OWN_BUILD)/late/slvt.tsv
+	@$(PYTHON) scripts/slvt_share.py --level vmem_late --netlist $(FINAL_NETLIST_vmem_late) \
+	  --lef-dir $(PLATFORM_DIR)/lef --macros $(BLOCK_MASTERS) --limit $(SLVT_SHARE_MAX) \
+	  --rows $(OWN_BUILD)/late/slvt.tsv || true
+	@$(call own_table,SLVT share,$(OWN_BUILD)/late/slvt.tsv)
 
 equivalence-vmem_late: ## prove the late top's final netlist equal to its RTL, slices as black boxes
 	@$(call equivalence_run,vmem,$(LATE_BUILD))
@@ -115,20 +142,21 @@ equivalence-vmem_late: ## prove the late top's final netlist equal to its RTL, s
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: pins-vmem_late eco-vmem_late final-vmem_late margins-vmem_late count-vmem_late \
-        check-flow-vmem_late equivalence-vmem_late signoff-late
+.PHONY: pins-vmem_late eco-vmem_late final-vmem_late design-vmem_late margins-vmem_late \
+        count-vmem_late check-flow-vmem_late slvt-share-vmem_late equivalence-vmem_late signoff-late
 
 pins-vmem_late: $(LATE_BUILD)/pins/vmem.odb                 ## late top: load-data ports 4 to 7 to the north edge
 eco-vmem_late: $(LATE_BUILD)/eco/vmem.odb                   ## late top: repair of the late budgets
-final-vmem_late: $(LATE_BUILD)/final/vmem.gds $(foreach corner,$(CORNERS),$(LATE_BUILD)/final/$(corner).done)  ## late top: GDS, parasitics and timing per corner
-margins-vmem_late: $(foreach corner,$(CORNERS),$(LATE_BUILD)/margins/$(corner).done)  ## base top timed with the late budgets, distances to the new pins
+final-vmem_late: $(LATE_BUILD)/final/vmem.gds $(foreach corner,$(CORNERS),$(LATE_BUILD)/final/$(corner).done) $(LATE_DESIGN)  ## late top: GDS, parasitics and timing per corner, and its sign-off's design description
+design-vmem_late: $(LATE_DESIGN)                            ## late top: design description of its sign-off, from design.json
+margins-vmem_late: $(foreach corner,$(CORNERS),$(LATE_BUILD)/margins/$(corner).done) $(LATE_DESIGN)  ## base top timed with the late budgets, distances to the new pins
 
 # Sign-off of the late top, after the base's slice has its own run
-signoff-late: ## late top: layout, sign-off, ECO count, flow gate and equivalence
+signoff-late: ## late top: layout, sign-off, ECO count, flow gate, SLVT share and equivalence
 	$(MAKE) --no-print-directory final-vmem_slice views-vmem_slice final-vmem_late
 	status=0; \
 	$(SIGNOFF) run signoff/vmem_late.toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/vmem_late || status=1; \
-	for check in count-vmem_late check-flow-vmem_late equivalence-vmem_late; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	for check in count-vmem_late check-flow-vmem_late slvt-share-vmem_late equivalence-vmem_late; do \
+	  $(SUBMAKE) $$check || status=1; \
 	done; \
 	exit $$status

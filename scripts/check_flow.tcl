@@ -8,13 +8,21 @@ set passed 0
 set failed 0
 set mode   [file rootname [file tail $::env(FLOW_SDC)]]
 
+# Pending rows are matched under the gate's name, the level's unless
+# FLOW_NAME gives another. The late revision keeps the level vmem and names
+# its gate vmem_late, so that a row of vmem_late covers its gate alone.
+set flow_name $level
+if {[info exists ::env(FLOW_NAME)]} {
+  set flow_name $::env(FLOW_NAME)
+}
+
 # ----------------------------------------------------------------------------
 # Open items
 # ----------------------------------------------------------------------------
 
 # Rows of the pending list as {key reason}. Keys without a colon belong to
 # the project's own checks and cover nothing here, except the gate's own
-# rows, flow/LEVEL/CHECK/ITEM, for figures of the flow's timer that
+# rows, flow/NAME/CHECK/ITEM, for figures of the flow's timer that
 # sign-off reads otherwise. Each of these names one item and begins its
 # reason with the figure and the tolerance that it holds to, such as
 # "-16.0 ps (within 3 ps)". A row that breaks these rules cannot be judged,
@@ -50,7 +58,7 @@ if {[file exists $pending_file]} {
         lappend pending_errors "line $number has no figure and tolerance"
         continue
       }
-      dict set flow_rows $key [dict create level [lindex $parts 1] figure $figure \
+      dict set flow_rows $key [dict create name [lindex $parts 1] figure $figure \
         unit $unit tolerance $tolerance used 0]
     }
     lappend pending [list $key $reason]
@@ -58,7 +66,7 @@ if {[file exists $pending_file]} {
   close $channel
 }
 
-# The pending row that covers CHECK and ITEM of this level, if any
+# The pending row that covers CHECK and ITEM of this gate, if any
 proc pending_row {check item} {
   foreach row $::pending {
     lassign $row key reason
@@ -72,7 +80,7 @@ proc pending_row {check item} {
     set name_pattern  [lindex $parts 0]
     set check_pattern [lindex $parts 1]
     set item_pattern  [join [lrange $parts 2 end] :]
-    if {![string match $name_pattern $::level] || ![string match $check_pattern $check]} {
+    if {![string match $name_pattern $::flow_name] || ![string match $check_pattern $check]} {
       continue
     }
     if {$item_pattern eq "" || [string match $item_pattern $item] \
@@ -133,12 +141,12 @@ proc broken {title detail} {
   puts [format "%-4s  %-22s %s" FAIL $title $detail]
 }
 
-# A row of the gate's own for this level under which nothing failed is
-# out of date, and fails the gate until it is removed
+# A row of this gate's own under which nothing failed is out of date, and
+# fails the gate until it is removed
 proc finish {} {
-  global passed failed flow_rows level pending_file
+  global passed failed flow_rows flow_name pending_file
   dict for {key row} $flow_rows {
-    if {[dict get $row level] eq $level && ![dict get $row used]} {
+    if {[dict get $row name] eq $flow_name && ![dict get $row used]} {
       broken pending "$pending_file: nothing fails under $key, so the row must go"
     }
   }
@@ -170,7 +178,7 @@ if {$stage eq ""} {
   finish
 }
 set routed [expr {$stage in {final route}}]
-puts "check_flow $level: stage $stage, $build/$stage/$level.def"
+puts "check_flow $flow_name: stage $stage, $build/$stage/$level.def"
 
 if {$pending_errors ne {}} {
   broken pending "$pending_file: [join $pending_errors {, }]"

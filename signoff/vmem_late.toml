@@ -3,11 +3,14 @@
 # ============================================================================
 
 include = "signoff/vmem_late.limits.toml"
-design  = "design.json"
+design  = "$build/vmem_late/design.json"
 
 # A run on another build folder sets it by -D build=FOLDER. The revision
 # names the folder of the layout, so -D revision=vmem times the base's
-# layout against the late limits.
+# layout against the late limits. The design description is design.json
+# with the late flow's settings and constraints, written into the build
+# folder by make design-vmem_late, which final-vmem_late, margins-vmem_late
+# and signoff-late run as well.
 [vars]
 build    = "build"
 revision = "vmem_late"

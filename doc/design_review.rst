@@ -118,15 +118,34 @@ runs pass with the launch rule of R11.
        4 to 7 by 250 to 350 um lengthens their frozen clock leaves by about
        165 ps, over the 120 ps skew limit. Leaving them in place gives a
        300 um output route that misses 357 ps.
+
+       The same change tightens the request inputs and ``req<p>_ready`` to
+       393 ps, which the review did not work through, and nothing in the
+       base flow held the request stage's cones to it. Timed against it, the
+       top of run R6 missed by 66.5 ps at SS on 404 request-input ends (run
+       L1). ``req<p>_valid`` enters those cones at their start (the
+       transfer, the OR of all eight transfers into every port's ready, the
+       outstanding count's carry-in and the slot clock-gate enables). The
+       top's stock clock tree clocks the slot clock gates 133.3 to 136.5 ps
+       and the request stage's registers 58.7 to 64.4 ps before the port
+       timing reference (run L5). The top's tree is built of LVT buffers and
+       the slices' of SLVT, and the skew across the hierarchy reads 102.8 ps
+       at SS against 68.9 ps at TT and 66.3 ps at FF (run R18).
      - Ports 4 to 7 sit in the northernmost 80 um of the east edge in both
        revisions. The placement flow holds every load-data register beside
        its pin in the east strip, so their clock leaves stand there from the
-       start, and the base meets the tighter budgets. The ECO moves pins and
-       adds buffers only.
-     - top placement runs T5 to T13 (registers held beside their pins);
-       late runs L2 to L7 (``runs/late_eco.rst``): the moved ports meet their
-       357 ps in sign-off (+4.4 ps in run L7, the release's), and in runs L6
-       and L7 every failing end is a request input.
+       start, and the moved ports meet the tighter load-data budget. The ECO
+       moves pins and adds buffers only. The base is being rebuilt for both
+       budgets (Denbigh-VMEM Specification, section 9.4).
+     - top placement runs T5 to T13 (registers held beside their pins), and
+       late runs L2 to L7, in which the moved ports meet their 357 ps in
+       sign-off (+4.4 ps in run L7, the release's). Open for the request
+       budget. Run L1 read the base of run R6 only and was not repeated on
+       run R18. Runs L2 to L7 tried sizing, buffering, the optimizer, a
+       give-back step and the return of SLVT cells to LVT, and left the
+       request inputs 26.4 ps short at SS on 37 ends (run L7). No run tried
+       cloned gates or swaps of like pins, which sign-off's frozen logic
+       allows, or cell moves of its own.
    * - R9
      - H
      - At a cut over column 1 about 2,550 wires ran along a 10 um spine with

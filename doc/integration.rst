@@ -424,13 +424,9 @@ reads them. The base revision signs off at both levels.
 Item  State
 ====  ==========================================================================
 1     The late revision misses its request-input budget of 393 ps at SS by
-      26.4 ps on 37 ends (section 10). Its other sign-off checks pass, and
-      its pins of ports 4 to 7 follow the pin plan of section 6.1. A chip
-      that takes the late revision must allow the request inputs 26.4 ps
-      more than the late budget at SS, that is an input delay of at most
-      366 ps, or take the base revision's budgets.
+      26.4 ps on 37 ends (run L7).
 2     The late revision's moved load-data outputs meet their 357 ps budget
-      with 4.4 ps in hand at SS.
+      with 4.4 ps in hand at SS (run L7).
 ====  ==========================================================================
 
 The base revision's margins are small: SS setup +3.4 ps, hold +5.9 ps at FF,

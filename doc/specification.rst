@@ -654,7 +654,7 @@ all ports                  shift   4 ns            4 ns           40% of 10 ns
 =========================  ======  ==============  =============  ===============
 
 The base revision closes to its own budgets. Timed against the late budgets,
-its request inputs miss at SS, so the late revision repairs those paths by ECO
+its request inputs miss at SS, and the late revision's ECO does not close them
 (section 9.4). SLVT cells may be at most 32% of each level's cells, and LVT
 cells are unrestricted.
 
@@ -825,14 +825,44 @@ In the late revision load-data ports 4 to 7 move, in order, to the eastmost
 80 um of the north edge, and the request and load-data budgets tighten to
 393 ps and 357 ps. The change is an ECO on the routed top with the clock tree,
 the flip-flops and the RTL frozen, so no port register can move. The base is
-built for it. Ports 4 to 7 sit in the northernmost 80 um of the east edge, and
-their 260 output registers and clock leaves stand at the north-east corner from
-the start, held beside their pins by the placement flow. The ECO then only
-moves pins and adds buffers, for which the north strip keeps room (finding
-R8). The ECO was run in runs L2 to L7 (``runs/late_eco.rst``): the
-moved ports meet their 357 ps, and the request inputs, whose registers and
-clock gates are clocked 60 to 135 ps before the port timing reference, miss
-their 393 ps by 26.4 ps at SS in release 1.0 (run L7).
+built for the moved ports. Ports 4 to 7 sit in the northernmost 80 um of the
+east edge, and their 260 output registers and clock leaves stand at the
+north-east corner from the start, held beside their pins by the placement
+flow. The ECO then only moves pins and adds buffers, for which the north strip
+keeps room (finding R8). The moved ports meet their 357 ps with 4.4 ps in hand
+at SS (run L7).
+
+The base was not ready for the request budget. Its flow held the request
+inputs and ``req<p>_ready`` to 321 ps alone, and nothing held the request
+stage's cones to 393 ps. Timed against the late budgets, the top of run R6
+missed by 66.5 ps at SS on 404 request-input ends (run L1), about the 72 ps
+that the tighter budget takes away. Run L1 was not repeated on the top of run
+R18, which release 1.0 signs off. On that top the ECO leaves the request
+inputs 26.4 ps short at SS on 37 ends (run L7). The causes lie in the base.
+
+* In the request stage's RTL ``req<p>_valid`` enters each cone at its start.
+  A port's transfer is the AND of ``req<p>_valid`` and its ready register,
+  and the OR of the eight transfers, whose ports' pins span about 230 um of
+  the west edge (Denbigh-VMEM Integration Notes, section 6), feeds every
+  port's next ``ready``. The outstanding-load count adds the load transfer as
+  its carry-in, and the slot clock-gate enables come straight from the
+  transfer. The tag counters' paths run through a chain of six AND2 gates
+  that ``req<p>_valid`` enters first (runs L3 to L5).
+* The top's clock tree is the tree builder's stock build, with no group
+  skewed (section 4.2). It clocks the slot clock gates 133.3 to 136.5 ps and
+  the request stage's registers 58.7 to 64.4 ps before the register to which
+  the port delays refer (run L5, on the top of commit 340b8d6), out of the
+  301 ps that a port path has at the late budget.
+* The top's tree is built of LVT buffers and the slices' trees of SLVT
+  buffers. The skew across the hierarchy reads 102.8 ps at SS against 68.9 ps
+  at TT and 66.3 ps at FF (own skew check on slice run 29 and top run R18).
+
+Sign-off's frozen check keeps the clock tree's cells and places, and allows
+sizes, buffers, inverter pairs, cloned gates and swaps of like pins in the
+logic. Runs L2 to L7 tried sizing, buffering, the optimizer, a give-back step
+and the return of SLVT cells to LVT. They tried no cloned gates, swaps of like
+pins or cell moves of their own, so they do not show whether an ECO alone can
+close the request inputs. The base is being rebuilt for both budgets.
 
 10 Power
 ========

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================================
-Runs L2 to L5: late revision by ECO on the routed top
+Runs L2 to L7: late revision by ECO on the routed top
 =====================================================
 
 1 Start
@@ -172,7 +172,7 @@ the ECO. The counters' valid input enters their AND chain at its start,
 and the optimizer's rebuilding of logic inside the fence did not move it
 to the end. Sizing, the optimizer's buffering and moves, and hold-buffer
 removal found no further gain within the fence, and the count (1.70%) did
-not limit them.
+not limit them. Gate cloning and swaps of like pins were not tried.
 
 7 Failed or unchecked
 =====================
@@ -318,8 +318,10 @@ and the 260 moved pins listed as the exception. The project's own proof
   counters, tag-error flags and ready registers, 10 to 12 gates behind
   ``req<p>_valid``. Sizing found no further change that gains a picosecond
   on them, and the hold buffers left on them have too little FF hold slack,
-  or more than one load, to be taken out. Closing them needs a change of logic or of the clock gates' tree, which
-  the ECO may not make.
+  or more than one load, to be taken out. The clock gates' tree is frozen
+  for the ECO. Cloned gates and swaps of like pins, which the frozen logic
+  allows, were not tried, so this run does not show that the ECO cannot
+  close these ends.
 * The base's own SS miss (-147 ps, the broadcast register's paths) remains,
   as the ECO leaves those paths alone.
 * No move step was scripted. The optimizer's move pass, tried within the
@@ -393,8 +395,11 @@ Of the 2,972 resized cells, 1,617 changed only their flavour.
   (0.36 ns in all), from -54.8 ps on the base of run R15: the ready
   registers, outstanding and tag counters and the slots' clock-gate enables
   behind ``req<p>_valid`` of six ports (16 ends from port 0). What made the miss smaller
-  than on R15's base was not read. The late ECO may not touch the clock
-  tree or the logic. Listed in ``signoff/pending``.
+  than on R15's base was not read. The clock tree is frozen for the ECO.
+  The run tried the optimizer, sizing, hold-buffer removal and the return
+  of SLVT cells to LVT. It tried no cloned gates or swaps of like pins,
+  which the frozen logic allows (section 11). Listed in
+  ``signoff/pending``.
 * The ECO changed 5.76% of the top's instances against 3%, and the count
   check fails. Its optimizer step took the request inputs from -58.2 to
   -25.2 ps with 2,972 resized cells; the steps take no budget of changes.
@@ -504,3 +509,44 @@ project's SLVT script, run by hand on the late final netlist, read 31.9% of
   last; no other order was tried, and no change was made with the 1.69% of
   the instances that the budget leaves.
 * The late revision's SLVT share is not judged by ``make signoff``.
+* L7 tried the steps of L6 with the give-back step and the flavour budget.
+  It cloned no gate, swapped no like pins and had no move step of its own
+  (section 11).
+
+
+11 Steps tried
+==============
+
+The steps that runs L1 to L7 took on the request inputs are listed below,
+with the miss that sign-off's slack check read at SS after each run. Run L1
+is recorded in "Run L1: margins of the base for the late change".
+
+====  ===============  ==============================================  =========================
+Run   Base             Steps                                           Request inputs at SS
+====  ===============  ==============================================  =========================
+L1    top of run R6    none, the base timed against the late budgets   -65.7 ps on 393 ends
+L2    top of run R6    optimizer in two trials (not kept), cell        -59.1 ps on 91 ends
+                       sizing, hold-buffer removal, the optimizer's
+                       move pass within the fence
+L3    commit 340b8d6   sizing, hold-buffer removal, optimizer in two   -44.1 ps on 44 ends
+                       trials (taken back), SLVT cells to LVT
+L4    commit 340b8d6   the steps of L3 with a sizing pass after the    layout equal to L3
+                       optimizer, the second trial over the five
+                       worst paths of each end (all taken back)
+L5    commit 340b8d6   optimizer fenced to the failing paths, sizing,  -35.9 ps on 41 ends
+                       hold-buffer removal, SLVT cells to LVT, hold
+                       repair
+L6    top of run R18   the steps of L5                                 -25.2 ps on 33 ends
+L7    top of run R18   the steps of L6, give-back, flavour budget      -26.4 ps on 37 ends
+====  ===============  ==============================================  =========================
+
+Sign-off's frozen check keeps the clock tree's cells and places, and allows
+sizes, buffers, inverter pairs, cloned gates and swaps of like pins in the
+logic. No run cloned a gate or swapped like pins, and none had a move step
+of its own. The optimizer's move pass within the fence changed nothing on
+the failing ends in L2, and the 229 cells that the optimizer slid in L6
+were put back by the give-back step of L7. The runs therefore show that
+sizing, buffering, the optimizer, the give-back step and the return of
+flavours leave the request inputs short. They do not show that closing
+them needs a change that the ECO may not make. Run L1 was not repeated on
+the top of run R18, which release 1.0 signs off.

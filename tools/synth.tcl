@@ -43,8 +43,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The constraints source the sign-off clock-arrival helper
-read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
+# The constraints source the sign-off clock-arrival helper, and a
+# revision's constraints source the base's from a folder beside them
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Build

@@ -368,7 +368,8 @@ inside a slice and within 120 ps across the hierarchy.
 ----------------
 
 Wide registers with an enable are clocked through ``vmem_clock_gate``, which
-holds an ``ICGx1_ASAP7_75t_R`` cell. The cell's enable is the load condition
+holds an ``ICGx1_ASAP7_75t_R`` cell. The top's flow takes its gates in LVT
+before the clock tree is built (section 9.5). The cell's enable is the load condition
 ORed with the domain's reset, and its test enable is ``scan_en``. Every gated
 register is therefore clocked while reset is held and clears like any other
 (finding R5). A gated data register without a reset is allowed only where a
@@ -378,7 +379,8 @@ the wrapper (section 4.3).
 4.2 Clock tree
 --------------
 
-The top's tree takes each slice's clock pin as a sink with the insertion delay
+The top's tree is built of SLVT buffers, as the slices' trees are (section
+9.5). It takes each slice's clock pin as a sink with the insertion delay
 of the slice's view, whose clock-tree paths run from 128 to 200 ps at SS, and
 clocks the pins that much ahead of the top's registers. Every clock gate drives
 a subtree of its own, which the tree builder splits into four to six leaf
@@ -862,7 +864,55 @@ sizes, buffers, inverter pairs, cloned gates and swaps of like pins in the
 logic. Runs L2 to L7 tried sizing, buffering, the optimizer, a give-back step
 and the return of SLVT cells to LVT. They tried no cloned gates, swaps of like
 pins or cell moves of their own, so they do not show whether an ECO alone can
-close the request inputs. The base is being rebuilt for both budgets.
+close the request inputs.
+
+9.5 Base built for the late budgets
+-----------------------------------
+
+From release 1.1 the base top is built for both revisions' budgets, so that
+the late ECO only moves pins and mends what the move breaks. The changes
+and their reasons are listed below. Runs R19 to R22 record their effect
+(run record "Top runs R19 to R22: the base rebuilt for the late budgets").
+
+=============================  ===============================================
+Change                         Reason
+=============================  ===============================================
+Request stage RTL:             Run L7's sign-off report. Every failing end
+``req<p>_valid`` enters each   lay nine to twelve gates behind
+cone in its last gate. The     ``req<p>_valid``, which entered each cone at
+next ready is worked out for   its start, and the OR of the eight transfers
+no transfer, a transfer at     fed every port's next ready.
+another port and a load at
+this port, and the push
+selects last. The
+outstanding count selects
+between ``remaining`` and
+``remaining + 1``.
+Request stage RTL: one clock   A gate with a subtree of leaf buffers below it
+gate per 22 slot registers,    is clocked that much before its registers. The
+four per slot side             slot gates of release 1.0 stood 133 to 136 ps
+                               before the reference register, with enables
+                               from the ports.
+Implementation constraints     The late change. Synthesis and every stage up
+with the late budgets          to the eco time the request ports at 393 ps
+                               and the load-data outputs at 357 ps, the
+                               tighter of the two revisions' budgets. The
+                               final stage, the block's views and sign-off
+                               use the base's.
+Clock tree of SLVT buffers     The slices' trees are SLVT. With an LVT top
+                               tree the skew across the hierarchy read
+                               102.8 ps at SS against 66 to 69 ps at TT and
+                               FF (release 1.0).
+The top's clock gates in LVT   The wrapper's RVT gate takes 58 to 66 ps of
+before the tree                enable setup at SS, against 41 to 45 ps in LVT.
+=============================  ===============================================
+
+Every register keeps its name, and ``make equivalence-rtl`` proves the
+request stage equal to that of release 1.0 with the equivalence tool, in
+both directions and register by register. The request pins keep their
+places (section 9.3). No group of the tree is skewed on purpose, and after
+the tree the request stage's registers stand within 17 ps of the mean
+arrival (run R22: -6.0 to +9.4 ps).
 
 10 Power
 ========
@@ -1243,7 +1293,9 @@ The top outline is 8.64 um taller than that of run R4, because the spine of
 
 The first full sign-off of the top (run R4) called for the two changes below,
 which precede the freeze. From the freeze on, an RTL change needs a reason
-from a report, a review finding or a failing test.
+from a report, a review finding or a failing test. The one change since,
+to the request stage for release 1.1, keeps every port's cycle behaviour
+and every register's name, and its reason is given in section 9.5.
 
 ===================================  ============================================
 Change                               Reason

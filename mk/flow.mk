@@ -25,6 +25,15 @@ NETLIST_vmem       ?= $(BUILD)/vmem/synth/vmem.v
 # A level whose files source some from another folder lists them all.
 sdc_files = $(or $(SDC_FILES_$(1)),$(wildcard $(dir $(SDC_$(1)))*.sdc))
 
+# Synthesis and the stages up to the eco may work to tighter constraints
+# than sign-off's. The top's take the late change's port budgets, so that
+# its base layout leaves the late revision's ECO only the moved pins to
+# mend. The final stage and the abstracts time the sign-off constraints.
+IMPL_SDC_vmem_slice ?= $(SDC_vmem_slice)
+IMPL_SDC_vmem       ?= constraints/vmem_late/func.sdc
+impl_sdc_files = $(call sdc_files,$(1)) \
+                 $(filter-out $(call sdc_files,$(1)),$(wildcard $(dir $(IMPL_SDC_$(1)))*.sdc))
+
 # Folder and file name of a level. A second level may take the layout of a
 # first in a folder of its own, under the first one's name.
 level_dir  = $(or $(LEVEL_DIR_$(1)),$(BUILD)/$(1))
@@ -67,11 +76,11 @@ flow_env = FLOW_LEVEL=$(call level_stem,$(1)) FLOW_BUILD=$(call level_dir,$(1)) 
 define synth_rules
 $(BUILD)/$(1)/synth/inputs.sum: FORCE
 	@scripts/stamp.sh $$@ -s "$(TOOL_VERSIONS)" $(RTL_FILES) $(SYNTH_SCRIPT) \
-	  $(FLOW_COMMON) $(SETTINGS_$(1)) $(call sdc_files,$(1))
+	  $(FLOW_COMMON) $(SETTINGS_$(1)) $(call impl_sdc_files,$(1))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sum
 	@echo "synthesis of $(1)"
-	@$(call flow_env,$(1)) $(call synth_run,$(BUILD)/$(1)/synth/synth.log)
+	@$(call flow_env,$(1)) FLOW_SDC=$(IMPL_SDC_$(1)) $(call synth_run,$(BUILD)/$(1)/synth/synth.log)
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/$(1)/synth/synth.log
 endef
 
@@ -79,11 +88,11 @@ define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.sum: FORCE | $(call input_$(2),$(1))
 	@scripts/stamp.sh $$@ -s "$(TOOL_VERSIONS)" $(call input_$(2),$(1)) \
 	  $(call stage_script,$(2),$(1)) $(extra_$(2)) $(call stage_hook,$(2)) $(FLOW_COMMON) \
-	  $(SETTINGS_$(1)) $(call sdc_files,$(1))
+	  $(SETTINGS_$(1)) $(call impl_sdc_files,$(1))
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sum
 	@echo "$(2) of $(1)"
-	@$(call flow_env,$(1)) $(call pnr_run,$(firstword $(call stage_script,$(2),$(1))),$(BUILD)/$(1)/$(2)/$(2).log)
+	@$(call flow_env,$(1)) FLOW_SDC=$(IMPL_SDC_$(1)) $(call pnr_run,$(firstword $(call stage_script,$(2),$(1))),$(BUILD)/$(1)/$(2)/$(2).log)
 	@grep -E '^(worst slack|tns|Design area|$(2):)' $(BUILD)/$(1)/$(2)/$(2).log || true
 
 $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2)/$(1).odb ;

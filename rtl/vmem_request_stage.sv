@@ -33,6 +33,8 @@ module vmem_request_stage
 );
 
   localparam int SLOT_W     = 1 + TAG_W + ADDR_W + DATA_W;
+  localparam int GATE_BITS  = 22;
+  localparam int SLOT_GATES = (SLOT_W + GATE_BITS - 1) / GATE_BITS;
   localparam int OUTSTAND_W = TAG_W + 1;
 
   logic [PORTS-1:0] transfer;
@@ -42,16 +44,21 @@ module vmem_request_stage
 
   logic             skid_full;
   logic [PORTS-1:0] skid_valid;
-  logic             skid_full_next;
+  logic             skid_stays;
+  logic             skid_fills;
 
   logic [PORTS-1:0] ready_q;
   logic [PORTS-1:0] ready_next;
+  logic [PORTS-1:0] ready_gated;
   logic [PORTS-1:0] release_q;
 
   logic [PORTS*TAG_W-1:0] load_count;
 
   // Transfers
-  assign transfer      = req_valid & req_ready;
+  // The valid inputs arrive late in the cycle, so every cone below is built
+  // from registered terms first and takes req_valid in its last gate.
+  assign ready_gated   = ready_q & {PORTS{~port_rst}};
+  assign transfer      = req_valid & ready_gated;
   assign load_transfer = transfer & ~req_store;
   assign push          = |transfer;
   assign pop           = advance & head_full;
@@ -80,42 +87,58 @@ module vmem_request_stage
   end
 
   // Slot registers
+  // Each slot has one clock gate per group of GATE_BITS registers, so that
+  // each gate drives its registers without a buffer of the tree below it.
+  // A gate with a tree below it is clocked that much earlier, which the
+  // enable from req_valid can't afford.
   for (genvar p = 0; p < PORTS; p++) begin : g_slot
     logic [SLOT_W-1:0] incoming;
     logic [SLOT_W-1:0] head_slot;
     logic [SLOT_W-1:0] skid_slot;
     logic              head_load;
     logic              skid_load;
-    logic              head_clk;
-    logic              skid_clk;
+    logic              head_take;
+    logic              head_keep;
+    logic              skid_take;
 
     assign incoming = {req_store[p], load_count[p*TAG_W +: TAG_W], req_addr[p*ADDR_W +: ADDR_W], req_wdata[p*DATA_W +: DATA_W]};
 
-    assign skid_load = transfer[p] & head_full & ~pop;
-    assign head_load = skid_full ? (pop & skid_valid[p]) : (transfer[p] & (~head_full | pop));
+    assign head_take = ~skid_full & ready_gated[p] & (~head_full | pop);
+    assign head_keep = skid_full & pop & skid_valid[p];
+    assign skid_take = ready_gated[p] & head_full & ~pop;
+    assign head_load = (req_valid[p] & head_take) | head_keep;
+    assign skid_load = req_valid[p] & skid_take;
 
-    vmem_clock_gate u_head_gate (
-      .clk     (clk),
-      .enable  (head_load),
-      .rst     (rst),
-      .scan_en (scan_en),
-      .gclk    (head_clk)
-    );
+    for (genvar g = 0; g < SLOT_GATES; g++) begin : g_gate
+      localparam int LOW  = g * GATE_BITS;
+      localparam int BITS = (SLOT_W - LOW < GATE_BITS) ? SLOT_W - LOW : GATE_BITS;
 
-    vmem_clock_gate u_skid_gate (
-      .clk     (clk),
-      .enable  (skid_load),
-      .rst     (rst),
-      .scan_en (scan_en),
-      .gclk    (skid_clk)
-    );
+      logic head_clk;
+      logic skid_clk;
 
-    always_ff @(posedge skid_clk) begin
-      skid_slot <= incoming;
-    end
+      vmem_clock_gate u_head_gate (
+        .clk     (clk),
+        .enable  (head_load),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .gclk    (head_clk)
+      );
 
-    always_ff @(posedge head_clk) begin
-      head_slot <= skid_full ? skid_slot : incoming;
+      vmem_clock_gate u_skid_gate (
+        .clk     (clk),
+        .enable  (skid_load),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .gclk    (skid_clk)
+      );
+
+      always_ff @(posedge skid_clk) begin
+        skid_slot[LOW +: BITS] <= incoming[LOW +: BITS];
+      end
+
+      always_ff @(posedge head_clk) begin
+        head_slot[LOW +: BITS] <= skid_full ? skid_slot[LOW +: BITS] : incoming[LOW +: BITS];
+      end
     end
 
     assign head_store[p]                   = head_slot[SLOT_W-1];
@@ -170,22 +193,38 @@ module vmem_request_stage
     end
   end
 
+  // Ready is worked out for each case of this cycle's transfers ahead of
+  // them: no transfer at any port, a transfer at another port, and a load
+  // at this port. Without a push the skid only stays full, and with one it
+  // fills behind a held head. The push, which gathers all eight ports,
+  // selects last.
+  assign skid_stays = skid_full & ~pop;
+  assign skid_fills = skid_full ? ~pop : (head_full & ~pop);
+
   for (genvar p = 0; p < PORTS; p++) begin : g_limit
     logic [OUTSTAND_W-1:0] outstanding;
     logic [OUTSTAND_W-1:0] remaining;
+    logic [OUTSTAND_W-1:0] remaining_load;
     logic                  room_with_load;
     logic                  room_without_load;
+    logic                  ready_idle;
+    logic                  ready_push;
+    logic                  ready_load;
 
     assign remaining         = outstanding - OUTSTAND_W'(release_q[p]);
+    assign remaining_load    = remaining + 1'b1;
     assign room_with_load    = remaining < OUTSTAND_W'(TAGS - 1);
     assign room_without_load = ~remaining[OUTSTAND_W-1];
-    assign ready_next[p]     = ~threshold_hit & ~skid_full_next & (load_transfer[p] ? room_with_load : room_without_load);
+    assign ready_idle        = ~threshold_hit & ~skid_stays & room_without_load;
+    assign ready_push        = ~threshold_hit & ~skid_fills & room_without_load;
+    assign ready_load        = ~threshold_hit & ~skid_fills & room_with_load;
+    assign ready_next[p]     = push ? (load_transfer[p] ? ready_load : ready_push) : ready_idle;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         outstanding <= '0;
       end else begin
-        outstanding <= remaining + OUTSTAND_W'(load_transfer[p]);
+        outstanding <= load_transfer[p] ? remaining_load : remaining;
       end
     end
 
@@ -193,8 +232,6 @@ module vmem_request_stage
   end
 
   // Ready
-  assign skid_full_next = skid_full ? ~pop : (head_full & ~pop & push);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= '0;
@@ -208,7 +245,7 @@ module vmem_request_stage
   // the ports, so this output path does not wait for the main reset tree.
   // Transfers are taken from the gated ready, because the two synchronizers
   // may release one cycle apart.
-  assign req_ready = ready_q & {PORTS{~port_rst}};
+  assign req_ready = ready_gated;
 
   // Checks
   skid_closed : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(skid_full && push));

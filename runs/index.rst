@@ -77,7 +77,8 @@ slack check alone. G4 is the grid of feed pads, built at 8 threads in a
 folder of its own. R17 and R18 are the tops of the make signoff runs of
 commits 8ce0c04 and 1328478 (12 threads); R17's hold figure in sign-off is
 that of the shift mode at SS, and its run was stopped after the top's
-sign-off.
+sign-off. R19 to R22 rebuild the base from synthesis for the late budgets
+(``top_late_budgets``), R19 to R21 at 8 threads and R22 at 12.
 
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 Run    Stage     WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
@@ -116,6 +117,10 @@ R17    final     -10.3    -0.04    +25.7     ..       0 router violations       
 R17    sign-off  -9.9     ..       -3.0      ..       0 router violations            59,261      ``top_timing``
 R18    final     +3.3     0        +5.9      82.4%    0 router violations            59,559      ``top_timing``
 R18    sign-off  +3.4     0        +5.9      82.4%    0 router violations            59,559      ``top_timing``
+R19    final     +4.7     0        +5.4      ..       0 router violations            ..          ``top_late_budgets``
+R20    final     +5.1     0        +5.7      ..       0 router violations            ..          ``top_late_budgets``
+R21    final     +5.8     0        +5.7      ..       0 router violations            ..          ``top_late_budgets``
+R22    final     +7.2     0        +6.1      ..       0 router violations            ..          ``top_late_budgets``
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 
 3 Late revision

@@ -11,6 +11,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $kit_dont_use $no_twin $slow_gates]
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The RVT gate that the clock-gate wrapper names takes 58 to 66 ps of
+# enable setup at SS, against 41 to 45 ps in LVT. The request slots'
+# enables come from the request ports, so every gate of the top is taken
+# in LVT before the tree is built around it.
+set gates_swapped 0
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICGx\w+_ASAP7_75t_R$} $master]} {
+    replace_cell [$inst getName] [regsub {_R$} $master _L]
+    incr gates_swapped
+  }
+}
+puts "cts: $gates_swapped clock gates in LVT"
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

@@ -235,9 +235,12 @@ set setup_margin    0
 
 # The slices stay on the register tree. Their clock pins are sinks with
 # the insertion delay of their views, so the tree clocks them that much
-# ahead of the top's registers.
-set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer      BUFx12f_ASAP7_75t_L
+# ahead of the top's registers. The tree is built of the slice's SLVT
+# buffers. With LVT buffers the top's latency at SS was 0.38 ns, so the
+# 5% derates cost a port path 38 ps, and the skew across the hierarchy
+# grew at SS alone (102.8 ps against 66 to 69 ps at TT and FF).
+set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer      BUFx12f_ASAP7_75t_SL
 set cts_cluster_size     24
 set cts_cluster_diameter 30
 set cts_tool_options     {}
@@ -273,13 +276,13 @@ set eco_hold_margin    5
 # sign-off extracts it, and cells change threshold flavour only, which
 # keeps every place and wire. Ends below the trim margin get faster cells
 # on their worst paths, then clock cells of other flavours on their clock
-# paths, in two sweeps; the two dequeue-pulse ends of slice 3 had met with
+# paths, in three sweeps; the two dequeue-pulse ends of slice 3 had met with
 # 20 ps before the eco's nets were routed again and missed by 6 ps at
 # sign-off (run R15). The margin leaves room for the final stage and
 # sign-off, which time one corner a session.
 set eco_trim_margin    10
 set trim_extraction    openroad
-set trim_sweeps        2
+set trim_sweeps        3
 
 # At the trim's end SLVT cells whose outputs keep this slack (ps) as LVT go
 # back to LVT while the share is over a point under its limit

@@ -24,7 +24,7 @@ report_port_groups base $corner
 
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
   -to [get_ports {ld4_* ld5_* ld6_* ld7_*}] -format full_clock_expanded > $build/margins/${corner}_moved.rpt
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
   -from [get_ports {req*_valid req*_store req*_addr* req*_tag* req*_wdata*}] \
   -format full_clock_expanded > $build/margins/${corner}_request.rpt
 

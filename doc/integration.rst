@@ -242,8 +242,7 @@ scan chain 10          func    500 ps        500 ps         40%
 all ports              shift   4 ns          4 ns           40% of 10 ns
 =====================  ======  ============  =============  ======================
 
-Setup is met at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF. The
-base top misses SS setup at present (section 12).
+Setup is met at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
 
 The Liberty models are written from a copy of the constraints without the
 driving cells, each corner in a run of its own, so that the chip's own drivers

@@ -888,11 +888,13 @@ selects last. The
 outstanding count selects
 between ``remaining`` and
 ``remaining + 1``.
-Request stage RTL: one clock   A gate with a subtree of leaf buffers below it
-gate per 22 slot registers,    is clocked that much before its registers. The
-four per slot side             slot gates of release 1.0 stood 133 to 136 ps
-                               before the reference register, with enables
-                               from the ports.
+Request stage RTL: a clock     A gate with a subtree of leaf buffers below it
+gate for each third of a       is clocked that much before its registers. The
+slot's write data and one for  slot gates of release 1.0 stood 133 to 136 ps
+its store bit, tag and         before the reference register, with enables
+address, on each slot side     from the ports, and a gate whose registers
+                               spanned two fields still had a buffer below
+                               it (run R25).
 Implementation constraints     The late change. Synthesis and every stage up
 with the late budgets          to the eco time the request ports at 393 ps
                                and the load-data outputs at 357 ps, the
@@ -904,15 +906,18 @@ Clock tree of SLVT buffers     The slices' trees are SLVT. With an LVT top
                                102.8 ps at SS against 66 to 69 ps at TT and
                                FF (release 1.0).
 The top's clock gates in LVT   The wrapper's RVT gate takes 58 to 66 ps of
-before the tree                enable setup at SS, against 41 to 45 ps in LVT.
+before and after the tree      enable setup at SS, against 41 to 45 ps in LVT,
+                               and the tree builder sizes gates into RVT.
 =============================  ===============================================
 
 Every register keeps its name, and ``make equivalence-rtl`` proves the
 request stage equal to that of release 1.0 with the equivalence tool, in
 both directions and register by register. The request pins keep their
 places (section 9.3). No group of the tree is skewed on purpose, and after
-the tree the request stage's registers stand within 17 ps of the mean
-arrival (run R22: -6.0 to +9.4 ps).
+the tree the request stage's registers stand within 12 ps of the mean
+arrival (run R26: -3.8 to +11.8 ps). Timed against the late budgets before
+any ECO, run R26 meets the request inputs with 7.4 ps in hand at SS, the
+ready outputs with 38.3 ps and the load-data outputs with 73.0 ps.
 
 10 Power
 ========

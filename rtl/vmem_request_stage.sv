@@ -33,8 +33,9 @@ module vmem_request_stage
 );
 
   localparam int SLOT_W     = 1 + TAG_W + ADDR_W + DATA_W;
-  localparam int GATE_BITS  = 22;
-  localparam int SLOT_GATES = (SLOT_W + GATE_BITS - 1) / GATE_BITS;
+  localparam int DATA_GATES = 3;
+  localparam int DATA_BITS  = (DATA_W + DATA_GATES - 1) / DATA_GATES;
+  localparam int SLOT_GATES = DATA_GATES + 1;
   localparam int OUTSTAND_W = TAG_W + 1;
 
   logic [PORTS-1:0] transfer;
@@ -87,10 +88,11 @@ module vmem_request_stage
   end
 
   // Slot registers
-  // Each slot has one clock gate per group of GATE_BITS registers, so that
-  // each gate drives its registers without a buffer of the tree below it.
-  // A gate with a tree below it is clocked that much earlier, which the
-  // enable from req_valid can't afford.
+  // Each slot side has a clock gate for each third of the write data and
+  // one for the store bit, tag and address, so that each gate's registers
+  // stand together and the gate drives them without a buffer of the tree
+  // below it. A gate with a tree below it is clocked that much earlier,
+  // which the enable from req_valid can't afford.
   for (genvar p = 0; p < PORTS; p++) begin : g_slot
     logic [SLOT_W-1:0] incoming;
     logic [SLOT_W-1:0] head_slot;
@@ -110,8 +112,9 @@ module vmem_request_stage
     assign skid_load = req_valid[p] & skid_take;
 
     for (genvar g = 0; g < SLOT_GATES; g++) begin : g_gate
-      localparam int LOW  = g * GATE_BITS;
-      localparam int BITS = (SLOT_W - LOW < GATE_BITS) ? SLOT_W - LOW : GATE_BITS;
+      localparam int LOW  = (g < DATA_GATES) ? g * DATA_BITS : DATA_W;
+      localparam int HIGH = (g < DATA_GATES - 1) ? LOW + DATA_BITS : ((g < DATA_GATES) ? DATA_W : SLOT_W);
+      localparam int BITS = HIGH - LOW;
 
       logic head_clk;
       logic skid_clk;

@@ -89,10 +89,57 @@ setup) to clock its registers later, and the gate stands about 100 ps
 before the reference register, because the tree builder hangs it high
 enough to balance its registers. The late revision's ECO takes it on.
 
-4 Not met
+Sign-off's slack check on R22 with the late configuration (``-D
+revision=vmem``) read the same end at -8.4 ps, the ports 4 to 7 at their
+base pins +36.2 ps and hold +5.8 ps, within 1 ps of the flow.
+
+4 The last clock-gate enable
+============================
+
+The ECO may not change a gate's flavour, since sign-off's frozen check keeps
+the clock tree's masters (run record "Runs L2 to L7: late revision by ECO on
+the routed top", section 12), so the base was built again for that gate.
+
+===  ==========================================================================
+Run  Change
+===  ==========================================================================
+R23  The trim never gives a clock gate a slower flavour.
+R24  RVT gates are left out of every stage of the top.
+R25  The top's gates are taken in LVT once more after the tree is built,
+     R23 and R24 taken back.
+R26  The slot gates follow the fields: a gate for each third of the write
+     data and one for the store bit, tag and address.
+===  ==========================================================================
+
+=========================  ============  ============  ============  ============
+Figure                     R23           R24           R25           R26
+=========================  ============  ============  ============  ============
+Request inputs, late       -6.5 ps (1)   ..            -3.4 ps (1)   +7.4 ps (0)
+Ready outputs, late        +42.9 ps      ..            +44.0 ps      +38.3 ps
+Load-data outputs, late    +79.1 ps      ..            +91.9 ps      +73.0 ps
+Ports 4 to 7, late         +34.1 ps      ..            +52.6 ps      +46.7 ps
+Base setup, final SS       +4.1 ps       -0.5 ps       +5.9 ps       +11.4 ps
+Base hold, final FF        +5.9 ps       ..            +6.0 ps       +8.0 ps
+=========================  ============  ============  ============  ============
+
+The gate of R22 came out of the tree builder as ``ICGx2_ASAP7_75t_R`` in
+R22 and R23, though it went in as LVT: the builder sizes gates and picks
+their flavour. With RVT left out (R24) the tree changed and
+the base itself missed by 0.5 ps at SS, so R24 was not taken further. Taken
+back to LVT after the tree (R25), the gate's enable setup fell from 66 to
+52 ps, but the gate still stood about 90 ps before the reference register:
+its 22 registers, the upper third of the write data and two address bits,
+were spread wide enough that the builder put a buffer below the gate and
+hung the gate that much higher. R26 keeps each gate's registers within one
+field, and its request inputs meet the late budget with 7.4 ps in hand
+before any ECO, the ready outputs with 38.3 ps and the load-data outputs
+with 73.0 ps. Its own setup at SS rose to +11.4 ps and its hold at FF to
++8.0 ps. R26 is the base of release 1.1.
+
+5 Not met
 =========
 
-The target of +5 ps on the request inputs before any ECO is not met: R22
-misses it on one clock-gate enable by 12.6 ps. Request pins were not
-regrouped, since no run showed wires from the spread valid pins among the
-failing paths after R20.
+Runs R22 to R25 missed the target of +5 ps on the request inputs before
+any ECO on the one clock-gate enable. Request pins were not regrouped,
+since no run showed wires from the spread valid pins among the failing
+paths after R20.

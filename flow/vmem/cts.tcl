@@ -17,16 +17,20 @@ set_dont_use [concat $kit_dont_use $no_twin $slow_gates]
 # The RVT gate that the clock-gate wrapper names takes 58 to 66 ps of
 # enable setup at SS, against 41 to 45 ps in LVT. The request slots'
 # enables come from the request ports, so every gate of the top is taken
-# in LVT before the tree is built around it.
-set gates_swapped 0
-foreach inst [[block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^ICGx\w+_ASAP7_75t_R$} $master]} {
-    replace_cell [$inst getName] [regsub {_R$} $master _L]
-    incr gates_swapped
+# in LVT before the tree is built around it, and again after it, because
+# the tree builder sizes gates into RVT (run R22).
+proc gates_to_lvt {} {
+  set swapped 0
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICGx\w+_ASAP7_75t_R$} $master]} {
+      replace_cell [$inst getName] [regsub {_R$} $master _L]
+      incr swapped
+    }
   }
+  return $swapped
 }
-puts "cts: $gates_swapped clock gates in LVT"
+puts "cts: [gates_to_lvt] clock gates in LVT"
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -37,6 +41,7 @@ puts "cts: $gates_swapped clock gates in LVT"
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   {*}$cts_tool_options
+puts "cts: [gates_to_lvt] clock gates in LVT after the tree"
 detailed_placement
 
 # ----------------------------------------------------------------------------

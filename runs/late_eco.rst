@@ -550,3 +550,59 @@ sizing, buffering, the optimizer, the give-back step and the return of
 flavours leave the request inputs short. They do not show that closing
 them needs a change that the ECO may not make. Run L1 was not repeated on
 the top of run R18, which release 1.0 signs off.
+
+12 Runs L8 to L10: new steps, and the rebuilt base
+==================================================
+
+The stage gained three steps that the frozen logic allows, each run as a
+judged trial on the ends under 5 ps: swaps of like input pins, found from
+each cell's Liberty function, so that the late signal takes the faster pin;
+copies of a gate beside it, which take the late path's load off the gate;
+and moves of a cell towards its late load. The give-back step now stops
+once the count is under 2%, and takes no path below 20 ps, the base's own
+repair margin.
+
+====  ===============  ================================  ========================  ==========
+Run   Base             Steps                             Request inputs at SS      Count
+====  ===============  ================================  ========================  ==========
+L8    top of run R18   the steps of L7, swaps, copies,   -19.9 ps on 31 ends       2.46%
+                       moves, new give-back              (sign-off)
+L9    top of run R22   the steps of L7                   -7.7 ps on 1 end (final)  0.00%
+L10   top of run R22   the steps of L8                   -6.3 ps on 1 end (final)  0.19%
+L11   top of run R26   the steps of L8                   +11.4 ps (final)          0.46%
+====  ===============  ================================  ========================  ==========
+
+On the base of release 1.0 (L8) the copies gained most, 5 ps of worst
+slack and 100 ps of total negative slack, the swaps 27 ps of total
+negative slack, and no move was kept. The stage's timer stretches a moved
+cell's routed wires by the distance moved, so a move cannot show a gain
+before its nets are routed again. L8's SLVT share came out at 32.8%, over
+the limit, because the 20 ps floor keeps more of the optimizer's SLVT
+cells. The copies and swaps were not yet judged by the frozen and
+equivalence checks there.
+
+On the rebuilt base of run R22 one end is left, the enable of a head
+clock gate of slot 0. Its gate is an RVT cell (66 ps of enable setup) that
+the tree builder sized from LVT and hung high in the tree above a buffer of
+its own. A trial on a copy of L10's layout, with that gate in LVT and
+nothing else changed, failed sign-off's frozen check:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed, 130 s
+           fail clock_tree: 1 changes: u_request_stage.g_slot[0].g_gate[2].u_head_gate.u_icg
+                (was ICGx2_ASAP7_75t_R on clkbuf_leaf_9_clk.Y at 9.936 98.82 MX,
+                 is ICGx2_ASAP7_75t_L on clkbuf_leaf_9_clk.Y at 9.936 98.82 MX)
+
+The clock tree's cells keep their masters as well as their places, so the
+ECO may not change a gate's flavour, and the base was built again for that
+gate (run record "Top runs R19 to R22: the base rebuilt for the late
+budgets", section 4).
+
+On the top of run R26 the moved pins left every request input with 5.4 ps
+or more before the ECO, and its size step took the worst to +14.4 ps. The
+give-back step stopped at once, with 0.46% of the instances changed (one
+buffer removed, 268 cells resized, 257 of them in flavour alone). Swaps,
+copies and moves found no end under their margin. The final stage read SS
+setup +11.35 ps, hold +8.02 ps at FF and +26.77 ps at SS, and the SLVT
+share is 30.8% of 59,050 cells. The ECO stage took about 3 minutes.

@@ -226,3 +226,29 @@ mutants were not run again on this testbench.
 
    PASS  mutants      2 of 2 items passed, 963 s
            note: survivor 4 (all): rtl/vmem_broadcast_register.sv:49: ...
+
+6 Mutant 6 of release 1.1
+=========================
+
+The request stage of release 1.1 (specification, section 9.5) works out the
+next ready for each case of the cycle's transfers, so the draw's mutant 6 now
+lands in one of those cases. The design check's mutants run of the top on
+commit d7ab8f0 (three threads, 730 s) caught 28 of 30 mutants over all
+modules and 20 of 20 in control logic, with mutant 4 and this one surviving.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 730 s
+           note: survivor 4 (all): rtl/vmem_broadcast_register.sv:49: ...
+           note: survivor 6 (all): rtl/vmem_request_stage.sv:219: u_request_stage.g_limit[5].room_without_load
+                 stuck at 1 in '~threshold_hit & ~skid_fills & room_without_load', in the logic of
+                 u_request_stage.g_limit[5].ready_push
+
+The mutant keeps port 5 ready with 64 loads outstanding in a cycle in which
+another port transfers and port 5 does not load, so that port 5 may take a
+65th load. That changes a value which the Denbigh-VMEM Interface
+Specification defines (section 3.5), so no miter can show it harmless. The
+testbench never holds a port at 64 outstanding loads while another port
+transfers, and the testbench is locked from release 1.1 on, so this mutant
+stays a listed weakness with a row of its own in ``signoff/pending``. No
+miter was written for it.

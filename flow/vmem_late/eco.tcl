@@ -556,18 +556,16 @@ proc report_changes {title} {
 
 # Run L6's optimizer resized 2,371 cells and added 224 buffers to take the
 # request inputs from -58.2 to -25.2 ps, and its count of 5.76% failed the
-# 3% of the ECO. It repairs every port path under its 20 ps margin, and
-# rows of its logs show the changes of many paths that end with room to
-# spare. Each change of the steps above is taken back, one at a time, where
-# the design's worst and total setup slack get no worse, hold keeps its
-# margin, and the paths through the cell and through the drivers of its
-# inputs keep the give-back floor, or what they had if that was less.
-# Cells whose paths have the most slack go first.
+# 3% of the ECO. Each change of the steps above is taken back, one at a
+# time and those whose paths have the most slack first, until the count is
+# under the give-back target. A change stays taken back where the design's
+# worst and total setup slack get no worse, hold keeps its margin, and the
+# paths through the cell and through the drivers of its inputs keep the
+# give-back floor, or what they had if that was less.
 
-# Setup slack of the paths through a cell and the drivers of its inputs, in
-# ps; nothing for a cell that func mode leaves untimed
-proc local_slack {name} {
-  set slack {}
+# Pins whose setup slack covers every path through a cell: its own and the
+# outputs that drive its inputs
+proc watched_pins {name} {
   set cell [get_cells -quiet $name]
   if {$cell eq ""} {
     return {}
@@ -579,7 +577,18 @@ proc local_slack {name} {
       lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
     }
   }
-  foreach pin $pins {
+  lmap pin $pins {get_full_name $pin}
+}
+
+# Least setup slack of the pins that still exist, in ps; nothing where func
+# mode leaves them untimed
+proc local_slack {pins} {
+  set slack {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
     set value [get_property $pin slack_max]
     if {$value > 1e6} {
       continue
@@ -593,19 +602,17 @@ proc local_slack {name} {
 
 # Whether a change taken back keeps the design's figures and the local
 # floor
-proc give_back_holds {figures local} {
+proc give_back_holds {figures pins before} {
   if {![step_gains $figures]} {
     return 0
   }
-  if {$local eq ""} {
-    return 1
-  }
-  set after [local_slack [lindex $local 0]]
-  expr {$after eq "" || $after >= min([lindex $local 1], $::eco_giveback_floor) - 0.05}
+  set after [local_slack $pins]
+  expr {$before eq "" || $after eq "" || $after >= min($before, $::eco_giveback_floor) - 0.05}
 }
 
-proc give_back {} {
+proc give_back {changes cells} {
   lassign [eco_changes] added removed resized moved
+  set target [expr {$::eco_giveback_target * $cells}]
   # Moved cells only slid by a few sites beside resized or new ones, and go
   # back to their places; the legalizer then moves only changed cells
   foreach name $moved {
@@ -613,27 +620,33 @@ proc give_back {} {
     lassign [dict get $::base_cells $name] master x y orient
     $inst setOrient $orient
     $inst setLocation $x $y
+    incr changes -1
   }
   set order {}
   foreach name $resized {
-    set slack [local_slack $name]
+    set slack [local_slack [watched_pins $name]]
     lappend order [list [expr {$slack eq "" ? 1e9 : $slack}] $name]
   }
   set resets 0
   set refused 0
   foreach entry [lsort -real -decreasing -index 0 $order] {
+    if {$changes < $target} {
+      break
+    }
     set name    [lindex $entry 1]
     set inst    [[block] findInst $name]
     set current [[$inst getMaster] getName]
-    set local   [list $name [lindex $entry 0]]
     set place   [list {*}[$inst getLocation] [$inst getOrient]]
+    set pins    [watched_pins $name]
+    set before  [local_slack $pins]
     set figures [step_figures]
     lassign [dict get $::base_cells $name] master x y orient
     replace_cell $name $master
     $inst setOrient $orient
     $inst setLocation $x $y
-    if {[give_back_holds $figures $local]} {
+    if {[give_back_holds $figures $pins $before]} {
       incr resets
+      incr changes -1
     } else {
       replace_cell $name $current
       $inst setOrient [lindex $place 2]
@@ -643,33 +656,393 @@ proc give_back {} {
   }
   set removals 0
   foreach name $added {
+    if {$changes < $target} {
+      break
+    }
     set inst [[block] findInst $name]
     if {$inst eq "NULL" || ![get_property [get_lib_cells -of_objects [get_cells $name]] is_buffer]} {
       continue
     }
+    set pins    [watched_pins $name]
+    set before  [local_slack $pins]
     set figures [step_figures]
     trial_open
     # remove_buffers with no name strips every buffer of the design
     remove_buffers [list $name]
-    if {[step_gains $figures]} {
+    if {[give_back_holds $figures $pins $before]} {
       trial_keep
       incr removals
+      incr changes -1
     } else {
       trial_undo
       incr refused
     }
   }
-  puts "eco: [llength $moved] cells back in place, $resets sizes and $removals buffers taken\
-    back, $refused kept"
+  puts [format "eco: %d cells back in place, %d sizes and %d buffers taken back, %d kept,\
+    %.2f%% of the cells changed, target %.1f%%" [llength $moved] $resets $removals $refused \
+    [expr {100.0 * $changes / $cells}] [expr {100 * $::eco_giveback_target}]]
 }
 
-report_changes repair
+lassign [report_changes repair] changes cells
 set before [step_figures]
 trial_open
-give_back
+give_back $changes $cells
 judge_step give-back $before
 report_changes give-back
 report_port_groups give-back SS+FF
+
+# ----------------------------------------------------------------------------
+# Edits of the worst paths
+# ----------------------------------------------------------------------------
+
+# Pin swaps, gate copies and cell moves keep the logic, so the frozen check
+# allows them. They work on the ends under the edit margin, worst first,
+# like the sizes: each end takes its best edit until it meets the margin,
+# no edit gains a picosecond, or the budget of changes is spent. Every edit
+# is tried in a trial of its own, some ten seconds an end for each step, so
+# the edit margin is kept below the repair's own.
+
+# Cells that an edit may touch: no register, clock gate, clock cell, port
+# buffer or cell held by dont_touch
+proc editable {inst} {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"
+      || [dict exists $::clock_cell_names [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])
+        && [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Place of a timing pin in dbu: a port's pin, or the centre of its cell
+proc pin_place {pin} {
+  if {[$pin is_top_level_port]} {
+    return [lrange [[[block] findBTerm [get_full_name $pin]] getFirstPinLocation] 1 2]
+  }
+  centre [[block] findInst [get_full_name [$pin instance]]]
+}
+
+# Each editable cell of a path, as its name, input and output pin, the
+# places of the pin that drives the input and of the path's next pin, and
+# that pin as cell and pin name (nothing for a port)
+proc path_arcs {path} {
+  set points [lmap point [get_property $path points] {get_property $point pin}]
+  set arcs {}
+  for {set index 2} {$index < [llength $points] - 1} {incr index} {
+    set pin [lindex $points $index]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set input [lindex $points [expr {$index - 1}]]
+    set inst  [[block] findInst [get_full_name [$pin instance]]]
+    if {![editable $inst] || [$input is_top_level_port]} {
+      continue
+    }
+    set next [lindex $points [expr {$index + 1}]]
+    set load {}
+    if {![$next is_top_level_port]} {
+      set load [list [[[block] findInst [get_full_name [$next instance]]] getName] \
+        [get_property $next lib_pin_name]]
+    }
+    lappend arcs [list [$inst getName] [get_property $input lib_pin_name] \
+      [get_property $pin lib_pin_name] [pin_place [lindex $points [expr {$index - 2}]]] \
+      [pin_place $next] $load]
+  }
+  return $arcs
+}
+
+# Edit that gains the most at the end, of those that edits_of offers for
+# the cells of its worst path, made where it gains a picosecond or more and
+# the design's worst and total slack and its hold margin keep
+proc best_edit {end edits_of} {
+  set path    [worst_path $end]
+  set gain    [expr {[get_property $path slack] + 1.0}]
+  set figures [step_figures]
+  set best    {}
+  foreach arc [path_arcs $path] {
+    foreach edit [$edits_of {*}$arc] {
+      trial_open
+      eval $edit
+      set slack [end_slack $end]
+      if {$slack > $gain && [step_gains $figures]} {
+        set best $edit
+        set gain $slack
+      }
+      trial_undo
+    }
+  }
+  if {$best ne {}} {
+    eval $best
+  }
+  return $best
+}
+
+# Changes left in the budget
+proc budget_left {} {
+  lassign [eco_changes] added removed resized moved
+  set cells 0
+  dict for {name state} $::base_cells {
+    if {![regexp {^(FILLER|FILLERxp5|DECAPx\d+|TAPCELL)_} [lindex $state 0]]} {
+      incr cells
+    }
+  }
+  expr {int(floor($::eco_change_max * $cells)) - [llength $added] - $removed - [llength $resized] \
+    - [llength $moved]}
+}
+
+# Number of edits made
+proc edit_ends {edits_of} {
+  set ends [lmap path [fence_paths $::eco_edit_margin] {
+    get_full_name [get_property $path endpoint]
+  }]
+  set edits 0
+  foreach end $ends {
+    for {set count 0} {$count < 10 && [end_slack $end] < $::eco_edit_margin} {incr count} {
+      if {[budget_left] <= 0} {
+        return $edits
+      }
+      if {[best_edit $end $edits_of] eq ""} {
+        break
+      }
+      incr edits
+    }
+  }
+  return $edits
+}
+
+# Every other cell is locked while an edited cell is legalized, so that
+# the legalizer moves it alone. Returns the cells to unlock.
+proc lock_cells {} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {names} {
+  foreach name $names {
+    set inst [[block] findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+proc place_cell {inst x y} {
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Pin swaps
+# ----------------------------------------------------------------------------
+
+# Two inputs are alike where the cell's function stays the same with their
+# values exchanged. Liberty writes functions with ! * + ^ and parentheses.
+proc like_pins {master output first second} {
+  set key [list $master $output $first $second]
+  if {[dict exists $::like_pin_pairs $key]} {
+    return [dict get $::like_pin_pairs $key]
+  }
+  set function [get_property [lindex [get_lib_pins */$master/$output] 0] function]
+  set names    [lsort -unique [regexp -all -inline {[A-Za-z_]\w*} $function]]
+  set formula  [regsub -all {([A-Za-z_]\w*)} [string map {* && + ||} $function] {$value(\1)}]
+  set like     [expr {$first in $names && $second in $names}]
+  for {set bits 0} {$like && $bits < (1 << [llength $names])} {incr bits} {
+    foreach name $names {
+      set value($name) [expr {($bits >> [lsearch $names $name]) & 1}]
+    }
+    set plain [expr $formula]
+    lassign [list $value($first) $value($second)] value($second) value($first)
+    set like [expr {$plain == [expr $formula]}]
+  }
+  dict set ::like_pin_pairs $key $like
+  return $like
+}
+set like_pin_pairs {}
+
+proc swap_pins {name first second} {
+  set inst  [[block] findInst $name]
+  set one   [$inst findITerm $first]
+  set other [$inst findITerm $second]
+  set nets  [list [$one getNet] [$other getNet]]
+  $one disconnect
+  $other disconnect
+  $one connect [lindex $nets 1]
+  $other connect [lindex $nets 0]
+}
+
+# The late input takes each like pin of its cell in turn
+proc swap_edits {name input output from to load} {
+  set inst   [[block] findInst $name]
+  set master [[$inst getMaster] getName]
+  set edits  {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin ne $input && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && [like_pins $master $output $input $pin]} {
+      lappend edits [list swap_pins $name $input $pin]
+    }
+  }
+  return $edits
+}
+
+set before [step_figures]
+trial_open
+set swaps [edit_ends swap_edits]
+puts "eco: $swaps pin swaps"
+judge_step swap $before
+report_changes swap
+report_port_groups swap SS+FF
+
+# ----------------------------------------------------------------------------
+# Gate copies
+# ----------------------------------------------------------------------------
+
+# A copy has the master and inputs of its gate and takes over some of the
+# gate's loads, so that the path's next pin sees a smaller load. It takes
+# either the loads that lie nearer the gate than the path's next pin, or
+# every load but that pin, and stands beside the gate or at the centre of
+# its loads. Beside the gate it keeps the input wires short, which gained
+# more on the ready registers.
+proc clone_gate {name loads beside} {
+  set inst  [[block] findInst $name]
+  set index 0
+  while {[[block] findInst ${name}_copy$index] ne "NULL"} {
+    incr index
+  }
+  set clone [odb::dbInst_create [block] [$inst getMaster] ${name}_copy$index]
+  set net   [odb::dbNet_create [block] ${name}_copy${index}_net]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm $pin] connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      [$clone findITerm $pin] connect $net
+    }
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign $load cell pin
+    set iterm [[[block] findInst $cell] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+    lassign [centre [$iterm getInst]] load_x load_y
+    set x [expr {$x + $load_x / double([llength $loads])}]
+    set y [expr {$y + $load_y / double([llength $loads])}]
+  }
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $clone setOrient [$inst getOrient]
+  if {$beside} {
+    place_cell $clone {*}[$inst getLocation]
+  } else {
+    place_cell $clone [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  }
+}
+
+proc clone_edits {name input output from to load} {
+  set inst    [[block] findInst $name]
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $outputs] != 1 || $load eq ""} {
+    return {}
+  }
+  lassign [centre $inst] gate_x gate_y
+  lassign $to next_x next_y
+  set near {}
+  set others {}
+  foreach iterm [[[lindex $outputs 0] getNet] getITerms] {
+    set cell [[$iterm getInst] getName]
+    set pin  [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [list $cell $pin] eq $load} {
+      continue
+    }
+    lassign [centre [$iterm getInst]] x y
+    lappend others [list $cell $pin]
+    if {hypot($x - $gate_x, $y - $gate_y) < hypot($x - $next_x, $y - $next_y)} {
+      lappend near [list $cell $pin]
+    }
+  }
+  set edits {}
+  foreach loads [lsort -unique [list $near $others]] {
+    if {$loads ne {}} {
+      lappend edits [list clone_gate $name $loads 1] [list clone_gate $name $loads 0]
+    }
+  }
+  return $edits
+}
+
+set locked [lock_cells]
+set before [step_figures]
+trial_open
+set clones [edit_ends clone_edits]
+puts "eco: $clones gates copied"
+judge_step copy $before
+unlock_cells $locked
+report_changes copy
+report_port_groups copy SS+FF
+
+# ----------------------------------------------------------------------------
+# Cell moves
+# ----------------------------------------------------------------------------
+
+# A cell on a late path moves to the nearest point of the line from the pin
+# that drives it to the path's next pin, at most eco_move_max um, and is
+# legalized there. Note that the timer takes the routed wires of a moved
+# cell as stretched by the distance moved, so only a move on wires not yet
+# routed, such as those of new copies, can show a gain here.
+proc move_cell {name x y} {
+  place_cell [[block] findInst $name] $x $y
+}
+
+proc move_edits {name input output from to load} {
+  set inst [[block] findInst $name]
+  lassign [$inst getLocation] x y
+  lassign [centre $inst] centre_x centre_y
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set length [expr {double(($to_x - $from_x) ** 2 + ($to_y - $from_y) ** 2)}]
+  if {$length == 0} {
+    return {}
+  }
+  set share    [expr {(($centre_x - $from_x) * ($to_x - $from_x)
+                      + ($centre_y - $from_y) * ($to_y - $from_y)) / $length}]
+  set share    [expr {min(max($share, 0.0), 1.0)}]
+  set dx       [expr {$from_x + $share * ($to_x - $from_x) - $centre_x}]
+  set dy       [expr {$from_y + $share * ($to_y - $from_y) - $centre_y}]
+  set distance [expr {hypot($dx, $dy)}]
+  if {$distance < [dbu 0.5]} {
+    return {}
+  }
+  set scale [expr {min(1.0, [dbu $::eco_move_max] / $distance)}]
+  list [list move_cell $name [expr {$x + $scale * $dx}] [expr {$y + $scale * $dy}]]
+}
+
+set locked [lock_cells]
+set before [step_figures]
+trial_open
+set moves [edit_ends move_edits]
+puts "eco: $moves cells moved"
+judge_step move $before
+unlock_cells $locked
+report_changes move
+report_port_groups move SS+FF
 
 # ----------------------------------------------------------------------------
 # Flavours

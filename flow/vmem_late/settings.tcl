@@ -34,7 +34,16 @@ set moved_span      $load_north_span
 
 # The ECO may add, resize or move 3% of the top's instances. Its steps keep
 # to 2.5%, which leaves room for cells that the legalizer moves after them.
-# A change is taken back where the paths through the cell and its drivers
-# keep this floor in ps, or what they had if that was less.
 set eco_change_max      0.025
-set eco_giveback_floor  5
+
+# The give-back step stops once the count is under its target, which
+# leaves the edits of the worst paths and the flavour step room within the
+# budget above. It takes no path below the base's own repair margins, or
+# below what the path had if that was less.
+set eco_giveback_target 0.02
+set eco_giveback_floor  [expr {max($eco_setup_margin, $eco_trim_margin)}]
+
+# Pin swaps, gate copies and cell moves take the ends under this margin
+# (ps), and a cell on a late path moves at most eco_move_max um
+set eco_edit_margin     5
+set eco_move_max        10

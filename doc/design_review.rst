@@ -135,17 +135,24 @@ runs pass with the launch rule of R11.
        revisions. The placement flow holds every load-data register beside
        its pin in the east strip, so their clock leaves stand there from the
        start, and the moved ports meet the tighter load-data budget. The ECO
-       moves pins and adds buffers only. The base is being rebuilt for both
-       budgets (Denbigh-VMEM Specification, section 9.4).
+       moves pins and adds buffers only. From release 1.1 the base is built
+       for both budgets (Denbigh-VMEM Specification, section 9.5): the
+       request stage takes ``req<p>_valid`` in the last gate of each cone,
+       each slot side has a clock gate for each third of its write data and
+       one for its other fields, synthesis and every stage up to the eco
+       time the late budgets, and the top's clock tree is built of SLVT
+       buffers with its clock gates in LVT.
      - top placement runs T5 to T13 (registers held beside their pins), and
        late runs L2 to L7, in which the moved ports meet their 357 ps in
-       sign-off (+4.4 ps in run L7, the release's). Open for the request
-       budget. Run L1 read the base of run R6 only and was not repeated on
-       run R18. Runs L2 to L7 tried sizing, buffering, the optimizer, a
-       give-back step and the return of SLVT cells to LVT, and left the
-       request inputs 26.4 ps short at SS on 37 ends (run L7). No run tried
-       cloned gates or swaps of like pins, which sign-off's frozen logic
-       allows, or cell moves of its own.
+       sign-off (+4.4 ps in run L7, release 1.0's). Run L1 read the base of
+       run R6 only and was not repeated on run R18. Runs L2 to L7 tried
+       sizing, buffering, the optimizer, a give-back step and the return of
+       SLVT cells to LVT, and left the request inputs 26.4 ps short at SS on
+       37 ends (run L7), without cloned gates, swaps of like pins or cell
+       moves of their own. The rebuilt base of run R26 meets the late
+       budgets before any ECO (request inputs +7.4 ps, ready +38.3 ps, load
+       data +73.0 ps at SS), and the late ECO on it (run L11) meets every
+       budget in the flow with 0.46% of the top's instances changed.
    * - R9
      - H
      - At a cut over column 1 about 2,550 wires ran along a 10 um spine with

@@ -134,7 +134,11 @@ hung the gate that much higher. R26 keeps each gate's registers within one
 field, and its request inputs meet the late budget with 7.4 ps in hand
 before any ECO, the ready outputs with 38.3 ps and the load-data outputs
 with 73.0 ps. Its own setup at SS rose to +11.4 ps and its hold at FF to
-+8.0 ps. R26 is the base of release 1.1.
++8.0 ps. Sign-off's slack check with the late configuration (``-D
+revision=vmem``) read the request inputs at +8.3 ps, the outputs at
++37.5 ps and hold at +8.0 ps, and failed only on the late revision's
+pending row, under which nothing failed any more. R26 is the base of
+release 1.1.
 
 5 Not met
 =========

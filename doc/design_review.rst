@@ -152,7 +152,11 @@ runs pass with the launch rule of R11.
        moves of their own. The rebuilt base of run R26 meets the late
        budgets before any ECO (request inputs +7.4 ps, ready +38.3 ps, load
        data +73.0 ps at SS), and the late ECO on it (run L11) meets every
-       budget in the flow with 0.46% of the top's instances changed.
+       budget with 0.46% of the top's instances changed: in the make
+       signoff run of commit 63932b9 (release 1.1) the late revision reads
+       SIGNOFF PASS, with SS setup +11.5 ps over every end and +37.1 ps on
+       its outputs. The skew across the hierarchy reads 87.8 ps at SS
+       against 63.4 ps at TT and 58.0 ps at FF there.
    * - R9
      - H
      - At a cut over column 1 about 2,550 wires ran along a 10 um spine with

@@ -54,17 +54,16 @@ registers, measured on the routed block with extracted wires.
 Clock      Corner  Earliest     Latest       Mean arrival      Mean arrival,
                                                                sign-off
 =========  ======  ===========  ===========  ================  ================
-``clk``    SS      294.6 ps     415.0 ps     381.9 ps          381.8 ps
-``clk``    FF      187.9 ps     261.9 ps     235.1 ps          ..
-``hclk``   SS      101.3 ps     121.9 ps     135.6 ps          ..
-``hclk``   FF      64.1 ps      80.2 ps      79.9 ps           ..
+``clk``    SS      296.8 ps     398.6 ps     366.2 ps          366.1 ps
+``clk``    FF      194.3 ps     258.8 ps     241.8 ps          ..
+``hclk``   SS      88.5 ps      99.2 ps      111.1 ps          ..
+``hclk``   FF      58.5 ps      67.9 ps      68.6 ps           ..
 =========  ======  ===========  ===========  ================  ================
 
-These are the figures of run R18 (the hand-off views of the base revision,
-built from the make signoff runs of commits 1328478 and 802a5fe, whose clock
-tables agree); sign-off reports only the mean at SS of ``clk``. The late
-revision's clock table gives the same means (``clk`` 381.9 ps at SS and
-235.1 ps at FF), as its clock tree is the base's.
+These are the figures of run R26 (the hand-off views of the base revision,
+built from the make signoff run of commit 63932b9, release 1.1); sign-off
+reports only the mean at SS of ``clk``. The late revision's clock table
+gives the same means (``clk`` 366.2 ps at SS and 241.8 ps at FF), as its clock tree is the base's.
 
 The earliest ``clk`` path ends in a slice, whose registers the top's tree
 reaches first. The models' tables run from 0 to 303 ps of slew at the pin, so
@@ -83,7 +82,7 @@ mean arrival of the hand-off views and sign-off's figure differ by less than
 Every port budget of section 7 counts from the mean clock arrival at the
 top's own registers, which the constraints represent by the register nearest
 that mean. An input budget of 321 ps therefore means that the data must arrive
-at the pin within 321 ps of a ``clk`` edge taken 381.9 ps after the edge at the
+at the pin within 321 ps of a ``clk`` edge taken 366.2 ps after the edge at the
 ``clk`` pin (SS). The Liberty models contain this reference in their arcs, so
 that a chip timed with them needs no latency of its own for the block. The
 clock tree of the chip must deliver ``clk`` to the block's pin earlier than to
@@ -162,7 +161,10 @@ bus must keep the rules below.
 ======
 
 The signal pins of the base revision are listed below by interface, as its
-pin table gives them. Positions are pin centres along the edge, in um from the
+pin table of release 1.1 gives them (``make handoff`` on the make signoff run
+of commit 63932b9). These notes gave for release 1.0 ``req4_*`` at y
+156.108 to 164.364 um, ``ld2_*`` at y 134.316 to 140.460 um and ``hclk`` on
+M7 at x 1.808 um; every other group stands where it stood. Positions are pin centres along the edge, in um from the
 south-west corner of the block. Within a group the pins follow the port list of
 the RTL (for a request port ``valid``, ``ready``, ``store``, ``addr``, ``tag``
 and ``wdata``, for a load-data port ``valid`` and ``data``, for the AHB-Lite
@@ -176,7 +178,7 @@ Pins                            Count  Edge    Layer  Position (um)
 ``req1_*``                      87     west    M4     y 63.084 to 71.340
 ``req2_*``                      87     west    M4     y 98.796 to 107.052
 ``req3_*``                      87     west    M4     y 134.508 to 142.764
-``req4_*``                      87     west    M4     y 156.108 to 164.364
+``req4_*``                      87     west    M4     y 155.244 to 163.500
 ``req5_*``                      87     west    M4     y 179.532 to 187.788
 ``req6_*``                      87     west    M4     y 215.244 to 223.500
 ``req7_*``                      87     west    M4     y 250.956 to 259.212
@@ -184,13 +186,13 @@ AHB-Lite                        86     west    M4     y 286.572 to 294.732
 ``rst_n``, ``hresetn``          2      west    M4     y 294.828, 294.924
 ``ld0_*``                       65     east    M4     y 54.252 to 60.396
 ``ld1_*``                       65     east    M4     y 114.636 to 120.780
-``ld2_*``                       65     east    M4     y 134.316 to 140.460
+``ld2_*``                       65     east    M4     y 134.892 to 141.036
 ``ld3_*``                       65     east    M4     y 182.316 to 188.460
 ``ld4_*``                       65     east    M4     y 242.700 to 248.844
 ``ld5_*``                       65     east    M4     y 262.668 to 268.812
 ``ld6_*``                       65     east    M4     y 282.732 to 288.876
 ``ld7_*``                       65     east    M4     y 302.700 to 308.844
-``hclk``                        1      north   M7     x 1.808
+``hclk``                        1      north   M5     x 1.260
 ``scan_*``                      23     north   M5     x 251.052 to 253.164
 ``clk``                         1      north   M7     x 254.160
 ==============================  =====  ======  =====  =====================
@@ -208,7 +210,7 @@ netlist flat.
 The late revision moves load-data ports 4 to 7, in order, to the eastmost
 80 um of the north edge (section 10), port 4 westmost. Every other pin keeps
 its place. The positions below are those of the late revision's pin table
-(``make handoff REVISION=late`` on the make signoff run of commit 802a5fe);
+(``make handoff REVISION=late`` on the make signoff run of commit 63932b9);
 each port runs from its ``valid`` pin at the west end through ``data[0]`` to
 ``data[63]`` at the east end, two tracks apart, on the north edge at
 y = 322.608 um (M5) or 322.615 um (M7).
@@ -253,13 +255,15 @@ models' minimum period on each clock is listed below.
 =========  ==========  ==========  ==========  ===========
 Model      Clock       SS          TT          FF
 =========  ==========  ==========  ==========  ===========
-``vmem``   ``clk``     870.9 ps    674.6 ps    568.8 ps
-``vmem``   ``hclk``    686.0 ps    464.1 ps    345.3 ps
-slice      ``clk``     712.4 ps    580.9 ps    555.9 ps
+``vmem``   ``clk``     709.2 ps    552.9 ps    469.5 ps
+``vmem``   ``hclk``    774.4 ps    540.9 ps    409.7 ps
+slice      ``clk``     706.1 ps    568.4 ps    546.3 ps
 =========  ==========  ==========  ==========  ===========
 
-The SS model of the top therefore fails a 0.714 ns ``clk`` at the chip until
-the top's SS setup miss is closed. The models leave out the constraints'
+These are the models of the base revision's hand-off views of release 1.1
+(``make handoff`` on the make signoff run of commit 63932b9). The SS models
+meet a 0.714 ns ``clk`` with 4.8 ps to spare at the top and 7.9 ps in the
+slice, and the top's a 1.25 ns ``hclk`` with 475.6 ps. The models leave out the constraints'
 exceptions that name a ``-through`` or ``-to`` point, which are the bounds on
 the crossings between ``clk`` and ``hclk`` inside the block, so they may be
 tighter than the block. The chip may instead time the block flat from its
@@ -328,18 +332,18 @@ run.
 Part                        Power      Current at 0.70 V
 ==========================  =========  ===================
 eight slices                566.0 mW   809 mA
-top cells                   53.1 mW    76 mA
-block                       619.1 mW   884 mA
+top cells                   53.5 mW    76 mA
+block                       619.5 mW   885 mA
 ==========================  =========  ===================
 
 The macros' share is only what their Liberty states, so these figures are
 estimates. The static IR drop of the block may be at most 2% of the supply on
 each rail, counted from its M9 straps, of which 1% falls in the slices and 1%
 in the top. The chip's own drop from its supplies to the straps comes on top.
-The slice reads 0.84% on ``VDD`` and 0.81% on ``VSS``, the top 0.63% and
-0.94% with the slices' current, 1.47% and 1.75% together (make signoff runs
-of commits 1328478 and 802a5fe, slice run 29, top run R18). The late
-revision reads 0.63% and 0.94% (run L7).
+The slice reads 0.84% on ``VDD`` and 0.81% on ``VSS``, the top 0.76% and
+0.86% with the slices' current, 1.61% and 1.68% together (make signoff run
+of commit 63932b9, release 1.1: slice run 29, top run R26). The late
+revision reads 0.76% and 0.86% (run L11).
 
 10 Late-change revision
 =======================
@@ -356,12 +360,16 @@ revision makes two changes as an ECO on the routed base:
 The clock tree, the flip-flops and the RTL are unchanged, and at most 3% of
 each level's instances are added, resized or moved. The late revision is proven
 equivalent to the frozen RTL and is judged against the new budgets, which it
-misses on the request inputs (section 12). Its ECO (run L7) changed 1.31% of
-the top's instances (78 added, 2 removed, 703 resized, 412 of them in
-threshold flavour only) and none of the slice's. The base revision does not
-meet the late budgets: timed against them, its request inputs miss by 58 ps
-at SS (before the ECO's repair), so the chip's timing must assume the
-budgets of the revision that it receives. The pin order of the moved ports is given in the
+meets (release 1.1). Its ECO (run L11) changed 0.46% of the top's instances
+(1 buffer removed, 268 cells resized, 257 of them in threshold flavour only)
+and none of the slice's. From release 1.1 the base revision is built for
+both revisions' budgets (Denbigh-VMEM Specification, section 9.5): timed
+against the late budgets with ports 4 to 7 at their late pins, before the
+ECO, its request inputs meet them with 7.4 ps in hand at SS, the ready
+outputs with 38.3 ps and the load-data outputs with 73.0 ps (run R26). Its
+sign-off is nevertheless at the base budgets of section 7 and its own pins,
+so the chip's timing must assume the budgets of the revision that it
+receives. The pin order of the moved ports is given in the
 Denbigh-VMEM Interface Specification, section 4.4.
 
 11 Hand-off views
@@ -415,18 +423,19 @@ the layout.
 12 Open items
 =============
 
-The items below are open, as the make signoff run of commit 802a5fe, from
-which release 1.0 is built (slice run 29, top run R18, late revision L7),
-reads them. The base revision signs off at both levels.
+The items below are open, as the make signoff run of commit 63932b9, from
+which release 1.1 is built (slice run 29, top run R26, late revision L11),
+reads them. Both revisions sign off at both levels.
 
 ====  ==========================================================================
 Item  State
 ====  ==========================================================================
-1     The late revision misses its request-input budget of 393 ps at SS by
-      26.4 ps on 37 ends (run L7).
-2     The late revision's moved load-data outputs meet their 357 ps budget
-      with 4.4 ps in hand at SS (run L7).
+1     Mutant 6 of the top's design check survives: port 5 of the request
+      stage kept ready at 64 outstanding loads in a cycle in which another
+      port transfers. The block's testbench never reaches that state, so
+      the limit of 64 outstanding loads a port (Denbigh-VMEM Interface
+      Specification, section 3.5) is not shown by a test in that case.
 ====  ==========================================================================
 
-The base revision's margins are small: SS setup +3.4 ps, hold +5.9 ps at FF,
-and the top's static drop on ``VSS`` 0.94% against its 1% share.
+The margins are small: SS setup +11.5 ps at the top and +3.7 ps in the
+slice, hold +8.0 ps at FF.

@@ -831,8 +831,9 @@ built for the moved ports. Ports 4 to 7 sit in the northernmost 80 um of the
 east edge, and their 260 output registers and clock leaves stand at the
 north-east corner from the start, held beside their pins by the placement
 flow. The ECO then only moves pins and adds buffers, for which the north strip
-keeps room (finding R8). The moved ports meet their 357 ps with 4.4 ps in hand
-at SS (run L7).
+keeps room (finding R8). The moved ports met their 357 ps with 4.4 ps in hand
+at SS in release 1.0 (run L7), and with at least 37.1 ps in release 1.1 (run
+L11, on the base of section 9.5).
 
 The base was not ready for the request budget. Its flow held the request
 inputs and ``req<p>_ready`` to 321 ps alone, and nothing held the request
@@ -918,6 +919,15 @@ the tree the request stage's registers stand within 12 ps of the mean
 arrival (run R26: -3.8 to +11.8 ps). Timed against the late budgets before
 any ECO, run R26 meets the request inputs with 7.4 ps in hand at SS, the
 ready outputs with 38.3 ps and the load-data outputs with 73.0 ps.
+
+In the make signoff run of commit 63932b9, from which release 1.1 is built,
+the base top signs off with SS setup +11.5 ps and hold +8.0 ps at FF, and
+the late ECO on it (run L11) changed 0.46% of the top's instances; the late
+revision signs off with SS setup +11.5 ps over every end, the request inputs
+among them, and +37.1 ps on its outputs. The skew across the hierarchy reads
+87.8 ps at SS against 63.4 ps at TT and 58.0 ps at FF (own skew check). The
+SLVT tree took the SS figure down by 15 ps, but it still grows at SS more
+than at the other corners, by about 25 ps against 34 ps in release 1.0.
 
 10 Power
 ========
@@ -1185,7 +1195,9 @@ The ECO was planned to add at most one buffer for each of the 260 moved pins,
 inputs took more: in run L7 it changed 1.31% of the top's 59,567 instances
 (78 added, 2 removed, 703 resized, 412 of them in threshold flavour only),
 after its give-back step took back the changes that its ends did not need;
-run L6, without that step, had changed 5.76%.
+run L6, without that step, had changed 5.76%. On the base of release 1.1
+(section 9.5) the ECO of run L11 changed 0.46%: one buffer removed and 268
+cells resized, 257 of them in flavour only.
 
 12 Protocol models
 ==================

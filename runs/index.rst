@@ -78,7 +78,10 @@ folder of its own. R17 and R18 are the tops of the make signoff runs of
 commits 8ce0c04 and 1328478 (12 threads); R17's hold figure in sign-off is
 that of the shift mode at SS, and its run was stopped after the top's
 sign-off. R19 to R22 rebuild the base from synthesis for the late budgets
-(``top_late_budgets``), R19 to R21 at 8 threads and R22 at 12.
+(``top_late_budgets``), R19 to R21 at 8 threads and R22 at 12. R23 to
+R26 change the trim and the clock gates (R26 of commit 40a5ec5, at 12
+threads and again at 8 with the same layout); R24 was stopped after its
+final stage.
 
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 Run    Stage     WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
@@ -121,6 +124,10 @@ R19    final     +4.7     0        +5.4      ..       0 router violations       
 R20    final     +5.1     0        +5.7      ..       0 router violations            ..          ``top_late_budgets``
 R21    final     +5.8     0        +5.7      ..       0 router violations            ..          ``top_late_budgets``
 R22    final     +7.2     0        +6.1      ..       0 router violations            ..          ``top_late_budgets``
+R23    final     +4.1     0        +5.9      ..       0 router violations            ..          ``top_late_budgets``
+R24    final     -0.5     ..       ..        ..       0 router violations            ..          ``top_late_budgets``
+R25    final     +5.9     0        +6.0      ..       0 router violations            ..          ``top_late_budgets``
+R26    final     +11.4    0        +8.0      ..       0 router violations            ..          ``top_late_budgets``
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 
 3 Late revision
@@ -147,4 +154,10 @@ L6     sign-off    -25.2 ps on 33 ends on the top of R18, 5.76% of     ``late_ec
                    the top's instances changed (over 3%)
 L7     sign-off    -26.4 ps on 37 ends on the top of R18, 1.31% of   ``late_eco``
                    the top's instances changed (release 1.0)
+L8     sign-off    -19.9 ps on 31 ends on the top of R18, 2.46% of   ``late_eco``
+                   the top's instances changed, SLVT 32.8%
+L9     ECO, final  -7.7 ps on 1 end on the top of R22, 0.00%          ``late_eco``
+L10    ECO, final  -6.3 ps on 1 end on the top of R22, 0.19%          ``late_eco``
+L11    ECO, final  +11.35 ps on the top of R26, 0.46% of the top's    ``late_eco``
+                   instances changed, SLVT 30.8%
 =====  ==========  ================================================  ==================

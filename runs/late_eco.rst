@@ -606,3 +606,14 @@ buffer removed, 268 cells resized, 257 of them in flavour alone). Swaps,
 copies and moves found no end under their margin. The final stage read SS
 setup +11.35 ps, hold +8.02 ps at FF and +26.77 ps at SS, and the SLVT
 share is 30.8% of 59,050 cells. The ECO stage took about 3 minutes.
+
+The make signoff run of commit 63932b9 (release 1.1) built L11 again from
+a clean clone with the same steps and counts, and sign-off judged it:
+SIGNOFF PASS with 30 checks, frozen among them with no change in logic,
+clock tree, outline, pins or pin order beyond the moved ports. Its slack
+check read SS setup +11.5 ps over every end, the request inputs among them,
++37.1 ps on the outputs, and hold +8.0 ps at FF. Sign-off's own figures
+count 1 removed, 268 resized and 8 moved cells, and 849 rerouted nets; the
+project's count script counts a resized cell once, whether it moved or
+not, and found no cell that moved at its own size. Either way the changes
+stay under 0.5% of the top's instances.

@@ -252,3 +252,16 @@ testbench never holds a port at 64 outstanding loads while another port
 transfers, and the testbench is locked from release 1.1 on, so this mutant
 stays a listed weakness with a row of its own in ``signoff/pending``. No
 miter was written for it.
+
+The top's sign-off in the make signoff run of commit 63932b9, from which
+release 1.1 is built, drew the same mutants on the final RTL, in which the
+mutated line is line 222, and gave the same result (28 of 30 and 20 of 20,
+745 s):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 745 s
+           note: survivor 4 (all): rtl/vmem_broadcast_register.sv:49: ...
+           note: survivor 6 (all): rtl/vmem_request_stage.sv:222: u_request_stage.g_limit[5].room_without_load
+                 stuck at 1 in '~threshold_hit & ~skid_fills & room_without_load', in the logic of
+                 u_request_stage.g_limit[5].ready_push

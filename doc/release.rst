@@ -1,12 +1,48 @@
 .. ============================================================================
-.. release.rst : state of release 1.0 of Denbigh-VMEM
+.. release.rst : state of the releases of Denbigh-VMEM
 .. ============================================================================
 
 ==========================
 Denbigh-VMEM release notes
 ==========================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is built from commit 63932b9. Its layouts are those that
+``make signoff THREADS=12`` built once on a clean clone of that commit with
+an empty build folder and an empty HOME: slice run 29, unchanged from
+release 1.0, the base top run R26, rebuilt for both revisions' budgets
+(Denbigh-VMEM Specification, section 9.5), and the late revision L11, built
+by ECO on that top. The README gives their figures.
+
+Both revisions sign off at every level.
+
+=====================  ==========================================================
+Configuration          State
+=====================  ==========================================================
+``vmem_slice``         SIGNOFF PASS (run 29, 28 checks); ``--release``: SIGNOFF
+                       PASS (29 checks)
+``vmem``               SIGNOFF PASS (run R26, 29 checks); ``--release``: SIGNOFF
+                       PASS (30 checks)
+``vmem_late``          SIGNOFF PASS (run L11, 30 checks); ECO count 0.46% of the
+                       top's instances; ``--release``: SIGNOFF PASS (31
+                       checks)
+=====================  ==========================================================
+
+The release runs were made from the same clone after make signoff had
+ended; ``runs/release.rst`` records them. The one open item, a surviving
+mutant that the locked testbench cannot catch, stands in
+``signoff/pending`` and the README with its cause, and the Denbigh-VMEM
+Integration Notes, section 12, list what chip integration must know.
+Commits after 63932b9 change documents and recorded figures only.
+
+Release 1.0 stays buildable from commit 802a5fe, which the history keeps
+unchanged: its layouts come from ``make signoff`` on a clean clone of that
+commit (section 2, ``runs/release.rst``). It was not built again for
+release 1.1.
+
+2 Release 1.0
 =============
 
 Release 1.0 is built from commit 802a5fe. Its layouts are those that
@@ -42,7 +78,7 @@ Denbigh-VMEM Integration Notes, section 12, give what chip integration must
 assume while it is open. Commits after 802a5fe change documents, pending
 rows and recorded figures only.
 
-2 Contents of a release
+3 Contents of a release
 =======================
 
 A release is built, never committed. ``make handoff`` writes the views of both

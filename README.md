@@ -22,8 +22,8 @@ from commit 802a5fe. **Both revisions are signed off at every level**:
 in one `make signoff` run from a clean clone of commit 63932b9, `signoff
 run` printed SIGNOFF PASS for the slice `vmem_slice` (run 29), the base top
 `vmem` (run R26) and the late revision `vmem_late` (run L11, built by ECO on
-R26 within 0.46% of the top's instances). The release runs under
-`--release` are recorded in `runs/release.rst`.
+R26 within 0.46% of the top's instances), and all three again under
+`--release` (`runs/release.rst`).
 
 ## Targets and results
 
@@ -150,7 +150,9 @@ against 63.4 ps at TT), though less than in release 1.0 (102.8 ps against
 `make signoff` now runs the late sign-off beside the own checks' two flat
 sessions only, and in release 1.1's run the machine's memory in use peaked
 at 40.2 GiB (43.2 GB) for one 10 s sample, about 3 GB over the aim of 40 GB,
-with no process killed (`runs/release.rst`).
+with no process killed. The three release runs side by side overran it
+again: the top's was killed at 17 minutes and run again once the slice's
+had ended (`runs/release.rst`).
 
 ## Layouts
 

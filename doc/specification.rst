@@ -655,9 +655,11 @@ scan chain 10              func    500 ps          500 ps         40% of 1.25 ns
 all ports                  shift   4 ns            4 ns           40% of 10 ns
 =========================  ======  ==============  =============  ===============
 
-The base revision closes to its own budgets. Timed against the late budgets,
-its request inputs miss at SS, and the late revision's ECO does not close them
-(section 9.4). SLVT cells may be at most 32% of each level's cells, and LVT
+The base revision closes to its own budgets. From release 1.1 it is built
+for the late budgets too (section 9.5): timed against them before the ECO,
+its request inputs meet them at SS with 7.4 ps in hand, and the late
+revision's ECO closes every budget (run L11). In release 1.0 the request
+inputs missed at SS and the ECO did not close them (section 9.4). SLVT cells may be at most 32% of each level's cells, and LVT
 cells are unrestricted.
 
 8.2 Slice ports

@@ -35,8 +35,9 @@ late revision L11      SIGNOFF PASS, 30 checks; ECO count 2 rows, none
 The sampler of ``make signoff`` read 816 samples. The machine's memory in
 use peaked at 40.22 GiB (43.2 GB) for one sample, 86 minutes into the run,
 while the late revision's sign-off ran its LVS, gate simulation and
-routing checks beside the own checks' two flat sessions; the samples on
-either side read about 30 GiB. That is over the aim of about 40 GB by some
+routing checks beside the own checks' two flat sessions; from 80 to 89
+minutes the samples ran between 29.6 and 38.5 GiB, and none before or
+after that stretch read more than 35.4 GiB. That is over the aim of about 40 GB by some
 3 GB, and no process was killed. The layouts of both levels took the
 first 17 minutes, the late revision's ECO ran beside the slice's sign-off
 (which ended at 07:13), the top's sign-off took 42 minutes (to 07:55), and

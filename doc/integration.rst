@@ -35,6 +35,10 @@ Clock      Frequency    Period     Scan shift    Use
 ``hclk``   800 MHz      1.25 ns    100 MHz       AHB-Lite slave
 =========  ===========  =========  ============  ======================================
 
+Each clock may run at or below its rated frequency, with the ``clk`` period at
+most the ``hclk`` period. ``hclk`` may stop while no register transfer is in
+progress and neither reset is held.
+
 The block's own budget includes 20 ps of setup and 8 ps of hold uncertainty on
 each clock. Both clocks must run while a reset is held, because all but 9 of
 the block's flip-flops reset synchronously.

@@ -18,9 +18,11 @@ reads a conflict counter for each of the 32 banks.
 
 The request and load-data ports run on the core clock ``clk`` (0.714 ns,
 1.40 GHz). The AHB-Lite slave runs on the fabric clock ``hclk`` (1.25 ns,
-800 MHz), which is asynchronous to ``clk``. The bank-queue depth
-``QUEUE_DEPTH`` is a parameter in package ``vmem_pkg`` (16, legal 4 to 16)
-and can be read in the CONFIG register.
+800 MHz), which is asynchronous to ``clk``. Each clock may run at or below
+its rated frequency, with the ``clk`` period at most the ``hclk`` period.
+``hclk`` may stop while no register transfer is in progress and neither reset
+is held. The bank-queue depth ``QUEUE_DEPTH`` is a parameter in package
+``vmem_pkg`` (16, legal 4 to 16) and can be read in the CONFIG register.
 
 In this document p is a port number from 0 to 7, and ``req<p>_valid`` stands
 for ``req0_valid`` to ``req7_valid``. Every port is a scalar or packed vector.

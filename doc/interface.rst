@@ -94,12 +94,13 @@ content, except for the stores named in section 8.2.
 --------------------
 
 The requests transferred at one edge form a row, which is launched to the
-banks in port order. A bank takes at most two requests of a row in one cycle
-(``BANK_WRITES``), and only as many as its credits allow (``QUEUE_DEPTH`` less
-the requests launched to it and not yet served). The longest run of slots, in
-port order, that fits both rules is launched in each cycle. The rest of the row
-is held, and the rows behind it wait until every slot of it has launched. Eight
-requests to one bank in one row therefore launch over four cycles.
+banks in port order. An edge with no transfer forms no row. A bank takes at
+most two requests of a row in one cycle (``BANK_WRITES``), and only as many as
+its credits allow (``QUEUE_DEPTH`` less the requests launched to it and not yet
+served). The longest run of slots, in port order, that fits both rules is
+launched in each cycle. The rest of the row is held, and the rows behind it
+wait until every slot of it has launched. Eight requests to one bank in one
+row therefore launch over four cycles.
 
 ``req<p>_ready`` falls for every port when the request stage holds a waiting
 row, which happens one cycle after a row is held, or when any bank's credit

@@ -140,9 +140,10 @@ A bank takes at most two requests of one cycle. Eight requests to one bank in
 one cycle therefore launch over four cycles. The requests of every port that
 follow them wait, and ``req<p>_ready`` can fall on all ports as the
 Denbigh-VMEM Interface Specification, section 3.3, describes. Address
-generators that keep the requests of one cycle on distinct banks, such as the
-vector patterns of the Denbigh-VMEM Interface Specification, section 3.4, never
-meet this.
+generators that keep the requests of one cycle on distinct banks meet this
+only when a bank runs short of credits or reaches THRESHOLD, as the
+Denbigh-VMEM Interface Specification, section 3.4, gives for a bank that takes
+a request in every cycle.
 
 5 AHB-Lite master
 =================

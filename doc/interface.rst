@@ -96,11 +96,12 @@ content, except for the stores named in section 8.2.
 The requests transferred at one edge form a row, which is launched to the
 banks in port order. An edge with no transfer forms no row. A bank takes at
 most two requests of a row in one cycle (``BANK_WRITES``), and only as many as
-its credits allow (``QUEUE_DEPTH`` less the requests launched to it and not yet
-served). The longest run of slots, in port order, that fits both rules is
-launched in each cycle. The rest of the row is held, and the rows behind it
-wait until every slot of it has launched. Eight requests to one bank in one
-row therefore launch over four cycles.
+its credits allow (``QUEUE_DEPTH`` less the requests launched to it whose
+credits have not returned, three edges after they are served). The longest
+run of slots, in port order, that fits both rules is launched in each cycle.
+The rest of the row is held, and the rows behind it wait until every slot of
+it has launched. Eight requests to one bank in one row therefore launch over
+four cycles.
 
 ``req<p>_ready`` falls for every port when the request stage holds a waiting
 row, which happens one cycle after a row is held, or when any bank's credit
@@ -117,9 +118,13 @@ row ``a[13:5]``. The mapping shows only in timing and in the conflict counters,
 where bank b counts in ``CONFLICT[b]``.
 
 Without bank conflicts the memory accepts eight requests per cycle
-indefinitely, which is 8 elements per cycle or 89.6 GB/s at 1.40 GHz. A
-32-element vector at unit stride, or at any power-of-two stride up to 512
-words, whose base is a multiple of 32 strides, touches 32 distinct banks.
+indefinitely, which is 8 elements per cycle or 89.6 GB/s at 1.40 GHz. A bank
+that takes a request in every cycle holds five credits by the ready rule of
+section 3.5 and seven by the launch rule of section 3.3, so it keeps that rate
+only with THRESHOLD at 6 or more and ``QUEUE_DEPTH`` at 7 or more. At depth 4
+it takes 4 requests in 7 cycles. A 32-element vector at unit stride, or at any
+power-of-two stride up to 512 words, whose base is a multiple of 32 strides,
+touches 32 distinct banks.
 
 3.5 Ready timing
 ----------------
@@ -179,11 +184,13 @@ cycle c+11 (the cycle after edge E+10) and the cycle after its predecessor's
 release, when the memory has met no bank conflict from cycle c-16 to cycle
 c+11. The predecessor term matters after a conflict has ended: releases are
 in tag order at one a cycle, so a stream of loads behind a late load keeps
-its delay until a gap in the stream lets it catch up. A bank conflict is a request that waits in a bank queue,
-which happens whenever a bank receives a request while an earlier one is
-still queued or two requests arrive in one cycle. The bound is 12 cycles and
-the design gives 11. The window covers other ports too, because a row held by
-the launch rule of section 3.3 delays the rows behind it on every port.
+its delay until a gap in the stream lets it catch up. A bank conflict is a
+request that waits in a bank queue, or one whose slot the launch rule of
+section 3.3 holds. A request waits in a bank queue when its bank receives it
+while an earlier one is still queued, or when two arrive at the bank in one
+cycle. The bound is 12 cycles and the design gives 11. The window covers other
+ports too, because a row held by the launch rule of section 3.3 delays the
+rows behind it on every port.
 
 After a conflict a load is released no later than the later of the cycle
 after its predecessor's release and the cycle after edge A+2, where A is the

@@ -187,10 +187,12 @@ in tag order at one a cycle, so a stream of loads behind a late load keeps
 its delay until a gap in the stream lets it catch up. A bank conflict is a
 request that waits in a bank queue, or one whose slot the launch rule of
 section 3.3 holds. A request waits in a bank queue when its bank receives it
-while an earlier one is still queued, or when two arrive at the bank in one
-cycle. The bound is 12 cycles and the design gives 11. The window covers other
-ports too, because a row held by the launch rule of section 3.3 delays the
-rows behind it on every port.
+while an earlier one is still queued, when two arrive at the bank in one
+cycle, and when a load reaches a bank whose return FIFO is full because a
+word in it waits for the return crossbar (section 4.3). The bound is 12
+cycles and the design gives 11. The window covers other ports too, because a
+row held by the launch rule of section 3.3 delays the rows behind it on every
+port.
 
 After a conflict a load is released no later than the later of the cycle
 after its predecessor's release and the cycle after edge A+2, where A is the
@@ -215,6 +217,11 @@ a word that enters the queue behind another waits three cycles at most. Words
 of one port reach both halves in one cycle only after a bank conflict, so the
 waits occur only then, and they delay edge A of section 4.2 by the same number
 of cycles.
+
+A half takes one word per port in each cycle, so words of one port that wait
+at several banks of a half leave one per cycle. A word that waits holds the
+words behind it in its bank's return FIFO, of every port, and delays their
+edge A as well.
 
 4.4 Pin order of the late revision
 ----------------------------------

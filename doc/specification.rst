@@ -286,7 +286,9 @@ edge 6 with its port and tag.
 The return FIFO has three entries. A word written at edge 6 can leave at
 edge 8 at the earliest, so it occupies the FIFO across two edges, and one more
 word is on its way from the SRAM. Three entries are therefore the least that
-sustain one load per cycle through a bank.
+sustain one load per cycle through a bank while the crossbar takes every word
+at once. A word that waits fills the FIFO, and the bank's next load waits in
+its queue.
 
 The bank shows the valid bit and port of its two oldest words (``rt_valid``,
 ``rt_port``, ``rt_next_valid``, ``rt_next_port``). The valid bits leave from

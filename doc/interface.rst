@@ -322,8 +322,9 @@ CONFLICT[b]
   the counter held at some point during the transfer.
 
 Two examples fix the count. Eight loads to one bank in one cycle, with all
-queues empty, add 7 to that bank's counter. Addresses 0, 63 and 94, all in
-bank 0, loaded by ports 0, 1 and 2 at three consecutive edges add 0.
+queues empty, add 7 to that bank's counter, or ``QUEUE_DEPTH`` - 1 at a depth
+below 8. Addresses 0, 63 and 94, all in bank 0, loaded by ports 0, 1 and 2 at
+three consecutive edges add 0.
 
 7 Meeting requests
 ==================
@@ -338,10 +339,11 @@ below. All follow from the order of section 3.2.
    * - Case
      - Outcome
    * - Requests of several ports to one bank in one cycle
-     - All are accepted and performed in port order, one per cycle. Each
-       request that has to wait in the bank queue adds 1 to the bank's
-       CONFLICT counter, so eight requests to an idle bank add 7. Their loads
-       may take more than 11 cycles (section 4.2).
+     - All are accepted and performed in port order, at most one per cycle.
+       Each request that has to wait in the bank queue adds 1 to the bank's
+       CONFLICT counter, so eight requests to an idle bank add 7, or
+       ``QUEUE_DEPTH`` - 1 at a depth below 8. Their loads may take more than
+       11 cycles (section 4.2).
    * - Store on port 0 and load on port 1 to address X in one cycle
      - The load returns the new value.
    * - Load on port 0 and store on port 1 to address X in one cycle

@@ -272,8 +272,10 @@ next edge. Each
 access raises the bank's registered ``deq_pulse`` once. The conflict counter
 of the bank adds the number of arrivals in the cycle that do not go to the
 SRAM directly, and a clear from the register bus wins over an increment. Eight
-loads to one idle bank therefore add 7, as before the launch rule, because
-every arrival after the first finds the queue occupied.
+loads to one idle bank therefore add 7, or ``QUEUE_DEPTH`` - 1 at a depth
+below 8. At a depth of 8 or more every arrival after the first finds the
+queue occupied. Below that, the loads launched on returned credits reach an
+empty queue (section 11.5).
 
 A bank uses two ``fakeram_256x64`` macros. ``row[8]`` selects the macro, whose
 ``ce_in`` alone is raised, and ``row[7:0]`` is its address. The read word is

@@ -247,7 +247,7 @@ burst or protection inputs, so SEQ is handled like NONSEQ.
 Every access must be 32-bit (``hsize`` = 3'b010) and word aligned
 (``haddr[1:0]`` = 0). Any other size or alignment gets an ERROR response and
 has no effect. While the core domain is in reset, as seen by the fabric side,
-every transfer to a register gets an ERROR response and has no effect.
+every transfer, to any address, gets an ERROR response and has no effect.
 
 A legal register transfer crosses to the core domain and back, so its data
 phase has wait states (``hreadyout`` low) until the crossing completes. That

@@ -488,6 +488,8 @@ occurs without a load request.
 ======
 
 With ``scan_en`` = 1 and both clocks at 10 ns the block is in scan shift mode
-and not functional. ``scan_en`` must be 0 in functional operation. The eleven
-chains run from ``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is constant 0
-in the RTL, because the chains are stitched in the layout.
+and not functional. ``scan_en`` must be 0 in functional operation. Scan shift
+leaves the memory content undefined, and both resets of the minimum length
+must follow it before functional operation. The eleven chains run from
+``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is constant 0 in the RTL,
+because the chains are stitched in the layout.

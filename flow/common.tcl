@@ -149,6 +149,40 @@ proc port_delay {kind arguments} {
       $original {*}$flags $side -reference_pin [get_pins $pin] $delay $ports
     } else {
       $original {*}$flags $side [expr {$delay - ($side eq "-max" ? $late : $early)}] $ports
+      if {$side eq "-max"} {
+        foreach port $ports {
+          dict set ::output_shifts [get_full_name $port] $late
+        }
+      }
+    }
+  }
+}
+
+# Bounds of set_max_delay from a start alone, such as the resets, kept to
+# be set again once the file is read
+proc path_bound {arguments} {
+  lappend ::path_bounds $arguments
+  ::flow_sdc_set_max_delay {*}$arguments
+}
+
+# A set_max_delay that ends at an output takes the port's output delay off
+# its bound, and the delays above are moved by the reference's late
+# arrival, which would lengthen the bound by as much. Each bound from a
+# start alone is therefore set again to the outputs, less that arrival, so
+# that it reads as in sign-off.
+proc bound_outputs {} {
+  set groups {}
+  dict for {name late} $::output_shifts {
+    dict lappend groups $late $name
+  }
+  foreach arguments $::path_bounds {
+    if {"-ignore_clock_latency" ni $arguments || "-to" in $arguments || "-through" in $arguments} {
+      continue
+    }
+    set from  [lindex $arguments [expr {[lsearch -exact $arguments -from] + 1}]]
+    set value [lsearch -inline -regexp $arguments {^[0-9.]+$}]
+    dict for {late names} $groups {
+      ::set_max_delay [expr {$value - $late}] -ignore_clock_latency -from $from -to [get_ports $names]
     }
   }
 }
@@ -161,11 +195,15 @@ proc read_mode_sdc {sdc} {
     read_sdc $sdc
     return
   }
-  set ::port_arrivals {}
+  set ::port_arrivals  {}
+  set ::output_shifts  {}
+  set ::path_bounds    {}
   foreach kind {input output} {
     rename ::set_${kind}_delay ::flow_sdc_${kind}_delay
     proc ::set_${kind}_delay {args} "port_delay $kind \$args"
   }
+  rename ::set_max_delay ::flow_sdc_set_max_delay
+  proc ::set_max_delay {args} {path_bound $args}
   try {
     read_sdc $sdc
   } finally {
@@ -173,7 +211,10 @@ proc read_mode_sdc {sdc} {
       rename ::set_${kind}_delay {}
       rename ::flow_sdc_${kind}_delay ::set_${kind}_delay
     }
+    rename ::set_max_delay {}
+    rename ::flow_sdc_set_max_delay ::set_max_delay
   }
+  bound_outputs
   set_propagated_clock [all_clocks]
 }
 

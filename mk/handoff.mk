@@ -158,7 +158,11 @@ handoff_check_args = --key handoff/$(REVISION)/$(1) --level $(1) --netlist $(HAN
   --lef $(HANDOFF)/$(1)/$(1).lef --gds $(HANDOFF)/$(1)/$(1).gds --pins $(HANDOFF)/$(1)/$(1)_pins.tsv \
   --liberty $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
   --spef $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-  --rows $(HANDOFF_WORK)/check/$(1).tsv
+  --rows $(HANDOFF_WORK)/check/$(1).tsv $(handoff_arcs_$(1))
+
+# The top's outputs that a reset synchronizer gates carry an arc from
+# their reset in each Liberty model
+handoff_arcs_vmem := --arc 'rst_n=ld*_valid' 'rst_n=req*_ready' 'hresetn=hreadyout' 'hresetn=hresp'
 
 check-handoff: ## hand-off views of REVISION held to one another at each level
 	@mkdir -p $(HANDOFF_WORK)/check

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -12,6 +13,7 @@ CHECK = "hand-off views"
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);")
 LIBERTY_GROUP = re.compile(r'^\s*(cell|bus|pin|pg_pin)\s*\(\s*"?([^")]+)"?\s*\)')
 LIBERTY_DIRECTION = re.compile(r"^\s*direction\s*:\s*(\w+)")
+LIBERTY_RELATED = re.compile(r'^\s*related_pin\s*:\s*"?([^";]+)"?')
 SPEF_DIRECTION = {"I": "input", "O": "output", "B": "inout"}
 
 
@@ -99,6 +101,7 @@ def lef_view(path, level):
 def liberty_view(path, level):
     cells = []
     pins = {}
+    arcs = {}
     power = set()
     current = None
     for line in lines_of(path):
@@ -116,9 +119,12 @@ def liberty_view(path, level):
         direction = LIBERTY_DIRECTION.match(line)
         if direction and current is not None and pins[current] is None:
             pins[current] = direction.group(1)
+        related = LIBERTY_RELATED.match(line)
+        if related and current is not None:
+            arcs.setdefault(current, set()).add(related.group(1).strip())
     if cells != [level]:
         raise ViewError(f"cells {cells or 'none'} in {path}, not {level} alone")
-    return pins, power
+    return pins, power, arcs
 
 
 def spef_view(path):
@@ -220,6 +226,8 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--rows", required=True)
+    parser.add_argument("--arc", nargs="*", default=[], metavar="FROM=PATTERN",
+                        help="an arc that the Liberty must have from FROM to each output matching PATTERN")
     args = parser.parse_args()
 
     rows = []
@@ -265,11 +273,24 @@ def main():
         corner, path = entry.split("=", 1)
 
         def liberty_check(path=path):
-            pins, power = liberty_view(path, args.level)
+            pins, power, arcs = liberty_view(path, args.level)
             faults = compare(reference, pins)
             if lef and power != lef["power"]:
                 faults.append(f"supply pins {sorted(power)} against the LEF's {sorted(lef['power'])}")
-            return f"{len(pins)} pins, supplies {' '.join(sorted(power))}", faults
+            figure = f"{len(pins)} pins, supplies {' '.join(sorted(power))}"
+            wanted = 0
+            for arc in args.arc:
+                start, pattern = arc.split("=", 1)
+                ends = sorted(name for name in pins if fnmatch.fnmatchcase(name, pattern))
+                if not ends:
+                    faults.append(f"no pin {pattern}")
+                missing = [name for name in ends if start not in arcs.get(name, set())]
+                if missing:
+                    faults.append(f"no arc from {start} to {len(missing)} of {len(ends)} pins {pattern}, {missing[0]} first")
+                wanted += len(ends)
+            if args.arc:
+                figure += f", arcs from {' '.join(sorted({arc.split('=')[0] for arc in args.arc}))} to {wanted} outputs"
+            return figure, faults
 
         run("liberty", corner, "= netlist ports", liberty_check)
 

@@ -477,6 +477,50 @@ if {[llength $block_names]} {
       "launch early less capture late at least [ps $least] ps, $least_names" "-" INFO
   }
 }
+# ----------------------------------------------------------------------------
+# Reset assertion
+# ----------------------------------------------------------------------------
+
+# Every output that a reset synchronizer gates must be timed from its
+# reset through the synchronizer's clear arc, and meet the bound
+set assertion_ends {
+  rst_n   {ld*_valid req*_ready}
+  hresetn {hreadyout hresp}
+}
+if {$level eq "vmem" && $mode eq "func"} {
+  dict for {reset groups} $assertion_ends {
+    foreach group $groups {
+      set worst {}
+      set untimed {}
+      set ports [get_ports -quiet $group]
+      foreach port $ports {
+        set ends [find_timing_paths -path_delay max -from [get_ports $reset] -to $port]
+        if {![llength $ends]} {
+          lappend untimed [get_full_name $port]
+          continue
+        }
+        set end   [lindex $ends 0]
+        set slack [get_property $end slack]
+        if {$worst eq {} || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name $port] \
+                       [sta::time_sta_ui [$end data_arrival_time]] [sta::time_sta_ui [$end data_required_time]]]
+        }
+        puts $paths [path_line "setup reset" $end]
+      }
+      set check "reset assertion, $reset to $group"
+      if {![llength $ports]} {
+        row [key reset $group] $check "no port $group" ">= 0 ps" FAIL
+      } elseif {[llength $untimed]} {
+        row [key reset $group] $check "no path to [llength $untimed] of [llength $ports] ports, [lindex $untimed 0] first" ">= 0 ps" FAIL
+      } else {
+        lassign $worst slack name arrival required
+        set figure "[ps $slack] ps at $name (arrival [ps $arrival] ps, bound [ps $required] ps), [llength $ports] ports"
+        row [key reset $group] $check $figure ">= 0 ps" [expr {$slack < 0 ? "FAIL" : "PASS"}]
+      }
+    }
+  }
+}
+
 close $paths
 close_rows
 

@@ -44,6 +44,20 @@ set_output_delay {*}$fabric -min 0   $ahb_outputs
 set_output_delay {*}$fabric -max 500 $ahb_outputs
 
 # ----------------------------------------------------------------------------
+# Reset assertion
+# ----------------------------------------------------------------------------
+
+# req<p>_ready, ld<p>_valid, hreadyout and hresp are gated by the port and
+# fabric reset synchronizers, whose clear arcs take them low as soon as a
+# reset is asserted, and the receiver must see them low at the next edge of
+# their clock. The timer follows clear arcs only with this variable set.
+# The bounds on rst_n and hresetn of the common constraints then reach these
+# ports, less each port's output budget: rst_n to ld<p>_valid within 428 ps
+# and to req<p>_ready within 393 ps, hresetn to hreadyout and hresp within
+# 750 ps. Register inputs behind the clear arcs keep the one-period bound.
+set ::sta_preset_clear_arcs_enabled 1
+
+# ----------------------------------------------------------------------------
 # Scan ports
 # ----------------------------------------------------------------------------
 

@@ -11,6 +11,10 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 
 source [file join [file dirname [info script]] common.sdc]
 
+# The block is not functional in scan shift, so the assertion of a reset is
+# not timed to the ports, whose budgets here exceed the reset bounds.
+set ::sta_preset_clear_arcs_enabled 0
+
 set core   [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 

@@ -42,7 +42,7 @@ proc spread_groups {edge low high groups} {
 # ----------------------------------------------------------------------------
 
 # Request ports from the south, port 0 first, then the AHB-Lite slave and
-# the resets
+# its reset
 set west_groups {}
 for {set port 0} {$port < 8} {incr port} {
   set pins {}
@@ -52,7 +52,7 @@ for {set port 0} {$port < 8} {incr port} {
   lappend west_groups req$port $pins
 }
 set ahb_pins {}
-foreach field {hsel haddr htrans hwrite hsize hwdata hready hreadyout hresp hrdata rst_n hresetn} {
+foreach field {hsel haddr htrans hwrite hsize hwdata hready hreadyout hresp hrdata hresetn} {
   lappend ahb_pins {*}[ports_matching $field]
 }
 lappend west_groups ahb $ahb_pins
@@ -91,6 +91,12 @@ spread_groups top $pin_corner [expr {$die_width / 2 - $pin_corner}] \
 
 place_pin -pin_name $clock_port -layer [lindex $pin_layers_v end] \
   -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+
+# The core reset enters between the west and east strips, so that its
+# wires to the request and load-data ports' synchronizers meet their
+# assertion bounds
+place_pin -pin_name $reset_pin -layer [lindex $pin_layers_v 0] \
+  -location [list $reset_pin_x $die_height] -force_to_die_boundary
 
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -corner_avoidance 0 \
   -min_distance $pin_spacing -min_distance_in_tracks

@@ -81,80 +81,129 @@ foreach term [[block] getBTerms] {
   hold_at $register [expr {$east_x0 + 0.5}] $y
 }
 
+# x beside a west or east pin, in its strip
+proc strip_x {name} {
+  lassign [pin_centre $name] x y
+  return [expr {$x < $::east_x0 ? 0.5 : $::east_x0 + 0.5}]
+}
+
+# The buffer that drives a gated port and the gate before it
+foreach term [[block] getBTerms] {
+  set name [$term getName]
+  if {![tcl::mathop::+ {*}[lmap pattern $gated_ports {string match $pattern $name}]]} {
+    continue
+  }
+  lassign [pin_centre $name] x y
+  set net [$term getNet]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set driver [lindex [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+    }] 0]
+    if {$driver eq ""} {
+      error "place: nothing drives $name"
+    }
+    hold_at $driver [strip_x $name] [expr {$y + $depth * $row_height}]
+    set net [[lindex [lmap iterm [$driver getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0] getNet]
+  }
+}
+
+set reset_cells {}
 foreach {unit place} $reset_places {
-  if {$place eq "east"} {
-    set x [expr {$east_x0 + 0.5}]
-    set y [expr {$die_height - $load_north_span}]
-  } else {
-    lassign [pin_centre $place] pin_x y
-    set x 0.5
+  lassign $place side value
+  switch $side {
+    west    { set x 0.5;                    set y $value }
+    east    { set x [expr {$east_x0 + 0.5}]; set y $value }
+    pin     { set x [strip_x $value]; lassign [pin_centre $value] pin_x y }
+    default { error "place: no place $place for $unit" }
   }
   foreach inst [[block] getInsts] {
     if {[string match "$unit.*" [string map {\\ {}} [$inst getName]]]} {
       hold_at $inst $x $y
+      lappend reset_cells $inst
       set y [expr {$y - $row_height}]
     }
   }
 }
-puts "place: [llength $held] registers held beside their pins"
+puts "place: [llength $held] cells held beside their pins"
 
 # ----------------------------------------------------------------------------
-# Reset wire to the east
+# Reset wires
 # ----------------------------------------------------------------------------
 
-# rst_n reaches the east synchronizer over the whole die within one period.
-# Repair buffered that branch with up to 30 small buffers and missed the
-# bound by up to 360 ps, and later rounds broke it again, so the branch
-# gets its own repeaters along the north strip, kept from repair.
-set east_sync   [lindex [dict keys [dict filter $reset_places value east]] 0]
-set sync_pins   {}
-foreach inst [[block] getInsts] {
-  if {[string match "$east_sync.*" [string map {\\ {}} [$inst getName]]]} {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] eq "RESETN" && [$iterm getNet] ne "NULL"} {
-        lappend sync_pins $iterm
+# rst_n reaches the request and load-data ports' synchronizers within their
+# assertion bounds only on straight, evenly buffered wires. Left to repair,
+# the wire to the east was a chain of up to 30 small buffers 360 ps over its
+# bound, and later rounds broke it again.
+set lane_y [expr {$die_height - $north_strip / 2}]
+lassign [pin_centre $reset_pin] start_x start_y
+set repeater_master [[[block] getDataBase] findMaster $reset_repeater]
+
+foreach unit $reset_wires {
+  set sync_pins {}
+  set end_y {}
+  foreach inst [[block] getInsts] {
+    if {[string match "$unit.*" [string map {\\ {}} [$inst getName]]]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "RESETN" && [$iterm getNet] ne "NULL"} {
+          lappend sync_pins $iterm
+        }
       }
+      set box [$inst getBBox]
+      lappend end_y [um [$box yMin]]
+      set end_x [um [$box xMin]]
     }
   }
-}
-set net [[lindex $sync_pins 0] getNet]
-foreach iterm $sync_pins {
-  $iterm disconnect
-}
-
-lassign [pin_centre $reset_pin] start_x start_y
-set lane_y  [expr {$die_height - $north_strip / 2}]
-set end_x   [expr {$east_x0 + 0.5}]
-set end_y   [expr {$die_height - $load_north_span}]
-set legs    [list [list 0.5 $start_y 0.5 $lane_y] [list 0.5 $lane_y $end_x $lane_y] \
-                  [list $end_x $lane_y $end_x $end_y]]
-set repeater_master [[[block] getDataBase] findMaster $reset_repeater]
-set travelled 0.0
-set next      $reset_spacing
-set count     0
-foreach leg $legs {
-  lassign $leg x0 y0 x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  while {$next <= $travelled + $length} {
-    set share [expr {($next - $travelled) / $length}]
-    set name  reset_east_repeater_$count
-    set inst  [odb::dbInst_create [block] $repeater_master $name]
-    [$inst findITerm A] connect $net
-    set net [odb::dbNet_create [block] ${name}_out]
-    [$inst findITerm Y] connect $net
-    hold_at $inst [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]
-    set next [expr {$next + $reset_spacing}]
-    incr count
+  if {![llength $sync_pins]} {
+    error "place: no reset pins on $unit"
   }
-  set travelled [expr {$travelled + $length}]
+  set net [[lindex $sync_pins 0] getNet]
+  foreach iterm $sync_pins {
+    $iterm disconnect
+  }
+
+  # Down to the north strip, along it and down the synchronizer's strip
+  set end_y [tcl::mathfunc::max {*}$end_y]
+  set legs [list [list $start_x $start_y $start_x $lane_y] [list $start_x $lane_y $end_x $lane_y] \
+                 [list $end_x $lane_y $end_x $end_y]]
+  set total 0.0
+  foreach leg $legs {
+    lassign $leg x0 y0 x1 y1
+    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set segments [expr {int(ceil($total / $reset_spacing))}]
+  set step     [expr {$total / $segments}]
+
+  set short [regsub {^u_(.*)_reset_sync$} $unit {\1}]
+  set travelled 0.0
+  set next      $step
+  set count     0
+  foreach leg $legs {
+    lassign $leg x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$count < $segments - 1 && $length > 0 && $next <= $travelled + $length + 1e-6} {
+      set share [expr {($next - $travelled) / $length}]
+      set name  ${short}_reset_repeater_$count
+      set inst  [odb::dbInst_create [block] $repeater_master $name]
+      [$inst findITerm A] connect $net
+      set net [odb::dbNet_create [block] ${name}_out]
+      [$inst findITerm Y] connect $net
+      hold_at $inst [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]
+      lappend reset_cells $inst
+      set next [expr {$next + $step}]
+      incr count
+    }
+    set travelled [expr {$travelled + $length}]
+  }
+  foreach iterm $sync_pins {
+    $iterm connect $net
+  }
+  puts [format "place: reset wire to %s, %.1f um on %d repeaters" $unit $total $count]
 }
-foreach iterm $sync_pins {
-  $iterm connect $net
-}
-set_dont_touch [get_cells reset_east_repeater_*]
-set_dont_touch [get_nets reset_east_repeater_*]
+set_dont_touch [get_cells *_reset_repeater_*]
+set_dont_touch [get_nets *_reset_repeater_*]
 global_connect
-puts "place: reset wire to $east_sync on $count repeaters"
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -349,6 +398,11 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
+
+# The reset wires stay where they were legalized
+foreach inst $reset_cells {
+  $inst setPlacementStatus FIRM
+}
 
 # A second round on the legal placement. The first round gives up early on
 # a die that misses by far, and left the reset wire to the east synchronizer

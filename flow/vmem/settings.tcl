@@ -181,6 +181,12 @@ set clock_port      clk
 # the north end of the east edge
 set load_north_span 80.0
 
+# rst_n enters on the north edge at this x, where its wire to the load-data
+# ports' synchronizer is 762 um less x long and its wire to the request
+# ports' is 289 um more, so that both meet their assertion bounds
+set reset_pin       rst_n
+set reset_pin_x     190.0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -203,21 +209,27 @@ set fabric_clock    hclk
 
 # Registers that drive the load-data ports stand beside their pins in the
 # east strip, so that ports 4 to 7 have their registers and clock leaves in
-# the north span from the start. The reset synchronizers stand beside
-# their reset pins, but for the one of the load-data ports, which stands
-# in the east strip at the foot of the north span. These cells are held
-# during global placement and repair, and legalized with the rest.
+# the north span from the start. So do the gates and buffers that drive
+# the ports that a reset synchronizer gates. The core and fabric reset
+# synchronizers stand in the west strip beside the control slave and
+# those of the request and load-data ports halfway along their ports, in a
+# gap between port groups. These cells are held during global placement
+# and repair, and legalized with the rest.
 set port_registers  {ld*_valid ld*_data*}
+set gated_ports     {ld*_valid req*_ready}
 set reset_places {
-  u_core_reset_sync     rst_n
-  u_request_reset_sync  rst_n
-  u_fabric_reset_sync   hresetn
-  u_load_reset_sync     east
+  u_core_reset_sync     {west 294.8}
+  u_request_reset_sync  {west 143.0}
+  u_fabric_reset_sync   {pin hresetn}
+  u_load_reset_sync     {east 210.0}
 }
 
-# The wire from rst_n to the east synchronizer runs on its own repeaters
-# along the north strip, at this spacing
-set reset_pin       rst_n
+# rst_n reaches the request and load-data ports' synchronizers on repeaters
+# of their own, down the pin's column to the north strip, along it to the
+# synchronizer's strip and down that strip, evenly spaced at most this far
+# apart. They and the synchronizers are kept from repair and, once legal,
+# from moving.
+set reset_wires     {u_request_reset_sync u_load_reset_sync}
 set reset_repeater  BUFx12f_ASAP7_75t_SL
 set reset_spacing   100.0
 

@@ -32,6 +32,7 @@ proc pin_side {name} {
     ld*      {return east}
     clk      -
     hclk     -
+    rst_n    -
     scan_*   {return north}
     default  {return west}
   }

@@ -74,3 +74,9 @@ min = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 164022
+
+# Power at TT on the sustained workload, the slices' own figures included:
+# release 1.2's recovery from 619.5 mW, with the macros' clocks gated
+[[goal]]
+figure = "power_mw"
+max = 440.0

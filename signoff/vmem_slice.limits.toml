@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "die_area_um2"
 max = 15715
+
+# Power at TT on the sustained workload, macros' stated power included:
+# release 1.2's recovery from 70.8 mW, with the macros' clocks gated
+[[goal]]
+figure = "power_mw"
+max = 48.0

@@ -87,7 +87,10 @@ proc strip_x {name} {
   return [expr {$x < $::east_x0 ? 0.5 : $::east_x0 + 0.5}]
 }
 
-# The buffer that drives a gated port and the gate before it
+# The buffer that drives a gated port and the gate before it. Where the
+# gate also drives the core's own loads, a copy of it takes them, so that
+# the gate drives the port buffer alone.
+set copies 0
 foreach term [[block] getBTerms] {
   set name [$term getName]
   if {![tcl::mathop::+ {*}[lmap pattern $gated_ports {string match $pattern $name}]]} {
@@ -103,10 +106,46 @@ foreach term [[block] getBTerms] {
       error "place: nothing drives $name"
     }
     hold_at $driver [strip_x $name] [expr {$y + $depth * $row_height}]
-    set net [[lindex [lmap iterm [$driver getITerms] {
-      expr {[$iterm isInputSignal] ? $iterm : [continue]}
-    }] 0] getNet]
+    set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {$depth == 0} {
+      set buffer_input [lindex $inputs 0]
+      set net [$buffer_input getNet]
+      continue
+    }
+    set others [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && $iterm ne $buffer_input ? $iterm : [continue]}
+    }]
+    if {[llength $others] || [llength [$net getBTerms]]} {
+      set copy [odb::dbInst_create [block] [$driver getMaster] [$driver getName]_core]
+      foreach iterm $inputs {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      set core_net [odb::dbNet_create [block] [$net getName]_core]
+      [lindex [lmap iterm [$copy getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] \
+        connect $core_net
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $core_net
+      }
+      incr copies
+    }
   }
+}
+puts "place: $copies port gates copied for the core's own loads"
+
+# Flip-flops of a synchronizer, or a flip-flop by name
+proc reset_members {unit} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "$unit.*" $name] || [string match "${unit}\$*" $name]} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "place: no flip-flop $unit"
+  }
+  return $found
 }
 
 set reset_cells {}
@@ -118,12 +157,10 @@ foreach {unit place} $reset_places {
     pin     { set x [strip_x $value]; lassign [pin_centre $value] pin_x y }
     default { error "place: no place $place for $unit" }
   }
-  foreach inst [[block] getInsts] {
-    if {[string match "$unit.*" [string map {\\ {}} [$inst getName]]]} {
-      hold_at $inst $x $y
-      lappend reset_cells $inst
-      set y [expr {$y - $row_height}]
-    }
+  foreach inst [reset_members $unit] {
+    hold_at $inst $x $y
+    lappend reset_cells $inst
+    set y [expr {$y - $row_height}]
   }
 }
 puts "place: [llength $held] cells held beside their pins"
@@ -140,13 +177,26 @@ set lane_y [expr {$die_height - $north_strip / 2}]
 lassign [pin_centre $reset_pin] start_x start_y
 set repeater_master [[[block] getDataBase] findMaster $reset_repeater]
 
-foreach unit $reset_wires {
+# The pin's buffer, beside the pin
+set pin_net    [[[block] findBTerm $reset_pin] getNet]
+set pin_buffer [lindex [lmap iterm [$pin_net getITerms] {
+  expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+}] 0]
+if {$pin_buffer eq "" || [llength [$pin_net getITerms]] != 1} {
+  error "place: $reset_pin drives no port buffer alone"
+}
+$pin_buffer swapMaster $repeater_master
+hold_at $pin_buffer $start_x [expr {$start_y - $row_height}]
+lappend reset_cells $pin_buffer
+set source [[$pin_buffer findITerm Y] getNet]
+
+foreach {short units} $reset_wires {
   set sync_pins {}
   set end_y {}
-  foreach inst [[block] getInsts] {
-    if {[string match "$unit.*" [string map {\\ {}} [$inst getName]]]} {
+  foreach unit $units {
+    foreach inst [reset_members $unit] {
       foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] eq "RESETN" && [$iterm getNet] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] eq "RESETN" && [$iterm getNet] eq $source} {
           lappend sync_pins $iterm
         }
       }
@@ -156,14 +206,14 @@ foreach unit $reset_wires {
     }
   }
   if {![llength $sync_pins]} {
-    error "place: no reset pins on $unit"
+    error "place: no reset pins of $units on the buffer of $reset_pin"
   }
-  set net [[lindex $sync_pins 0] getNet]
   foreach iterm $sync_pins {
     $iterm disconnect
   }
+  set net $source
 
-  # Down to the north strip, along it and down the synchronizer's strip
+  # Down to the north strip, along it and down the group's strip
   set end_y [tcl::mathfunc::max {*}$end_y]
   set legs [list [list $start_x $start_y $start_x $lane_y] [list $start_x $lane_y $end_x $lane_y] \
                  [list $end_x $lane_y $end_x $end_y]]
@@ -175,7 +225,6 @@ foreach unit $reset_wires {
   set segments [expr {int(ceil($total / $reset_spacing))}]
   set step     [expr {$total / $segments}]
 
-  set short [regsub {^u_(.*)_reset_sync$} $unit {\1}]
   set travelled 0.0
   set next      $step
   set count     0
@@ -199,10 +248,90 @@ foreach unit $reset_wires {
   foreach iterm $sync_pins {
     $iterm connect $net
   }
-  puts [format "place: reset wire to %s, %.1f um on %d repeaters" $unit $total $count]
+  puts [format "place: reset wire to %s, %.1f um on %d repeaters" $units $total $count]
 }
+if {[llength [$source getITerms]] != [dict size $reset_wires] + 1} {
+  error "place: the buffer of $reset_pin drives more than the reset wires"
+}
+set_dont_touch [get_cells [$pin_buffer getName]]
+set_dont_touch [get_nets [$source getName]]
 set_dont_touch [get_cells *_reset_repeater_*]
 set_dont_touch [get_nets *_reset_repeater_*]
+
+# ----------------------------------------------------------------------------
+# Port reset trunks
+# ----------------------------------------------------------------------------
+
+# A port synchronizer's output inverters stand beside it, and its port
+# gates hang on two trunks along the strip, one north and one south, each
+# driven by a buffer beside the synchronizer. Repair strung the gates on
+# chains of three buffers, 73 ps for 93 um.
+set trunk_master [[[block] getDataBase] findMaster $reset_trunk_buffer]
+set core_master  [[[block] getDataBase] findMaster $reset_core_buffer]
+foreach unit $port_reset_units {
+  set stage [lindex [lmap inst [reset_members $unit] {
+    expr {[string match *stage2* [$inst getName]] ? $inst : [continue]}
+  }] 0]
+  set box    [$stage getBBox]
+  set sync_x [um [$box xMin]]
+  set sync_y [um [$box yMin]]
+
+  # Output inverters, each with a single load
+  set net [[$stage findITerm QN] getNet]
+  set step 1
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set inst  [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match INV* [[$inst getMaster] getName]]} {
+      break
+    }
+    hold_at $inst $sync_x [expr {$sync_y + $step * $row_height}]
+    lappend reset_cells $inst
+    set net [[$inst findITerm Y] getNet]
+    incr step
+  }
+
+  # Gates north and south of the synchronizer, and the copies that drive
+  # the core's own loads
+  set sides {north {} south {} core {}}
+  foreach iterm $loads {
+    set gate [$iterm getInst]
+    if {[$gate getPlacementStatus] ne "FIRM"} {
+      dict lappend sides core $iterm
+    } else {
+      dict lappend sides [expr {[um [[$gate getBBox] yMin]] > $sync_y ? "north" : "south"}] $iterm
+    }
+  }
+  set short [regsub {^u_(.*)_reset_sync$} $unit {\1}]
+  dict for {side iterms} $sides {
+    if {![llength $iterms]} {
+      continue
+    }
+    set name  ${short}_reset_trunk_$side
+    set master $trunk_master
+    if {$side eq "core"} {
+      set name   ${short}_reset_core
+      set master $core_master
+    }
+    set inst  [odb::dbInst_create [block] $master $name]
+    [$inst findITerm A] connect $net
+    set trunk [odb::dbNet_create [block] ${name}_out]
+    [$inst findITerm Y] connect $trunk
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $trunk
+    }
+    if {$side eq "core"} {
+      puts "place: [llength $iterms] core gates of $unit on their own buffer"
+      continue
+    }
+    hold_at $inst $sync_x [expr {$sync_y + ($side eq "north" ? $step + 1 : -2) * $row_height}]
+    lappend reset_cells $inst
+    puts "place: [llength $iterms] gates of $unit on the $side trunk"
+  }
+}
+set_dont_touch [get_cells *_reset_trunk_*]
+set_dont_touch [get_nets *_reset_trunk_*]
 global_connect
 
 # ----------------------------------------------------------------------------

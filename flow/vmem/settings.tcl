@@ -218,20 +218,31 @@ set fabric_clock    hclk
 set port_registers  {ld*_valid ld*_data*}
 set gated_ports     {ld*_valid req*_ready}
 set reset_places {
-  u_core_reset_sync     {west 294.8}
-  u_request_reset_sync  {west 143.0}
-  u_fabric_reset_sync   {pin hresetn}
-  u_load_reset_sync     {east 210.0}
+  u_core_reset_sync         {west 294.8}
+  u_reset_pipeline.running  {west 293.7}
+  u_request_reset_sync      {west 143.0}
+  u_fabric_reset_sync       {pin hresetn}
+  u_load_reset_sync         {east 210.0}
 }
 
-# rst_n reaches the request and load-data ports' synchronizers on repeaters
-# of their own, down the pin's column to the north strip, along it to the
-# synchronizer's strip and down that strip, evenly spaced at most this far
-# apart. They and the synchronizers are kept from repair and, once legal,
-# from moving.
-set reset_wires     {u_request_reset_sync u_load_reset_sync}
+# rst_n reaches every flip-flop that it clears on repeaters of its own,
+# one wire for each group below, down the pin's column to the north strip,
+# along it to the group's strip and down that strip, evenly spaced at most
+# this far apart. The pin's buffer drives only the first repeater of each
+# wire. Buffers, repeaters and synchronizers are kept from repair and, once
+# legal, from moving.
+set reset_wires {
+  core     {u_core_reset_sync u_reset_pipeline.running}
+  request  {u_request_reset_sync}
+  load     {u_load_reset_sync}
+}
 set reset_repeater  BUFx12f_ASAP7_75t_SL
 set reset_spacing   100.0
+
+# The request and load-data ports' gates hang on trunks of this buffer
+set port_reset_units   {u_request_reset_sync u_load_reset_sync}
+set reset_trunk_buffer BUFx16f_ASAP7_75t_SL
+set reset_core_buffer  BUFx6f_ASAP7_75t_SL
 
 # Clock nets keep to the layers that their wires are estimated on
 set signal_layers   M2-M7

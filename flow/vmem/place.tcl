@@ -87,9 +87,9 @@ proc strip_x {name} {
   return [expr {$x < $::east_x0 ? 0.5 : $::east_x0 + 0.5}]
 }
 
-# The buffer that drives a gated port and the gate before it. Where the
-# gate also drives the core's own loads, a copy of it takes them, so that
-# the gate drives the port buffer alone.
+# The buffer that drives a gated port and the gate before it, both at
+# their strongest. Where the gate also drives the core's own loads, a copy
+# of it takes them, so that the gate drives the port buffer alone.
 set copies 0
 foreach term [[block] getBTerms] {
   set name [$term getName]
@@ -108,10 +108,15 @@ foreach term [[block] getBTerms] {
     hold_at $driver [strip_x $name] [expr {$y + $depth * $row_height}]
     set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {$depth == 0} {
+      $driver swapMaster [[[block] getDataBase] findMaster $port_gate_buffer]
       set buffer_input [lindex $inputs 0]
       set net [$buffer_input getNet]
       continue
     }
+    set master [[$driver getMaster] getName]
+    set master [lindex [concat $master [drive_variants $master]] end]
+    set master [lindex [concat $master [faster_flavours $master]] end]
+    $driver swapMaster [[[block] getDataBase] findMaster $master]
     set others [lmap iterm [$net getITerms] {
       expr {[$iterm isInputSignal] && $iterm ne $buffer_input ? $iterm : [continue]}
     }]

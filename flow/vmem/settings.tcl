@@ -212,8 +212,8 @@ set fabric_clock    hclk
 # the north span from the start. So do the gates and buffers that drive
 # the ports that a reset synchronizer gates. The core and fabric reset
 # synchronizers stand in the west strip beside the control slave and
-# those of the request and load-data ports halfway along their ports, in a
-# gap between port groups. These cells are held during global placement
+# those of the request and load-data ports near the middle of their ports,
+# in a gap between port groups. These cells are held during global placement
 # and repair, and legalized with the rest.
 set port_registers  {ld*_valid ld*_data*}
 set gated_ports     {ld*_valid req*_ready}
@@ -222,7 +222,7 @@ set reset_places {
   u_reset_pipeline.running  {west 293.7}
   u_request_reset_sync      {west 143.0}
   u_fabric_reset_sync       {pin hresetn}
-  u_load_reset_sync         {east 210.0}
+  u_load_reset_sync         {east 232.0}
 }
 
 # rst_n reaches every flip-flop that it clears on repeaters of its own,
@@ -239,10 +239,13 @@ set reset_wires {
 set reset_repeater  BUFx12f_ASAP7_75t_SL
 set reset_spacing   100.0
 
-# The request and load-data ports' gates hang on trunks of this buffer
+# The request and load-data ports' gates hang on trunks of this buffer.
+# Each gate takes its strongest SLVT drive and drives a port buffer of its
+# own, and a copy of the gate on its own buffer drives the core's loads.
 set port_reset_units   {u_request_reset_sync u_load_reset_sync}
 set reset_trunk_buffer BUFx16f_ASAP7_75t_SL
 set reset_core_buffer  BUFx6f_ASAP7_75t_SL
+set port_gate_buffer   BUFx12f_ASAP7_75t_SL
 
 # Clock nets keep to the layers that their wires are estimated on
 set signal_layers   M2-M7

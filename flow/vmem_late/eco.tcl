@@ -24,6 +24,15 @@ if {![info exists late_setup_options]} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $kit_dont_use $no_twin $slow_gates]
 
+# Cells that the base fixed in place, such as the reset synchronizers and
+# their inverters, keep their size. Resized, one could not be legalized
+# among its fixed neighbours.
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -876,6 +885,21 @@ proc like_pins {master output first second} {
 }
 set like_pin_pairs {}
 
+# Cells that the base keeps from repair, or that drive or take such a net,
+# such as the reset wires and trunks, are left as they are
+proc kept_cell {inst} {
+  if {[$inst isDoNotTouch]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc swap_pins {name first second} {
   set inst  [[block] findInst $name]
   set one   [$inst findITerm $first]
@@ -890,6 +914,9 @@ proc swap_pins {name first second} {
 # The late input takes each like pin of its cell in turn
 proc swap_edits {name input output from to load} {
   set inst   [[block] findInst $name]
+  if {[kept_cell $inst]} {
+    return {}
+  }
   set master [[$inst getMaster] getName]
   set edits  {}
   foreach iterm [$inst getITerms] {
@@ -959,6 +986,9 @@ proc clone_gate {name loads beside} {
 
 proc clone_edits {name input output from to load} {
   set inst    [[block] findInst $name]
+  if {[kept_cell $inst]} {
+    return {}
+  }
   set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
   if {[llength $outputs] != 1 || $load eq ""} {
     return {}
@@ -970,7 +1000,7 @@ proc clone_edits {name input output from to load} {
   foreach iterm [[[lindex $outputs 0] getNet] getITerms] {
     set cell [[$iterm getInst] getName]
     set pin  [[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || [list $cell $pin] eq $load} {
+    if {![$iterm isInputSignal] || [list $cell $pin] eq $load || [[$iterm getInst] isDoNotTouch]} {
       continue
     }
     lassign [centre [$iterm getInst]] x y
@@ -1013,6 +1043,9 @@ proc move_cell {name x y} {
 
 proc move_edits {name input output from to load} {
   set inst [[block] findInst $name]
+  if {[kept_cell $inst]} {
+    return {}
+  }
   lassign [$inst getLocation] x y
   lassign [centre $inst] centre_x centre_y
   lassign $from from_x from_y

@@ -14,7 +14,9 @@ working concrete cases through it step by step. The cases covered area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the
 clock and power structure, and the design's own hazards. Findings R1 to R10
 and cases S1 to S4 were found by reading the architecture. Finding R11 is a
-fault of the plan that the first slice placements showed. Each fix is part of
+fault of the plan that the first slice placements showed, and finding R12
+one of the constraints that a reading of the reset paths against the
+interface showed after release 1.1. Each fix is part of
 the Denbigh-VMEM Specification. The fix of R11 narrows the condition of the
 latency bound to a window without bank conflicts on any port, as the
 Denbigh-VMEM Interface Specification, section 4.2, states, and no other
@@ -205,6 +207,30 @@ runs pass with the launch rule of R11.
        16 (two writes, 176 overfull edges at placement, routed with no router
        violations), test=review, step R2, and the RTL assertion
        ``arrivals_within_writes`` in every run
+   * - R12
+     - H
+     - Slice p releases a load and ``rst_n`` falls 50 ps before ``clk`` edge
+       E1. The load-data register's valid bit loads 1 at E1 and clears at E2,
+       so between E1 and E2 only the load-port synchronizer, cleared at once
+       by ``rst_n``, holds ``ld<p>_valid`` low. The receiver sees it low at E2
+       only if ``rst_n``, the clear arc, the gate and the port settle within
+       the period less the output budget. The timer followed no clear arc,
+       so no constraint bounded that path, from ``rst_n`` to
+       ``req<p>_ready`` or from ``hresetn`` to ``hreadyout`` and ``hresp``,
+       and the Liberty models had no such arc. On release 1.1's layout the
+       late revision missed by 60 ps.
+     - The functional constraints time clear arcs, so the one-period bounds
+       on both resets reach the gated outputs less their output budgets
+       (Denbigh-VMEM Specification, section 5). ``rst_n`` enters on the north
+       edge and reaches each port synchronizer over repeaters of its own,
+       with the gates beside the pins. The base revision meets its bounds.
+       The late revision misses by up to 28 ps on ``ld4_valid`` to
+       ``ld7_valid`` at their late pins, and the Denbigh-VMEM Interface
+       Specification, section 8.2, gives the edge from which they are low.
+     - the flat timing rows of each gated port group (``make own-checks``,
+       failed with no path on release 1.1's constraints), sign-off's slack
+       check of both revisions, the hand-off check of the top's Liberty
+       arcs, and runs R27 to R33 and L12 (run record ``reset_assertion``)
    * - S1
      - H
      - With the skew stage stalled, port 0's register holds A and port 1's is

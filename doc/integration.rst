@@ -58,16 +58,17 @@ registers, measured on the routed block with extracted wires.
 Clock      Corner  Earliest     Latest       Mean arrival      Mean arrival,
                                                                sign-off
 =========  ======  ===========  ===========  ================  ================
-``clk``    SS      296.8 ps     398.6 ps     366.2 ps          366.1 ps
-``clk``    FF      194.3 ps     258.8 ps     241.8 ps          ..
-``hclk``   SS      88.5 ps      99.2 ps      111.1 ps          ..
-``hclk``   FF      58.5 ps      67.9 ps      68.6 ps           ..
+``clk``    SS      286.4 ps     400.1 ps     371.3 ps          371.2 ps
+``clk``    FF      189.2 ps     265.2 ps     246.4 ps          ..
+``hclk``   SS      154.3 ps     164.5 ps     162.9 ps          ..
+``hclk``   FF      106.3 ps     117.7 ps     114.2 ps          ..
 =========  ======  ===========  ===========  ================  ================
 
-These are the figures of run R26 (the hand-off views of the base revision,
-built from the make signoff run of commit 63932b9, release 1.1); sign-off
-reports only the mean at SS of ``clk``. The late revision's clock table
-gives the same means (``clk`` 366.2 ps at SS and 241.8 ps at FF), as its clock tree is the base's.
+These are the figures of run R33 (the hand-off views of the base revision,
+built from the make signoff run of commit bc30b11); sign-off reports only
+the mean at SS of ``clk``. The late revision's clock table gives the same
+means (``clk`` 371.3 ps at SS and 246.4 ps at FF), as its clock tree is the
+base's.
 
 The earliest ``clk`` path ends in a slice, whose registers the top's tree
 reaches first. The models' tables run from 0 to 303 ps of slew at the pin, so
@@ -86,7 +87,7 @@ mean arrival of the hand-off views and sign-off's figure differ by less than
 Every port budget of section 7 counts from the mean clock arrival at the
 top's own registers, which the constraints represent by the register nearest
 that mean. An input budget of 321 ps therefore means that the data must arrive
-at the pin within 321 ps of a ``clk`` edge taken 366.2 ps after the edge at the
+at the pin within 321 ps of a ``clk`` edge taken 371.3 ps after the edge at the
 ``clk`` pin (SS). The Liberty models contain this reference in their arcs, so
 that a chip timed with them needs no latency of its own for the block. The
 clock tree of the chip must deliver ``clk`` to the block's pin earlier than to
@@ -111,11 +112,22 @@ cycle after the third rising ``clk`` edge at which ``rst_n`` is high. Register
 transfers whose address phase is at least 8 ``hclk`` cycles after the rise
 complete with OKAY.
 
-Both reset pins stand on the west edge just north of the AHB-Lite pins
-(section 6). The block bounds its own wires from ``rst_n`` and ``hresetn`` to
-one period of their clock and cuts hold on them, because release is
-asynchronous. The chip's reset needs no timing towards the block beyond the
-minimum length.
+``hresetn`` stands on the west edge just north of the AHB-Lite pins, and
+``rst_n`` on the north edge at x 190 um (section 6). The block bounds its own
+wires from ``rst_n`` and ``hresetn`` to one period of their clock and cuts
+hold on them, because release is asynchronous. The chip's reset needs no
+timing towards the block beyond the minimum length.
+
+Assertion takes ``req<p>_ready`` and ``ld<p>_valid`` low through the port
+synchronizers' clear arcs, and ``hresetn`` sets ``hreadyout`` and clears
+``hresp`` likewise. In the base revision they reach the ports within the
+period less the output budgets of section 7, so a receiver sees them low at
+the second rising edge after the reset falls. The late revision needs up to
+28 ps more at SS on ``ld4_valid`` to ``ld7_valid``, and the Denbigh-VMEM
+Interface Specification, section 8.2, gives the edges at which they are
+low. The Liberty models carry these
+paths as arcs from ``rst_n`` to each ``req<p>_ready`` and ``ld<p>_valid`` and
+from ``hresetn`` to ``hreadyout`` and ``hresp``.
 
 4 Request and load-data ports
 =============================
@@ -166,10 +178,10 @@ bus must keep the rules below.
 ======
 
 The signal pins of the base revision are listed below by interface, as its
-pin table of release 1.1 gives them (``make handoff`` on the make signoff run
-of commit 63932b9). These notes gave for release 1.0 ``req4_*`` at y
-156.108 to 164.364 um, ``ld2_*`` at y 134.316 to 140.460 um and ``hclk`` on
-M7 at x 1.808 um; every other group stands where it stood. Positions are pin centres along the edge, in um from the
+pin table gives them (``make handoff`` on the make signoff run of commit
+bc30b11). Against release 1.1, ``rst_n`` moved from the west edge to the
+north edge, the west groups moved by up to 0.9 um, ``ld2_*`` by 0.3 um and
+``hclk`` to x 1.932 um. Positions are pin centres along the edge, in um from the
 south-west corner of the block. Within a group the pins follow the port list of
 the RTL (for a request port ``valid``, ``ready``, ``store``, ``addr``, ``tag``
 and ``wdata``, for a load-data port ``valid`` and ``data``, for the AHB-Lite
@@ -179,25 +191,26 @@ west to east, at a pitch of 0.096 um.
 ==============================  =====  ======  =====  =====================
 Pins                            Count  Edge    Layer  Position (um)
 ==============================  =====  ======  =====  =====================
-``req0_*``                      87     west    M4     y 27.372 to 35.628
-``req1_*``                      87     west    M4     y 63.084 to 71.340
-``req2_*``                      87     west    M4     y 98.796 to 107.052
-``req3_*``                      87     west    M4     y 134.508 to 142.764
-``req4_*``                      87     west    M4     y 155.244 to 163.500
-``req5_*``                      87     west    M4     y 179.532 to 187.788
-``req6_*``                      87     west    M4     y 215.244 to 223.500
-``req7_*``                      87     west    M4     y 250.956 to 259.212
-AHB-Lite                        86     west    M4     y 286.572 to 294.732
-``rst_n``, ``hresetn``          2      west    M4     y 294.828, 294.924
+``req0_*``                      87     west    M4     y 27.468 to 35.724
+``req1_*``                      87     west    M4     y 63.180 to 71.436
+``req2_*``                      87     west    M4     y 98.892 to 107.148
+``req3_*``                      87     west    M4     y 134.700 to 142.956
+``req4_*``                      87     west    M4     y 154.380 to 162.636
+``req5_*``                      87     west    M4     y 179.724 to 187.980
+``req6_*``                      87     west    M4     y 215.436 to 223.692
+``req7_*``                      87     west    M4     y 251.244 to 259.500
+AHB-Lite                        86     west    M4     y 286.956 to 295.116
+``hresetn``                     1      west    M4     y 295.212
 ``ld0_*``                       65     east    M4     y 54.252 to 60.396
 ``ld1_*``                       65     east    M4     y 114.636 to 120.780
-``ld2_*``                       65     east    M4     y 134.892 to 141.036
+``ld2_*``                       65     east    M4     y 134.604 to 140.748
 ``ld3_*``                       65     east    M4     y 182.316 to 188.460
 ``ld4_*``                       65     east    M4     y 242.700 to 248.844
 ``ld5_*``                       65     east    M4     y 262.668 to 268.812
 ``ld6_*``                       65     east    M4     y 282.732 to 288.876
 ``ld7_*``                       65     east    M4     y 302.700 to 308.844
-``hclk``                        1      north   M5     x 1.260
+``hclk``                        1      north   M5     x 1.932
+``rst_n``                       1      north   M5     x 189.996
 ``scan_*``                      23     north   M5     x 251.052 to 253.164
 ``clk``                         1      north   M7     x 254.160
 ==============================  =====  ======  =====  =====================
@@ -215,7 +228,7 @@ netlist flat.
 The late revision moves load-data ports 4 to 7, in order, to the eastmost
 80 um of the north edge (section 10), port 4 westmost. Every other pin keeps
 its place. The positions below are those of the late revision's pin table
-(``make handoff REVISION=late`` on the make signoff run of commit 63932b9);
+(``make handoff REVISION=late`` on the make signoff run of commit bc30b11);
 each port runs from its ``valid`` pin at the west end through ``data[0]`` to
 ``data[63]`` at the east end, two tracks apart, on the north edge at
 y = 322.608 um (M5) or 322.615 um (M7).
@@ -260,15 +273,16 @@ models' minimum period on each clock is listed below.
 =========  ==========  ==========  ==========  ===========
 Model      Clock       SS          TT          FF
 =========  ==========  ==========  ==========  ===========
-``vmem``   ``clk``     709.2 ps    552.9 ps    469.5 ps
-``vmem``   ``hclk``    774.4 ps    540.9 ps    409.7 ps
+``vmem``   ``clk``     712.0 ps    559.8 ps    475.6 ps
+``vmem``   ``hclk``    879.2 ps    603.5 ps    461.3 ps
 slice      ``clk``     706.1 ps    568.4 ps    546.3 ps
 =========  ==========  ==========  ==========  ===========
 
-These are the models of the base revision's hand-off views of release 1.1
-(``make handoff`` on the make signoff run of commit 63932b9). The SS models
-meet a 0.714 ns ``clk`` with 4.8 ps to spare at the top and 7.9 ps in the
-slice, and the top's a 1.25 ns ``hclk`` with 475.6 ps. The models leave out the constraints'
+These are the models of the base revision's hand-off views (``make
+handoff`` on the make signoff run of commit bc30b11), read at 20 ps of slew
+at the clock pin. The SS models meet a 0.714 ns ``clk`` with 2.0 ps to spare
+at the top and 7.9 ps in the slice, and the top's a 1.25 ns ``hclk`` with
+370.8 ps. The models leave out the constraints'
 exceptions that name a ``-through`` or ``-to`` point, which are the bounds on
 the crossings between ``clk`` and ``hclk`` inside the block, so they may be
 tighter than the block. The chip may instead time the block flat from its
@@ -337,18 +351,19 @@ run.
 Part                        Power      Current at 0.70 V
 ==========================  =========  ===================
 eight slices                566.0 mW   809 mA
-top cells                   53.5 mW    76 mA
-block                       619.5 mW   885 mA
+top cells                   53.0 mW    76 mA
+block                       619.0 mW   884 mA
 ==========================  =========  ===================
 
 The macros' share is only what their Liberty states, so these figures are
 estimates. The static IR drop of the block may be at most 2% of the supply on
 each rail, counted from its M9 straps, of which 1% falls in the slices and 1%
 in the top. The chip's own drop from its supplies to the straps comes on top.
-The slice reads 0.84% on ``VDD`` and 0.81% on ``VSS``, the top 0.76% and
-0.86% with the slices' current, 1.61% and 1.68% together (make signoff run
-of commit 63932b9, release 1.1: slice run 29, top run R26). The late
-revision reads 0.76% and 0.86% (run L11).
+The slice reads 0.84% on ``VDD`` and 0.81% on ``VSS``, the top 0.83% and
+1.23% with the slices' current, 1.67% and 2.05% together (make signoff run
+of commit bc30b11: slice run 29, top run R33), so the top's ``VSS`` drop and
+the sum on ``VSS`` miss their limits (section 12). The late revision reads
+the same (run L12).
 
 10 Late-change revision
 =======================
@@ -364,10 +379,11 @@ revision makes two changes as an ECO on the routed base:
 
 The clock tree, the flip-flops and the RTL are unchanged, and at most 3% of
 each level's instances are added, resized or moved. The late revision is proven
-equivalent to the frozen RTL and is judged against the new budgets, which it
-meets (release 1.1). Its ECO (run L11) changed 0.46% of the top's instances
-(1 buffer removed, 268 cells resized, 257 of them in threshold flavour only)
-and none of the slice's. From release 1.1 the base revision is built for
+equivalent to the frozen RTL and is judged against the new budgets. Its ECO
+(run L12) changed 0.31% of the top's instances (3 buffers removed, 174 cells
+resized, 137 of them in threshold flavour only) and none of the slice's, and
+it meets every budget but the reset assertion bound of ``ld4_valid`` to
+``ld7_valid`` at their late pins (section 3). From release 1.1 the base revision is built for
 both revisions' budgets (Denbigh-VMEM Specification, section 9.5): timed
 against the late budgets with ports 4 to 7 at their late pins, before the
 ECO, its request inputs meet them with 7.4 ps in hand at SS, the ready
@@ -428,9 +444,9 @@ the layout.
 12 Open items
 =============
 
-The items below are open, as the make signoff run of commit 63932b9, from
-which release 1.1 is built (slice run 29, top run R26, late revision L11),
-reads them. Both revisions sign off at both levels.
+The items below are open, as the make signoff run of commit bc30b11 reads
+them (slice run 29, top run R33, late revision L12 on the late ECO of commit
+945c7d6). Neither revision is signed off.
 
 ====  ==========================================================================
 Item  State
@@ -440,7 +456,15 @@ Item  State
       port transfers. The block's testbench never reaches that state, so
       the limit of 64 outstanding loads a port (Denbigh-VMEM Interface
       Specification, section 3.5) is not shown by a test in that case.
+2     The late revision's reset assertion to ``ld4_valid`` to ``ld7_valid``
+      at their late pins misses by up to 27.5 ps at SS (section 3).
+3     The top's static drop on ``VSS`` is 1.23% against its 1%, and 2.05%
+      with the slice's against the block's 2% (section 9).
+4     One slew inside the top, at ``load_slew52317/A``, is 0.336 ns at SS
+      against the limit of 0.32 ns.
+5     The power goals of release 1.2 (slice 48.0 mW, block 440.0 mW at TT)
+      are not worked on yet (section 9).
 ====  ==========================================================================
 
-The margins are small: SS setup +11.5 ps at the top and +3.7 ps in the
-slice, hold +8.0 ps at FF.
+The margins are small: SS setup +5.4 ps at the top and +3.7 ps in the
+slice, hold +5.4 ps at FF (late revision +4.2 ps).

@@ -35,7 +35,10 @@ ended; ``runs/release.rst`` records them. The one open item, a surviving
 mutant that the locked testbench cannot catch, stands in
 ``signoff/pending`` and the README with its cause, and the Denbigh-VMEM
 Integration Notes, section 12, list what chip integration must know.
-Commits after 63932b9 change documents and recorded figures only.
+Commits from 63932b9 to 8928f06 change documents and recorded figures only.
+Later commits time the assertion of the resets at the ports and lay out the
+top again for it (``runs/reset_assertion.rst``); no release is built from
+them, and the Denbigh-VMEM Integration Notes describe their hand-off views.
 
 Release 1.0 stays buildable from commit 802a5fe, which the history keeps
 unchanged: its layouts come from ``make signoff`` on a clean clone of that

@@ -497,12 +497,19 @@ reset pipeline, first stage        1            ``rst_n``      core reset       
 total                              9
 =================================  ===========  =============  ====================  ==============================
 
-The core and request-port synchronizers stand at the ``rst_n`` pin and the
-fabric synchronizer at the ``hresetn`` pin. The load-port synchronizer stands
-in the east strip at the foot of the ports 4 to 7 span, and ``rst_n`` reaches
-it over repeaters of its own along the north strip. The wire from ``rst_n`` to
-every flip-flop that it clears is limited to one core period, so all release
-in the same or adjacent cycles.
+The core synchronizer and the reset pipeline's first stage stand in the west
+strip beside the control slave, and the fabric synchronizer beside the
+``hresetn`` pin. The request-port synchronizer stands in the west strip at
+y 143 um and the load-port synchronizer in the east strip at y 232 um, near
+the middle of their ports. Each one's output inverters stand beside it, and
+its eight port gates hang on a north and a south trunk, each driven by a
+``BUFx16f`` beside it. Every port gate, at its strongest SLVT drive, stands
+beside its pin and drives a ``BUFx12f`` port buffer alone, and a copy of it
+drives the core's own loads. ``rst_n`` enters on the north edge at x 190 um
+and reaches each of the three groups over repeaters of its own, down to the
+north strip, along it and down the group's strip, at most 100 um apart. The wire from ``rst_n`` to every
+flip-flop that it clears is limited to one core period, so all release in the
+same or adjacent cycles.
 
 Each far region of the top (each half crossbar, the merges and the load-data
 registers) takes its reset from a pipeline stage of its own, and each slice
@@ -511,14 +518,39 @@ stages are plain scan flip-flops clocked by ``clk``. The region stages follow
 the core reset and the slice stages follow the first stage, which ``rst_n``
 clears at once beside its pin. The regions and slices therefore enter reset at
 the first ``clk`` edge after ``rst_n`` falls, and are released one edge
-(regions) and two edges (slices) after the top. ``rst_n`` clears no flip-flop
-away from its own pin except the load-port synchronizer, whose wire runs on
-repeaters of its own. The request-port and load-port synchronizers
-drive only the gates of ``req<p>_ready`` and ``ld<p>_valid``, which therefore
-fall as soon as ``rst_n`` is asserted, with no path from the main reset tree.
-Transfers are taken from the gated ``ready``, because the request-port and core
-synchronizers may release one cycle apart. What each reset does at the ports
-is given in the Denbigh-VMEM Interface Specification, section 8.
+(regions) and two edges (slices) after the top. The request-port and
+load-port synchronizers drive only the gates of ``req<p>_ready`` and
+``ld<p>_valid``, which therefore fall as soon as ``rst_n`` is asserted, with
+no path from the main reset tree. Transfers are taken from the gated
+``ready``, because the request-port and core synchronizers may release one
+cycle apart. What each reset does at the ports is given in the Denbigh-VMEM
+Interface Specification, section 8.
+
+The fall must reach each port within the period less the port's output budget
+(section 8.1), so that the receiver sees it at the second edge after the
+reset is asserted. The bounds are listed below. The constraints time these
+paths through the synchronizers' clear arcs.
+
+==========================================  ==============  ==============
+Path                                        Base revision   Late revision
+==========================================  ==============  ==============
+``rst_n`` to ``ld<p>_valid``                428 ps          357 ps
+``rst_n`` to ``req<p>_ready``               393 ps          321 ps
+``hresetn`` to ``hreadyout`` and ``hresp``  750 ps          750 ps
+==========================================  ==============  ==============
+
+From the pin at x 190 um, the load-port synchronizer lies about 400 um of
+wire away and the request-port synchronizer about 370 um. At about 30 ps
+for each 100 um of repeated wire, 70 to 90 ps through the clear arc of the
+``DFFASRHQNx1``, and 120 to 150 ps through the output inverters, a trunk,
+the gate and the port buffer, both paths take 320 to 360 ps at SS. In the
+signed-off base (run R33) the latest port is reached in 360.1 ps
+(``ld4_valid``) and 321.6 ps (``req0_ready``), which meets the base
+revision's bounds by 67.9 ps and 71.4 ps. With the late pins of ports 4
+to 7 on the north edge the late revision misses its bound on
+``ld4_valid`` by 27.5 ps, as the Denbigh-VMEM Interface Specification,
+section 8.2, states. A pin nearer the west edge shortens one path by as
+much as it lengthens the other.
 
 5.1 Minimum lengths
 -------------------
@@ -661,8 +693,9 @@ all ports                  shift   4 ns            4 ns           40% of 10 ns
 
 The base revision closes to its own budgets. From release 1.1 it is built
 for the late budgets too (section 9.5): timed against them before the ECO,
-its request inputs meet them at SS with 7.4 ps in hand, and the late
-revision's ECO closes every budget (run L11). In release 1.0 the request
+its request inputs meet them at SS, and the late revision's ECO closes
+every budget but the reset assertion bound of ``ld4_valid`` to ``ld7_valid``
+at their late pins (run L12, section 5). In release 1.0 the request
 inputs missed at SS and the ECO did not close them (section 9.4). SLVT cells may be at most 32% of each level's cells, and LVT
 cells are unrestricted.
 
@@ -763,7 +796,7 @@ Spine         44.01 um tall, between the rows             broadcast register at 
 East strip    12.15 um wide, full height                  load-data registers beside their pins, the
                                                           load-port reset synchronizer
 North strip   5.13 um tall                                clock and scan buffers, ``rst_n`` repeaters to the
-                                                          east strip, room for the late change
+                                                          west and east strips, room for the late change
 ============  ==========================================  ==================================================
 
 Every slice faces the spine with its pin edge. The south row is mirrored about
@@ -816,11 +849,11 @@ The top's pins are placed as listed below.
 Pins                           Edge    Placement
 =============================  ======  ============================================
 ``req<p>_*``                   west    port 0 at the south end, in port order
-AHB-Lite, ``rst_n``,           west    north of the request ports
-``hresetn``
+AHB-Lite, ``hresetn``          west    north of the request ports
 ``ld<p>_*``                    east    port order from the south, ports 4 to 7 in
                                        the northernmost 80 um
 ``clk``                        north   at the middle of the edge
+``rst_n``                      north   at x 190 um (section 5)
 ``hclk``, ``scan_*``           north   west half
 =============================  ======  ============================================
 
@@ -838,8 +871,9 @@ east edge, and their 260 output registers and clock leaves stand at the
 north-east corner from the start, held beside their pins by the placement
 flow. The ECO then only moves pins and adds buffers, for which the north strip
 keeps room (finding R8). The moved ports met their 357 ps with 4.4 ps in hand
-at SS in release 1.0 (run L7), and with at least 37.1 ps in release 1.1 (run
-L11, on the base of section 9.5).
+at SS in release 1.0 (run L7), with at least 37.1 ps in release 1.1 (run
+L11, on the base of section 9.5), and in run L12 on their data while their
+valid outputs miss the reset assertion bound (section 5).
 
 The base was not ready for the request budget. Its flow held the request
 inputs and ``req<p>_ready`` to 321 ps alone, and nothing held the request
@@ -926,14 +960,14 @@ arrival (run R26: -3.8 to +11.8 ps). Timed against the late budgets before
 any ECO, run R26 meets the request inputs with 7.4 ps in hand at SS, the
 ready outputs with 38.3 ps and the load-data outputs with 73.0 ps.
 
-In the make signoff run of commit 63932b9, from which release 1.1 is built,
-the base top signs off with SS setup +11.5 ps and hold +8.0 ps at FF, and
-the late ECO on it (run L11) changed 0.46% of the top's instances; the late
-revision signs off with SS setup +11.5 ps over every end, the request inputs
-among them, and +37.1 ps on its outputs. The skew across the hierarchy reads
-87.8 ps at SS against 63.4 ps at TT and 58.0 ps at FF (own skew check). The
-SLVT tree took the SS figure down by 15 ps, but it still grows at SS more
-than at the other corners, by about 25 ps against 34 ps in release 1.0.
+In the make signoff run of commit bc30b11 the base top (run R33) reads SS
+setup +5.4 ps and hold +5.4 ps at FF, and the late ECO on it (run L12)
+changed 0.31% of the top's instances; the late revision meets every setup
+end at SS, the request inputs among them, but the reset assertion paths to
+``ld4_valid`` to ``ld7_valid`` (-27.5 ps at worst). The skew across the
+hierarchy reads 98.9 ps at SS against 77.1 ps at TT and 68.5 ps at FF (own
+skew check); it grows at SS more than at the other corners, by about 22 ps,
+as in release 1.1 (87.8 ps against 63.4 ps).
 
 10 Power
 ========
@@ -1203,7 +1237,9 @@ inputs took more: in run L7 it changed 1.31% of the top's 59,567 instances
 after its give-back step took back the changes that its ends did not need;
 run L6, without that step, had changed 5.76%. On the base of release 1.1
 (section 9.5) the ECO of run L11 changed 0.46%: one buffer removed and 268
-cells resized, 257 of them in flavour only.
+cells resized, 257 of them in flavour only. On run R33 the ECO of run L12
+changed 0.31%: three buffers removed and 174 cells resized, 137 of them in
+flavour only.
 
 12 Protocol models
 ==================

@@ -81,7 +81,12 @@ sign-off. R19 to R22 rebuild the base from synthesis for the late budgets
 (``top_late_budgets``), R19 to R21 at 8 threads and R22 at 12. R23 to
 R26 change the trim and the clock gates (R26 of commit 40a5ec5, at 12
 threads and again at 8 with the same layout); R24 was stopped after its
-final stage.
+final stage. R27 to R33 lay out the reset wires for the reset assertion
+bounds (``reset_assertion``): R27 at 12 threads, with release 1.1's flow and
+the new constraints from placement on, R28 (commit 302934f) at 12, R29 at
+8, R30 and R33 at 3, R31 and R32 at 4; R32 was stopped after placement.
+R33 (commit bc30b11) was rebuilt at 12 threads by make signoff with equal
+figures, and its sign-off figures are those of that run.
 
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 Run    Stage     WNS ps   TNS ns   Hold ps   Util     Overflow                       Cells       Record
@@ -128,6 +133,14 @@ R23    final     +4.1     0        +5.9      ..       0 router violations       
 R24    final     -0.5     ..       ..        ..       0 router violations            ..          ``top_late_budgets``
 R25    final     +5.9     0        +6.0      ..       0 router violations            ..          ``top_late_budgets``
 R26    final     +11.4    0        +8.0      ..       0 router violations            ..          ``top_late_budgets``
+R27    final     +2.2     0        +5.4      ..       ..                             ..          ``reset_assertion``
+R28    final     +3.9     0        +6.1      ..       ..                             ..          ``reset_assertion``
+R29    final     -22.1    -0.02    ..        ..       ..                             ..          ``reset_assertion``
+R30    final     -20.7    -0.83    +5.4      ..       ..                             ..          ``reset_assertion``
+R31    final     +1.0     0        +5.1      ..       ..                             ..          ``reset_assertion``
+R32    place     -156.6   -322.6   +22.0     ..       not run                        54,509      ``reset_assertion``
+R33    final     +5.5     0        +5.4      ..       0 router violations            ..          ``reset_assertion``
+R33    sign-off  +5.4     ..       +5.4      82.2%    0 router violations            57,414      ``reset_assertion``
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 
 3 Late revision
@@ -160,4 +173,7 @@ L9     ECO, final  -7.7 ps on 1 end on the top of R22, 0.00%          ``late_eco
 L10    ECO, final  -6.3 ps on 1 end on the top of R22, 0.19%          ``late_eco``
 L11    ECO, final  +11.35 ps on the top of R26, 0.46% of the top's    ``late_eco``
                    instances changed, SLVT 30.8%
+L12    sign-off    -27.5 ps on 4 ends, the reset assertion paths to  ``reset_assertion``
+                   ports 4 to 7, on the top of R33, 0.31% of the
+                   top's instances changed, SLVT 30.0%
 =====  ==========  ================================================  ==================

@@ -36,8 +36,9 @@ from commit 241872b on. The base revision meets every reset assertion bound.
 The figures below come from `make signoff THREADS=12` run once on a clean
 clone of commit bc30b11 with an empty build folder and an empty HOME, and
 `make signoff-late THREADS=8` on the same build after the clone was brought
-to commit 945c7d6, which changes the late ECO alone (runs/signoff.csv,
-`runs/reset_assertion.rst`). The run rebuilt slice run 29 unchanged from
+to commit 945c7d6, which changes the late ECO and pending rows alone; the
+late flow gate and slack check were run again with commit 241872b's pending
+rows (runs/signoff.csv, `runs/reset_assertion.rst`). The run rebuilt slice run 29 unchanged from
 release 1.1. Later commits change documents and pending rows only. Sign-off's
 `lock` check compared the locked limits in that clone and passed. Figures
 that rest on the macros' typical-only Liberty are estimates.

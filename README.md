@@ -194,7 +194,7 @@ installs the Debian packages the project uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check of a landing, from a clean checkout (`.ci/run` passed in 30 minutes from a clean clone of commit 6670914 with an empty HOME, at 8 and 4 threads, 5 RTL and 13 layout steps, none failed, beside a sign-off release run for its first 18 minutes) |
+| `make ci` | the test command: every check of a landing, from a clean checkout (`.ci/run` passed in 28 minutes from a clean clone of commit 241872b with an empty HOME, at 8 and 4 threads, 5 RTL and 13 layout steps, none failed, beside the late revision's sign-off and hand-off runs) |
 | `make final-vmem_slice`, `make final-vmem` | each level through routing, ECO, GDS and timing per corner |
 | `make check-floorplan-vmem` | the placed top against its floorplan and scan targets |
 | `make scan-shift-vmem`, `make fourstate` | scan shift through every chain, four-state reset run |

@@ -994,7 +994,8 @@ M8 keeps eight rows of cuts, which holds its M6 patch to 614 nm against the
 pitch, so that no M8 run from a pad to its rail's M9 strap is longer than
 5.4 um, and the M9 straps are the block's supply pins. The spine takes five
 M8 pairs, through which the channels' M5 straps reach M8, and a VSS foot
-strap crosses each channel just north of the spine. The top's own M5 pairs
+strap runs across the die along the spine's north edge, for the spine's
+north rows and the feet of the channels. The top's own M5 pairs
 in the strips and channels reach M8 only outside the bus bands, whose M6
 they would otherwise close.
 

@@ -151,10 +151,13 @@ add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing 
   -number_of_straps $count
 puts "pdn: $m8_straps M8 straps over the slice rows, $count pairs in the spine"
 
-# Cells at the north feet of the channels stand 6 um above the spine's top
-# VSS strap, which left them at 1.28% on VSS. A VSS strap at the spine's
-# north edge serves them. Blockages further down cut it back to the
-# channels, so that its stacks keep off the slices' pin edges.
+# The spine's north rows and the cells at the north feet of the channels
+# stand up to 6 um above the spine's top VSS strap, which left the feet
+# at 1.28% on VSS and, in run R33, a cluster of the broadcast bus's
+# buffers under slice 6's pin edge at 1.23%. A VSS strap along the
+# spine's north edge, over the slices' pin edges as well, serves them.
+# Its stacks stand on the top's M5 straps, from M5 to M8; the slices'
+# pins are on M3.
 set foot_y [expr {$spine_y1 - $foot_inset}]
 add_pdn_stripe -grid core -layer M8 -width $foot_width -pitch $m8_pitch \
   -offset [expr {$foot_y - $core_y0}] -nets VSS -number_of_straps 1
@@ -216,19 +219,6 @@ set m6 [[ord::get_db_tech] findLayer M6]
 set m8 [[ord::get_db_tech] findLayer M8]
 set bands [list $band_south $spine_y0 $spine_y1 $band_north]
 set blockages {}
-
-# The foot strap is blocked outside the channels and the reach beside them
-set foot_x0 $core_x0
-foreach left {u_slice0 u_slice1 u_slice2} right {u_slice1 u_slice2 u_slice3} {
-  set foot_x1 [expr {[um [[[[block] findInst $left] getBBox] xMax]] - $foot_reach}]
-  lappend blockages [odb::dbObstruction_create [block] $m8 [dbu $foot_x0] \
-    [dbu [expr {$foot_y - $foot_width / 2}]] [dbu $foot_x1] \
-    [dbu [expr {$foot_y + $foot_width / 2}]]]
-  set foot_x0 [expr {[um [[[[block] findInst $right] getBBox] xMin]] + $foot_reach}]
-}
-lappend blockages [odb::dbObstruction_create [block] $m8 [dbu $foot_x0] \
-  [dbu [expr {$foot_y - $foot_width / 2}]] [dbu $core_x1] \
-  [dbu [expr {$foot_y + $foot_width / 2}]]]
 
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set slice_spans {}

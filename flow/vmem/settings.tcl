@@ -141,12 +141,9 @@ set spine_pairs     5
 set foot_width      0.800
 set bus_band        64.0
 
-# VSS strap at the spine's north edge, over each channel and 2 um to
-# either side, so that every piece takes in an M9 VSS strap. Over the
-# channels alone the piece at columns 2 and 3 reached none. pdngen dropped
+# VSS strap along the spine's north edge, across the die. pdngen dropped
 # the strap at 1.4 um from the top spine pair and keeps it at 1.8 um.
 set foot_inset      0.900
-set foot_reach      2.0
 
 # M9 pairs on the M8 pitch hold the M8 run from any slice strap to its
 # rail's M9 strap to 5.4 um or less, and put both rails over each strip

@@ -126,20 +126,27 @@ foreach net $scan_nets {
 # Nets whose slew comes within 5% of the cells' 320 ps limit on extracted
 # wires join the tree. A weak scan flop driving its next chain link across
 # a crossbar read 339 ps at sign-off, and after its repair another net 321.
-set_max_transition 304 [current_design]
-with_output_to_variable slew_report {report_check_types -max_slew -violators}
+# The 304 ps limit stays set for the repair that follows.
+proc slow_nets {} {
+  set_max_transition 304 [current_design]
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  set nets [dict create]
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)/(\w+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> cell pin]} {
+      continue
+    }
+    set inst [[block] findInst [string map {[ \\[ ] \\]} $cell]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $cell of a slew violation"
+    }
+    dict set nets [[[$inst findITerm $pin] getNet] getName] 1
+  }
+  return $nets
+}
 set slow_nets 0
-foreach line [split $slew_report \n] {
-  if {![regexp {^(\S+)/(\w+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> cell pin]} {
-    continue
-  }
-  set inst [[block] findInst [string map {[ \\[ ] \\]} $cell]]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $cell of a slew violation"
-  }
-  set net [[$inst findITerm $pin] getNet]
-  if {![dict exists $tree [$net getName]]} {
-    dict set tree [$net getName] 1
+foreach name [dict keys [slow_nets]] {
+  if {![dict exists $tree $name]} {
+    dict set tree $name 1
     incr slow_nets
   }
 }
@@ -385,6 +392,32 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 trim_routed $rules $eco_flavour_ends
+
+# ----------------------------------------------------------------------------
+# Last slew pass on the trimmed wires
+# ----------------------------------------------------------------------------
+
+# The second round reroutes nets after the slew pass above, and a net it
+# lengthened can come over the limit: in run R33 a 36 um wire between two
+# BUFx3 of a slice's return bus read 336 ps at SS against 320 ps. The
+# trimmed extraction is the final layout's, so nets within 5% of the limit
+# on it are repaired alone here, and only what that touches is routed
+# again.
+set last_nets [slow_nets]
+puts "eco: [dict size $last_nets] nets within 5% of the slew limit after the trim"
+if {[dict size $last_nets]} {
+  remove_fillers
+  lassign [layout_state] routed_cells routed_nets
+  global_route -start_incremental
+  repair_slew_of $last_nets 10
+  set_max_transition 320 [current_design]
+  reroute_touched $routed_cells $routed_nets 3
+  filler_placement [kit_fillers $cell_vts]
+  global_connect
+  check_placement -verbose
+} else {
+  set_max_transition 320 [current_design]
+}
 
 # ----------------------------------------------------------------------------
 # Checkpoint

@@ -1192,6 +1192,166 @@ if {$paths ne {}} {
 }
 puts [format "eco: SLVT share %.2f%% after hold repair" [expr {100 * [slvt_share]}]]
 
+# ----------------------------------------------------------------------------
+# Reset paths to the moved ports
+# ----------------------------------------------------------------------------
+
+# The valid outputs of the moved load-data ports are gated by the load-port
+# synchronizer, whose north trunk stands beside it in the east strip. Each
+# port's gate and port buffer stand beside the port's base pin on the east
+# edge, so at a late pin on the north edge the port buffer drives the whole
+# way there: 197 um and 64 ps of wire to ld4_valid in the late top of run
+# R34, against 29 ps for 133 um to ld5_valid. The base's repair also left a
+# buffer between the synchronizer's output inverter and the trunk, 28 um
+# from both. The steps above keep every cell on a held net and every port
+# buffer, and their timer sees a moved cell's routed wires stretched, never
+# shortened, so none of them mends either.
+#
+# Each moved port whose worst path starts at a port and misses the edit
+# margin takes two edits. A buffer on that path whose only load lies
+# eco_detour um or more nearer the buffer's driver than the buffer is taken
+# out, its load joined to its input's net (the repair's own buffer removal
+# refuses a buffer that drives a held cell). Where the port buffer lies
+# more than eco_port_wire um from its pin, it and the gate that drives it
+# move to the point nearest the pin of the box around the loads of the
+# gate's driver, which that driver's wire already reaches, and are
+# legalized there with every other cell held. A shorter port wire stays:
+# in a trial that moved the gates of ld4_valid to ld6_valid so, the
+# trunk's wire to their new place cost ld5_valid and ld6_valid more than
+# their port wires gained, and loaded the trunk's far end for ld7_valid.
+# The gain shows only once the moved cells are routed again, so the step
+# is read in the final stage's timing, not here, and it comes after the
+# hold repair, so that no step above is judged on stretched wires.
+
+# Cell of a timing pin, in the database
+proc pin_cell {pin} {
+  [block] findInst [get_full_name [$pin instance]]
+}
+
+proc centre_distance {one other} {
+  lassign [centre $one] x0 y0
+  lassign [centre $other] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+set detours {}
+set port_moves {}
+lassign [dict get $port_groups moved_outputs] side patterns
+foreach port [get_ports $patterns] {
+  set path [worst_path $port]
+  if {$path eq "" || [get_property $path slack] >= $eco_edit_margin
+      || ![[get_property $path startpoint] is_top_level_port]} {
+    continue
+  }
+  set drivers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      lappend drivers $pin
+    }
+  }
+  # Detours: a buffer between its driver and its one load
+  for {set index 1} {$index < [llength $drivers] - 1} {incr index} {
+    set inst [pin_cell [lindex $drivers $index]]
+    set name [$inst getName]
+    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED" || [dict exists $detours $name]
+        || ![get_property [get_lib_cells -of_objects [get_cells $name]] is_buffer]} {
+      continue
+    }
+    set net   [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [pin_cell [lindex $drivers [expr {$index - 1}]]]
+    set load   [[lindex $loads 0] getInst]
+    if {[centre_distance $driver $load] + [dbu $eco_detour] <= [centre_distance $inst $load]} {
+      dict set detours $name [format "%.1f um from its load, its driver %.1f um" \
+        [um [centre_distance $inst $load]] [um [centre_distance $driver $load]]]
+    }
+  }
+  # The port buffer and its gate, to the nearest reach of the gate's driver
+  if {[llength $drivers] < 3} {
+    continue
+  }
+  set buffer [pin_cell [lindex $drivers end]]
+  set gate   [pin_cell [lindex $drivers end-1]]
+  set source [pin_cell [lindex $drivers end-2]]
+  if {[$buffer getPlacementStatus] ne "PLACED" || [$gate getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$source getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [centre [$load getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  lassign [[[block] findBTerm [get_full_name $port]] getFirstPinLocation] found pin_x pin_y
+  lassign [centre $buffer] buffer_x buffer_y
+  if {abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y) <= [dbu $eco_port_wire]} {
+    continue
+  }
+  set x [expr {min(max($pin_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set y [expr {min(max($pin_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+  lassign [centre $gate] gate_x gate_y
+  if {abs($x - $gate_x) + abs($y - $gate_y) < [dbu $eco_move_max]} {
+    continue
+  }
+  lappend port_moves [list [get_full_name $port] [$gate getName] [$buffer getName] $x $y]
+}
+dict for {name reason} $detours {
+  set inst   [[block] findInst $name]
+  set input  {}
+  set output {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      # A held load, such as a trunk that the base fixed, is held again
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $held
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  puts "eco: detour buffer $name taken out, $reason"
+}
+set locked [lock_cells]
+foreach move $port_moves {
+  lassign $move port gate buffer x y
+  foreach name [list $gate $buffer] {
+    set inst [[block] findInst $name]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] \
+      [expr {round($y - [[$inst getMaster] getHeight] / 2)}]
+  }
+  puts [format "eco: %s, gate %s and port buffer %s to (%.1f, %.1f) um" $port $gate $buffer \
+    [um $x] [um $y]]
+}
+if {[llength $port_moves]} {
+  detailed_placement
+}
+unlock_cells $locked
+report_changes reset
+report_port_groups reset SS+FF
+
 # The clock network and the register count stay as they were
 if {[cell_states $clock_cells] ne $clock_before} {
   error "eco: the repair changed the clock network"

@@ -47,3 +47,10 @@ set eco_giveback_floor  [expr {max($eco_setup_margin, $eco_trim_margin)}]
 # (ps), and a cell on a late path moves at most eco_move_max um
 set eco_edit_margin     5
 set eco_move_max        10
+
+# A buffer on a reset path to a moved port is a detour, and is taken out,
+# where its only load lies this much (um) nearer the buffer's driver than
+# the buffer. A port buffer farther than eco_port_wire um from its late pin
+# moves with its gate to the nearest reach of the gate's driver.
+set eco_detour          10
+set eco_port_wire       150

@@ -86,6 +86,10 @@ bounds (``reset_assertion``): R27 at 12 threads, with release 1.1's flow and
 the new constraints from placement on, R28 (commit 302934f) at 12, R29 at
 8, R30 and R33 at 3, R31 and R32 at 4; R32 was stopped after placement.
 R33 (commit bc30b11) was rebuilt at 12 threads by make signoff with equal
+figures, and its sign-off figures are those of that run. R34 (commit
+c547169) runs the foot strap across the die and adds a last slew pass to
+the repair stage (``top_power_grid``, ``reset_assertion``); it was built at
+12 threads in a folder of its own and rebuilt by make signoff with equal
 figures, and its sign-off figures are those of that run.
 
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
@@ -141,6 +145,8 @@ R31    final     +1.0     0        +5.1      ..       ..                        
 R32    place     -156.6   -322.6   +22.0     ..       not run                        54,509      ``reset_assertion``
 R33    final     +5.5     0        +5.4      ..       0 router violations            ..          ``reset_assertion``
 R33    sign-off  +5.4     ..       +5.4      82.2%    0 router violations            57,414      ``reset_assertion``
+R34    final     +10.2    0        +5.7      ..       0 router violations            ..          ``reset_assertion``
+R34    sign-off  +10.4    ..       +5.9      82.3%    0 router violations            58,430      ``reset_assertion``
 =====  ========  =======  =======  ========  =======  =============================  ==========  ===========================
 
 3 Late revision
@@ -176,4 +182,12 @@ L11    ECO, final  +11.35 ps on the top of R26, 0.46% of the top's    ``late_eco
 L12    sign-off    -27.5 ps on 4 ends, the reset assertion paths to  ``reset_assertion``
                    ports 4 to 7, on the top of R33, 0.31% of the
                    top's instances changed, SLVT 30.0%
+L13    sign-off    -35.5 ps on 4 ends, the reset assertion paths to  ``reset_assertion``
+                   ports 4 to 6 and to ``req0_ready``, on the top
+                   of R34, 0.27% of the top's instances changed,
+                   SLVT 31.2%
+L14    sign-off    -2.5 ps on 1 end, the reset assertion path to     ``reset_assertion``
+                   ``req0_ready``, on the top of R34; ports 4 to 7
+                   +18.6 ps; 0.27% of the top's instances changed,
+                   SLVT 31.2%
 =====  ==========  ================================================  ==================

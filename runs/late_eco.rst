@@ -617,3 +617,34 @@ count 1 removed, 268 resized and 8 moved cells, and 849 rerouted nets; the
 project's count script counts a resized cell once, whether it moved or
 not, and found no cell that moved at its own size. Either way the changes
 stay under 0.5% of the top's instances.
+
+13 Runs L12 to L14: copies, and the step for the reset paths
+=============================================================
+
+Runs L12 to L14 add the reset assertion bounds of the moved ports and the
+ready outputs (run record "Reset assertion to the ports"). L12 and L13
+changed no cell by swap or move; L13, on the top of run R34, copied two
+gates (an AO221 that drives a head clock gate's enable, and a buffer of the
+load-port synchronizer's output), and sign-off's frozen and equivalence
+checks passed on it, as on L14 with the same copies. No run so far has kept
+a pin swap.
+
+L14 adds a step after the hold repair for the reset paths to the moved
+ports, which the steps above cannot mend because they keep cells on held
+nets and port buffers: it takes out a buffer that lies off the way between
+its driver and its one load, and moves a port buffer that lies more than
+150 um from its late pin, with its gate, to the nearest reach of the
+trunk's wire. In L14 it took out one buffer and moved the gate and port
+buffer of ``ld4_valid``; ``ld4_valid`` to ``ld7_valid`` then meet their
+bound by 18.6 ps or more at SS. The step is not judged by the stage's
+timer, which would read the moved cells' wires stretched, but by the final
+stage's timing and sign-off.
+
+The project's count of L14 is 2 added, 1 removed, 154 resized (129 of them
+in flavour only) and 1 moved, 158 of the top's 58,438 instances (0.27%);
+sign-off's frozen check counts 19 moved, as it counts a resized cell that
+moved under both, and 658 rerouted nets, with no
+change in logic, clock tree, outline, pins or pin order beyond the moved
+ports. The final stage read SS setup -2.5 ps on ``req0_ready`` alone
+(section "Late runs L13 and L14" of the reset assertion record), hold
++4.9 ps at FF; sign-off's slack check read hold +5.6 ps at FF.

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. reset_assertion.rst : reset assertion timed to the ports, runs R27 to R33
+.. reset_assertion.rst : reset assertion timed to the ports, runs R27 to R34
 .. ============================================================================
 
-===================================================
-Reset assertion to the ports: top runs R27 to R33
-===================================================
+==================================================================
+Reset assertion to the ports: top runs R27 to R34, late L12 to L14
+==================================================================
 
 1 Cause
 =======
@@ -73,10 +73,12 @@ R32  R31 with the port gates at their strongest drive and kept from repair:
 R33  R31 with the port gates at their strongest SLVT drive, left to repair,
      BUFx12f port buffers, and the load-port synchronizer 22 um further
      north (y 232 um).
+R34  R33 with the foot strap across the die and a last slew pass in the
+     repair stage (section 5); the reset wires, trunks and gates as in R33.
 ===  ==========================================================================
 
-R27 and R28 ran at 12 threads, R29 at 8, R30 and R33 at 3 and R31 and R32
-at 4. The flow gives the same layout at any thread count: R31's placement
+R27, R28 and R34 ran at 12 threads, R29 at 8, R30 and R33 at 3 and R31
+and R32 at 4. The flow gives the same layout at any thread count: R31's placement
 and clock tree were rebuilt at 12 threads by a make signoff run that was
 then stopped, with equal figures.
 
@@ -98,6 +100,7 @@ R29    +38.8 ps        +59.8 ps        -32.2 ps        -12.2 ps        -22.1 ps
 R30    +50.1 ps        +56.8 ps        -20.9 ps        -15.2 ps        -20.7 ps
 R31    +52.1 ps        +74.0 ps        -18.9 ps        +2.0 ps         +1.0 ps
 R33    +67.9 ps        +71.4 ps        -3.1 ps         -0.6 ps         +5.5 ps
+R34    +79.3 ps        +72.4 ps        +8.3 ps         +0.4 ps         +10.2 ps
 =====  ==============  ==============  ==============  ==============  =============
 
 R27's figures come from the flat timing session of both levels, the
@@ -121,8 +124,8 @@ gate to the port                    62.3 ps              50.7 ps
 total                               417.3 ps             360.1 ps
 ==================================  ===================  ===================
 
-4 Sign-off
-==========
+4 Sign-off of commit bc30b11
+============================
 
 ``make signoff THREADS=12`` ran once on a clean clone of commit bc30b11,
 beside the locked files, with an empty build folder and an empty HOME. It
@@ -175,16 +178,127 @@ from commit 241872b. The late revision's flow gate, run again with them,
 passed 13 rows with the reset paths open (-27.54 ps), and sign-off's slack
 check of the late revision, run again alone, reads them as open.
 
-5 Open
+5 Run R34: the VSS drop and the slew
+====================================
+
+The worst VSS nodes of R33 lay in the spine's north rows under slice 6 and
+in the channel between slices 6 and 7, where the broadcast bus's buffers
+hang up to 6 um of M5 from the spine's top VSS strap; the foot strap now
+runs across the die (run record ``top_power_grid``, section "Top run R34").
+The slew of R33 was on a 36 um wire between two BUFx3 of slice 2's return
+bus, which the repair stage's second round had rerouted after its slew
+pass. The stage now repairs, after the trim, the nets within 5% of the
+limit on the trimmed extraction, which is the final layout's, and routes
+again only what that touches: in R34 one net, one cell added and three
+nets rerouted. The flow's final stage and sign-off read no slew over the
+limit at any corner.
+
+6 Late runs L13 and L14
+=======================
+
+L13 is the late ECO of commit c547169 on R34, built by the make signoff run
+of that commit (8 threads). Its slack check missed on four ends at SS:
+``ld4_valid`` -35.5 ps, ``ld5_valid`` -7.3 ps, ``ld6_valid`` -2.6 ps and
+``req0_ready`` -1.2 ps, 46.7 ps in all. The path to ``ld4_valid`` had
+two parts that no step of the ECO could change. The port buffer stood beside
+the base pin at (507.1, 192.8) um and drove 197 um of wire to the late pin
+at x 440.4 um on the north edge, and a buffer that the base's repair had
+put between the load-port synchronizer's output inverter and its north
+trunk stood 28 um south of both. The ECO's steps keep every cell on a net
+that the base holds and every port buffer, and their timer, on the routed
+wires, sees a moved cell's wires stretched, never shortened.
+
+Commit 685c3aa gives the ECO a step after its hold repair for each moved
+port whose worst path starts at a port and misses the edit margin. A
+buffer on that path whose one load lies at least 10 um nearer the buffer's
+driver than the buffer is taken out, its load joined to its input's net.
+Where the port buffer lies more than 150 um from its late pin, it and its
+gate move to the point nearest the pin of the box around the loads of the
+gate's driver, the trunk, whose wire already reaches there. A first trial
+moved the gates of ``ld4_valid`` to ``ld6_valid`` alike: ``ld4_valid``
+gained 17 ps, but the trunk's wire to the three gates at its far end cost
+``ld5_valid`` to ``ld7_valid`` 3 to 13 ps each, so only port buffers with
+a long wire move. L14 is that ECO on R34, built and signed off by ``make
+signoff-late`` on the make signoff build after the clone was brought to
+commit 962588d.
+
+==================================  ===================  ===================
+Part of the path to ``ld4_valid``   L13                  L14
+==================================  ===================  ===================
+pin to the synchronizer's output    205.8 ps             205.8 ps
+output inverters                    29.8 ps              29.7 ps
+buffer before the trunk             25.0 ps              taken out
+trunk                               26.2 ps              24.8 ps
+trunk's wire and the gate           19.0 ps              34.0 ps
+port buffer                         22.4 ps              28.3 ps
+wire to the late pin                64.4 ps              15.7 ps
+total                               392.5 ps             338.4 ps
+==================================  ===================  ===================
+
+In L14 ``ld4_valid`` to ``ld7_valid`` meet the late bound by 18.6, 19.9,
+23.0 and 29.4 ps at SS. ``req0_ready`` misses its late bound by 2.5 ps. On
+R34 before the ECO the same path meets that bound by 0.4 ps; in the final
+layout its trunk, the request-port synchronizer's south trunk, carries
+2.7 fF more, from the ECO's stronger gate for ``req2_ready`` (NOR2x1 to
+NOR2x2) and the wires routed again, and the trunk's 111 um of wire to port
+0's gate take 23.8 ps. The ECO's own timing, on the router's extraction,
+read that end 5.7 ps inside the bound, so no step took it up; before its
+first step it read the same path on R34 at +6.6 ps, where the final
+stage's extraction reads +0.4 ps. On the final
+wires a stronger port buffer reads worse (BUFx12f -3.9 ps) and the gate
+back at NOR2x1 for ``req2_ready`` gives ``req0_ready`` -1.3 ps and
+``req2_ready`` 4.4 ps less.
+
+7 Sign-off of commit c547169
+============================
+
+``make signoff THREADS=12`` ran once on a clean clone of commit c547169,
+beside the locked files, with an empty build folder. It rebuilt slice run
+29 with release 1.1's figures, the top of R34 with the figures of its own
+run, and the late revision L13 with the figures of its trial. The whole run
+took 1 h 57 min, and the machine's memory in use peaked at 36.44 GiB. The
+clone was then brought to commit 962588d, which changes the late ECO, the
+pending rows and the layout picture alone, and ``make signoff-late
+THREADS=8`` rebuilt the late revision L14 on the same build and signed it
+off, with its count, flow gate, SLVT share and equivalence.
+
+==============  ==============================================================
+Level           Result
+==============  ==============================================================
+slice, run 29   SIGNOFF OPEN, 27 checks passed; open: goals (power 70.8 mW
+                against release 1.2's 48.0 mW)
+top, run R34    SIGNOFF OPEN, 27 passed; open: goals (power 619.6 mW against
+                440.0 mW), levels (the slice's OPEN). Slack 42 of 42 items:
+                setup +10.4 ps at SS, hold +5.9 ps at FF; ir VDD 0.59%, VSS
+                0.47%; electrical 13 of 13
+late, run L13   SIGNOFF OPEN, 27 passed; open: slack (-35.5 ps on four
+                ends, 46.7 ps in all), goals, levels. ECO 0.27% of the top's
+                instances (2 added, 154 resized), frozen and equiv passed
+late, run L14   SIGNOFF OPEN, 27 passed; open: slack (``req0_ready``
+                -2.5 ps, the one end), goals, levels. ECO 0.27% (2 added, 1
+                removed, 154 resized, 1 moved), frozen and equiv passed,
+                SLVT 31.2%; the flow gate passed 13 rows with the end open,
+                and the own proof of the final netlist passed
+own checks      flat timing 102 rows, clock skew 126, clock slew 6, SLVT 2,
+                IR 6 (sums 1.43% VDD, 1.28% VSS), bench 6; none failed
+==============  ==============================================================
+
+The flat timing session reads the base's reset assertion at SS as +79.3 ps
+on ``ld<p>_valid`` and +72.4 ps on ``req<p>_ready``, and the skew across
+the hierarchy 98.0 ps at SS, 77.1 ps at TT and 67.5 ps at FF. ``make
+handoff`` and ``make handoff REVISION=late`` on the same build passed 20
+rows each; the top's Liberty models carry arcs from both resets to the 18
+gated outputs.
+
+8 Open
 ======
 
-The late revision's reset assertion to ``ld4_valid`` to ``ld7_valid`` stays
-open after six layouts of the reset wires (R28 to R33) and the late ECO.
-Meeting it needs the four port buffers nearer their late pins, which the
-base cannot place without moving them away from their base pins, or a
-buffer stage that the frozen late ECO does not add on these paths. The
+The late revision's reset assertion to ``req0_ready`` stays open, 2.5 ps
+over its bound at SS (L14), after six layouts of the reset wires (R28 to
+R33), the base of R34 and the late ECO's step for the moved ports. Its
+cause is the ECO's own change on the request-port trunk, which the ECO's
+timing, on the router's extraction, does not show (section 6). The
 Denbigh-VMEM Interface Specification, section 8.2, gives the edges at which
-the late revision's outputs are low. The top's VSS drop of 1.23% and the
-slew of one pin were not looked into further. The one-period bound also
+``req0_ready`` is low in the late revision. The one-period bound also
 reaches register inputs behind the clear arcs, which no rule of the
 interface asks for; R30 missed its base timing on one of them.

@@ -4,37 +4,37 @@ vmem,bench_elements_per_cycle,8
 vmem,bench_load_latency_max,11
 vmem,bench_window_end_ns,2304.1
 vmem,bench_window_start_ns,171.4
-vmem,cell_area_um2,8476.77
+vmem,cell_area_um2,8603.76
 vmem,core_area_um2,163607
 vmem,die_area_um2,164021
 vmem,excepted_endpoints,2760
 vmem,exceptions,14
-vmem,hold_slack_ns,0.005435
+vmem,hold_slack_ns,0.005863
 vmem,max_delays_ns,3.035
 vmem,period_ns,0.714
-vmem,power_mw,618.954
-vmem,setup_slack_ns,0.005417
+vmem,power_mw,619.597
+vmem,setup_slack_ns,0.010377
 vmem,synth_cells,35164
 vmem,timed_endpoints,52706
-vmem,wire_length_um,1.63371e+06
+vmem,wire_length_um,1.63693e+06
 vmem_late,bench_cycles,3337
 vmem_late,bench_elements_per_cycle,8
 vmem_late,bench_load_latency_max,11
 vmem_late,bench_window_end_ns,2304.1
 vmem_late,bench_window_start_ns,171.4
-vmem_late,cell_area_um2,8479.12
+vmem_late,cell_area_um2,8605.83
 vmem_late,core_area_um2,163607
 vmem_late,die_area_um2,164021
 vmem_late,excepted_endpoints,2760
 vmem_late,exceptions,14
-vmem_late,hold_slack_ns,0.004172
+vmem_late,hold_slack_ns,0.005587
 vmem_late,max_delays_ns,3.035
 vmem_late,period_ns,0.714
-vmem_late,power_mw,619.053
-vmem_late,setup_slack_ns,-0.027501
+vmem_late,power_mw,619.682
+vmem_late,setup_slack_ns,-0.002487
 vmem_late,synth_cells,35164
 vmem_late,timed_endpoints,52706
-vmem_late,wire_length_um,1.64747e+06
+vmem_late,wire_length_um,1.65222e+06
 vmem_slice,bench_cycles,3337
 vmem_slice,bench_elements_per_cycle,8
 vmem_slice,bench_load_latency_max,11

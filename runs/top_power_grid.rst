@@ -189,15 +189,15 @@ above 64 um) read 57%.
 The routed top of run R15 uses M6 over the slice rows as below (share of the
 tracks at 64 nm pitch, from the final DEF, both rows and all columns).
 
-=====================  =======  =======
-From the spine         M6       M7
-=====================  =======  =======
-0 to 5 um              72%      54%
-5 to 10 um             62%      45%
-10 to 15 um            51%      33%
-15 to 30 um            19-37%   10-23%
-30 to 136 um           under 9% under 7%
-=====================  =======  =======
+=====================  ========  ========
+From the spine         M6        M7
+=====================  ========  ========
+0 to 5 um              72%       54%
+5 to 10 um             62%       45%
+10 to 15 um            51%       33%
+15 to 30 um            19-37%    10-23%
+30 to 136 um           under 9%  under 7%
+=====================  ========  ========
 
 2 What changed
 ==============
@@ -279,3 +279,51 @@ with 0 violations. The summed drop of the two levels is 1.47% on VDD and
 1.75% on VSS against 2% (R18 and run 29, the project's own sum in the
 README).
 
+
+
+=============================================
+Top run R34: the foot strap across the die
+=============================================
+
+1 What was read
+===============
+
+The make signoff run of commit bc30b11 (top run R33) read 1.23% on VSS, over
+the top's 1%, and 0.83% on VDD. The worst nodes of both rails lie in the
+spine's north rows, y 176 to 181 um: under slice 6 at x 300 to 320 um
+(VSS 1.23%, VDD 0.81%) and in the channel between slices 6 and 7 at x 380
+to 395 um (VSS 1.16%, VDD 0.83%), the figures being the worst node of each
+10 um by 4 um bin of sign-off's voltage files. The window x 300 to 325 um,
+y 170 to 182 um holds 427 cells without fill, decaps and taps, 181 of them
+BUFx12f: the buffers of the broadcast bus (``bc_data``, ``bc_row``,
+``bc_tag``, ``bc_bank``), each of which drives the inputs of slices 2 and 6
+and the next buffer. Sign-off's power file gives the top's standard cells
+at most 0.88 mW in any 10 um by 10 um bin, and that bin is the one under
+slice 6 at the spine's north edge.
+
+The spine's topmost M8 pair puts VSS at 173.6 to 175.2 um and VDD at 176.2
+to 177.8 um, so these cells hang up to 6 um of M5 (3.86 ohm per um) from
+their VSS strap and about 3.5 um from their VDD strap. The foot strap, a
+VSS strap on M8 at 0.9 um below the spine's north edge, served only the
+channels and 2 um to either side; blockages cut it back under the slices.
+This is the row that R18 had shown at 0.94%.
+
+2 What changed
+==============
+
+* The foot strap runs across the die (``flow/vmem/pdn.tcl``). Its stacks
+  stand on the top's M5 VSS straps, from M5 to M8; the slices' pins are on
+  M3, which the stacks do not touch.
+* The repair stage gained a last slew pass on the trimmed wires, for the
+  other finding of R33 (``flow/vmem/eco.tcl``).
+
+3 Results
+=========
+
+R34 is the flow of commit c547169 (12 threads). The router ended with 0
+violations in the route and eco stages. Sign-off's ir check read VDD 0.59%
+and VSS 0.47%, in a run of that check alone on the trial build and again
+in the make signoff run of the same commit, which rebuilt R34 with equal
+figures; DRC, LVS, routing and grid checks passed there. With slice run 29
+the two levels add to 1.43% on VDD and 1.28% on VSS (the project's own sum,
+README).

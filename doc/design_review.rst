@@ -224,13 +224,16 @@ runs pass with the launch rule of R11.
        (Denbigh-VMEM Specification, section 5). ``rst_n`` enters on the north
        edge and reaches each port synchronizer over repeaters of its own,
        with the gates beside the pins. The base revision meets its bounds.
-       The late revision misses by up to 28 ps on ``ld4_valid`` to
-       ``ld7_valid`` at their late pins, and the Denbigh-VMEM Interface
-       Specification, section 8.2, gives the edge from which they are low.
+       The late revision's ECO moves the gate and port buffer of
+       ``ld4_valid`` towards its late pin, and the moved ports meet their
+       bound; ``req0_ready`` misses by 2.5 ps, and the Denbigh-VMEM
+       Interface Specification, section 8.2, gives the edge from which it
+       is low.
      - the flat timing rows of each gated port group (``make own-checks``,
        failed with no path on release 1.1's constraints), sign-off's slack
        check of both revisions, the hand-off check of the top's Liberty
-       arcs, and runs R27 to R33 and L12 (run record ``reset_assertion``)
+       arcs, and runs R27 to R34 and L12 to L14 (run record
+       ``reset_assertion``)
    * - S1
      - H
      - With the skew stage stalled, port 0's register holds A and port 1's is

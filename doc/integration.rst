@@ -58,16 +58,16 @@ registers, measured on the routed block with extracted wires.
 Clock      Corner  Earliest     Latest       Mean arrival      Mean arrival,
                                                                sign-off
 =========  ======  ===========  ===========  ================  ================
-``clk``    SS      286.4 ps     400.1 ps     371.3 ps          371.2 ps
-``clk``    FF      189.2 ps     265.2 ps     246.4 ps          ..
-``hclk``   SS      154.3 ps     164.5 ps     162.9 ps          ..
-``hclk``   FF      106.3 ps     117.7 ps     114.2 ps          ..
+``clk``    SS      286.4 ps     398.6 ps     363.9 ps          363.9 ps
+``clk``    FF      191.6 ps     268.1 ps     245.5 ps          ..
+``hclk``   SS      111.8 ps     119.5 ps     139.8 ps          ..
+``hclk``   FF      77.2 ps      83.6 ps      90.0 ps           ..
 =========  ======  ===========  ===========  ================  ================
 
-These are the figures of run R33 (the hand-off views of the base revision,
-built from the make signoff run of commit bc30b11); sign-off reports only
+These are the figures of run R34 (the hand-off views of the base revision,
+built from the make signoff run of commit c547169); sign-off reports only
 the mean at SS of ``clk``. The late revision's clock table gives the same
-means (``clk`` 371.3 ps at SS and 246.4 ps at FF), as its clock tree is the
+means (``clk`` 363.9 ps at SS and 245.5 ps at FF), as its clock tree is the
 base's.
 
 The earliest ``clk`` path ends in a slice, whose registers the top's tree
@@ -87,7 +87,7 @@ mean arrival of the hand-off views and sign-off's figure differ by less than
 Every port budget of section 7 counts from the mean clock arrival at the
 top's own registers, which the constraints represent by the register nearest
 that mean. An input budget of 321 ps therefore means that the data must arrive
-at the pin within 321 ps of a ``clk`` edge taken 371.3 ps after the edge at the
+at the pin within 321 ps of a ``clk`` edge taken 363.9 ps after the edge at the
 ``clk`` pin (SS). The Liberty models contain this reference in their arcs, so
 that a chip timed with them needs no latency of its own for the block. The
 clock tree of the chip must deliver ``clk`` to the block's pin earlier than to
@@ -123,9 +123,8 @@ synchronizers' clear arcs, and ``hresetn`` sets ``hreadyout`` and clears
 ``hresp`` likewise. In the base revision they reach the ports within the
 period less the output budgets of section 7, so a receiver sees them low at
 the second rising edge after the reset falls. The late revision needs up to
-28 ps more at SS on ``ld4_valid`` to ``ld7_valid``, and the Denbigh-VMEM
-Interface Specification, section 8.2, gives the edges at which they are
-low. The Liberty models carry these
+3 ps more at SS on ``req0_ready``, and the Denbigh-VMEM Interface
+Specification, section 8.2, gives the edges at which it is low. The Liberty models carry these
 paths as arcs from ``rst_n`` to each ``req<p>_ready`` and ``ld<p>_valid`` and
 from ``hresetn`` to ``hreadyout`` and ``hresp``.
 
@@ -179,9 +178,9 @@ bus must keep the rules below.
 
 The signal pins of the base revision are listed below by interface, as its
 pin table gives them (``make handoff`` on the make signoff run of commit
-bc30b11). Against release 1.1, ``rst_n`` moved from the west edge to the
-north edge, the west groups moved by up to 0.9 um, ``ld2_*`` by 0.3 um and
-``hclk`` to x 1.932 um. Positions are pin centres along the edge, in um from the
+c547169, unchanged from commit bc30b11). Against release 1.1, ``rst_n``
+moved from the west edge to the north edge, the west groups moved by up to
+0.9 um, ``ld2_*`` by 0.3 um and ``hclk`` to x 1.932 um. Positions are pin centres along the edge, in um from the
 south-west corner of the block. Within a group the pins follow the port list of
 the RTL (for a request port ``valid``, ``ready``, ``store``, ``addr``, ``tag``
 and ``wdata``, for a load-data port ``valid`` and ``data``, for the AHB-Lite
@@ -228,7 +227,8 @@ netlist flat.
 The late revision moves load-data ports 4 to 7, in order, to the eastmost
 80 um of the north edge (section 10), port 4 westmost. Every other pin keeps
 its place. The positions below are those of the late revision's pin table
-(``make handoff REVISION=late`` on the make signoff run of commit bc30b11);
+(``make handoff REVISION=late`` on the make signoff build of commit c547169
+with the late revision of commit 962588d, unchanged from commit bc30b11);
 each port runs from its ``valid`` pin at the west end through ``data[0]`` to
 ``data[63]`` at the east end, two tracks apart, on the north edge at
 y = 322.608 um (M5) or 322.615 um (M7).
@@ -273,16 +273,16 @@ models' minimum period on each clock is listed below.
 =========  ==========  ==========  ==========  ===========
 Model      Clock       SS          TT          FF
 =========  ==========  ==========  ==========  ===========
-``vmem``   ``clk``     712.0 ps    559.8 ps    475.6 ps
-``vmem``   ``hclk``    879.2 ps    603.5 ps    461.3 ps
+``vmem``   ``clk``     710.8 ps    571.9 ps    491.0 ps
+``vmem``   ``hclk``    846.7 ps    571.5 ps    421.6 ps
 slice      ``clk``     706.1 ps    568.4 ps    546.3 ps
 =========  ==========  ==========  ==========  ===========
 
 These are the models of the base revision's hand-off views (``make
-handoff`` on the make signoff run of commit bc30b11), read at 20 ps of slew
-at the clock pin. The SS models meet a 0.714 ns ``clk`` with 2.0 ps to spare
+handoff`` on the make signoff run of commit c547169), read at 20 ps of slew
+at the clock pin. The SS models meet a 0.714 ns ``clk`` with 3.2 ps to spare
 at the top and 7.9 ps in the slice, and the top's a 1.25 ns ``hclk`` with
-370.8 ps. The models leave out the constraints'
+403.3 ps. The models leave out the constraints'
 exceptions that name a ``-through`` or ``-to`` point, which are the bounds on
 the crossings between ``clk`` and ``hclk`` inside the block, so they may be
 tighter than the block. The chip may instead time the block flat from its
@@ -351,19 +351,18 @@ run.
 Part                        Power      Current at 0.70 V
 ==========================  =========  ===================
 eight slices                566.0 mW   809 mA
-top cells                   53.0 mW    76 mA
-block                       619.0 mW   884 mA
+top cells                   53.6 mW    77 mA
+block                       619.6 mW   885 mA
 ==========================  =========  ===================
 
 The macros' share is only what their Liberty states, so these figures are
 estimates. The static IR drop of the block may be at most 2% of the supply on
 each rail, counted from its M9 straps, of which 1% falls in the slices and 1%
 in the top. The chip's own drop from its supplies to the straps comes on top.
-The slice reads 0.84% on ``VDD`` and 0.81% on ``VSS``, the top 0.83% and
-1.23% with the slices' current, 1.67% and 2.05% together (make signoff run
-of commit bc30b11: slice run 29, top run R33), so the top's ``VSS`` drop and
-the sum on ``VSS`` miss their limits (section 12). The late revision reads
-the same (run L12).
+The slice reads 0.84% on ``VDD`` and 0.81% on ``VSS``, the top 0.59% and
+0.47% with the slices' current, 1.43% and 1.28% together (make signoff run
+of commit c547169: slice run 29, top run R34). The late revision reads
+the same (run L14).
 
 10 Late-change revision
 =======================
@@ -380,10 +379,10 @@ revision makes two changes as an ECO on the routed base:
 The clock tree, the flip-flops and the RTL are unchanged, and at most 3% of
 each level's instances are added, resized or moved. The late revision is proven
 equivalent to the frozen RTL and is judged against the new budgets. Its ECO
-(run L12) changed 0.31% of the top's instances (3 buffers removed, 174 cells
-resized, 137 of them in threshold flavour only) and none of the slice's, and
-it meets every budget but the reset assertion bound of ``ld4_valid`` to
-``ld7_valid`` at their late pins (section 3). From release 1.1 the base revision is built for
+(run L14) changed 0.27% of the top's instances (2 gates copied, 1 buffer
+removed, 154 cells resized, 1 moved) and none of the slice's, and it meets
+every budget but the reset assertion bound of ``req0_ready``, by 2.5 ps
+(section 3). From release 1.1 the base revision is built for
 both revisions' budgets (Denbigh-VMEM Specification, section 9.5): timed
 against the late budgets with ports 4 to 7 at their late pins, before the
 ECO, its request inputs meet them with 7.4 ps in hand at SS, the ready
@@ -444,9 +443,9 @@ the layout.
 12 Open items
 =============
 
-The items below are open, as the make signoff run of commit bc30b11 reads
-them (slice run 29, top run R33, late revision L12 on the late ECO of commit
-945c7d6). Neither revision is signed off.
+The items below are open, as the make signoff run of commit c547169 reads
+them (slice run 29, top run R34) with the late revision L14 on the late ECO
+of commit 962588d. Neither revision is signed off.
 
 ====  ==========================================================================
 Item  State
@@ -456,15 +455,12 @@ Item  State
       port transfers. The block's testbench never reaches that state, so
       the limit of 64 outstanding loads a port (Denbigh-VMEM Interface
       Specification, section 3.5) is not shown by a test in that case.
-2     The late revision's reset assertion to ``ld4_valid`` to ``ld7_valid``
-      at their late pins misses by up to 27.5 ps at SS (section 3).
-3     The top's static drop on ``VSS`` is 1.23% against its 1%, and 2.05%
-      with the slice's against the block's 2% (section 9).
-4     One slew inside the top, at ``load_slew52317/A``, is 0.336 ns at SS
-      against the limit of 0.32 ns.
-5     The power goals of release 1.2 (slice 48.0 mW, block 440.0 mW at TT)
+2     The late revision's reset assertion to ``req0_ready`` misses by
+      2.5 ps at SS (section 3).
+3     The power goals of release 1.2 (slice 48.0 mW, block 440.0 mW at TT)
       are not worked on yet (section 9).
 ====  ==========================================================================
 
-The margins are small: SS setup +5.4 ps at the top and +3.7 ps in the
-slice, hold +5.4 ps at FF (late revision +4.2 ps).
+The margins are small: SS setup +10.4 ps at the top and +3.7 ps in the
+slice, hold +5.9 ps at FF (late revision +5.6 ps), and the top's
+port-register skew is 32.1 ps against 35.7 ps.

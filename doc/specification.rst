@@ -544,13 +544,15 @@ wire away and the request-port synchronizer about 370 um. At about 30 ps
 for each 100 um of repeated wire, 70 to 90 ps through the clear arc of the
 ``DFFASRHQNx1``, and 120 to 150 ps through the output inverters, a trunk,
 the gate and the port buffer, both paths take 320 to 360 ps at SS. In the
-signed-off base (run R33) the latest port is reached in 360.1 ps
-(``ld4_valid``) and 321.6 ps (``req0_ready``), which meets the base
-revision's bounds by 67.9 ps and 71.4 ps. With the late pins of ports 4
-to 7 on the north edge the late revision misses its bound on
-``ld4_valid`` by 27.5 ps, as the Denbigh-VMEM Interface Specification,
-section 8.2, states. A pin nearer the west edge shortens one path by as
-much as it lengthens the other.
+base of the make signoff run of commit c547169 (run R34) the latest port
+is reached in 348.7 ps (``ld4_valid``) and 320.6 ps (``req0_ready``),
+which meets the base revision's bounds by 79.3 ps and 72.4 ps. The late
+revision's ECO moves the gate and port buffer of ``ld4_valid`` towards its
+late pin on the north edge and takes out a repair buffer that lay off the
+way to the load-port trunk; ports 4 to 7 then meet their late bound, and
+``req0_ready`` misses its own by 2.5 ps (run L14), as the Denbigh-VMEM
+Interface Specification, section 8.2, states. A pin nearer the west edge
+shortens one path by as much as it lengthens the other.
 
 5.1 Minimum lengths
 -------------------
@@ -694,8 +696,8 @@ all ports                  shift   4 ns            4 ns           40% of 10 ns
 The base revision closes to its own budgets. From release 1.1 it is built
 for the late budgets too (section 9.5): timed against them before the ECO,
 its request inputs meet them at SS, and the late revision's ECO closes
-every budget but the reset assertion bound of ``ld4_valid`` to ``ld7_valid``
-at their late pins (run L12, section 5). In release 1.0 the request
+every budget but the reset assertion bound of ``req0_ready``, which it
+misses by 2.5 ps (run L14, section 5). In release 1.0 the request
 inputs missed at SS and the ECO did not close them (section 9.4). SLVT cells may be at most 32% of each level's cells, and LVT
 cells are unrestricted.
 
@@ -872,8 +874,9 @@ north-east corner from the start, held beside their pins by the placement
 flow. The ECO then only moves pins and adds buffers, for which the north strip
 keeps room (finding R8). The moved ports met their 357 ps with 4.4 ps in hand
 at SS in release 1.0 (run L7), with at least 37.1 ps in release 1.1 (run
-L11, on the base of section 9.5), and in run L12 on their data while their
-valid outputs miss the reset assertion bound (section 5).
+L11, on the base of section 9.5), and in run L14 on their data and, once
+the ECO has moved the gate and port buffer of ``ld4_valid``, on their reset
+assertion bound (section 5).
 
 The base was not ready for the request budget. Its flow held the request
 inputs and ``req<p>_ready`` to 321 ps alone, and nothing held the request
@@ -960,11 +963,11 @@ arrival (run R26: -3.8 to +11.8 ps). Timed against the late budgets before
 any ECO, run R26 meets the request inputs with 7.4 ps in hand at SS, the
 ready outputs with 38.3 ps and the load-data outputs with 73.0 ps.
 
-In the make signoff run of commit bc30b11 the base top (run R33) reads SS
-setup +5.4 ps and hold +5.4 ps at FF, and the late ECO on it (run L12)
-changed 0.31% of the top's instances; the late revision meets every setup
-end at SS, the request inputs among them, but the reset assertion paths to
-``ld4_valid`` to ``ld7_valid`` (-27.5 ps at worst). The skew across the
+In the make signoff run of commit c547169 the base top (run R34) reads SS
+setup +10.4 ps and hold +5.9 ps at FF, and the late ECO on it (run L14)
+changed 0.27% of the top's instances; the late revision meets every setup
+end at SS, the request inputs among them, but the reset assertion path to
+``req0_ready`` (-2.5 ps). The skew across the
 hierarchy reads 98.9 ps at SS against 77.1 ps at TT and 68.5 ps at FF (own
 skew check); it grows at SS more than at the other corners, by about 22 ps,
 as in release 1.1 (87.8 ps against 63.4 ps).
@@ -1238,9 +1241,9 @@ inputs took more: in run L7 it changed 1.31% of the top's 59,567 instances
 after its give-back step took back the changes that its ends did not need;
 run L6, without that step, had changed 5.76%. On the base of release 1.1
 (section 9.5) the ECO of run L11 changed 0.46%: one buffer removed and 268
-cells resized, 257 of them in flavour only. On run R33 the ECO of run L12
-changed 0.31%: three buffers removed and 174 cells resized, 137 of them in
-flavour only.
+cells resized, 257 of them in flavour only. On run R34 the ECO of run L14
+changed 0.27%: two gates copied, one buffer removed, 154 cells resized and
+one moved.
 
 12 Protocol models
 ==================

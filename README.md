@@ -18,67 +18,72 @@ pictured under Layouts below.
 **RTL freeze is declared** (specification, section 13), with the slice at
 115.02 x 136.62 um and the top at 508.356 x 322.65 um. **Release 1.1 is
 built from commit 63932b9** (`doc/release.rst`) and release 1.0 from commit
-802a5fe. **The current layout is not signed off.** Since release 1.1 the
-constraints time the assertion of each reset through its synchronizers'
-clear arcs to the outputs that they gate, and `rst_n` enters on the north
-edge over repeater wires of its own (`runs/reset_assertion.rst`). In one
-`make signoff` run from a clean clone of commit bc30b11, with the late
-revision rebuilt on the late ECO of commit 945c7d6, `signoff run` printed
-SIGNOFF OPEN for the slice `vmem_slice` (run 29: only the locked power goal
-of release 1.2, on which no work has started), SIGNOFF FAIL for the base top
-`vmem` (run R33: the VSS drop and one pin's slew) and SIGNOFF FAIL for the
-late revision `vmem_late` (run L12: those two and its reset assertion paths
-to load-data ports 4 to 7). Each of these items stands in `signoff/pending`
-from commit 241872b on. The base revision meets every reset assertion bound.
+802a5fe. **The current layout is not signed off**: release 1.2's locked
+power goals are open at every level, and no work on them has started. Since release 1.1 the constraints time the assertion of each reset
+through its synchronizers' clear arcs to the outputs that they gate, and
+`rst_n` enters on the north edge over repeater wires of its own
+(`runs/reset_assertion.rst`). In one `make signoff` run from a clean clone
+of commit c547169, `signoff run` printed SIGNOFF OPEN for the slice
+`vmem_slice` (run 29) and for the base top `vmem` (run R34), each with that
+goal alone open (the top's check of its levels reads the slice's OPEN).
+`make signoff-late` on the same build, with the clone brought to commit
+962588d, which changes the late ECO, the pending rows and the layout
+picture alone, printed
+SIGNOFF OPEN for the late revision `vmem_late` (run L14): the goal and its
+reset assertion path to `req0_ready`, 2.5 ps over the late bound at SS.
+Both items stand in `signoff/pending`. The base revision meets every reset
+assertion bound.
 
 ## Targets and results
 
 The figures below come from `make signoff THREADS=12` run once on a clean
-clone of commit bc30b11 with an empty build folder and an empty HOME, and
-`make signoff-late THREADS=8` on the same build after the clone was brought
-to commit 945c7d6, which changes the late ECO and pending rows alone; the
-late flow gate and slack check were run again with commit 241872b's pending
-rows (runs/signoff.csv, `runs/reset_assertion.rst`). The run rebuilt slice run 29 unchanged from
-release 1.1. Later commits change documents and pending rows only. Sign-off's
-`lock` check compared the locked limits in that clone and passed. Figures
-that rest on the macros' typical-only Liberty are estimates.
+clone of commit c547169 with an empty build folder, and `make signoff-late
+THREADS=8` on the same build after the clone was brought to commit 962588d
+(runs/signoff.csv, `runs/reset_assertion.rst`). The make signoff run's own
+late revision, L13 on the late ECO of commit c547169, read SIGNOFF OPEN
+with its reset assertion paths 35.5 ps over the late bound at worst, on
+four ends; L14 replaces it. The run rebuilt slice run 29 unchanged from
+release 1.1. Later commits change
+documents only. Sign-off's `lock` check compared the locked limits in that
+clone and passed. Figures that rest on the macros' typical-only Liberty are
+estimates.
 
 ### Base revision
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 714 ps | slice +3.7 ps; top +5.4 ps (TT +137.8, FF +173.3 ps) | 29, R33 | met |
-| Hold, both modes, every corner | 0 ps | slice +5.6 ps; top +5.4 ps (both at FF) | 29, R33 | met |
-| Reset assertion to the gated ports, SS | 428 ps to `ld<p>_valid`, 393 ps to `req<p>_ready`, 750 ps from `hresetn` | 360.1 ps (`ld4_valid`), 321.6 ps (`req0_ready`), 298.0 ps (`hreadyout`) | R33 | met |
-| Port-register skew | 5% of the period (35.7 ps) | slice 30.2 ps; top 25.2 ps at SS | 29, R33 | met |
+| Core clock, setup at SS with 5% OCV | 714 ps | slice +3.7 ps; top +10.4 ps (TT +138.8, FF +174.6 ps) | 29, R34 | met |
+| Hold, both modes, every corner | 0 ps | slice +5.6 ps; top +5.9 ps (both at FF) | 29, R34 | met |
+| Reset assertion to the gated ports, SS | 428 ps to `ld<p>_valid`, 393 ps to `req<p>_ready`, 750 ps from `hresetn` | 348.7 ps (`ld4_valid`), 320.6 ps (`req0_ready`), 294.3 ps (`hreadyout`) | R34 | met |
+| Port-register skew | 5% of the period (35.7 ps) | slice 30.2 ps; top 32.1 ps at SS | 29, R34 | met |
 | Throughput | 8 elements per cycle | 8.000 | bench `test=workload` | met |
 | Load latency without conflicts | 12 cycles | 11 | bench `test=workload` | met |
-| Coverage, lines and branches | 90% | top 99.3% and 99.0%, slice 99.1% and 98.3% | 29, R33 | met |
-| Mutants caught | 26 of 30, 14 of 20 control | top 28 and 20, slice 29 and 18 | 29, R33 | met |
-| Static IR drop | 1% each level, 2% together | slice 0.84% VDD and 0.81% VSS; top 0.83% VDD and **1.23% VSS** | 29, R33 | top VSS missed, pending |
-| Slew, Liberty and SDC limits | 0.32 ns | one pin of the top, `load_slew52317/A`, 0.336 ns at SS (0.302 ns at TT) | R33 | missed, pending |
-| SLVT share | at most 32% of cells | slice 17.9%, top 29.8% of 57,414 | 29, R33 | met |
+| Coverage, lines and branches | 90% | top 99.3% and 99.0%, slice 99.1% and 98.3% | 29, R34 | met |
+| Mutants caught | 26 of 30, 14 of 20 control | top 28 and 20, slice 29 and 18 | 29, R34 | met |
+| Static IR drop | 1% each level, 2% together | slice 0.84% VDD and 0.81% VSS; top 0.59% VDD and 0.47% VSS | 29, R34 | met |
+| Slew, Liberty and SDC limits | 0.32 ns | none over the limit at any corner | 29, R34 | met |
+| SLVT share | at most 32% of cells | slice 17.9%, top 31.0% of 58,430 | 29, R34 | met |
 | Slice utilization at start | 62% | 62.1% (69.8% routed) | 29 | met |
-| Outline | 508.356 x 322.65 um, slice 115.02 x 136.62 um | as locked (164,021 and 15,714 um2) | 29, R33 | met |
-| Clock skew | 60 ps slice, 120 ps hierarchy | sign-off: slice 37.7 ps, top registers 44.7 ps; own check across both levels 98.9 ps at SS, 77.1 ps at TT, 68.5 ps at FF (below) | 29, R33 | met |
-| Router and sign-off DRC | 0 | 0 at both levels | 29, R33 | met |
-| Cells after layout | about 295,000 | 288,542 (28,891 per slice, 57,414 top) | 29, R33 | met |
-| Power at TT, workload | release 1.2: slice 48.0 mW, top 440.0 mW | 619.0 mW (slices 70.8 mW each) | 29, R33 | not worked on, pending |
+| Outline | 508.356 x 322.65 um, slice 115.02 x 136.62 um | as locked (164,021 and 15,714 um2) | 29, R34 | met |
+| Clock skew | 60 ps slice, 120 ps hierarchy | sign-off: slice 37.7 ps, top registers 45.8 ps; own check across both levels 98.0 ps at SS, 77.1 ps at TT, 67.5 ps at FF (below) | 29, R34 | met |
+| Router and sign-off DRC | 0 | 0 at both levels | 29, R34 | met |
+| Cells after layout | about 295,000 | 289,558 (28,891 per slice, 58,430 top) | 29, R34 | met |
+| Power at TT, workload | release 1.2: slice 48.0 mW, top 440.0 mW | 619.6 mW (slices 70.8 mW each) | 29, R34 | not worked on, pending |
 
 ### Late revision
 
-The late revision L12 is an ECO on the routed top of R33 (`make
+The late revision L14 is an ECO on the routed top of R34 (`make
 final-vmem_late`), judged against `signoff/vmem_late.toml`, whose limits are
 the base's with the late change's two budgets.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Request inputs and ready, load-data outputs | 393 ps, 357 ps (func, SS) | every end met but four: the reset assertion paths to `ld4_valid` to `ld7_valid` at their late pins, -27.5 ps at worst and 52.3 ps in all; TT +46.4 ps, FF +84.6 ps | missed, pending |
-| Hold, both modes, every corner | 0 ps | +4.2 ps (FF) | met |
+| Request inputs and ready, load-data outputs | 393 ps, 357 ps (func, SS) | every end met but one: the reset assertion path to `req0_ready`, -2.5 ps; `ld4_valid` to `ld7_valid` at their late pins +18.6 ps at worst; TT +64.3 ps, FF +100.1 ps | missed, pending |
+| Hold, both modes, every corner | 0 ps | +5.6 ps (FF) | met |
 | Frozen logic, clock tree, outline, pins and pin order but ports 4 to 7 | sign-off's frozen check | 0 changes in each | met |
-| Instances added, resized or moved | 3% of each level | slice 0%; top 0.31% (3 removed, 174 resized of which 137 flavour only, 0 added or moved, of 57,422) | met |
-| Equivalence to the frozen RTL | proof | sign-off's equiv and rtl pass | met |
-| Port-register skew, IR, DRC, LVS, routing, power | the base's limits | 25.2 ps; the base's VSS drop and slew, pending; 0; pass; pass; 619.1 mW | see the base |
+| Instances added, resized or moved | 3% of each level | slice 0%; top 0.27% (2 added, 1 removed, 154 resized of which 129 flavour only, 1 moved, of 58,438; sign-off's frozen check counts 19 moved, as it counts a resized cell that moved in both) | met |
+| Equivalence to the frozen RTL | proof | sign-off's equiv and rtl pass; the own proof of the final netlist passes | met |
+| Port-register skew, IR, DRC, LVS, routing, power | the base's limits | 32.1 ps; VDD 0.59%, VSS 0.47%; 0; pass; pass; 619.7 mW | met but power, see the base |
 
 ### Own checks
 
@@ -87,19 +92,19 @@ and parasitics of the base revision, are listed below.
 
 | Own check | Limit | Result | State |
 |---|---|---|---|
-| Flat setup across both levels, func | 0 | +8.1 ps at SS, +137.8 ps at TT, +168.8 ps at FF; 0 of 134,489 ends under 0 at SS | met |
-| Flat setup, scan_shift | 0 | +304.3 ps at SS, +463.7 ps at TT, +528.5 ps at FF | met |
-| Flat hold, both modes | 0 | +22.8 ps at SS, +13.6 ps at TT, +5.4 ps at FF | met |
-| Reset assertion to the gated ports, flat | the bounds above | SS: `ld<p>_valid` +67.9 ps, `req<p>_ready` +71.4 ps, `hreadyout` +452.0 ps, `hresp` +473.3 ps | met |
-| Crossing paths, func SS | 0 | top to slice +9.5 ps, slice to top +14.9 ps, slice to slice +8.1 ps | met |
-| Clock skew, every register of both levels | 60 ps slice, 120 ps hierarchy | hierarchy 98.9 ps SS, 77.1 ps TT, 68.5 ps FF | met |
-| Clock slew | none in the SDC | 6 rows of information only: the constraints set no clock-path slew limit; sign-off's clocks check holds clock-pin slew at TT to 60 ps (top 33.7 ps) | not judged |
-| SLVT share | 32% | slice 17.9%, top 29.8% | met |
-| IR drop, both levels added | 2% | 1.67% VDD, **2.05% VSS** | VSS missed, pending |
+| Flat setup across both levels, func | 0 | +9.9 ps at SS, +138.8 ps at TT, +168.8 ps at FF; 0 of 134,489 ends under 0 at SS | met |
+| Flat setup, scan_shift | 0 | +271.1 ps at SS, +464.7 ps at TT, +533.6 ps at FF | met |
+| Flat hold, both modes | 0 | +27.1 ps at SS, +14.9 ps at TT, +5.9 ps at FF | met |
+| Reset assertion to the gated ports, flat | the bounds above | SS: `ld<p>_valid` +79.3 ps, `req<p>_ready` +72.4 ps, `hreadyout` +455.7 ps, `hresp` +476.1 ps | met |
+| Crossing paths, func SS | 0 | top to slice +9.9 ps, slice to top +14.2 ps, slice to slice +16.6 ps | met |
+| Clock skew, every register of both levels | 60 ps slice, 120 ps hierarchy | hierarchy 98.0 ps SS, 77.1 ps TT, 67.5 ps FF | met |
+| Clock slew | none in the SDC | 6 rows of information only: the constraints set no clock-path slew limit; sign-off's clocks check holds clock-pin slew at TT to 60 ps (top 27.3 ps) | not judged |
+| SLVT share | 32% | slice 17.9%, top 31.0% | met |
+| IR drop, both levels added | 2% | 1.43% VDD, 1.28% VSS | met |
 | Bench figures | 8 elements per cycle, 12 cycles | 8, 11 | met |
 
-The own-check tables of the base ended with one failed row, the VSS sum
-(flat timing 102 rows, clock skew 126, clock slew 6, SLVT 2, IR 6, bench 6).
+The own-check tables of the base ended with no failed row (flat timing 102
+rows, clock skew 126, clock slew 6, SLVT 2, IR 6, bench 6).
 
 ## What is closed and what is open
 
@@ -113,33 +118,30 @@ that they gate, both levels' flows through routing, ECO on extracted wires
 and GDS, the base top built for both revisions' budgets
 (`runs/top_late_budgets.rst`) with its reset wires and port gates placed for
 the assertion bounds (`runs/reset_assertion.rst`), the late revision's ECO
-within 0.31% of the top's instances (run L12, `runs/late_eco.rst`), the late
-constraints that source the base's and override the two budgets, the power
-grid that feeds every slice strap along its whole length
-(`runs/top_power_grid.rst`), the scan shift and scan capture tests against
-the chain order files, the four-state reset runs on RTL and routed netlists,
-the surviving mutants' miters (`make miters`), the hand-off views of both
-revisions, whose top Liberty models carry an arc from each reset to the
-outputs it gates (`make handoff` and `make handoff REVISION=late` on the
-build of the make signoff run of commit bc30b11, each check 20 rows, none
+within 0.27% of the top's instances (run L14, `runs/late_eco.rst`,
+`runs/reset_assertion.rst`), the late constraints that source the base's
+and override the two budgets, the power grid that feeds every slice strap
+along its whole length and the spine's north rows from a foot strap across
+the die (`runs/top_power_grid.rst`), the scan shift and scan capture tests
+against the chain order files, the four-state reset runs on RTL and routed
+netlists, the surviving mutants' miters (`make miters`), the hand-off views
+of both revisions, whose top Liberty models carry an arc from each reset to
+the outputs it gates (`make handoff` and `make handoff REVISION=late` on the
+build of the make signoff run of commit c547169, each check 20 rows, none
 failed), releases 1.0 and 1.1 (`doc/release.rst`) and the project's own
 checks, which `make signoff` runs.
 
 Open (`signoff/pending`):
-- The late revision's reset assertion paths to `ld4_valid` to `ld7_valid`
-  (run L12, -27.5 ps at SS at worst, four ends). The late pins of ports 4 to
-  7 on the north edge lie farther from the base's port buffers than their
-  base pins, where the same paths miss the late bound by 3.1 ps at most
-  before the ECO (run R33). The Denbigh-VMEM Interface Specification, section 8.2, gives
-  the edge from which these outputs are low in the late revision.
-- The base top's VSS drop, 1.23% against 1% (run R33, at repair buffers on
-  the spine's north edge in column 2; release 1.1's top read 0.86%), so the
-  own sum of both levels reads 2.05% against 2%. Its cause has not been
-  traced.
-- One slew of the base top, `load_slew52317/A`, 0.336 ns at SS against
-  0.32 ns.
 - Release 1.2's locked power goals (slice 48.0 mW, top 440.0 mW at TT, the
-  late top too), on which no work has started: 70.8 mW and 619.0 mW now.
+  late top too), on which no work has started: 70.8 mW and 619.6 mW now.
+  Until they are met no level can read SIGNOFF PASS.
+- The late revision's reset assertion path to `req0_ready` misses its late
+  bound by 2.5 ps at SS (run L14). The same path meets it by 0.4 ps on the
+  base before the ECO; the ECO's stronger gate for `req2_ready` on the same
+  trunk and its rerouted wires cost it 2.9 ps, which the ECO's own timing
+  does not show. The Denbigh-VMEM Interface Specification, section 8.2,
+  gives the edge from which `req0_ready` is low in the late revision.
+  Load-data ports 4 to 7 meet their bound at their late pins.
 - Mutant 6 of the top (request stage, port 5's `room_without_load` stuck at
   1 in `ready_push`, `rtl/vmem_request_stage.sv` line 222) survives. It lets
   port 5 take a 65th outstanding load in a cycle in which another port
@@ -149,18 +151,15 @@ Open (`signoff/pending`):
   listed weakness (`runs/mutants.rst`, section 6). The mutants check passes
   with 28 of 30.
 
-The base top's sign-off printed SIGNOFF FAIL and the late revision's
-SIGNOFF FAIL because the rows for the drop, the slew and the late reset
-paths were written after those runs had read the pending list (the late
-row first under the wrong item); with them sign-off reads the same findings
-as open, as a rerun of the late revision's slack check shows
-(`runs/reset_assertion.rst`, section 4).
-
 Known weaknesses: the slice's setup margin is 3.7 ps and the top's hold
-margin 5.4 ps (4.2 ps in the late revision). The flow's result moves by
-several ps with small changes of its inputs: of six layouts of the reset
-wires, two missed the base's own setup by some 20 ps on paths away from any
-change (`runs/reset_assertion.rst`). Sign-off's deck judges a drawn sample
+margin 5.9 ps (5.6 ps in the late revision); the top's port-register
+skew is 32.1 ps against 35.7 ps. The flow's result moves by several ps with
+small changes of its inputs: of six layouts of the reset wires, two missed
+the base's own setup by some 20 ps on paths away from any change
+(`runs/reset_assertion.rst`). The late ECO judges its steps on the router's
+extraction, which reads the base's path to `req0_ready` 6.2 ps better than
+the final stage's extraction, whose figures equal sign-off's. Sign-off's
+deck judges a drawn sample
 of windows. The bench keeps one freedom, the core edge of a THRESHOLD write
 (interface section 3.5), and its stimulus depends on the start state through
 the unreset `core_up` synchronizer. Four mutants survive (top 4 and 6, slice
@@ -168,15 +167,16 @@ the unreset `core_up` synchronizer. Four mutants survive (top 4 and 6, slice
 no value the interface defines, with the slice 4 proof leaving the counters
 to an argument, and top 6 is the open item above (`runs/mutants.rst`). The
 scan and four-state netlist benches run the cells' zero-delay models. The
-late revision's ECO made no gate copies, swaps or moves on the rebuilt base,
-so those steps have not been through a sign-off run in which they changed a
-cell (`runs/late_eco.rst`, section 12); they now leave alone every cell that
-the base's reset wires hold. The skew across the hierarchy grows most at SS
-(98.9 ps against 77.1 ps at TT; release 1.1 87.8 ps). The reset assertion
+late ECO's gate copies went through sign-off's frozen and equivalence
+checks in runs L13 and L14, its pin swaps in no run that changed a cell
+(`runs/late_eco.rst`, section 13). Its step for the reset paths to the
+moved ports moves cells by a rule of the floorplan, not by its timer, and
+is judged by the final stage's timing and sign-off alone. The skew across the hierarchy grows most at SS
+(98.0 ps against 77.1 ps at TT; release 1.1 87.8 ps). The reset assertion
 bound of one period also reaches register inputs behind the clear arcs,
 where it serves no rule of the interface and cost one layout its base
-timing. In this run the machine's memory in use peaked at 41.25 GiB, over
-the aim of 40 GB, with no process killed.
+timing. In the make signoff run the machine's memory in use peaked at
+36.44 GiB.
 
 ## Layouts
 
@@ -194,7 +194,7 @@ installs the Debian packages the project uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check of a landing, from a clean checkout (`.ci/run` passed in 28 minutes from a clean clone of commit 241872b with an empty HOME, at 8 and 4 threads, 5 RTL and 13 layout steps, none failed, beside the late revision's sign-off and hand-off runs) |
+| `make ci` | the test command: every check of a landing, from a clean checkout (`.ci/run` passed in 27 minutes from a clean clone of commit 962588d with an empty HOME, at 8 and 4 threads, 5 RTL and 13 layout steps, none failed, beside the late revision's sign-off and hand-off runs) |
 | `make final-vmem_slice`, `make final-vmem` | each level through routing, ECO, GDS and timing per corner |
 | `make check-floorplan-vmem` | the placed top against its floorplan and scan targets |
 | `make scan-shift-vmem`, `make fourstate` | scan shift through every chain, four-state reset run |
@@ -209,7 +209,7 @@ installs the Debian packages the project uses.
 | `make check-flow-vmem_late`, `make slvt-share-vmem_late` | the late top's flow gate, read against its own pending rows, and its SLVT share |
 | `make equivalence-rtl` | proof that each module changed since release 1.0 equals its release RTL (in CI; needs the git history) |
 | `make margins-vmem_late` | the base top timed against the late budgets, with ports 4 to 7 at their late pins |
-| `make signoff` | both levels from scratch, the full sign-off of each and the own checks, with the late top built beside the slice's sign-off and signed off beside the own checks (`THREADS`, `SIGNOFF_THREADS`, `LATE_THREADS` 8 by default, `SIGNOFF_FLAT` for the flat sessions, two at a time on three threads); it samples the machine's memory every 10 s into `build/signoff/memory.tsv` and prints the peak and the run time (release 1.1's run: 2 h 16 min at `THREADS=12`, peak 40.2 GiB; the run of commit bc30b11, whose late layout stopped: 1 h 37 min, peak 41.2 GiB) |
+| `make signoff` | both levels from scratch, the full sign-off of each and the own checks, with the late top built beside the slice's sign-off and signed off beside the own checks (`THREADS`, `SIGNOFF_THREADS`, `LATE_THREADS` 8 by default, `SIGNOFF_FLAT` for the flat sessions, two at a time on three threads); it samples the machine's memory every 10 s into `build/signoff/memory.tsv` and prints the peak and the run time (release 1.1's run: 2 h 16 min at `THREADS=12`, peak 40.2 GiB; the run of commit c547169: 1 h 57 min, peak 36.4 GiB) |
 | `make help` | every target |
 
 `make handoff` builds the views that chip integration takes, for both levels

@@ -127,8 +127,8 @@ against the chain order files, the four-state reset runs on RTL and routed
 netlists, the surviving mutants' miters (`make miters`), the hand-off views
 of both revisions, whose top Liberty models carry an arc from each reset to
 the outputs it gates (`make handoff` and `make handoff REVISION=late` on the
-build of the make signoff run of commit c547169, each check 20 rows, none
-failed), releases 1.0 and 1.1 (`doc/release.rst`) and the project's own
+build of the make signoff run of commit c547169, the late one on L14 of
+commit 962588d, each check 20 rows, none failed), releases 1.0 and 1.1 (`doc/release.rst`) and the project's own
 checks, which `make signoff` runs.
 
 Open (`signoff/pending`):

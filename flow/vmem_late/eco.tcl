@@ -396,10 +396,31 @@ report_port_groups optimizer SS+FF
 # Each cell may take a faster flavour of its size, or a gate a stronger
 # drive. Ends are taken worst first, and each gets its best change, up to
 # ten, until it meets the margin or no change gains.
+# Cells that the base keeps from repair, or that drive or take such a net,
+# such as the reset wires and trunks, are left as they are by the edits
+# below, and keep their drive here
+proc kept_cell {inst} {
+  if {[$inst isDoNotTouch]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A cell on a held net keeps its drive and may take a faster flavour only:
+# a stronger gate on a reset trunk loads the trunk and moves its pins, so
+# that the trunk is routed again. In run L14 a stronger gate for
+# req2_ready and the rerouted south trunk of the request-port synchronizer
+# cost req0_ready 2.9 ps, which this stage's timer did not show.
 proc size_candidates {inst} {
   set master     [[$inst getMaster] getName]
   set candidates [faster_flavours $master]
-  if {[$inst findITerm CLK] eq "NULL"} {
+  if {[$inst findITerm CLK] eq "NULL" && ![kept_cell $inst]} {
     lappend candidates {*}[drive_variants $master]
   }
   return $candidates
@@ -884,21 +905,6 @@ proc like_pins {master output first second} {
   return $like
 }
 set like_pin_pairs {}
-
-# Cells that the base keeps from repair, or that drive or take such a net,
-# such as the reset wires and trunks, are left as they are
-proc kept_cell {inst} {
-  if {[$inst isDoNotTouch]} {
-    return 1
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net isDoNotTouch]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 proc swap_pins {name first second} {
   set inst  [[block] findInst $name]

@@ -190,4 +190,7 @@ L14    sign-off    -2.5 ps on 1 end, the reset assertion path to     ``reset_ass
                    ``req0_ready``, on the top of R34; ports 4 to 7
                    +18.6 ps; 0.27% of the top's instances changed,
                    SLVT 31.2%
+L15    sign-off    +0.56 ps, every end met, the reset assertion      ``reset_assertion``
+                   paths among them, on the top of R34, 0.27% of
+                   the top's instances changed, SLVT 31.2%
 =====  ==========  ================================================  ==================

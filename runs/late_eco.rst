@@ -618,15 +618,15 @@ project's count script counts a resized cell once, whether it moved or
 not, and found no cell that moved at its own size. Either way the changes
 stay under 0.5% of the top's instances.
 
-13 Runs L12 to L14: copies, and the step for the reset paths
+13 Runs L12 to L15: copies, and the step for the reset paths
 =============================================================
 
-Runs L12 to L14 add the reset assertion bounds of the moved ports and the
+Runs L12 to L15 add the reset assertion bounds of the moved ports and the
 ready outputs (run record "Reset assertion to the ports"). L12 and L13
 changed no cell by swap or move; L13, on the top of run R34, copied two
 gates (an AO221 that drives a head clock gate's enable, and a buffer of the
 load-port synchronizer's output), and sign-off's frozen and equivalence
-checks passed on it, as on L14 with the same copies. No run so far has kept
+checks passed on it, as on L14 and L15 with the same copies. No run so far has kept
 a pin swap.
 
 L14 adds a step after the hold repair for the reset paths to the moved
@@ -648,3 +648,16 @@ change in logic, clock tree, outline, pins or pin order beyond the moved
 ports. The final stage read SS setup -2.5 ps on ``req0_ready`` alone
 (section "Late runs L13 and L14" of the reset assertion record), hold
 +4.9 ps at FF; sign-off's slack check read hold +5.6 ps at FF.
+
+In L14 the size step had given port 2's request gate, a load of the
+request-port synchronizer's south trunk, a stronger drive; the trunk, which
+the base holds, was routed again, and ``req0_ready`` lost 2.9 ps to -2.5 ps
+while the stage's timer read it 5.7 ps inside the bound. From L15 the size
+step, like the edits, keeps the drive of a cell on a held net and lets it
+take a faster flavour only. L15, on the top of run R34, meets
+every end of the late budgets at SS (+0.56 ps, ``req0_ready``), with hold
++5.6 ps at FF in sign-off. The project's count is 2 added, 1 removed, 151
+resized (129 in flavour only) and 1 moved, 155 of 58,438 instances
+(0.27%); sign-off's frozen check counts 17 moved and 643 rerouted nets,
+with no change in logic, clock tree, outline, pins or pin order beyond the
+moved ports.

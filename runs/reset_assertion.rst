@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==================================================================
-Reset assertion to the ports: top runs R27 to R34, late L12 to L14
+Reset assertion to the ports: top runs R27 to R34, late L12 to L15
 ==================================================================
 
 1 Cause
@@ -193,8 +193,8 @@ again only what that touches: in R34 one net, one cell added and three
 nets rerouted. The flow's final stage and sign-off read no slew over the
 limit at any corner.
 
-6 Late runs L13 and L14
-=======================
+6 Late runs L13 to L15
+======================
 
 L13 is the late ECO of commit c547169 on R34, built by the make signoff run
 of that commit (8 threads). Its slack check missed on four ends at SS:
@@ -249,6 +249,16 @@ wires a stronger port buffer reads worse (BUFx12f -3.9 ps) and the gate
 back at NOR2x1 for ``req2_ready`` gives ``req0_ready`` -1.3 ps and
 ``req2_ready`` 4.4 ps less.
 
+Commit 99014ff keeps the drive of every cell on a net that the base holds
+in the ECO's size step, as its swap, copy and move steps already did; such
+a cell may take a faster flavour only, which keeps its footprint and pins.
+L15 is the ECO of that commit on R34, built and signed off like L14 after
+the clone was brought to commit 4d7ee9c. Its size step resized 151 cells,
+and the gates on the request-port trunks kept their drives. Every end of
+the late revision meets its bound at SS: ``req0_ready`` by 0.56 ps,
+``req2_ready`` by 9.6 ps and ``ld4_valid`` to ``ld7_valid`` by 18.6 ps or
+more.
+
 7 Sign-off of commit c547169
 ============================
 
@@ -260,7 +270,10 @@ took 1 h 57 min, and the machine's memory in use peaked at 36.44 GiB. The
 clone was then brought to commit 962588d, which changes the late ECO, the
 pending rows and the layout picture alone, and ``make signoff-late
 THREADS=8`` rebuilt the late revision L14 on the same build and signed it
-off, with its count, flow gate, SLVT share and equivalence.
+off, with its count, flow gate, SLVT share and equivalence. The clone was
+then brought to commit 4d7ee9c, which changes the late ECO, the pending
+rows and documents alone, and ``make signoff-late THREADS=8`` rebuilt and
+signed off L15 in the same way.
 
 ==============  ==============================================================
 Level           Result
@@ -279,6 +292,12 @@ late, run L14   SIGNOFF OPEN, 27 passed; open: slack (``req0_ready``
                 removed, 154 resized, 1 moved), frozen and equiv passed,
                 SLVT 31.2%; the flow gate passed 13 rows with the end open,
                 and the own proof of the final netlist passed
+late, run L15   SIGNOFF OPEN, 28 passed; open: goals, levels. Slack 42 of
+                42 items: setup +0.56 ps at SS (``req0_ready``), hold
+                +5.6 ps at FF. ECO 0.27% (2 added, 1 removed, 151 resized,
+                1 moved), frozen and equiv passed, SLVT 31.2%; the flow
+                gate passed 13 rows, and the own proof of the final
+                netlist passed
 own checks      flat timing 102 rows, clock skew 126, clock slew 6, SLVT 2,
                 IR 6 (sums 1.43% VDD, 1.28% VSS), bench 6; none failed
 ==============  ==============================================================
@@ -286,19 +305,19 @@ own checks      flat timing 102 rows, clock skew 126, clock slew 6, SLVT 2,
 The flat timing session reads the base's reset assertion at SS as +79.3 ps
 on ``ld<p>_valid`` and +72.4 ps on ``req<p>_ready``, and the skew across
 the hierarchy 98.0 ps at SS, 77.1 ps at TT and 67.5 ps at FF. ``make
-handoff`` and ``make handoff REVISION=late`` on the same build passed 20
-rows each; the top's Liberty models carry arcs from both resets to the 18
+handoff`` on the same build and ``make handoff REVISION=late`` on L14 and
+again on L15 passed 20 rows each; the top's Liberty models carry arcs from both resets to the 18
 gated outputs.
 
 8 Open
 ======
 
-The late revision's reset assertion to ``req0_ready`` stays open, 2.5 ps
-over its bound at SS (L14), after six layouts of the reset wires (R28 to
-R33), the base of R34 and the late ECO's step for the moved ports. Its
-cause is the ECO's own change on the request-port trunk, which the ECO's
-timing, on the router's extraction, does not show (section 6). The
-Denbigh-VMEM Interface Specification, section 8.2, gives the edges at which
-``req0_ready`` is low in the late revision. The one-period bound also
-reaches register inputs behind the clear arcs, which no rule of the
-interface asks for; R30 missed its base timing on one of them.
+Every reset assertion bound of both revisions is met at SS (R34 and L15),
+after six layouts of the reset wires (R28 to R33), the base of R34 and two
+changes of the late ECO. The late revision's ``req0_ready`` keeps 0.56 ps,
+and the ECO's own timing, on the router's extraction, reads that path some
+6 ps better than the final stage's extraction and sign-off (section 6), so
+an ECO that changes cells near the request-port trunks can lose it again
+unseen. The one-period bound also reaches register inputs behind the clear
+arcs, which no rule of the interface asks for; R30 missed its base timing
+on one of them.

@@ -22,19 +22,19 @@ vmem_late,bench_elements_per_cycle,8
 vmem_late,bench_load_latency_max,11
 vmem_late,bench_window_end_ns,2304.1
 vmem_late,bench_window_start_ns,171.4
-vmem_late,cell_area_um2,8605.83
+vmem_late,cell_area_um2,8605.66
 vmem_late,core_area_um2,163607
 vmem_late,die_area_um2,164021
 vmem_late,excepted_endpoints,2760
 vmem_late,exceptions,14
-vmem_late,hold_slack_ns,0.005587
+vmem_late,hold_slack_ns,0.005564
 vmem_late,max_delays_ns,3.035
 vmem_late,period_ns,0.714
 vmem_late,power_mw,619.682
-vmem_late,setup_slack_ns,-0.002487
+vmem_late,setup_slack_ns,0.000557
 vmem_late,synth_cells,35164
 vmem_late,timed_endpoints,52706
-vmem_late,wire_length_um,1.65222e+06
+vmem_late,wire_length_um,1.65221e+06
 vmem_slice,bench_cycles,3337
 vmem_slice,bench_elements_per_cycle,8
 vmem_slice,bench_load_latency_max,11

@@ -225,14 +225,12 @@ runs pass with the launch rule of R11.
        edge and reaches each port synchronizer over repeaters of its own,
        with the gates beside the pins. The base revision meets its bounds.
        The late revision's ECO moves the gate and port buffer of
-       ``ld4_valid`` towards its late pin, and the moved ports meet their
-       bound; ``req0_ready`` misses by 2.5 ps, and the Denbigh-VMEM
-       Interface Specification, section 8.2, gives the edge from which it
-       is low.
+       ``ld4_valid`` towards its late pin and keeps the drives of the gates
+       on the trunks, and meets every bound (``req0_ready`` by 0.56 ps).
      - the flat timing rows of each gated port group (``make own-checks``,
        failed with no path on release 1.1's constraints), sign-off's slack
        check of both revisions, the hand-off check of the top's Liberty
-       arcs, and runs R27 to R34 and L12 to L14 (run record
+       arcs, and runs R27 to R34 and L12 to L15 (run record
        ``reset_assertion``)
    * - S1
      - H

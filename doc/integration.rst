@@ -122,9 +122,8 @@ Assertion takes ``req<p>_ready`` and ``ld<p>_valid`` low through the port
 synchronizers' clear arcs, and ``hresetn`` sets ``hreadyout`` and clears
 ``hresp`` likewise. In the base revision they reach the ports within the
 period less the output budgets of section 7, so a receiver sees them low at
-the second rising edge after the reset falls. The late revision needs up to
-3 ps more at SS on ``req0_ready``, and the Denbigh-VMEM Interface
-Specification, section 8.2, gives the edges at which it is low. The Liberty models carry these
+the second rising edge after the reset falls, in both revisions (the late
+one with 0.56 ps in hand at SS on ``req0_ready``). The Liberty models carry these
 paths as arcs from ``rst_n`` to each ``req<p>_ready`` and ``ld<p>_valid`` and
 from ``hresetn`` to ``hreadyout`` and ``hresp``.
 
@@ -228,7 +227,7 @@ The late revision moves load-data ports 4 to 7, in order, to the eastmost
 80 um of the north edge (section 10), port 4 westmost. Every other pin keeps
 its place. The positions below are those of the late revision's pin table
 (``make handoff REVISION=late`` on the make signoff build of commit c547169
-with the late revision of commit 962588d, unchanged from commit bc30b11);
+with the late revision of commit 4d7ee9c, unchanged from commit bc30b11);
 each port runs from its ``valid`` pin at the west end through ``data[0]`` to
 ``data[63]`` at the east end, two tracks apart, on the north edge at
 y = 322.608 um (M5) or 322.615 um (M7).
@@ -362,7 +361,7 @@ in the top. The chip's own drop from its supplies to the straps comes on top.
 The slice reads 0.84% on ``VDD`` and 0.81% on ``VSS``, the top 0.59% and
 0.47% with the slices' current, 1.43% and 1.28% together (make signoff run
 of commit c547169: slice run 29, top run R34). The late revision reads
-the same (run L14).
+the same (run L15).
 
 10 Late-change revision
 =======================
@@ -379,10 +378,9 @@ revision makes two changes as an ECO on the routed base:
 The clock tree, the flip-flops and the RTL are unchanged, and at most 3% of
 each level's instances are added, resized or moved. The late revision is proven
 equivalent to the frozen RTL and is judged against the new budgets. Its ECO
-(run L14) changed 0.27% of the top's instances (2 gates copied, 1 buffer
-removed, 154 cells resized, 1 moved) and none of the slice's, and it meets
-every budget but the reset assertion bound of ``req0_ready``, by 2.5 ps
-(section 3). From release 1.1 the base revision is built for
+(run L15) changed 0.27% of the top's instances (2 gates copied, 1 buffer
+removed, 151 cells resized, 1 moved) and none of the slice's, and it meets
+every budget, the reset assertion bounds of section 3 among them. From release 1.1 the base revision is built for
 both revisions' budgets (Denbigh-VMEM Specification, section 9.5): timed
 against the late budgets with ports 4 to 7 at their late pins, before the
 ECO, its request inputs meet them with 7.4 ps in hand at SS, the ready
@@ -444,8 +442,8 @@ the layout.
 =============
 
 The items below are open, as the make signoff run of commit c547169 reads
-them (slice run 29, top run R34) with the late revision L14 on the late ECO
-of commit 962588d. Neither revision is signed off.
+them (slice run 29, top run R34) with the late revision L15 on the late ECO
+of commit 4d7ee9c. Neither revision is signed off.
 
 ====  ==========================================================================
 Item  State
@@ -455,9 +453,7 @@ Item  State
       port transfers. The block's testbench never reaches that state, so
       the limit of 64 outstanding loads a port (Denbigh-VMEM Interface
       Specification, section 3.5) is not shown by a test in that case.
-2     The late revision's reset assertion to ``req0_ready`` misses by
-      2.5 ps at SS (section 3).
-3     The power goals of release 1.2 (slice 48.0 mW, block 440.0 mW at TT)
+2     The power goals of release 1.2 (slice 48.0 mW, block 440.0 mW at TT)
       are not worked on yet (section 9).
 ====  ==========================================================================
 

@@ -419,14 +419,10 @@ earlier.
 and are low at every rising ``clk`` edge after the first one that follows. At
 that first edge either may still be high: a request transferred there is
 discarded, and a release there carries the correct word of a load transferred
-before the reset. In the late revision the block takes up to 3 ps more
-than the budget leaves at the slow corner to take ``req0_ready`` low, so
-it is low at every edge from the third one after ``rst_n`` falls, and from
-the second one when ``rst_n`` falls at least 3 ps before the first. All
-other outstanding requests and loads are
-discarded, and no ``ld<p>_valid`` occurs for them after the reset. The memory content survives, except that a store
-transferred fewer than 128 ``clk`` cycles before ``rst_n`` falls may or may
-not be written. Such a store is never written in part or with other data.
+before the reset. All other outstanding requests and loads are discarded,
+and no ``ld<p>_valid`` occurs for them after the reset. The memory content
+survives, except that a store transferred fewer than 128 ``clk`` cycles
+before ``rst_n`` falls may or may not be written. Such a store is never written in part or with other data.
 THRESHOLD, TAG_ERROR, CONFLICT and the tag counts return to their reset
 values, and the tag count of every port restarts at 0 after the release.
 

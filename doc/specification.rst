@@ -548,11 +548,11 @@ base of the make signoff run of commit c547169 (run R34) the latest port
 is reached in 348.7 ps (``ld4_valid``) and 320.6 ps (``req0_ready``),
 which meets the base revision's bounds by 79.3 ps and 72.4 ps. The late
 revision's ECO moves the gate and port buffer of ``ld4_valid`` towards its
-late pin on the north edge and takes out a repair buffer that lay off the
-way to the load-port trunk; ports 4 to 7 then meet their late bound, and
-``req0_ready`` misses its own by 2.5 ps (run L14), as the Denbigh-VMEM
-Interface Specification, section 8.2, states. A pin nearer the west edge
-shortens one path by as much as it lengthens the other.
+late pin on the north edge, takes out a repair buffer that lay off the way
+to the load-port trunk and leaves the drives of the gates on the trunks as
+the base has them; every late bound is then met, ``req0_ready`` by
+0.56 ps and ports 4 to 7 by 18.6 ps or more (run L15). A pin nearer the
+west edge shortens one path by as much as it lengthens the other.
 
 5.1 Minimum lengths
 -------------------
@@ -696,8 +696,7 @@ all ports                  shift   4 ns            4 ns           40% of 10 ns
 The base revision closes to its own budgets. From release 1.1 it is built
 for the late budgets too (section 9.5): timed against them before the ECO,
 its request inputs meet them at SS, and the late revision's ECO closes
-every budget but the reset assertion bound of ``req0_ready``, which it
-misses by 2.5 ps (run L14, section 5). In release 1.0 the request
+every budget, the reset assertion bounds among them (run L15, section 5). In release 1.0 the request
 inputs missed at SS and the ECO did not close them (section 9.4). SLVT cells may be at most 32% of each level's cells, and LVT
 cells are unrestricted.
 
@@ -874,7 +873,7 @@ north-east corner from the start, held beside their pins by the placement
 flow. The ECO then only moves pins and adds buffers, for which the north strip
 keeps room (finding R8). The moved ports met their 357 ps with 4.4 ps in hand
 at SS in release 1.0 (run L7), with at least 37.1 ps in release 1.1 (run
-L11, on the base of section 9.5), and in run L14 on their data and, once
+L11, on the base of section 9.5), and in run L15 on their data and, once
 the ECO has moved the gate and port buffer of ``ld4_valid``, on their reset
 assertion bound (section 5).
 
@@ -964,10 +963,10 @@ any ECO, run R26 meets the request inputs with 7.4 ps in hand at SS, the
 ready outputs with 38.3 ps and the load-data outputs with 73.0 ps.
 
 In the make signoff run of commit c547169 the base top (run R34) reads SS
-setup +10.4 ps and hold +5.9 ps at FF, and the late ECO on it (run L14)
+setup +10.4 ps and hold +5.9 ps at FF, and the late ECO on it (run L15)
 changed 0.27% of the top's instances; the late revision meets every setup
-end at SS, the request inputs among them, but the reset assertion path to
-``req0_ready`` (-2.5 ps). The skew across the
+end at SS, the request inputs and the reset assertion paths among them
+(+0.56 ps at worst). The skew across the
 hierarchy reads 98.9 ps at SS against 77.1 ps at TT and 68.5 ps at FF (own
 skew check); it grows at SS more than at the other corners, by about 22 ps,
 as in release 1.1 (87.8 ps against 63.4 ps).
@@ -1241,8 +1240,8 @@ inputs took more: in run L7 it changed 1.31% of the top's 59,567 instances
 after its give-back step took back the changes that its ends did not need;
 run L6, without that step, had changed 5.76%. On the base of release 1.1
 (section 9.5) the ECO of run L11 changed 0.46%: one buffer removed and 268
-cells resized, 257 of them in flavour only. On run R34 the ECO of run L14
-changed 0.27%: two gates copied, one buffer removed, 154 cells resized and
+cells resized, 257 of them in flavour only. On run R34 the ECO of run L15
+changed 0.27%: two gates copied, one buffer removed, 151 cells resized and
 one moved.
 
 12 Protocol models

@@ -27,22 +27,21 @@ of commit c547169, `signoff run` printed SIGNOFF OPEN for the slice
 `vmem_slice` (run 29) and for the base top `vmem` (run R34), each with that
 goal alone open (the top's check of its levels reads the slice's OPEN).
 `make signoff-late` on the same build, with the clone brought to commit
-962588d, which changes the late ECO, the pending rows and the layout
-picture alone, printed
-SIGNOFF OPEN for the late revision `vmem_late` (run L14): the goal and its
-reset assertion path to `req0_ready`, 2.5 ps over the late bound at SS.
-Both items stand in `signoff/pending`. The base revision meets every reset
-assertion bound.
+4d7ee9c, which changes the late ECO, the pending rows, the layout picture
+and documents alone, printed SIGNOFF OPEN for the late revision
+`vmem_late` (run L15), with the same goal open. The goal stands in
+`signoff/pending`. Both revisions meet every reset assertion bound.
 
 ## Targets and results
 
 The figures below come from `make signoff THREADS=12` run once on a clean
 clone of commit c547169 with an empty build folder, and `make signoff-late
-THREADS=8` on the same build after the clone was brought to commit 962588d
+THREADS=8` on the same build after the clone was brought to commit 4d7ee9c
 (runs/signoff.csv, `runs/reset_assertion.rst`). The make signoff run's own
 late revision, L13 on the late ECO of commit c547169, read SIGNOFF OPEN
 with its reset assertion paths 35.5 ps over the late bound at worst, on
-four ends; L14 replaces it. The run rebuilt slice run 29 unchanged from
+four ends, and L14 on that of commit 962588d with `req0_ready` 2.5 ps
+over; L15 replaces both. The run rebuilt slice run 29 unchanged from
 release 1.1. Later commits change
 documents only. Sign-off's `lock` check compared the locked limits in that
 clone and passed. Figures that rest on the macros' typical-only Liberty are
@@ -72,16 +71,16 @@ estimates.
 
 ### Late revision
 
-The late revision L14 is an ECO on the routed top of R34 (`make
+The late revision L15 is an ECO on the routed top of R34 (`make
 final-vmem_late`), judged against `signoff/vmem_late.toml`, whose limits are
 the base's with the late change's two budgets.
 
 | Target | Limit | Result | State |
 |---|---|---|---|
-| Request inputs and ready, load-data outputs | 393 ps, 357 ps (func, SS) | every end met but one: the reset assertion path to `req0_ready`, -2.5 ps; `ld4_valid` to `ld7_valid` at their late pins +18.6 ps at worst; TT +64.3 ps, FF +100.1 ps | missed, pending |
+| Request inputs and ready, load-data outputs | 393 ps, 357 ps (func, SS) | +0.56 ps at SS, every end met, the reset assertion paths among them (`req0_ready` the worst), `ld4_valid` to `ld7_valid` at their late pins +18.6 ps at worst; TT +66.9 ps, FF +102.7 ps | met |
 | Hold, both modes, every corner | 0 ps | +5.6 ps (FF) | met |
 | Frozen logic, clock tree, outline, pins and pin order but ports 4 to 7 | sign-off's frozen check | 0 changes in each | met |
-| Instances added, resized or moved | 3% of each level | slice 0%; top 0.27% (2 added, 1 removed, 154 resized of which 129 flavour only, 1 moved, of 58,438; sign-off's frozen check counts 19 moved, as it counts a resized cell that moved in both) | met |
+| Instances added, resized or moved | 3% of each level | slice 0%; top 0.27% (2 added, 1 removed, 151 resized of which 129 flavour only, 1 moved, of 58,438; sign-off's frozen check counts 17 moved, as it counts a resized cell that moved in both) | met |
 | Equivalence to the frozen RTL | proof | sign-off's equiv and rtl pass; the own proof of the final netlist passes | met |
 | Port-register skew, IR, DRC, LVS, routing, power | the base's limits | 32.1 ps; VDD 0.59%, VSS 0.47%; 0; pass; pass; 619.7 mW | met but power, see the base |
 
@@ -118,7 +117,7 @@ that they gate, both levels' flows through routing, ECO on extracted wires
 and GDS, the base top built for both revisions' budgets
 (`runs/top_late_budgets.rst`) with its reset wires and port gates placed for
 the assertion bounds (`runs/reset_assertion.rst`), the late revision's ECO
-within 0.27% of the top's instances (run L14, `runs/late_eco.rst`,
+within 0.27% of the top's instances (run L15, `runs/late_eco.rst`,
 `runs/reset_assertion.rst`), the late constraints that source the base's
 and override the two budgets, the power grid that feeds every slice strap
 along its whole length and the spine's north rows from a foot strap across
@@ -127,21 +126,14 @@ against the chain order files, the four-state reset runs on RTL and routed
 netlists, the surviving mutants' miters (`make miters`), the hand-off views
 of both revisions, whose top Liberty models carry an arc from each reset to
 the outputs it gates (`make handoff` and `make handoff REVISION=late` on the
-build of the make signoff run of commit c547169, the late one on L14 of
-commit 962588d, each check 20 rows, none failed), releases 1.0 and 1.1 (`doc/release.rst`) and the project's own
+build of the make signoff run of commit c547169, the late one on L15 of
+commit 4d7ee9c, each check 20 rows, none failed), releases 1.0 and 1.1 (`doc/release.rst`) and the project's own
 checks, which `make signoff` runs.
 
 Open (`signoff/pending`):
 - Release 1.2's locked power goals (slice 48.0 mW, top 440.0 mW at TT, the
   late top too), on which no work has started: 70.8 mW and 619.6 mW now.
   Until they are met no level can read SIGNOFF PASS.
-- The late revision's reset assertion path to `req0_ready` misses its late
-  bound by 2.5 ps at SS (run L14). The same path meets it by 0.4 ps on the
-  base before the ECO; the ECO's stronger gate for `req2_ready` on the same
-  trunk and its rerouted wires cost it 2.9 ps, which the ECO's own timing
-  does not show. The Denbigh-VMEM Interface Specification, section 8.2,
-  gives the edge from which `req0_ready` is low in the late revision.
-  Load-data ports 4 to 7 meet their bound at their late pins.
 - Mutant 6 of the top (request stage, port 5's `room_without_load` stuck at
   1 in `ready_push`, `rtl/vmem_request_stage.sv` line 222) survives. It lets
   port 5 take a 65th outstanding load in a cycle in which another port
@@ -152,31 +144,33 @@ Open (`signoff/pending`):
   with 28 of 30.
 
 Known weaknesses: the slice's setup margin is 3.7 ps and the top's hold
-margin 5.9 ps (5.6 ps in the late revision); the top's port-register
-skew is 32.1 ps against 35.7 ps. The flow's result moves by several ps with
-small changes of its inputs: of six layouts of the reset wires, two missed
-the base's own setup by some 20 ps on paths away from any change
-(`runs/reset_assertion.rst`). The late ECO judges its steps on the router's
-extraction, which reads the base's path to `req0_ready` 6.2 ps better than
-the final stage's extraction, whose figures equal sign-off's. Sign-off's
-deck judges a drawn sample
-of windows. The bench keeps one freedom, the core edge of a THRESHOLD write
-(interface section 3.5), and its stimulus depends on the start state through
-the unreset `core_up` synchronizer. Four mutants survive (top 4 and 6, slice
-4, 94 and 108); `make miters` proves that top 4 and the slice's three change
-no value the interface defines, with the slice 4 proof leaving the counters
-to an argument, and top 6 is the open item above (`runs/mutants.rst`). The
-scan and four-state netlist benches run the cells' zero-delay models. The
-late ECO's gate copies went through sign-off's frozen and equivalence
-checks in runs L13 and L14, its pin swaps in no run that changed a cell
-(`runs/late_eco.rst`, section 13). Its step for the reset paths to the
-moved ports moves cells by a rule of the floorplan, not by its timer, and
-is judged by the final stage's timing and sign-off alone. The skew across the hierarchy grows most at SS
-(98.0 ps against 77.1 ps at TT; release 1.1 87.8 ps). The reset assertion
-bound of one period also reaches register inputs behind the clear arcs,
-where it serves no rule of the interface and cost one layout its base
-timing. In the make signoff run the machine's memory in use peaked at
-36.44 GiB.
+margin 5.9 ps (5.6 ps in the late revision); the late revision's
+`req0_ready` meets its reset assertion bound by 0.56 ps; the top's
+port-register skew is 32.1 ps against 35.7 ps. The flow's result moves by
+several ps with small changes of its inputs: of six layouts of the reset
+wires, two missed the base's own setup by some 20 ps on paths away from any
+change (`runs/reset_assertion.rst`). The late ECO judges its steps on the
+router's extraction, which reads the base's path to `req0_ready` 6.2 ps
+better than the final stage's extraction, whose figures equal sign-off's; in
+run L14 a stronger gate on that path's trunk cost it 2.9 ps unseen, and the
+size step now keeps the drive of cells on the base's held nets. Sign-off's
+deck judges a drawn sample of windows. The bench keeps one freedom, the core
+edge of a THRESHOLD write (interface section 3.5), and its stimulus depends
+on the start state through the unreset `core_up` synchronizer. Four mutants
+survive (top 4 and 6, slice 4, 94 and 108); `make miters` proves that top 4
+and the slice's three change no value the interface defines, with the slice
+4 proof leaving the counters to an argument, and top 6 is the open item
+above (`runs/mutants.rst`). The scan and four-state netlist benches run the
+cells' zero-delay models. The late ECO's gate copies went through sign-off's
+frozen and equivalence checks in runs L13 to L15, its pin swaps in no run
+that changed a cell (`runs/late_eco.rst`, section 13). Its step for the
+reset paths to the moved ports moves cells by a rule of the floorplan, not
+by its timer, and is judged by the final stage's timing and sign-off alone.
+The skew across the hierarchy grows most at SS (98.0 ps against 77.1 ps at
+TT; release 1.1 87.8 ps). The reset assertion bound of one period also
+reaches register inputs behind the clear arcs, where it serves no rule of
+the interface and cost one layout its base timing. In the make signoff run
+the machine's memory in use peaked at 36.44 GiB.
 
 ## Layouts
 
@@ -194,7 +188,7 @@ installs the Debian packages the project uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: every check of a landing, from a clean checkout (`.ci/run` passed in 27 minutes from a clean clone of commit 962588d with an empty HOME, at 8 and 4 threads, 5 RTL and 13 layout steps, none failed, beside the late revision's sign-off and hand-off runs) |
+| `make ci` | the test command: every check of a landing, from a clean checkout (`.ci/run` passed in 26 minutes from a clean clone of commit 4d7ee9c with an empty HOME, at 8 and 4 threads, 5 RTL and 13 layout steps, none failed, beside the late revision's sign-off and hand-off runs) |
 | `make final-vmem_slice`, `make final-vmem` | each level through routing, ECO, GDS and timing per corner |
 | `make check-floorplan-vmem` | the placed top against its floorplan and scan targets |
 | `make scan-shift-vmem`, `make fourstate` | scan shift through every chain, four-state reset run |
